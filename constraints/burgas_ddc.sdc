@@ -1,0 +1,59 @@
+# func by default, func_bol drops the aging derate
+set mode func
+if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
+
+# clocks
+create_clock -name smp_clk -period 8.333 [get_ports smp_clk]
+create_clock -name axi_clk -period 16.666 [get_ports axi_clk]
+create_clock -name rd_clk -period 10.0 [get_ports rd_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# axi_clk is smp_clk divided by two outside the block with rising edges aligned, so the two are timed together
+# as they are by default; rd_clk has no phase relation to either (crossings below)
+
+# functional mode: scan and test bypasses off
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drive, load and slew
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 0.6 [current_design]
+set_max_transition 0.35 -clock_path [all_clocks]
+
+# on-chip variation, and aging on late cell delays at end of life
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+if {$mode eq "func_bol"} {
+    set_timing_derate -late 1.05 -cell_delay
+} else {
+    set_timing_derate -late [expr {1.05 * 1.06}] -cell_delay
+}
+
+# port budgets against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# adc interface, west edge
+set smp_ports [at_mean_arrival smp_clk]
+set adc_inputs [get_ports {adc0_data[*] adc1_data[*]}]
+set_input_delay {*}$smp_ports -max 3.3 $adc_inputs
+set_input_delay {*}$smp_ports -min 0.0 $adc_inputs
+
+# readout stream, east edge
+set rd_ports [at_mean_arrival rd_clk]
+set_input_delay {*}$rd_ports -max 4.5 [get_ports rd_ready]
+set_input_delay {*}$rd_ports -min 0.0 [get_ports rd_ready]
+set rd_outputs [get_ports {rd_data[*] rd_valid rd_last}]
+set_output_delay {*}$rd_ports -max 4.5 $rd_outputs
+set_output_delay {*}$rd_ports -min 0.0 $rd_outputs
+
+# axi4-lite and interrupt, south edge
+set axi_ports [at_mean_arrival axi_clk]
+set axi_inputs [get_ports {s_axi_*} -filter "direction == input"]
+set axi_outputs [concat [get_ports {s_axi_*} -filter "direction == output"] [get_ports irq]]
+set_input_delay {*}$axi_ports -max 7.5 $axi_inputs
+set_input_delay {*}$axi_ports -min 0.0 $axi_inputs
+set_output_delay {*}$axi_ports -max 7.5 $axi_outputs
+set_output_delay {*}$axi_ports -min 0.0 $axi_outputs
