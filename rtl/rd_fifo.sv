@@ -1,0 +1,120 @@
+module rd_fifo (
+    input  logic        wr_clk,
+    input  logic        wr_rst_n,
+    input  logic        test_mode,
+    input  logic        wr_valid,
+    input  logic [63:0] wr_data,
+    input  logic        wr_last,
+    output logic [4:0]  wr_read_ptr,
+
+    input  logic        rd_clk,
+    input  logic        rd_rst_n,
+    output logic [63:0] rd_data,
+    output logic        rd_valid,
+    output logic        rd_last,
+    input  logic        rd_ready
+);
+
+    logic [4:0] write_ptr;
+    logic [4:0] write_gray;
+    logic [4:0] read_ptr;
+    logic [4:0] read_gray;
+    logic [64:0] storage [16];
+
+    // write pointer
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            write_ptr <= 5'd0;
+            write_gray <= 5'd0;
+        end else if (wr_valid) begin
+            write_ptr <= write_ptr + 5'd1;
+            write_gray <= (write_ptr + 5'd1) ^ ((write_ptr + 5'd1) >> 1);
+        end
+    end
+
+    // storage, one clock gate per entry
+    for (genvar e = 0; e < 16; e++) begin : g_entry
+        logic entry_clk;
+        logic [64:0] entry_q;
+
+        clk_gate u_gate (
+            .clk         (wr_clk),
+            .enable      (wr_valid && write_ptr[3:0] == 4'(e)),
+            .test_enable (test_mode),
+            .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge wr_rst_n) begin
+            if (!wr_rst_n) begin
+                entry_q <= 65'd0;
+            end else begin
+                entry_q <= {wr_last, wr_data};
+            end
+        end
+
+        assign storage[e] = entry_q;
+    end
+
+    // read pointer into the write domain
+    logic [4:0] read_gray_synced;
+    logic [4:0] read_ptr_decoded;
+
+    for (genvar i = 0; i < 5; i++) begin : g_read_sync
+        sync_2ff u_sync (
+            .clk   (wr_clk),
+            .rst_n (wr_rst_n),
+            .d     (read_gray[i]),
+            .q     (read_gray_synced[i])
+        );
+    end
+
+    always_comb begin
+        for (int i = 0; i < 5; i++) begin
+            read_ptr_decoded[i] = ^(read_gray_synced >> i);
+        end
+    end
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            wr_read_ptr <= 5'd0;
+        end else begin
+            wr_read_ptr <= read_ptr_decoded;
+        end
+    end
+
+    // write pointer into the read domain
+    logic [4:0] write_gray_synced;
+
+    for (genvar i = 0; i < 5; i++) begin : g_write_sync
+        sync_2ff u_sync (
+            .clk   (rd_clk),
+            .rst_n (rd_rst_n),
+            .d     (write_gray[i]),
+            .q     (write_gray_synced[i])
+        );
+    end
+
+    // output register
+    logic pop;
+
+    assign pop = read_gray != write_gray_synced && (!rd_valid || rd_ready);
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+            read_ptr <= 5'd0;
+            read_gray <= 5'd0;
+            rd_valid <= 1'b0;
+            rd_data <= 64'd0;
+            rd_last <= 1'b0;
+        end else if (pop) begin
+            read_ptr <= read_ptr + 5'd1;
+            read_gray <= (read_ptr + 5'd1) ^ ((read_ptr + 5'd1) >> 1);
+            rd_valid <= 1'b1;
+            rd_data <= storage[read_ptr[3:0]][63:0];
+            rd_last <= storage[read_ptr[3:0]][64];
+        end else if (rd_ready) begin
+            rd_valid <= 1'b0;
+        end
+    end
+
+endmodule

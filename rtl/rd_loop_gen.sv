@@ -1,0 +1,108 @@
+module rd_loop_gen (
+    input  logic               clk,
+    input  logic               rst_n,
+
+    input  logic               start,
+    input  logic               stop,
+    input  logic [15:0]        start_index,
+    input  logic [79:0]        bound,
+    input  logic [79:0]        stride,
+
+    output logic               running,
+    output logic               index_valid,
+    output logic signed [35:0] index,
+    output logic               index_last,
+    input  logic               index_take
+);
+
+    logic [15:0]        level_bound [5];
+    logic signed [35:0] level_stride [5];
+    logic [15:0]        level_count [5];
+    logic signed [35:0] level_sum [5];
+    logic [4:0]         at_bound;
+
+    // innermost level that still counts
+    logic [4:0]         advance;
+    logic [4:0]         wrap;
+    logic               last;
+    logic signed [35:0] next_sum;
+
+    always_comb begin
+        last = &at_bound;
+        next_sum = '0;
+        for (int l = 0; l < 5; l++) begin
+            wrap[l] = 1'b1;
+            for (int m = l; m < 5; m++) begin
+                wrap[l] = wrap[l] & at_bound[m];
+            end
+            advance[l] = !at_bound[l];
+            for (int m = l + 1; m < 5; m++) begin
+                advance[l] = advance[l] & at_bound[m];
+            end
+            if (advance[l]) begin
+                next_sum = next_sum | (level_sum[l] + level_stride[l]);
+            end
+        end
+    end
+
+    logic fire;
+
+    assign fire = running && (!index_valid || index_take);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            for (int l = 0; l < 5; l++) begin
+                level_bound[l] <= 16'd0;
+                level_stride[l] <= '0;
+                level_count[l] <= 16'd0;
+                level_sum[l] <= '0;
+            end
+            at_bound <= 5'd0;
+        end else if (start) begin
+            running <= 1'b1;
+            for (int l = 0; l < 5; l++) begin
+                level_bound[l] <= bound[16 * l +: 16];
+                level_stride[l] <= 36'(signed'(stride[16 * l +: 16]));
+                level_count[l] <= 16'd0;
+                level_sum[l] <= 36'(signed'(start_index));
+                at_bound[l] <= bound[16 * l +: 16] == 16'd0;
+            end
+        end else if (stop) begin
+            running <= 1'b0;
+        end else if (fire) begin
+            if (last) begin
+                running <= 1'b0;
+            end
+            for (int l = 0; l < 5; l++) begin
+                if (advance[l]) begin
+                    level_count[l] <= level_count[l] + 16'd1;
+                    level_sum[l] <= next_sum;
+                    at_bound[l] <= level_count[l] + 16'd1 == level_bound[l];
+                end else if (wrap[l] && !last) begin
+                    level_count[l] <= 16'd0;
+                    level_sum[l] <= next_sum;
+                    at_bound[l] <= level_bound[l] == 16'd0;
+                end
+            end
+        end
+    end
+
+    // generator output register
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index_valid <= 1'b0;
+            index <= '0;
+            index_last <= 1'b0;
+        end else if (start || stop) begin
+            index_valid <= 1'b0;
+        end else if (fire) begin
+            index_valid <= 1'b1;
+            index <= level_sum[4];
+            index_last <= last;
+        end else if (index_take) begin
+            index_valid <= 1'b0;
+        end
+    end
+
+endmodule
