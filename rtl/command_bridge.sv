@@ -1,0 +1,49 @@
+module command_bridge #(
+    parameter int COMMANDS = 5,
+    parameter int EVENTS = 6
+) (
+    input  logic                axi_clk,
+    input  logic                axi_rst_n,
+    input  logic                smp_clk,
+    input  logic                smp_rst_n,
+    input  logic [COMMANDS-1:0] command_write,
+    output logic [COMMANDS-1:0] command_strobe,
+    input  logic [EVENTS-1:0]   event_pulse,
+    output logic [EVENTS-1:0]   event_hold
+);
+
+    logic                axi_toggle;
+    logic [COMMANDS-1:0] command_pending;
+    logic                toggle_seen;
+    logic                axi_phase;
+
+    // register side
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+        if (!axi_rst_n) begin
+            axi_toggle <= 1'b0;
+            command_pending <= '0;
+        end else begin
+            axi_toggle <= !axi_toggle;
+            command_pending <= command_write;
+        end
+    end
+
+    // high in the sample cycle that ends on an axi_clk edge
+    assign axi_phase = (toggle_seen == axi_toggle);
+
+    // A command is taken in the first sample cycle of its axi_clk cycle, so the strobe is high for
+    // exactly the second one and acts on the edge shared with axi_clk. An event is held until the
+    // register side has sampled it on such an edge.
+    always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+        if (!smp_rst_n) begin
+            toggle_seen <= 1'b0;
+            command_strobe <= '0;
+            event_hold <= '0;
+        end else begin
+            toggle_seen <= axi_toggle;
+            command_strobe <= command_pending & {COMMANDS{!axi_phase}};
+            event_hold <= (event_hold & {EVENTS{!axi_phase}}) | event_pulse;
+        end
+    end
+
+endmodule

@@ -1,0 +1,46 @@
+module reset_control (
+    input  logic smp_clk,
+    input  logic smp_rst_n,
+    input  logic axi_clk,
+    input  logic axi_rst_n,
+    input  logic test_mode,
+    output logic smp_reset_n,
+    output logic axi_reset_n,
+    output logic smp_in_reset
+);
+
+    logic smp_running;
+    logic smp_running_axi;
+
+    rst_sync u_smp_rst_sync (
+        .clk       (smp_clk),
+        .arst_n    (smp_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (smp_reset_n)
+    );
+
+    rst_sync u_axi_rst_sync (
+        .clk       (axi_clk),
+        .arst_n    (axi_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (axi_reset_n)
+    );
+
+    // the sample reset asserts at any time, so the register side sees it through two flops
+    always_ff @(posedge smp_clk or negedge smp_reset_n) begin
+        if (!smp_reset_n)
+            smp_running <= 1'b0;
+        else
+            smp_running <= 1'b1;
+    end
+
+    sync_2ff u_smp_running_sync (
+        .clk   (axi_clk),
+        .rst_n (axi_reset_n),
+        .d     (smp_running),
+        .q     (smp_running_axi)
+    );
+
+    assign smp_in_reset = !smp_running_axi;
+
+endmodule

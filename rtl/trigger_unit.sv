@@ -1,0 +1,277 @@
+module trigger_unit #(
+    parameter int REARM_DELAY = 2
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        test_mode,
+    input  logic [15:0] adc0_data,
+    input  logic [15:0] adc1_data,
+    input  logic        enable,
+    input  logic        source,
+    input  logic [1:0]  mode,
+    input  logic [7:0]  level,
+    input  logic [7:0]  hysteresis,
+    input  logic [7:0]  window_low,
+    input  logic [7:0]  window_high,
+    input  logic [31:0] holdoff,
+    input  logic        apply,
+    input  logic        force_event,
+    input  logic        capture_ready,
+    output logic        trig_valid,
+    output logic        trig_pos,
+    output logic [47:0] trig_ts,
+    output logic        armed,
+    output logic [31:0] trig_count,
+    output logic [31:0] refused_count
+);
+
+    localparam logic [1:0] MODE_RISE = 2'd0;
+    localparam logic [1:0] MODE_FALL = 2'd1;
+    localparam logic [1:0] MODE_ENTER = 2'd2;
+
+    // source stream, earlier sample first
+    logic [7:0] sample [2];
+
+    assign sample[0] = source ? adc1_data[7:0] : adc0_data[7:0];
+    assign sample[1] = source ? adc1_data[15:8] : adc0_data[15:8];
+
+    // thresholds in 10-bit signed arithmetic
+    logic signed [9:0] level_wide;
+    logic signed [9:0] level_below;
+    logic signed [9:0] level_above;
+    logic signed [9:0] low_wide;
+    logic signed [9:0] high_wide;
+
+    assign level_wide = {{2{level[7]}}, level};
+    assign level_below = level_wide - {2'b00, hysteresis};
+    assign level_above = level_wide + {2'b00, hysteresis};
+    assign low_wide = {{2{window_low[7]}}, window_low};
+    assign high_wide = {{2{window_high[7]}}, window_high};
+
+    // compare stage
+    logic [1:0] set_next;
+    logic [1:0] clear_next;
+    logic [1:0] condition_next;
+    logic [1:0] set_q;
+    logic [1:0] clear_q;
+    logic [1:0] condition_q;
+    logic       force_q;
+
+    for (genvar i = 0; i < 2; i++) begin : gen_compare
+        logic signed [9:0] x;
+        logic              in_window;
+
+        assign x = {{2{sample[i][7]}}, sample[i]};
+        assign in_window = (x >= low_wide) && (x <= high_wide);
+
+        always_comb begin
+            case (mode)
+                MODE_RISE: begin
+                    set_next[i] = (x <= level_below);
+                    clear_next[i] = (x >= level_wide);
+                    condition_next[i] = (x >= level_wide);
+                end
+                MODE_FALL: begin
+                    set_next[i] = (x >= level_above);
+                    clear_next[i] = (x <= level_wide);
+                    condition_next[i] = (x <= level_wide);
+                end
+                MODE_ENTER: begin
+                    set_next[i] = in_window;
+                    clear_next[i] = !in_window;
+                    condition_next[i] = in_window;
+                end
+                default: begin
+                    set_next[i] = in_window;
+                    clear_next[i] = !in_window;
+                    condition_next[i] = !in_window;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_q <= '0;
+            clear_q <= '0;
+            condition_q <= '0;
+            force_q <= 1'b0;
+        end else begin
+            set_q <= set_next;
+            clear_q <= clear_next;
+            condition_q <= condition_next;
+            force_q <= force_event;
+        end
+    end
+
+    // event stage
+    // The state bit is below, above or in_window, depending on the mode. Window enter fires on a state
+    // of 0 before the sample, so the bit is inverted there.
+    logic       state_q;
+    logic       state_middle;
+    logic       state_next;
+    logic       invert;
+    logic [1:0] event_next;
+    logic [1:0] event_q;
+
+    assign state_middle = set_q[0] || (!clear_q[0] && state_q);
+    assign state_next = set_q[1] || (!clear_q[1] && state_middle);
+    assign invert = (mode == MODE_ENTER);
+    assign event_next[0] = ((state_q ^ invert) && condition_q[0]) || force_q;
+    assign event_next[1] = (state_middle ^ invert) && condition_q[1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state_q <= 1'b0;
+            event_q <= '0;
+        end else begin
+            state_q <= apply ? 1'b0 : state_next;
+            event_q <= event_next;
+        end
+    end
+
+    // decision stage
+    logic        allow_early;
+    logic        allow_late;
+    logic [31:0] holdoff_left;
+    logic        hit_early;
+    logic        hit_late;
+    logic        decision;
+    logic        position;
+    logic        refused;
+    logic        decision_q;
+    logic        position_q;
+    logic        refused_q;
+    logic [1:0]  rearm_wait;
+    logic        holdoff_le1;
+    logic        holdoff_le2;
+    logic        holdoff_le3;
+
+    assign hit_early = event_q[0] && allow_early;
+    assign hit_late = event_q[1] && allow_late;
+    assign decision = enable && armed && (hit_early || hit_late);
+    assign position = !hit_early;
+    assign refused = enable && !armed && (event_q[0] || event_q[1]);
+
+    assign holdoff_le1 = (holdoff <= 32'd1);
+    assign holdoff_le2 = (holdoff <= 32'd2);
+    assign holdoff_le3 = (holdoff <= 32'd3);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decision_q <= 1'b0;
+            position_q <= 1'b0;
+            refused_q <= 1'b0;
+        end else begin
+            decision_q <= decision;
+            position_q <= position;
+            refused_q <= refused;
+        end
+    end
+
+    // holdoff_left is the distance from the earlier sample of the pair in this stage to the end of
+    // the holdoff, and the two allow flags say whether each sample of that pair has reached it
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holdoff_left <= '0;
+            allow_early <= 1'b1;
+            allow_late <= 1'b1;
+        end else if (apply) begin
+            holdoff_left <= '0;
+            allow_early <= 1'b1;
+            allow_late <= 1'b1;
+        end else if (decision) begin
+            if (position ? holdoff_le1 : holdoff_le2)
+                holdoff_left <= '0;
+            else
+                holdoff_left <= holdoff + {31'd0, position} - 32'd2;
+            allow_early <= position ? holdoff_le1 : holdoff_le2;
+            allow_late <= position ? holdoff_le2 : holdoff_le3;
+        end else begin
+            if (holdoff_left <= 32'd2)
+                holdoff_left <= '0;
+            else
+                holdoff_left <= holdoff_left - 32'd2;
+            allow_early <= (holdoff_left <= 32'd2);
+            allow_late <= (holdoff_left <= 32'd3);
+        end
+    end
+
+    // arming
+    // capture_ready is a registered view of the capture state, so it is ignored for REARM_DELAY
+    // cycles after a decision or an apply until it reflects them
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            armed <= 1'b0;
+            rearm_wait <= 2'(REARM_DELAY);
+        end else if (!enable || apply || decision) begin
+            armed <= 1'b0;
+            rearm_wait <= 2'(REARM_DELAY);
+        end else begin
+            if (rearm_wait != 2'd0)
+                rearm_wait <= rearm_wait - 2'd1;
+            else if (capture_ready)
+                armed <= 1'b1;
+        end
+    end
+
+    // decision timestamp
+    // this counter lags the input register's count by three pairs, so it names the pair whose
+    // decision has just been registered
+    logic [46:0] decision_pair;
+
+    timestamp_counter #(
+        .RESET_COUNT (47'h7FFF_FFFF_FFFC)
+    ) u_decision_timestamp (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .pair_count (decision_pair)
+    );
+
+    // partition and capture outputs
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trig_valid <= 1'b0;
+            trig_pos <= 1'b0;
+        end else begin
+            trig_valid <= decision_q;
+            trig_pos <= position_q;
+        end
+    end
+
+    // decision record and counts
+    logic decision_clk;
+    logic refused_clk;
+
+    clk_gate u_decision_gate (
+        .clk         (clk),
+        .enable      (decision_q),
+        .test_enable (test_mode),
+        .gclk        (decision_clk)
+    );
+
+    clk_gate u_refused_gate (
+        .clk         (clk),
+        .enable      (refused_q),
+        .test_enable (test_mode),
+        .gclk        (refused_clk)
+    );
+
+    always_ff @(posedge decision_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trig_ts <= '0;
+            trig_count <= '0;
+        end else begin
+            trig_ts <= {decision_pair, position_q};
+            trig_count <= trig_count + 32'd1;
+        end
+    end
+
+    always_ff @(posedge refused_clk or negedge rst_n) begin
+        if (!rst_n)
+            refused_count <= '0;
+        else
+            refused_count <= refused_count + 32'd1;
+    end
+
+endmodule
