@@ -1,0 +1,716 @@
+==========================
+BURGAS-DDC Specification
+==========================
+
+Design
+======
+
+BURGAS-DDC is a four-channel digital down-converter with a segmented capture memory, built in IHP SG13G2 for
+120 MHz at the slow corner (1.08 V, 125 C) with an aging derate. It sits between the ADC deserializer and the
+host-link bridge of an oscilloscope acquisition ASIC, which carries two instances, one per input pair.
+
+Two 8-bit ADC streams arrive at 240 MS/s as two samples per 120 MHz clock. Each of the four channels selects one
+stream, mixes it to baseband with its own NCO, decimates it by R (4 to 64) in a four-stage CIC filter and by 2 in
+a half-band FIR filter, and packs 16-bit I and Q into 64-bit words. A trigger watches either stream for an edge or
+a window event. Each decision is stamped with a 48-bit sample count and closes one segment in every enabled
+channel at the same sample instant. The segments are kept as rings in twelve 512 x 64 SRAM banks, and a 64-entry
+directory records where each one starts and when it was triggered. A readout engine with five nested loop
+counters turns a program of bounds and strides into segment words and sends them to acquisition DRAM as a 64-bit
+valid/ready stream on its own clock. The host configures the block through a 32-bit AXI4-Lite port.
+
+::
+
+   adc0_data, adc1_data
+        |
+        +--> ADC input register --+--> trigger --> decision, timestamp
+                                  |
+                                  +--> u_chan0..u_chan3: select, NCO and mixer, CIC, half-band, packer
+                                                |
+                                                v  64-bit word and mark per channel
+                                  capture control, crossbar --> 12 segment banks, directory
+                                                                     |
+                                  readout loop generator, mapping ---+--> read return, FIFO --> rd_data
+
+The ports, registers and the outcome of concurrent requests are given in the BURGAS-DDC Interface. This document
+gives the arithmetic, the behaviour behind the registers, the floorplan and clocking, and the derivation of the
+main sizes and margins.
+
+
+Levels and partitions
+=====================
+
+.. csv-table::
+   :header: "Level", "Module", "Instances", "Estimated cells", "Outline", "Starting utilization", "Layers"
+   :widths: 10, 14, 18, 14, 9, 14, 21
+
+   "Partition", ``ddc_channel``, "``u_chan0`` to ``u_chan3``", "20,000", "3:2", "58%", "Metal1 to Metal5"
+   "Top", ``burgas_ddc``, "one", "14,000 of its own", "2:1", "52%", "Metal1 to TopMetal2"
+
+The channel partition is hardened once and placed four times, unmirrored. Because it takes no parameter override,
+its channel number arrives on the tied port ``chan_id``. Utilization is the area of every instance, partitions
+and SRAMs included, over the core area. The starting figure is taken on the netlist with its scan flops, before
+the clock tree and repair.
+
+Inside the top, the module ``seg_store`` holds the four capture controllers, the bank crossbar, the twelve banks,
+the directory and its controller, the readout loop generator and mapping, the read return path and the readout
+FIFO. The rest of the top holds the ADC input register, the trigger, the timestamp, the AXI4-Lite slave with the
+staging and shadow registers, channel enable and reset sequencing, the root clock gates and the reset
+synchronizers.
+
+SRAMs, clock gates and synchronizers sit behind wrappers, so no kit cell is named outside them.
+
+.. csv-table::
+   :header: "Wrapper", "Contents"
+   :widths: 14, 86
+
+   ``clk_gate``, "``sg13g2_slgcp_1``, with ``test_mode`` on its scan enable so that every gate is open in shift mode."
+   ``sync_2ff``, "Two flops, reset to 0."
+   ``rst_sync``, "Two flops released by the clock. With ``test_mode`` at 1 the reset input passes straight through."
+   ``seg_bank``, "``RM_IHPSG13_1P_512x64_c2_bm_bist``. Read enable is memory enable without write, all mask bits set, BIST pins tied off, ``A_DLY`` tied to 1."
+   ``dir_ram``, "``RM_IHPSG13_1P_64x64_c2_bm_bist``, tied off the same way."
+
+SRAM read data must go straight from ``A_DOUT`` into a flop, with no logic between (see Bank and directory read
+access).
+
+
+Clocks, resets and modes
+========================
+
+.. csv-table::
+   :header: "Clock", "Frequency", "Relation", "Contents"
+   :widths: 10, 16, 30, 44
+
+   ``smp_clk``, "120 MHz (8.333 ns)", "Master", "Partitions, trigger, timestamp, capture, banks, directory, readout engine, FIFO write side"
+   ``axi_clk``, "60 MHz (16.666 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned", "AXI4-Lite slave, staging registers"
+   ``rd_clk``, "100 MHz (10.0 ns)", "Asynchronous to both", "FIFO read side, readout output register"
+
+``axi_clk`` has its own port, so the AXI4-Lite port is timed against the clock that the host side uses. Paths
+between ``axi_clk`` and ``smp_clk`` are timed as synchronous, and the two clock trees are balanced. The phase
+window that chip integration must hold between the two pins is derived in the BURGAS-DDC Integration Notes.
+
+Commands and events between axi_clk and smp_clk
+-----------------------------------------------
+
+A toggle flop on ``axi_clk``, sampled on ``smp_clk``, gives the flag ``axi_phase``, which marks each ``smp_clk``
+edge that coincides with an ``axi_clk`` edge. A command from the AXI side acts in one ``smp_clk`` cycle that
+begins on such an edge, so it is neither lost nor repeated. An event from the sample domain (a segment closed, a
+readout done, an error) is held until the AXI side has taken it. Without this, a one-cycle event on
+``smp_clk`` is missed by the AXI flops at half of all phases, and a command strobe of one ``axi_clk`` period is
+seen on two ``smp_clk`` edges.
+
+Configuration
+-------------
+
+The host writes the configuration into staging registers on ``axi_clk``. One apply command copies all of them
+into shadow registers on ``smp_clk`` at one edge. The running logic and every clock-gate enable read only the
+shadow copy, so a 32-bit frequency word or a gate enable never changes half-way. The bank ranges, slot size and
+pre-trigger length of enabled channels cannot be changed. An apply that tries is refused as a whole and sets an
+error bit. The readout program is the exception to the shadow rule, because it is latched from the staging registers
+when a readout starts.
+
+Resets
+------
+
+Each domain has its own active-low reset (``smp_rst_n``, ``axi_rst_n``, ``rd_rst_n``), asserted asynchronously
+and released through a two-flop synchronizer in that domain. No port accepts a transfer while the logic behind it
+is in reset.
+
+* ``axi_rst_n`` alone resets the AXI slave, the staging registers and the interrupt registers. The shadow
+  configuration, capture and readout go on.
+* ``smp_rst_n`` resets every ``smp_clk`` flop, the shadow copy included, and with it the FIFO write side.
+* The two sides of the readout FIFO are reset together. Each side takes its own domain's reset or the other
+  side's, brought in through a reset synchronizer, and ``rd_valid`` stays low until both sides are out of reset.
+  A program being read is abandoned and reported.
+* A disabled channel is held in reset. Its reset is released two cycles after its clock gate opens, and the top
+  ignores the channel's outputs for two more, so no word or mark from before the disable reaches the memory.
+
+The full effect of each reset alone is listed in the BURGAS-DDC Interface, section Resets of one domain.
+
+Modes
+-----
+
+.. csv-table::
+   :header: "Mode", "Purpose", "Clocks"
+   :widths: 12, 58, 30
+
+   ``func``, "Function at end of life: 5% OCV early and late, and the late cell derate raised to 1.11 for aging", "The three clocks above"
+   ``func_bol``, "Function at beginning of life: 5% OCV only, so that hold is also met without aging", "The three clocks above"
+   ``shift``, "Scan shift, ``test_mode`` and ``scan_en`` held at 1", "Every clock port at 25 MHz (40 ns)"
+
+Clock uncertainty is 0.25 ns for setup and 0.05 ns for hold in every mode. The maximum transition is 0.6 ns on
+data nets and 0.35 ns on clock nets, tighter than the PDK's limits. Setup is timed at the slow corner, and hold at
+both the slow and the fast corner.
+
+
+Channel chain
+=============
+
+.. csv-table::
+   :header: "Unit", "Function", "Rate per clock"
+   :widths: 14, 66, 20
+
+   "Input select", "Registers both streams at the pins and selects one", "2 samples"
+   "NCO", "32-bit phase, two phases per clock, quarter-wave sine table with linear interpolation", "2 sine and cosine pairs"
+   "Mixer", "Sample times cosine and minus sine, rounded and saturated to 14 bits", "2 complex samples"
+   "CIC", "Four 38-bit integrators taking two samples per clock, decimation by R, four combs, shift and saturation to 18 bits", "2 in, 2/R out"
+   "Half-band", "Symmetric FIR of ``HB_TAPS`` taps decimating by 2", "at most 0.5 in per rail"
+   "Packer", "Rounding and saturation to 16 bits, two complex samples per 64-bit word", "at most 0.125 words"
+
+The chain is defined below sample by sample, and the model and RTL must agree bit for bit. The channel's local
+sample index *m* counts the samples it processes, from 0 for the earlier sample of its first pair after its reset
+ends. Local sample *m* has the timestamp n0 + *m*, where n0 is recorded in ``CHk_START``.
+
+All quantities are two's complement. ``>>>`` is an arithmetic right shift, ``floor`` rounds toward minus
+infinity, and ``satN`` clamps to the N-bit signed range.
+
+NCO
+---
+
+::
+
+   phase(m) = (m * fcw) mod 2^32
+   q = phase[31:30]     r = phase[29:16]     a = r[13:8]     f = r[7:0]
+
+   S[j] = min(32767, round(32768 * sin(pi/2 * j/64)))     j = 0 .. 64, halves rounded away from zero
+   interp(r) = S[a] + (((S[a+1] - S[a]) * f) >>> 8)
+
+   sin(phase) = +interp(r)   for q = 0        cos(phase) = sin((phase + 2^30) mod 2^32)
+                +interp(~r)  for q = 1
+                -interp(r)   for q = 2        ~r is the 14-bit complement of r
+                -interp(~r)  for q = 3
+
+The phase starts at 0 for local sample 0. The accumulator advances by 2 * ``fcw`` per clock and gives
+``p0 = acc`` and ``p1 = acc + fcw`` for the two samples of the pair, so its loop holds one 32-bit adder. The tuned
+frequency is ``fcw`` * 240 MHz / 2^32, a step of about 0.056 Hz.
+
+Mixer
+-----
+
+With *x* the selected stream's 8-bit sample:
+
+::
+
+   I = sat14(floor((x * cos + 256) / 512))
+   Q = sat14(floor((-(x * sin) + 256) / 512))
+
+This multiplies by exp(-j phase), so an input tone at the tuned frequency moves to 0 Hz. Saturation is reached
+only for x = -128 at full-scale sine or cosine.
+
+CIC
+---
+
+::
+
+   i1[m] = i1[m-1] + I[m]     i2[m] = i2[m-1] + i1[m]     i3, i4 likewise      all start at 0
+   v[k]  = i4[k*R + R - 1]                                                    k = 0, 1, 2, ...
+   c1[k] = v[k] - v[k-1]      c2[k] = c1[k] - c1[k-1]     c3, c4 likewise      v[-1] = c1..c3[-1] = 0
+   y[k]  = c4[k]
+   u[k]  = sat18(y[k] >>> s)     s = min(cic_shift, 20)
+
+Integrators and combs are 38 bits wide and wrap. The Q rail is the same. The width is 14 + 4 * log2(64) = 38
+bits, so the comb output is exact for every R up to 64 even though the integrators wrap. The CIC gain is R^4, and
+a 14-bit input fits 18 bits after the shift when s >= ceil(4 * log2(R)) - 4, which is 4 at R = 4 and 20 at R = 64.
+
+Each integrator takes two samples per clock as ``acc <= acc + (x0 + x1)``, with the pair sum formed one stage
+earlier and the value after ``x0`` passed on to the next stage. Only one 38-bit adder sits in each loop, which
+pipelining cannot open. The decimation instant can fall on either sample of a pair when R is odd.
+
+Half-band filter
+----------------
+
+::
+
+   N = HB_TAPS = 4K - 1          centre c = (N - 1) / 2
+   h[i] = h[N-1-i]               h[c] = 65536          h[c +- 2j] = 0 for j >= 1, all other taps nonzero
+   z[j] = sum over i = 0 .. N-1 of h[i] * u[2j + 1 - i]       u[negative] = 0,   j = 0, 1, 2, ...
+
+``z`` is kept at full precision. Because the centre tap is 2^16 and the other taps add up to about the same, the
+DC gain is about 2^17. Of the N taps, K distinct nonzero values remain besides the centre, so the filter needs K
+multipliers per rail when symmetric inputs are added first. Its input runs at 2/R samples per clock per rail,
+at most 0.5, so products can be shared over two clocks or more.
+
+The coefficients are data of this specification. The project's half-band design script writes them into the
+generated package ``hb_coeff_pkg``, which gives ``HB_TAPS_DEFAULT`` (the chosen length, the partition's parameter
+default) and the constant function ``hb_coeff(taps, i)`` for every length of the form 4K - 1 from 23 to 47. Each
+length is an ideal half-band response (cut-off at a quarter of the filter's input rate) under a Kaiser window,
+quantized with the centre tap at 65536. The design rule is a passband up to 0.20 and a stopband from 0.30 of the
+filter's input rate, and the script prints the stopband attenuation reached for each length. At R = 4 the
+passband is therefore +-12 MHz of a 30 MS/s complex output.
+
+``HB_TAPS`` is the partition's sizing parameter. Throughput does not depend on it. It is set after the first
+synthesis to the length that brings the partition nearest 20,000 cells, with 31 taps planned.
+
+.. csv-table::
+   :header: "HB_TAPS", "K", "Multipliers per rail", "Group delay (filter inputs)"
+   :widths: 20, 20, 30, 30
+
+   23, 6, 6, 11
+   27, 7, 7, 13
+   31, 8, 8, 15
+   35, 9, 9, 17
+   39, 10, 10, 19
+   43, 11, 11, 21
+   47, 12, 12, 23
+
+Packer
+------
+
+::
+
+   p = sat16(floor((z + 2^18) / 2^19))          for I and Q
+
+   word w:  [15:0]  = I of p[2w]       [31:16] = Q of p[2w]
+            [47:32] = I of p[2w+1]     [63:48] = Q of p[2w+1]
+
+The half-band gain of 2^17 and the division by 2^19 take the 18-bit CIC output to 16 bits. With ``cfg_pattern``
+at 1 the word is ``{chan_id[1:0], 30'd0, w[31:0]}``, where w counts the words since the channel's reset ended,
+from 0. The word cadence and the mark are the same as without the pattern.
+
+Trigger mark
+------------
+
+The trigger decision names a global sample t. The channel marks the half-band output whose filter centre is the
+first at or after that sample, so every channel marks the same instant whatever its decimation. With
+mt = t - n0:
+
+::
+
+   centre(j) = (2j + 2) * R - 1 - 2(R - 1) - R * (N - 1) / 2
+   j_mark    = the first j with centre(j) >= mt
+   out_mark  = 1 on word floor(j_mark / 2),   out_mark_pos = j_mark mod 2
+
+The term 2(R - 1) is the CIC's group delay and R(N - 1)/2 the half-band's, both in ADC samples. At N = 31 they
+add to 66 samples (33 clocks) at R = 4 and 1,086 samples (543 clocks) at R = 64. Carrying the mark beside its
+sample instead would place it that many samples early, which at R = 4 and R = 64 puts two channels' marks over
+1,000 samples apart. The mark travels as a countdown, and at most one is in flight in a channel because the
+trigger rearms only after every channel has closed its segment.
+
+The partition sees the decision on ``trig_valid`` and ``trig_pos`` four cycles after the pair stood on its ADC
+pins (BURGAS-DDC Interface, section Partition timing).
+
+
+Trigger
+=======
+
+The trigger judges both samples of each pair of its source stream in every clock, the earlier first, and makes at
+most one decision per pair, holdoff and rearm included. It uses the shadow settings ``enable``, ``source``,
+``mode``, the level L (signed), hysteresis H (unsigned), window bounds Wl and Wh (signed) and the holdoff HO.
+
+::
+
+   rising:   below[n]  = 1 if x[n] <= L - H,  0 if x[n] >= L,  else below[n-1]
+             event[n]  = below[n-1] and x[n] >= L
+   falling:  above[n]  = 1 if x[n] >= L + H,  0 if x[n] <= L,  else above[n-1]
+             event[n]  = above[n-1] and x[n] <= L
+   enter:    inside[n] = Wl <= x[n] <= Wh
+             event[n]  = not inside[n-1] and inside[n]
+   leave:    event[n]  = inside[n-1] and not inside[n]
+
+L - H and L + H are formed in 10-bit signed arithmetic, so they never wrap. The state bits are held at 0 while the
+trigger is disabled, start from 0 when an apply enables it, and run whether the trigger is armed or not. An apply
+that keeps the trigger enabled leaves them running. A forced trigger acts as an event on the earlier sample of the
+pair that the trigger judges in the command's action cycle.
+
+A decision is made at sample n when ``event[n]`` holds, the trigger is enabled and armed, and at least HO samples
+have passed since the sample of the previous decision. The holdoff is counted, not compared with the timestamp,
+so it is unaffected when the timestamp wraps. No holdoff is pending after reset or when the trigger is enabled. If
+both samples of a pair qualify, the earlier one decides. A decision disarms the trigger, adds 1 to
+``TRIG_COUNT`` and latches the timestamp of sample n in ``TRIG_TS``.
+
+A pair that has at least one event while the trigger is enabled and disarmed adds 1 to ``TRIG_REFUSED``. Events
+that an armed trigger ignores during holdoff are not counted.
+
+Capture readiness and rearm
+---------------------------
+
+The trigger is armed in every cycle in which it is enabled and capture is ready, from the first such cycle after
+an apply or a decision. Capture is ready when all of the following hold.
+
+* No decision is outstanding. A decision is outstanding until every channel that received it, that is every
+  channel whose ``rst_n`` was high when the decision reached its pins, has closed its segment of it or has been
+  disabled.
+* Every enabled channel is in RING with at least P words in its current slot.
+* No enabled channel is in POST.
+* The directory has at least one free entry for each enabled channel.
+
+With no channel enabled, capture is ready and decisions only latch the timestamp and count. Because the trigger
+waits for capture, one decision always gives one segment in every channel that received it, all with one
+timestamp. When the last of those channels closes its segment, ``IRQ_STATUS.seg_closed`` is set.
+
+The rule on outstanding decisions matters because a mark spends up to 543 clocks inside the filters at R = 64.
+During that time every channel is still in RING with its ring full, so without the rule the trigger could rearm
+and a second mark could enter a channel before the first has left it.
+
+Trigger latency
+---------------
+
+The ADC pins reach the registered decision in at most 5 clocks, so that all four channels close their segments on
+the same sample. The planned pipeline uses 4: the ADC input register, the compare, the qualification against armed
+and holdoff, and the decision register. The top delays the decision further so that each partition receives it
+with the four-cycle alignment above.
+
+
+Timestamp
+=========
+
+The timestamp is a 48-bit count of ADC samples that wraps. The pair taken by the ADC input register on the first
+edge at which the sample domain runs has timestamps 0 and 1, and each following pair adds 2 (BURGAS-DDC Interface,
+section Sample numbering and the timestamp). At 240 MS/s it wraps after about 13.6 days, which only the holdoff
+and software that compares timestamps need to allow for.
+
+
+Capture
+=======
+
+Each enabled channel owns a contiguous range of whole banks, set by ``bank_first`` and ``bank_count``. A word
+address is 13 bits wide, with the bank in bits 12:9 and the row in bits 8:0, and channel k's range runs from
+``bank_first`` * 512 to (``bank_first`` + ``bank_count``) * 512 - 1. The range is divided into slots of
+S = 2^``slot_log2`` words (16 to 512), so no slot straddles a bank. Slot i starts at ``bank_first`` * 512 + i * S,
+and there are ``bank_count`` * 512 / S slots. A segment is one slot's content: P pre-trigger words, the mark word
+and S - P - 1 post-trigger words, in time order.
+
+Each channel has one capture controller with three states.
+
+.. csv-table::
+   :header: "State", "Word from the channel", "Leaves when"
+   :widths: 10, 50, 40
+
+   "RING", "Written at slot base + wo. wo advances modulo S, and fill counts up to S.", "A word with ``out_mark`` arrives. It is written, its offset is kept, and the controller goes to POST with S - P - 1 words remaining, or closes at once if that is 0."
+   "POST", "Written as in RING. The remaining count falls by 1.", "The word that brings the count to 0 has been written. The segment closes."
+   "WAIT", "Not written. Counted in the channel's drop count.", "A slot of the channel is released. The controller goes to RING."
+
+When a channel starts, its controller begins in RING in slot 0 with no slot used, fill 0 and wo 0. On a close the
+controller writes the directory entry, counts one more used slot and moves to the next slot modulo the number of
+slots. It goes to RING with fill 0 and wo 0 if a slot is left, or to WAIT if all are used. The entry holds:
+
+::
+
+   start     = slot base + ((mark offset - P) mod S)      the oldest word of the segment
+   timestamp = timestamp of the decision's sample
+   channel   = k
+   mark_pos  = out_mark_pos of the mark word
+
+Capture readiness guarantees at least P words before the mark, so every word of a closed segment is fresh. A
+capture write is never refused or delayed. It reaches its bank a fixed number of cycles after the channel's word,
+because a bank is written only by the channel that owns it and capture goes ahead of readout at the bank.
+
+Note that a channel restarts in slot 0 with no slot used each time it is enabled. If entries of its earlier
+segments are still in the directory, their slots will be overwritten, and their later release must not take the
+new used count below 0. Software should therefore read out, and so release, a channel's segments before enabling
+it again. The same holds for a change of ``slot_log2``, because entries written under the old slot size are
+mapped with the new one.
+
+
+Directory
+=========
+
+The directory is a 64-entry ring in one ``dir_ram`` with a head (the oldest unreleased entry) and a count of 0 to
+64. Closes write entries at head + count in the order in which the segments close. Closes in the same cycle are
+written in channel order, one per cycle. Since a decision is never followed by another until its segments have
+closed, the entries of one trigger stand together, in close order rather than channel order, and the channel
+field tells them apart.
+
+The RAM is shared by three requesters with a fixed priority: capture writes, then readout mapping reads, then
+reads for the AXI directory window. A request that loses waits one cycle. Only the window can tell the order,
+and a window read of an entry written in the same cycle returns the new entry.
+
+
+Readout
+=======
+
+Program and indices
+-------------------
+
+A readout program has a start index ``RD_START`` (16-bit signed) and, for each level l from 0 (outer) to 4
+(inner), a bound B_l (16 bits, the iteration count minus 1) and a stride D_l (16-bit signed). It is latched from
+the staging registers when ``rd_start`` acts, so the staging registers can be rewritten while it runs. The loop
+counters follow the programmable loop engine of Talla, John and Burger, *Hardware Support to Reduce Overhead in
+Fine-Grain Media Codes* (Laboratory for Computer Architecture, The University of Texas at Austin), section 3.1,
+Loop support and Address generation, with bounds held as count minus 1, so that every value is a valid count and
+the loops always end, and with signed strides.
+
+::
+
+   counters c_l = 0 .. B_l, level 4 fastest
+   i = RD_START + sum over l of c_l * D_l         exact, 35 bits signed suffice for any register values
+   words in the program = product over l of (B_l + 1)
+
+The indices are logical. The bits of i above ``slot_log2`` select a directory entry k, counted from the head at
+the time the program started, and the bits below are the offset o in time order within that segment.
+
+::
+
+   k = i >> slot_log2          o = i & (S - 1)
+   e = (head at start + k) mod 64,  with start address A0
+   address = (A0 & ~(S - 1)) + ((A0 + o) mod S)
+
+So each segment is read from its oldest word and wraps inside its own slot, whatever its rotation.
+
+.. csv-table::
+   :header: "Index", "Action"
+   :widths: 30, 70
+
+   "i < 0 or k >= 64", "Error. The program stops without reading, and sends no ``rd_last``. ``RD_STATUS.error`` and ``IRQ_STATUS.rd_error`` are set."
+   "Entry k not yet written", "The generator waits until that entry is written."
+   "Otherwise", "The word at the mapped address is read and sent to the FIFO."
+
+When the read of offset S - 1 of relative entry k has left the bank, every entry from the head up to relative
+entry k is released. The head advances, the count falls, and each released entry's channel has one slot fewer in
+use. Entries are released only in order. A segment whose newest word (offset S - 1) is never read is therefore
+never released, and its channel will stop in WAIT once its slots are all held.
+
+The mapping prefetches the next directory entry, so crossing from one segment to the next costs no issue cycle
+in the common case. The generator issues up to one read per ``smp_clk`` while the FIFO has credit for it.
+
+``rd_done`` is raised when the last read has been issued, and ``rd_last`` travels with that word. ``rd_abort``
+stops the program. Words already read are still delivered, but ``rd_last`` is not sent.
+
+Examples
+--------
+
+With E channels enabled, each trigger leaves E consecutive entries. The following programs assume slot size S and
+that the program starts at the directory head.
+
+.. csv-table::
+   :header: "Purpose", "Program", "Words"
+   :widths: 30, 50, 20
+
+   "Every word of the next n segments", "B4 = S - 1, D4 = 1, B3 = n - 1, D3 = S, all other bounds 0", "n * S"
+   "2W + 1 words around each mark of n segments", "``RD_START`` = P - W, B4 = 2W, D4 = 1, B3 = n - 1, D3 = S", "n * (2W + 1)"
+   "Release n segments without reading them", "``RD_START`` = S - 1, B4 = n - 1, D4 = S", "n"
+
+The second program leaves its segments held because it does not read offset S - 1. The third releases them,
+reading one word of each.
+
+Readout FIFO
+------------
+
+The read return path writes each word into a 16-entry asynchronous FIFO. Its pointers cross between ``smp_clk``
+and ``rd_clk`` in Gray code through two-flop synchronizers, and nothing else crosses to ``rd_clk`` apart from the
+resets. The FIFO storage sits behind clock gates enabled by its writes. Reads in flight hold credit, so the FIFO
+never overflows. The readout sustains one word per ``rd_clk`` cycle while data are available and ``rd_ready`` is
+high.
+
+
+Pipeline and latencies
+======================
+
+.. csv-table::
+   :header: "From", "To", "Latency"
+   :widths: 35, 35, 30
+
+   "ADC pins", "ADC input register", "1 edge"
+   "ADC pins", "Registered trigger decision", "at most 5 clocks, 4 planned"
+   "Pair at a partition's ADC pins", "Its decision at the partition's trigger pins", "4 clocks"
+   "Action edge of an enabling apply", "Channel clock gate open", "0"
+   "Action edge of an enabling apply", "Channel ``rst_n`` high", "2 clocks"
+   "Channel ``rst_n`` high", "Top accepts the channel's words", "2 clocks"
+   "Trigger sample", "Its filter centre at the packer", "2(R - 1) + R(N - 1)/2 ADC samples"
+   "One word", "The next word of the same channel", "2R clocks"
+   "Readout read issue", "Word in the return register", "5 clocks"
+   "``rd_start``", "First ``rd_valid``", "about 0.1 us, estimated"
+   "``IRQ_STATUS`` change", "``irq``", "1 ``axi_clk`` cycle"
+
+The latency from a partition's ADC pins to its first output word and from a channel word to its bank are fixed
+for a given R but are not part of the interface. The bench and the model align words by their content and order.
+
+
+Floorplan and clocking
+======================
+
+Partition
+---------
+
+The partition's clock entry, ADC inputs, trigger inputs and write bus are on its north edge, toward the top's
+middle band and the banks. Its configuration, ``chan_id`` and scan ports are on its south edge. The north edge
+carries 103 signal pins and the south edge 57, so neither edge is crowded at a width near 1,050 um. Every data
+port meets a flop at the pin. The partition's constraints give 6.0 ns of each 8.333 ns cycle to the top for the
+wire between its registers and the partition, which leaves the rest for the pin-to-flop wire inside.
+
+The partition routes on Metal1 to Metal5. Its grid has Metal1 rails and Metal4 and Metal5 straps, and its supply
+pins are its Metal5 straps.
+
+Top
+---
+
+The top follows the data flow from west to east and from south to north.
+
+* A south band holds the AXI4-Lite slave and the registers, under the AXI4-Lite pins.
+* The four partitions stand in a row above it, ``u_chan0`` at the west to ``u_chan3`` at the east, with plain
+  channels of at most 40 um between them.
+* A middle band above the partitions holds the ADC input registers and the trigger at its west end, the crossbar
+  and capture control along its length, and the readout with its FIFO at its east end beside the ``rd_*`` pins.
+* The banks stand in three rows of four along the north edge, one column over each partition, so that channel k's
+  default banks 3k to 3k + 2 sit above it. Their pins face south, and each bank's interface flops sit in the
+  channel below it. The directory sits under the east column, beside the readout.
+* The gaps between bank columns carry the vertical buses, because the banks block Metal1 to Metal4.
+
+The ADC ports and ``smp_clk`` are on the west edge, where the deserializer is adjacent. The readout ports and
+``rd_clk`` are on the east edge, toward the bridge. The AXI4-Lite ports, ``irq``, ``axi_clk`` and the test ports
+are on the south edge. The top routes on Metal1 to TopMetal2.
+
+Clock distribution
+------------------
+
+``smp_clk`` enters on the west edge. Its trunk runs on Metal5 at double width to the die centre and branches
+symmetrically to each partition's clock entry and up the gaps between bank columns, with Metal4 drops and Metal5
+runs along the bank rows, all at double width. Each partition branch and the bank-row branch has its own clock gate
+at the root. The skew must stay under 0.7 ns and the insertion delay under 5.1 ns, both measured through the
+hierarchy, and the routed database must show every trunk on Metal4 or Metal5 at double width.
+
+Power grid and IR drop
+----------------------
+
+The top grid has Metal5, TopMetal1 and TopMetal2 straps. It joins each partition's Metal5 supply pins from
+TopMetal1, and crosses the banks' Metal4 supply pins with Metal5. The static IR drop must stay within 3% of the
+supply on each rail. A cell in a partition sees the drop of the top grid down to the partition's pins plus the
+drop of the partition's own grid, so the limit is split evenly: 1.5% in the partition and 1.5% at the top, about
+18 mV each at the 1.2 V nominal supply.
+
+
+Sizes and margins
+=================
+
+Figures marked as estimates rest on the planned cell counts or on typical use of the SRAM timing tables. They are
+replaced by measured figures, with the run that made them, as the layout progresses.
+
+Capture and readout rates
+-------------------------
+
+The heaviest capture is four channels at R = 4. Each channel takes 2 samples per clock and decimates by 8 in all,
+and a word holds two complex samples, so it writes 2 / 8 / 2 = 0.125 words per clock. The four channels write 0.5
+words per clock, or 60 M words/s. Readout drains one word per ``rd_clk`` cycle, 100 M words/s, which is 0.833
+words per ``smp_clk`` cycle, so capture never outruns readout. The sustained bench run must show at least 500
+captured words per 1000 ``smp_clk`` cycles, at least 1000 words per 1000 ``rd_clk`` cycles while closed segments
+are pending and ``rd_ready`` is high, and no dropped word.
+
+Bank service
+------------
+
+A bank is written only by its own channel, which delivers at most one word every 8 clocks. Readout reads,
+which yield to capture, therefore get at least 7 of every 8 cycles of any bank: 0.875 reads per clock or
+105 M words/s, above the 100 M words/s that readout needs.
+
+Readout FIFO depth
+------------------
+
+A FIFO entry freed on ``rd_clk`` can be refilled only after its read pointer has crossed to ``smp_clk``, a new
+read has passed through the memory, and the write pointer has crossed back.
+
+.. csv-table::
+   :header: "Step", "Shortest", "Longest"
+   :widths: 60, 20, 20
+
+   "Read issue, bank interface flop, SRAM, pin flop, return register (5 ``smp_clk``)", "41.7 ns", "41.7 ns"
+   "Write pointer through two flops on ``rd_clk``", "10 ns", "20 ns"
+   "Pop into the output register (1 ``rd_clk``)", "10 ns", "10 ns"
+   "Read pointer through two flops on ``smp_clk``", "8.3 ns", "16.7 ns"
+   "Wait for the next issue edge", "0 ns", "8.3 ns"
+   "Credit loop", "70 ns", "97 ns"
+
+At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are needed. Eight entries would fall short of
+100 M words/s whenever the loop is longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop, which also covers bank cycles lost
+to capture.
+
+Bank and directory read access
+------------------------------
+
+The usable cycle is 8.333 - 0.25 = 8.083 ns. The SRAM Liberty at the slow corner gives the clock-to-``A_DOUT``
+delay below for clock transitions up to the 0.35 ns limit and a load of 10 fF. The late cell derate of ``func``
+(1.11) applies to it.
+
+.. csv-table::
+   :header: "Macro", "Liberty", "Derated", "Left of 8.083 ns", "After scan-flop setup"
+   :widths: 16, 16, 16, 26, 26
+
+   "512 x 64 bank", "6.53 ns", "7.25 ns", "0.83 ns", "about 0.5 ns"
+   "64 x 64 directory", "5.29 ns", "5.87 ns", "2.21 ns", "about 1.9 ns"
+
+The setup of the kit's scan flop at the slow corner is about 0.3 ns for these slews. The table's largest entries
+(6.73 ns and 5.46 ns, at a 0.6 ns clock transition) would leave 0.61 and 2.02 ns before setup. With about 0.5 ns
+left, ``A_DOUT`` of a bank must go straight into a flop at the macro's pins, and the bank's clock must arrive
+with little skew to that flop. These figures are estimates until the banks are placed.
+
+Trigger latency
+---------------
+
+Four stages of about one clock each (input register, compare, qualification, decision) give 4 clocks against the
+limit of 5. The compare of an 8-bit sample with two 10-bit thresholds and the 32-bit holdoff count each fit one
+stage.
+
+Clock tree
+----------
+
+.. csv-table::
+   :header: "Segment", "Estimated insertion delay"
+   :widths: 70, 30
+
+   "Root buffer and root clock gate", "0.3 ns"
+   "Trunk, about 3.9 mm of double-width Metal5 from the west edge to the farthest partition entry, repeated", "1.3 ns"
+   "Tree inside a partition, about 4,000 sinks", "1.2 to 1.8 ns"
+   "Total, against 5.1 ns", "2.8 to 3.4 ns"
+
+The symmetric branches from the die centre keep the skew between partitions small. The bank rows are the shortest
+branch and take the remaining delay in their own tree. These figures are estimates until the clock tree is built.
+
+Clock gating
+------------
+
+At least 90% of the flops must sit behind clock gates. The counts below are estimates from the planned cell
+counts.
+
+.. csv-table::
+   :header: "Flop group", "Flops", "Gate"
+   :widths: 50, 20, 30
+
+   "Four partitions", "16,000", "Root gate per partition"
+   "Bank interface flops", "1,800", "Bank-row root gate"
+   "Readout FIFO storage, 16 x 65", "1,040", "Gates enabled by the writes"
+   "Staging and shadow configuration", "770", "Gates enabled by the writes and the apply"
+   "Top control: ADC input, trigger, timestamp, AXI slave, capture and readout control, synchronizers", "1,700", "None"
+   "Total", "21,300", "19,600 gated, about 92%"
+
+The root gates on the partitions and bank rows alone cover about 84% of this count, and the plan's own total of
+19,887 flops gave 89.6%, below the bar in both cases, which is why the FIFO storage and the configuration
+registers are gated too. The margin of about 2% is thin. If the measured figure is short, the readout program
+latch, ``CHk_START`` and the trigger timestamp latch (about 350 flops, all loaded by enables) are the next
+candidates. The gating check on the routed netlist gives the measured figure.
+
+Idle power
+----------
+
+Idle means every channel disabled and the trigger armed. The partition and bank-row gates are then closed, the
+FIFO and configuration gates stay closed, and only the top's control flops (about 8% of all flops) are clocked.
+Of those, only the ADC input register, the trigger compare and the timestamp switch every cycle. Idle
+standard-cell power must be at most 15% of the sustained-capture figure. The estimate is well below that, and the
+idle-power script measures it from the idle and workload bench runs.
+
+Outlines
+--------
+
+.. csv-table::
+   :header: "Level", "Instance area", "Core area", "Outline"
+   :widths: 16, 44, 20, 20
+
+   "Partition", "20,000 cells with about 4,000 scan flops, 0.40 mm2", "0.40 / 0.58 = 0.69 mm2", "core 1,020 x 680 um, die about 1,050 x 700 um"
+   "Top", "4 partitions 2.94 mm2, 12 banks of 784.48 x 191.34 um 1.80 mm2, directory of 784.48 x 64.36 um 0.05 mm2, own cells 0.33 mm2, in all 5.12 mm2", "5.12 / 0.52 = 9.85 mm2", "about 4,440 x 2,220 um"
+
+With the given aspect ratios, a 3:2 core of 0.69 mm2 is 1,017 by 678 um, and a 2:1 core of 9.85 mm2 is
+4,438 by 2,219 um. Four bank columns of 784.48 um leave about 1,300 um of the top's width for the gaps between
+them, and the four partitions with three 40 um channels take 4,320 um. The three bank rows take 574 um of the
+height. These are estimates. The outlines are set again from the synthesized areas, and the figures that set
+them are recorded with the run that made them.
+
+
+Verification
+============
+
+A bit-exact model of the channel chain, the trigger, capture, the directory and readout is written from this
+specification. The self-checking top-level testbench checks the design at its ports against that model, and
+checks each partition where it stands in the top. Its runs are the sustained workload, idle, each reset alone in
+mid-traffic followed by an access in the first cycle after the reset ends, and one case for each serious and
+moderate finding of the design review. The review's table names the run that covers each finding.
+
+The project's own scripts measure what the sign-off command does not: flat timing through the hierarchy, clock
+skew and insertion delay, utilization, trunk layers and widths, idle power and clock-gate coverage, and the scan
+shift through every chain.
