@@ -16,6 +16,8 @@ module command_bridge #(
     logic [COMMANDS-1:0] command_pending;
     logic                toggle_seen;
     logic                axi_phase;
+    logic [EVENTS-1:0]   event_offered;
+    logic [EVENTS-1:0]   event_taken;
 
     // register side
     always_ff @(posedge axi_clk or negedge axi_rst_n) begin
@@ -32,17 +34,28 @@ module command_bridge #(
     assign axi_phase = (toggle_seen == axi_toggle);
 
     // A command is taken in the first sample cycle of its axi_clk cycle, so the strobe is high for
-    // exactly the second one and acts on the edge shared with axi_clk. An event is held until the
-    // register side has sampled it on such an edge.
+    // exactly the second one and acts on the edge shared with axi_clk.
     always_ff @(posedge smp_clk or negedge smp_rst_n) begin
         if (!smp_rst_n) begin
             toggle_seen <= 1'b0;
             command_strobe <= '0;
-            event_hold <= '0;
         end else begin
             toggle_seen <= axi_toggle;
             command_strobe <= command_pending & {COMMANDS{!axi_phase}};
-            event_hold <= (event_hold & {EVENTS{!axi_phase}}) | event_pulse;
+        end
+    end
+
+    // An event is held until the register side has sampled it. The toggle moves only on edges at
+    // which that side runs, so events stay held through its reset and are posted after it.
+    assign event_taken = (toggle_seen != axi_toggle) ? event_offered : '0;
+
+    always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+        if (!smp_rst_n) begin
+            event_offered <= '0;
+            event_hold <= '0;
+        end else begin
+            event_offered <= event_hold;
+            event_hold <= (event_hold & ~event_taken) | event_pulse;
         end
     end
 

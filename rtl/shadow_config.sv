@@ -43,8 +43,8 @@ module shadow_config (
     output logic [15:0]  cfg_bank_count,
 
     output logic [3:0]   chan_enable_next,
-    output logic         apply_accept,
     output logic         apply_refused,
+    output logic         trig_start,
     output logic         apply_error
 );
 
@@ -59,6 +59,7 @@ module shadow_config (
     logic       pre_too_long;
     logic       refuse;
     logic       refuse_q;
+    logic       apply_accept;
 
     for (genvar k = 0; k < 4; k++) begin : gen_range
         logic [3:0] first;
@@ -70,7 +71,7 @@ module shadow_config (
         assign range_moved[k] = cfg_chan_enable[k] && stage_chan_enable[k]
             && ((first != cfg_bank_first[4*k +: 4]) || (count != cfg_bank_count[4*k +: 4]));
         assign range_outside[k] = stage_chan_enable[k] && (range_end[k] > 5'd12);
-        assign count_zero[k] = (count == 4'd0);
+        assign count_zero[k] = stage_chan_enable[k] && (count == 4'd0);
     end
 
     for (genvar p = 0; p < 6; p++) begin : gen_overlap
@@ -101,6 +102,7 @@ module shadow_config (
     assign apply_accept = apply && !refuse_q;
     assign apply_refused = apply && refuse_q;
     assign chan_enable_next = apply_accept ? stage_chan_enable : cfg_chan_enable;
+    assign trig_start = apply_accept && stage_trig_enable && !cfg_trig_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)

@@ -14,7 +14,7 @@ module trigger_unit #(
     input  logic [7:0]  window_low,
     input  logic [7:0]  window_high,
     input  logic [31:0] holdoff,
-    input  logic        apply,
+    input  logic        start,
     input  logic        force_event,
     input  logic        capture_ready,
     output logic        trig_valid,
@@ -55,7 +55,6 @@ module trigger_unit #(
     logic [1:0] set_q;
     logic [1:0] clear_q;
     logic [1:0] condition_q;
-    logic       force_q;
 
     for (genvar i = 0; i < 2; i++) begin : gen_compare
         logic signed [9:0] x;
@@ -95,12 +94,10 @@ module trigger_unit #(
             set_q <= '0;
             clear_q <= '0;
             condition_q <= '0;
-            force_q <= 1'b0;
         end else begin
             set_q <= set_next;
             clear_q <= clear_next;
             condition_q <= condition_next;
-            force_q <= force_event;
         end
     end
 
@@ -117,7 +114,7 @@ module trigger_unit #(
     assign state_middle = set_q[0] || (!clear_q[0] && state_q);
     assign state_next = set_q[1] || (!clear_q[1] && state_middle);
     assign invert = (mode == MODE_ENTER);
-    assign event_next[0] = ((state_q ^ invert) && condition_q[0]) || force_q;
+    assign event_next[0] = (state_q ^ invert) && condition_q[0];
     assign event_next[1] = (state_middle ^ invert) && condition_q[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -125,7 +122,7 @@ module trigger_unit #(
             state_q <= 1'b0;
             event_q <= '0;
         end else begin
-            state_q <= apply ? 1'b0 : state_next;
+            state_q <= start ? 1'b0 : state_next;
             event_q <= event_next;
         end
     end
@@ -147,11 +144,15 @@ module trigger_unit #(
     logic        holdoff_le2;
     logic        holdoff_le3;
 
-    assign hit_early = event_q[0] && allow_early;
+    // a forced event stands for the earlier sample of the pair judged in the command's cycle
+    logic event_early;
+
+    assign event_early = event_q[0] || force_event;
+    assign hit_early = event_early && allow_early;
     assign hit_late = event_q[1] && allow_late;
     assign decision = enable && armed && (hit_early || hit_late);
     assign position = !hit_early;
-    assign refused = enable && !armed && (event_q[0] || event_q[1]);
+    assign refused = enable && !armed && (event_early || event_q[1]);
 
     assign holdoff_le1 = (holdoff <= 32'd1);
     assign holdoff_le2 = (holdoff <= 32'd2);
@@ -176,7 +177,7 @@ module trigger_unit #(
             holdoff_left <= '0;
             allow_early <= 1'b1;
             allow_late <= 1'b1;
-        end else if (apply) begin
+        end else if (start) begin
             holdoff_left <= '0;
             allow_early <= 1'b1;
             allow_late <= 1'b1;
@@ -199,12 +200,12 @@ module trigger_unit #(
 
     // arming
     // capture_ready is a registered view of the capture state, so it is ignored for REARM_DELAY
-    // cycles after a decision or an apply until it reflects them
+    // cycles after a decision or an enable until it reflects them
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
             rearm_wait <= 2'(REARM_DELAY);
-        end else if (!enable || apply || decision) begin
+        end else if (!enable || decision) begin
             armed <= 1'b0;
             rearm_wait <= 2'(REARM_DELAY);
         end else begin
