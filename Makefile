@@ -1,0 +1,36 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIGNOFF_DIR := /opt/signoff
+STAMP := flow/common/stamp.sh
+EMPTY :=
+SPACE := $(EMPTY) $(EMPTY)
+COMMA := ,
+OPENROAD := openroad -no_init -no_splash -exit
+PICTURE_CMD := $(OPENROAD)
+THREADS ?= 4
+
+include tools/tools.mk
+-include tools/sim.mk
+include flow/ddc_channel/level.mk
+-include flow/burgas_ddc/level.mk
+
+.PHONY: all ci ci-burgas_ddc-design ci-burgas_ddc-early FORCE
+all: ddc_channel
+
+# checks on every landing
+ci: ddc_channel-signoff-design ddc_channel-place ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
+	ddc_channel-early ci-burgas_ddc-design ci-burgas_ddc-early
+
+# the top is judged on its synthesized netlist, which CI does not place
+ci-burgas_ddc-design: THREADS := 4
+ci-burgas_ddc-design:
+	signoff run signoff/burgas_ddc.toml -j $(THREADS) --only lock,design,bench --out build/burgas_ddc/signoff-design
+
+ci-burgas_ddc-early: THREADS := 4
+ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v
+	signoff run signoff/burgas_ddc.toml -j $(THREADS) --early $< --out build/burgas_ddc/signoff-early

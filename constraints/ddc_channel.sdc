@@ -1,0 +1,43 @@
+source /opt/signoff/sdc.tcl
+
+# sample clock
+create_clock -name smp_clk -period 8.333 [get_ports smp_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks smp_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
+
+# scan held off in functional modes
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# design rules
+set_max_transition 0.6 [current_design]
+set_max_transition -clock_path 0.35 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# port budgets
+# Every data port meets a flop at the pin, so 6.0 ns of each 8.333 ns cycle is left
+# to the top for the wires between its registers and this partition. The reset gets
+# 5.0 ns because it spreads over every flop of the partition.
+set outside [at_mean_arrival smp_clk]
+set data_inputs [get_ports {adc0_data* adc1_data* trig_valid trig_pos chan_id* cfg_*}]
+set_input_delay {*}$outside -max 6.0 $data_inputs
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_output_delay {*}$outside -max 6.0 [get_ports out_*]
+set_output_delay {*}$outside -min 0.0 [get_ports out_*]
+
+# scan ports in functional mode
+# The kit's scan flops check setup on their scan data pins whatever scan enable
+# holds, so the chains' ends keep the data budget here too.
+set_input_delay {*}$outside -max 6.0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

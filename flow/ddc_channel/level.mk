@@ -1,0 +1,118 @@
+CHAN := build/ddc_channel
+CHAN_REAL = $(realpath $(CHAN))
+CHAN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ddc_channel.json'))['files']))")
+CHAN_SDC := constraints/ddc_channel.sdc constraints/ddc_channel_aging.sdc
+CHAN_STAGES := synth floorplan pdn scan place views
+
+$(CHAN)/%: THREADS := 6
+ddc_channel-%: THREADS := 6
+
+.PHONY: ddc_channel $(addprefix ddc_channel-,$(CHAN_STAGES) equiv check early signoff-design)
+ddc_channel: ddc_channel-place ddc_channel-views
+ddc_channel-synth: $(CHAN)/synth/ddc_channel.v
+ddc_channel-floorplan: $(CHAN)/floorplan/ddc_channel.odb
+ddc_channel-pdn: $(CHAN)/pdn/ddc_channel.odb
+ddc_channel-scan: $(CHAN)/scan/ddc_channel.odb
+ddc_channel-place: $(CHAN)/place/ddc_channel.odb
+ddc_channel-views: $(CHAN)/views/ddc_channel.lef
+
+# synthesis
+$(CHAN)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ "$(SYNTH_CMD) $(TOOL_VERSIONS)" $(CHAN_RTL) $(CHAN_SDC) tools/synth.tcl
+
+$(CHAN)/synth/ddc_channel.v: $(CHAN)/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/hints $@
+	SYNTH_TOP=ddc_channel SYNTH_FILES="$(CHAN_RTL)" SYNTH_SDC="$(CHAN_SDC)" SYNTH_OUT=$(@D) \
+	SYNTH_LIBS=$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	SYNTH_LEFS=$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(SYNTH_CMD) > $(@D)/synth.log 2>&1
+
+# floorplan, grid, scan swap, placement
+$(CHAN)/floorplan/inputs.sha: $(CHAN)/synth/ddc_channel.v FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/ddc_channel/floorplan.tcl flow/common/platform.tcl
+
+$(CHAN)/floorplan/ddc_channel.odb: $(CHAN)/floorplan/inputs.sha
+	rm -f $@
+	FLOW_NETLIST=$(CHAN)/synth/ddc_channel.v FLOW_OUT=$(@D) \
+	$(PNR_CMD) flow/ddc_channel/floorplan.tcl > $(@D)/floorplan.log 2>&1
+
+$(CHAN)/pdn/inputs.sha: $(CHAN)/floorplan/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/ddc_channel/pdn.tcl flow/common/platform.tcl
+
+$(CHAN)/pdn/ddc_channel.odb: $(CHAN)/pdn/inputs.sha
+	rm -f $@
+	FLOW_IN=$(CHAN)/floorplan/ddc_channel.odb FLOW_OUT=$(@D) \
+	$(PNR_CMD) flow/ddc_channel/pdn.tcl > $(@D)/pdn.log 2>&1
+
+$(CHAN)/scan/inputs.sha: $(CHAN)/pdn/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/ddc_channel/scan.tcl flow/common/scan.tcl flow/common/platform.tcl
+
+$(CHAN)/scan/ddc_channel.odb: $(CHAN)/scan/inputs.sha
+	rm -f $@
+	FLOW_IN=$(CHAN)/pdn/ddc_channel.odb FLOW_OUT=$(@D) \
+	$(PNR_CMD) flow/ddc_channel/scan.tcl > $(@D)/scan.log 2>&1
+
+$(CHAN)/place/inputs.sha: $(CHAN)/scan/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/place.tcl \
+		flow/common/scan.tcl flow/common/checks.tcl flow/common/platform.tcl
+
+$(CHAN)/place/ddc_channel.odb: $(CHAN)/place/inputs.sha
+	rm -f $@
+	FLOW_IN=$(CHAN)/scan/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" \
+	$(PNR_CMD) flow/ddc_channel/place.tcl > $(@D)/place.log 2>&1
+
+# abstract and timing views for the top
+$(CHAN)/views/inputs.sha: $(CHAN)/place/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< constraints/ddc_channel.sdc flow/ddc_channel/views.tcl flow/common/platform.tcl
+
+$(CHAN)/views/ddc_channel.lef: $(CHAN)/views/inputs.sha
+	rm -f $(@D)/*.lef $(@D)/*.lib
+	for corner in fast typ slow; do \
+		FLOW_CORNER=$$corner FLOW_IN=$(CHAN)/place/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC=constraints/ddc_channel.sdc \
+		$(PNR_CMD) flow/ddc_channel/views.tcl > $(@D)/views_$$corner.log 2>&1; \
+	done
+
+# equivalence of the placed netlist with the RTL
+$(CHAN)/equiv/inputs.sha: $(CHAN)/place/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(EQUIV_CMD) $(TOOL_VERSIONS)" $< $(CHAN_RTL) flow/common/equiv_netlist.tcl
+
+$(CHAN)/equiv/report.json: $(CHAN)/equiv/inputs.sha
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	$(call equiv_reference,ddc_channel,$(CHAN_REAL)/equiv/in/ref.v,scan_out,$(CHAN_RTL)) > $(@D)/reference.log 2>&1
+	FLOW_IN=$(CHAN)/place/ddc_channel.odb FLOW_OUT=$(CHAN_REAL)/equiv/in/net.v FLOW_REMOVE_PORTS='scan_out*' \
+	$(PNR_CMD) flow/common/equiv_netlist.tcl > $(@D)/netlist.log 2>&1
+	cp -r $(CHAN)/synth/stages $(@D)/in/stages
+	$(call equiv_job,$(CHAN_REAL)/equiv,ddc_channel,'smp_clk',scan_en: 0)
+	cd $(CHAN_REAL)/equiv && $(EQUIV_CMD) > equiv.log 2>&1
+
+ddc_channel-equiv: $(CHAN)/equiv/report.json
+
+# floorplan and scan targets
+CHAN_TARGETS = CHECK_UTILIZATION=58 CHECK_ASPECT=1.5 \
+	CHECK_NORTH="smp_clk rst_n adc0_data* adc1_data* trig_* out_*" \
+	CHECK_SOUTH="chan_id* cfg_* test_mode scan_*" \
+	CHECK_SUPPLY_LAYER=Metal5 CHECK_TOP_LAYER=Metal5 CHECK_FLOW=flow/ddc_channel \
+	CHECK_MACROS_COUNT=0 CHECK_MACRO_ORIENT=R0 \
+	CHECK_CHAINS=4 CHECK_SCAN_IN=scan_in CHECK_SCAN_OUT=scan_out CHECK_SCAN_ENABLE=scan_en
+
+$(CHAN)/check/report.txt: $(CHAN)/scan/ddc_channel.odb $(CHAN)/place/ddc_channel.odb scripts/check_floorplan.tcl flow/ddc_channel/place.tcl
+	mkdir -p $(@D)
+	$(CHAN_TARGETS) CHECK_STAGE=start CHECK_DEF=$(CHAN)/scan/ddc_channel.def $(OPENROAD) scripts/check_floorplan.tcl > $(@D)/start.log 2>&1
+	$(CHAN_TARGETS) CHECK_STAGE=placed CHECK_DEF=$(CHAN)/place/ddc_channel.def $(OPENROAD) scripts/check_floorplan.tcl > $(@D)/placed.log 2>&1
+	grep -h "^pass\|^FAIL" $(@D)/start.log $(@D)/placed.log > $@
+
+ddc_channel-check: $(CHAN)/check/report.txt
+	cat $<
+
+# the check must fail on a layout that misses its targets
+ddc_channel-check-cases: $(CHAN)/place/ddc_channel.odb
+	$(CHAN_TARGETS) CHECK_DEF=$(CHAN)/place/ddc_channel.def OPENROAD="$(OPENROAD)" WORK=$(CHAN)/check/cases \
+		tests/cases/check_floorplan_misses.sh
+
+# sign-off configuration, design and bench, and constraints before routing
+ddc_channel-signoff-design:
+	signoff run signoff/ddc_channel.toml -j $(THREADS) --only lock,design,bench --out build/ddc_channel/signoff-design
+
+ddc_channel-early: $(CHAN)/place/ddc_channel.odb
+	signoff run signoff/ddc_channel.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early

@@ -1,0 +1,48 @@
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/common/checks.tcl
+read_db $::env(FLOW_IN)
+
+read_constraints $::env(FLOW_SDC)
+source $orfs_platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# global placement
+global_placement -timing_driven -density 0.68
+
+# scan chains
+set lengths [stitch_scan_chains 4 scan_in scan_out 20.0]
+puts "scan: chains of [join $lengths {, }] flops"
+
+# repair and legalize
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+
+# checks
+estimate_parasitics -placement
+check_constraints
+check_supplies
+check_macros
+
+# reports
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
+report_design_area > $reports/area.rpt
+set summary [open $reports/summary.txt w]
+puts $summary "wns [format %.3f [worst_slack -max]]"
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+puts $summary "hold [format %.3f [worst_slack -min]]"
+puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
+puts $summary "area [format %.1f [rsz::design_area]]"
+close $summary
+puts [read [open $reports/summary.txt]]
+
+write_db $::env(FLOW_OUT)/ddc_channel.odb
+write_def $::env(FLOW_OUT)/ddc_channel.def
+write_verilog $::env(FLOW_OUT)/ddc_channel.v

@@ -1,0 +1,25 @@
+include = "signoff/ddc_channel.limits.toml"
+design = "designs/ddc_channel.json"
+
+[files]
+synth = "build/ddc_channel/synth/ddc_channel.v"
+def = "build/ddc_channel/place/ddc_channel.def"
+gds = "build/ddc_channel/final/ddc_channel.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ddc_channel.sdc", "constraints/ddc_channel_aging.sdc"]
+
+[[mode]]
+name = "func_bol"
+sdc = ["constraints/ddc_channel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ddc_channel_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after placement"
