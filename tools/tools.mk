@@ -38,3 +38,9 @@ equiv_job = printf '%s\n' \
 	"budget_wall_s: 1800" \
 	"threads: $(THREADS)" $(EQUIV_EXTRA) > $(1)/job.yaml
 EQUIV_CMD = eqcheck --config job.yaml
+
+.PHONY: tools-installed
+tools-installed:
+	@for command in gatesyn laypnr eqcheck poppy; do \
+		command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
+	done
