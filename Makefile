@@ -4,6 +4,9 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIGNOFF_DIR := /opt/signoff
 STAMP := flow/common/stamp.sh

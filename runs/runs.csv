@@ -1,0 +1,1 @@
+level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
