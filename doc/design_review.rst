@@ -45,5 +45,5 @@ architecture.
    :widths: 5, 30, 9, 30, 26
 
    S1, "Capture readiness judged by channel states alone stays true after a decision, because at R = 64 the mark spends up to 543 clocks in the filters while every channel is still in RING with its ring full. The trigger rearms at once and a second mark can enter a channel before the first has left. A channel that starts within four cycles of a decision never receives it, so a rule that waits for every enabled channel to close would never rearm.", serious, "A decision stays outstanding, and capture is not ready, until every channel that received it has closed its segment or been disabled.", "Review case for trigger pacing, which must show one entry per channel and trigger and a refused count while marks are in flight."
-   S2, "Holdoff judged as n >= n_last + HO on the 48-bit timestamp either skips the holdoff or blocks the trigger for 13.6 days when the sum wraps, which happens about every two weeks of continuous use.", moderate, "The holdoff is counted in samples from the decision and never compared with the timestamp.", "Holdoff cases of the trigger pacing run. No run reaches the timestamp wrap, which stays unchecked by simulation."
+   S2, "Holdoff judged as n >= n_last + HO on the 48-bit timestamp either skips the holdoff or blocks the trigger for 13.6 days when the sum crosses the wrap. A decision within HO samples of the wrap, once every 13.6 days of running, is enough.", moderate, "The holdoff is counted in samples from the decision and never compared with the timestamp.", "Holdoff cases of the trigger pacing run. No run reaches the timestamp wrap, which stays unchecked by simulation."
    S3, "A channel disabled and enabled again starts in slot 0 with no slot used while the directory may still hold its earlier segments. Their slots are overwritten, and their later release lowers the new used count.", moderate, "None in hardware. The specification requires software to read out a channel's segments before enabling it again, and the used count must not fall below 0.", "Not covered. Listed as an open weakness."

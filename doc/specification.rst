@@ -432,8 +432,13 @@ the loops always end, and with signed strides.
 ::
 
    counters c_l = 0 .. B_l, level 4 fastest
-   i = RD_START + sum over l of c_l * D_l         exact, 35 bits signed suffice for any register values
+   i = RD_START + sum over l of c_l * D_l
    words in the program = product over l of (B_l + 1)
+
+The index is formed exactly. Because the program stops at the first index outside the memory, each new index is
+the last valid one plus one stride minus the span of the inner levels just completed, and both of those lie within
+2^15 of zero. Every index formed is therefore within 2^17 of zero, and 24-bit signed arithmetic holds it, even
+where products such as B_4 * D_4 would need 35 bits.
 
 The indices are logical. The bits of i above ``slot_log2`` select a directory entry k, counted from the head at
 the time the program started, and the bits below are the offset o in time order within that segment.
