@@ -120,7 +120,7 @@ is in reset.
 * ``smp_rst_n`` resets every ``smp_clk`` flop, the shadow copy included, and with it the FIFO write side.
 * The two sides of the readout FIFO are reset together. Each side takes its own domain's reset or the other
   side's, brought in through a reset synchronizer, and ``rd_valid`` stays low until both sides are out of reset.
-  A program being read is abandoned and reported.
+  A readout program in progress is abandoned and reported.
 * A disabled channel is held in reset. Its reset is released two cycles after its clock gate opens, and the top
   ignores the channel's outputs for two more, so no word or mark from before the disable reaches the memory.
 
@@ -438,7 +438,7 @@ the loops always end, and with signed strides.
 The index is formed exactly. Because the program stops at the first index outside the memory, each new index is
 the last valid one plus one stride minus the span of the inner levels just completed, and both of those lie within
 2^15 of zero. Every index formed is therefore within 2^17 of zero, and 24-bit signed arithmetic holds it, even
-where products such as B_4 * D_4 would need 35 bits.
+where the sum of the products B_l * D_l would need 35 bits.
 
 The indices are logical. The bits of i above ``slot_log2`` select a directory entry k, counted from the head at
 the time the program started, and the bits below are the offset o in time order within that segment.
@@ -482,10 +482,9 @@ that the program starts at the directory head.
 
    "Every word of the next n segments", "B4 = S - 1, D4 = 1, B3 = n - 1, D3 = S, all other bounds 0", "n * S"
    "2W + 1 words around each mark of n segments", "``RD_START`` = P - W, B4 = 2W, D4 = 1, B3 = n - 1, D3 = S", "n * (2W + 1)"
-   "Release n segments without reading them", "``RD_START`` = S - 1, B4 = n - 1, D4 = S", "n"
+   "Release n segments, reading one word of each", "``RD_START`` = S - 1, B4 = n - 1, D4 = S", "n"
 
-The second program leaves its segments held because it does not read offset S - 1. The third releases them,
-reading one word of each.
+The second program leaves its segments held because it does not read offset S - 1. The third releases them.
 
 Readout FIFO
 ------------
@@ -569,14 +568,14 @@ Power grid and IR drop
 The top grid has Metal5, TopMetal1 and TopMetal2 straps. It joins each partition's Metal5 supply pins from
 TopMetal1, and crosses the banks' Metal4 supply pins with Metal5. The static IR drop must stay within 3% of the
 supply on each rail. A cell in a partition sees the drop of the top grid down to the partition's pins plus the
-drop of the partition's own grid, so the limit is split evenly: 1.5% in the partition and 1.5% at the top, about
-18 mV each at the 1.2 V nominal supply.
+drop of the partition's own grid, so the limit is split evenly, with 1.5% in the partition and 1.5% at the top.
+That is about 18 mV each at the 1.2 V nominal supply.
 
 
 Sizes and margins
 =================
 
-Figures marked as estimates rest on the planned cell counts or on typical use of the SRAM timing tables. They are
+Figures marked as estimates rest on the planned cell counts or on assumed slews and loads. They are
 replaced by measured figures, with the run that made them, as the layout progresses.
 
 Capture and readout rates
@@ -593,8 +592,8 @@ Bank service
 ------------
 
 A bank is written only by its own channel, which delivers at most one word every 8 clocks. Readout reads,
-which yield to capture, therefore get at least 7 of every 8 cycles of any bank: 0.875 reads per clock or
-105 M words/s, above the 100 M words/s that readout needs.
+which yield to capture, therefore get at least 7 of every 8 cycles of any bank. That is 0.875 reads per clock,
+or 105 M words/s, above the 100 M words/s that readout needs.
 
 Readout FIFO depth
 ------------------
@@ -614,8 +613,8 @@ read has passed through the memory, and the write pointer has crossed back.
    "Credit loop", "70 ns", "97 ns"
 
 At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are needed. Eight entries would fall short of
-100 M words/s whenever the loop is longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop, which also covers bank cycles lost
-to capture.
+100 M words/s whenever the loop is longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop,
+which also covers bank cycles lost to capture.
 
 Bank and directory read access
 ------------------------------
@@ -655,8 +654,8 @@ Clock tree
    "Tree inside a partition, about 4,000 sinks", "1.2 to 1.8 ns"
    "Total, against 5.1 ns", "2.8 to 3.4 ns"
 
-The symmetric branches from the die centre keep the skew between partitions small. The bank rows are the shortest
-branch and take the remaining delay in their own tree. These figures are estimates until the clock tree is built.
+The symmetric branches from the die centre keep the skew between partitions small, and the bank-row branch is
+balanced to them. These figures are estimates until the clock tree is built.
 
 Clock gating
 ------------
@@ -675,8 +674,8 @@ counts.
    "Top control: ADC input, trigger, timestamp, AXI slave, capture and readout control, synchronizers", "1,700", "None"
    "Total", "21,300", "19,600 gated, about 92%"
 
-The root gates on the partitions and bank rows alone cover about 84% of this count, and the plan's own total of
-19,887 flops gave 89.6%, below the bar in both cases, which is why the FIFO storage and the configuration
+The root gates on the partitions and bank rows alone cover about 84% of this count, and the count of 19,887 flops
+in finding R12 of the BURGAS-DDC Design Review gave 89.6%, below the bar in both cases, which is why the FIFO storage and the configuration
 registers are gated too. The margin of about 2% is thin. If the measured figure is short, the readout program
 latch, ``CHk_START`` and the trigger timestamp latch (about 350 flops, all loaded by enables) are the next
 candidates. The gating check on the routed netlist gives the measured figure.
