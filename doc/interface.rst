@@ -264,7 +264,7 @@ Control and status
    ``CTRL``, 2, ``rd_abort``, "Stop the running program. No effect when none runs."
    ``CTRL``, 3, ``force_trig``, "An event on the earlier sample of the pair that the trigger judges in the action cycle."
    ``STATUS``, 0, ``armed``, "The trigger is armed."
-   ``STATUS``, 1, ``capture_ready``, "Capture is ready (see Trigger)."
+   ``STATUS``, 1, ``capture_ready``, "Capture is ready, as defined in the specification, section Capture readiness and rearm."
    ``STATUS``, 2, ``rd_busy``, "A readout program runs."
    ``STATUS``, 3, ``apply_error``, "The last apply was refused."
    ``STATUS``, 4, ``smp_in_reset``, "The sample domain is in reset."
