@@ -188,8 +188,8 @@ and ``IRQ_STATUS.apply_error`` are set.
 * ``slot_log2`` or ``pre_len`` would change while any channel is enabled before the apply.
 * A channel enabled after the apply has a bank range that ends beyond bank 11 or overlaps the range of another
   channel enabled after the apply.
-* ``slot_log2`` is outside 4 to 9, ``pre_len`` is not below the slot size S, or any ``bank_count`` of an enabled
-  channel is 0.
+* ``slot_log2`` is outside 4 to 9, ``pre_len`` is not below the slot size S, or a channel enabled after the
+  apply has a ``bank_count`` of 0.
 
 An accepted apply clears ``STATUS.apply_error``.
 
