@@ -22,14 +22,13 @@ set_load 0.010 [all_outputs]
 set_max_transition 0.6 [current_design]
 set_max_transition 0.35 -clock_path [all_clocks]
 
-# on-chip variation, and aging on late cell delays at end of life
-set_timing_derate -early 0.95 -cell_delay
-set_timing_derate -early 0.95 -net_delay
-set_timing_derate -late 1.05 -net_delay
-if {$mode eq "func_bol"} {
-    set_timing_derate -late 1.05 -cell_delay
-} else {
-    set_timing_derate -late [expr {1.05 * 1.06}] -cell_delay
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# end of life: the 6% aging margin is added to the late variation on cell delays
+if {$mode ne "func_bol"} {
+    set_timing_derate -late -cell_delay 1.11
 }
 
 # port budgets against the mean clock arrival at the registers
@@ -57,3 +56,31 @@ set_input_delay {*}$axi_ports -max 7.5 $axi_inputs
 set_input_delay {*}$axi_ports -min 0.0 $axi_inputs
 set_output_delay {*}$axi_ports -max 7.5 $axi_outputs
 set_output_delay {*}$axi_ports -min 0.0 $axi_outputs
+
+# scan ports in functional mode
+# The kit's scan flops check setup on their scan data pins whatever scan enable holds, so each chain's ends
+# keep a budget against its own clock: chains 0 to 5 on smp_clk, 6 on axi_clk, 7 on rd_clk.
+foreach {bits clock} {{0 1 2 3 4 5} smp_clk {6} axi_clk {7} rd_clk} {
+    set outside [at_mean_arrival $clock]
+    set inputs [get_ports [lmap bit $bits { string cat "scan_in\[$bit\]" }]]
+    set outputs [get_ports [lmap bit $bits { string cat "scan_out\[$bit\]" }]]
+    set_input_delay {*}$outside -max 3.3 $inputs
+    set_input_delay {*}$outside -min 0.0 $inputs
+    set_output_delay {*}$outside -max 3.3 $outputs
+    set_output_delay {*}$outside -min 0.0 $outputs
+}
+
+# reset ports assert at any time and are released through a two-flop synchronizer in each domain that they
+# reach, so only a bound on the wire to those flops is kept and the hold check on it is dropped
+set reset_ports [get_ports {smp_rst_n axi_rst_n rd_rst_n}]
+set_max_delay 5.0 -from $reset_ports -ignore_clock_latency
+set_false_path -hold -from $reset_ports
+
+# rd_clk has no phase relation to smp_clk. The only paths between them are the readout fifo's Gray pointers
+# into two-flop synchronizers, the fifo entries read on rd_clk once the synchronized write pointer shows them
+# written, and the fifo sides' resets into each other's reset synchronizers. Each is bounded to one sample
+# period, which keeps the skew between Gray bits under one write cycle, and its hold check is dropped.
+set_max_delay 8.333 -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
+set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
+set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]

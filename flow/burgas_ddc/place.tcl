@@ -3,6 +3,7 @@ load_stage 5_pins
 
 set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+source flow/burgas_ddc/stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

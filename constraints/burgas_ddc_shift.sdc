@@ -1,0 +1,40 @@
+# scan shift: every clock from the tester at 25 MHz, scan enable and test mode held high
+create_clock -name smp_clk -period 40.0 [get_ports smp_clk]
+create_clock -name axi_clk -period 40.0 [get_ports axi_clk]
+create_clock -name rd_clk -period 40.0 [get_ports rd_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# drive, load and slew
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_max_transition 0.6 [current_design]
+set_max_transition 0.35 -clock_path [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# scan chains: 0 to 5 on smp_clk, 6 on axi_clk, 7 on rd_clk
+foreach {bits clock} {{0 1 2 3 4 5} smp_clk {6} axi_clk {7} rd_clk} {
+    set tester [at_mean_arrival $clock]
+    set inputs [get_ports [lmap bit $bits { string cat "scan_in\[$bit\]" }]]
+    set outputs [get_ports [lmap bit $bits { string cat "scan_out\[$bit\]" }]]
+    set_input_delay {*}$tester -max 10.0 $inputs
+    set_input_delay {*}$tester -min 0.0 $inputs
+    set_output_delay {*}$tester -max 10.0 $outputs
+    set_output_delay {*}$tester -min 0.0 $outputs
+}
+
+# reset ports reach every flop through the synchronizers' test bypass; the tester holds them released
+# while shifting, so only a bound of half a shift cycle is kept and the hold check is dropped
+set reset_ports [get_ports {smp_rst_n axi_rst_n rd_rst_n}]
+set_max_delay 20.0 -from $reset_ports -ignore_clock_latency
+set_false_path -hold -from $reset_ports
