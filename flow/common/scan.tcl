@@ -29,9 +29,8 @@ proc swap_scan_flops {enable_port} {
 # stitch the scan flops into chains by location
 # Flops are taken in bands of the given height, west to east and back again, and
 # the snake is cut into equal chains, chain k from in_port[k] to out_port[k]. The
-# RTL ties each scan output low, so the buffer before the port is moved from the
-# tie cell to the chain's last flop, or one is added where a tie cell drives the
-# port itself.
+# RTL ties each scan output low: the tie and its buffers are removed and a new
+# buffer beside the chain's last flop drives the port.
 proc stitch_scan_chains {chains in_port out_port band} {
     set block [ord::get_db_block]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -70,40 +69,58 @@ proc stitch_scan_chains {chains in_port out_port band} {
     return $lengths
 }
 
-proc tie_cell {inst} {
-    regexp {^sg13g2_tie} [[$inst getMaster] getName]
-}
-
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
     }
-    error "[$net getName] has no driver"
+    return NULL
+}
+
+proc buffer_or_tie {inst} {
+    regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]
+}
+
+# remove a buffer, inverter or tie cell that drives nothing, and so on back along its input
+proc remove_dead_cell {inst} {
+    while {[buffer_or_tie $inst]} {
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} return
+            if {![$iterm isOutputSignal] && $net ne "NULL"} { set input $net }
+        }
+        odb::dbInst_destroy $inst
+        if {$input eq "" || [llength [$input getITerms]] + [llength [$input getBTerms]] > 1} return
+        set driver [net_driver $input]
+        odb::dbNet_destroy $input
+        if {$driver eq "NULL"} return
+        set inst [$driver getInst]
+    }
 }
 
 proc connect_scan_output {chain_net port_net last_flop} {
     set block [ord::get_db_block]
+
+    # the port must be tied low, through buffers and inverters alone
     set driver [net_driver $port_net]
-    set inst [$driver getInst]
-    if {[tie_cell $inst]} {
-        $driver disconnect
-        odb::dbInst_destroy $inst
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$port_net getName]_buffer"]
-        [$inst findITerm X] connect $port_net
-        $inst setLocation {*}[$last_flop getLocation]
-        $inst setPlacementStatus PLACED
-    } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-        set input [$inst findITerm A]
-        set tie_net [$input getNet]
-        set tie [[net_driver $tie_net] getInst]
-        if {![tie_cell $tie]} { error "[$port_net getName] is not tied low" }
-        $input disconnect
-        if {[llength [$tie_net getITerms]] == 1} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $tie_net
-        }
-    } else {
-        error "[$port_net getName] is driven by [$inst getName], not a tie cell"
+    set inverted 0
+    while {$driver ne "NULL" && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind]} {
+        if {$kind eq "inv"} { set inverted [expr {!$inverted}] }
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
     }
-    [$inst findITerm A] connect $chain_net
+    set low [expr {$inverted ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $low} {
+        error "[$port_net getName] is not tied low"
+    }
+
+    set old [[net_driver $port_net] getInst]
+    [net_driver $port_net] disconnect
+    remove_dead_cell $old
+
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$port_net getName]_buffer"]
+    [$buffer findITerm A] connect $chain_net
+    [$buffer findITerm X] connect $port_net
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
 }

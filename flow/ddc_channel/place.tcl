@@ -30,6 +30,7 @@ check_macros
 # reports
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/worst.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
@@ -39,7 +40,12 @@ puts $summary "wns [format %.3f [worst_slack -max]]"
 puts $summary "tns [format %.3f [total_negative_slack -max]]"
 puts $summary "hold [format %.3f [worst_slack -min]]"
 puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
-puts $summary "area [format %.1f [rsz::design_area]]"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight] / $dbu / $dbu}]
+}
+puts $summary "area [format %.1f $area]"
 close $summary
 puts [read [open $reports/summary.txt]]
 
