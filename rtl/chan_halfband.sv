@@ -28,8 +28,8 @@ module chan_halfband
   logic signed [35:0] product [2][Terms];
   logic signed [35:0] partial [2][Groups];
   logic signed [35:0] total [2];
-  logic [3:0]         valid_line;
-  logic [3:0]         mark_line;
+  logic [4:0]         valid_line;
+  logic [4:0]         mark_line;
 
   function automatic logic signed [17:0] pair_coeff(input int pair);
     return 18'(hb_coeff(HB_TAPS, 2 * pair));
@@ -72,8 +72,8 @@ module chan_halfband
       valid_line <= '0;
       mark_line <= '0;
     end else begin
-      valid_line <= {valid_line[2:0], in_valid && in_index_odd};
-      mark_line <= {mark_line[2:0], in_valid && in_index_odd && in_mark};
+      valid_line <= {valid_line[3:0], in_valid && in_index_odd};
+      mark_line <= {mark_line[3:0], in_valid && in_index_odd && in_mark};
     end
   end
 
@@ -132,7 +132,7 @@ module chan_halfband
 
   assign out_in_phase = total[0];
   assign out_quadrature = total[1];
-  assign out_valid = valid_line[3];
-  assign out_mark = mark_line[3];
+  assign out_valid = valid_line[4];
+  assign out_mark = mark_line[4];
 
 endmodule

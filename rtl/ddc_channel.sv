@@ -42,7 +42,7 @@ module ddc_channel
   logic              pattern;
   logic [IntegratorOutput:1] live_line;
 
-  logic signed [7:0] mixer_sample [2][4];
+  logic signed [7:0] mixer_sample [2][5];
   logic [31:0]       phase [2];
   logic signed [15:0] sine [2];
   logic signed [15:0] cosine [2];
@@ -112,7 +112,7 @@ module ddc_channel
   always_ff @(posedge smp_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 2; slot++) begin
-        for (int stage = 0; stage < 4; stage++) begin
+        for (int stage = 0; stage < 5; stage++) begin
           mixer_sample[slot][stage] <= '0;
         end
       end
@@ -120,7 +120,7 @@ module ddc_channel
       mixer_sample[0][0] <= stream_sel ? adc1_sample[7:0] : adc0_sample[7:0];
       mixer_sample[1][0] <= stream_sel ? adc1_sample[15:8] : adc0_sample[15:8];
       for (int slot = 0; slot < 2; slot++) begin
-        for (int stage = 1; stage < 4; stage++) begin
+        for (int stage = 1; stage < 5; stage++) begin
           mixer_sample[slot][stage] <= mixer_sample[slot][stage-1];
         end
       end
@@ -147,7 +147,7 @@ module ddc_channel
     chan_mixer u_mixer (
       .clk        (smp_clk),
       .rst_n      (rst_n),
-      .sample     (mixer_sample[slot][3]),
+      .sample     (mixer_sample[slot][4]),
       .sine       (sine[slot]),
       .cosine     (cosine[slot]),
       .in_phase   (mixed_in_phase[slot]),
