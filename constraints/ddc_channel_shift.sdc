@@ -5,7 +5,7 @@ create_clock -name smp_clk -period 40.0 [get_ports smp_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
 
-# scan shift
+# scan shift with the chains enabled
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

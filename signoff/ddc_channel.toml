@@ -23,3 +23,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after placement"
+
+[[timing.port]]
+name = ["adc*", "trig_*", "chan_id*", "cfg_*", "scan_in*"]
+modes = ["func", "func_bol"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "func_bol"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["out_*", "scan_out*"]
+modes = ["func", "func_bol"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["scan_in*", "rst_n", "adc*", "trig_*", "chan_id*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_out*", "out_*"]
+modes = ["shift"]
+output_ns = [0.0, 10.0]
