@@ -1,0 +1,45 @@
+{
+  "top": "ddc_channel",
+  "files": [
+    "rtl/hb_coeff_pkg.sv",
+    "rtl/chan_nco.sv",
+    "rtl/chan_sine_table.sv",
+    "rtl/chan_mixer.sv",
+    "rtl/chan_integrator.sv",
+    "rtl/chan_decimator.sv",
+    "rtl/chan_comb.sv",
+    "rtl/chan_halfband.sv",
+    "rtl/chan_packer.sv",
+    "rtl/ddc_channel.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "smp_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/ddc_channel/level.mk",
+    "sdc": [
+      "constraints/ddc_channel.sdc",
+      "constraints/ddc_channel_aging.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
