@@ -5,7 +5,9 @@ create_clock -name rd_clk -period 40.0 [get_ports rd_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# test mode opens every clock gate and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
+# scan enable selects the scan data pin of every flop
 set_case_analysis 1 [get_ports scan_en]
 
 # drive, load and slew
@@ -32,6 +34,24 @@ foreach {bits clock} {{0 1 2 3 4 5} smp_clk {6} axi_clk {7} rd_clk} {
     set_output_delay {*}$tester -max 10.0 $outputs
     set_output_delay {*}$tester -min 0.0 $outputs
 }
+
+# functional ports keep their own budgets against the shift clocks
+set smp_ports [at_mean_arrival smp_clk]
+set_input_delay {*}$smp_ports -max 3.3 [get_ports {adc0_data[*] adc1_data[*]}]
+set_input_delay {*}$smp_ports -min 0.0 [get_ports {adc0_data[*] adc1_data[*]}]
+set rd_ports [at_mean_arrival rd_clk]
+set rd_outputs [get_ports {rd_data[*] rd_valid rd_last}]
+set_input_delay {*}$rd_ports -max 4.5 [get_ports rd_ready]
+set_input_delay {*}$rd_ports -min 0.0 [get_ports rd_ready]
+set_output_delay {*}$rd_ports -max 4.5 $rd_outputs
+set_output_delay {*}$rd_ports -min 0.0 $rd_outputs
+set axi_ports [at_mean_arrival axi_clk]
+set axi_inputs [get_ports {s_axi_*} -filter "direction == input"]
+set axi_outputs [concat [get_ports {s_axi_*} -filter "direction == output"] [get_ports irq]]
+set_input_delay {*}$axi_ports -max 7.5 $axi_inputs
+set_input_delay {*}$axi_ports -min 0.0 $axi_inputs
+set_output_delay {*}$axi_ports -max 7.5 $axi_outputs
+set_output_delay {*}$axi_ports -min 0.0 $axi_outputs
 
 # reset ports reach every flop through the synchronizers' test bypass; the tester holds them released
 # while shifting, so only a bound of half a shift cycle is kept and the hold check is dropped

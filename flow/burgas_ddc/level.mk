@@ -5,15 +5,15 @@ TOP_THREADS := 4
 TOP_PARTITION_LEF ?= build/ddc_channel/views/ddc_channel.lef
 TOP_PARTITION_LIB ?= build/ddc_channel/views/ddc_channel_slow.lib
 TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/burgas_ddc.json"))["files"]))')
-TOP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 TOP_SYNTH_ENV := SYNTH_TOP=burgas_ddc SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
-	SYNTH_LIBS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach m,$(TOP_MACROS),$(TOP_SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib) $(TOP_PARTITION_LIB)" \
-	SYNTH_TECH_LEF=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	SYNTH_LEFS="$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(foreach m,$(TOP_MACROS),$(TOP_SRAM_VIEWS)/lef/$(m).lef) $(TOP_PARTITION_LEF)" \
+	SYNTH_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(TOP_MACROS),$(TOP_PLATFORM)/lib/$(m)_slow_1p08V_125C.lib) $(TOP_PARTITION_LIB)" \
+	SYNTH_TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef \
+	SYNTH_LEFS="$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(foreach m,$(TOP_MACROS),$(TOP_PLATFORM)/lef/$(m).lef) $(TOP_PARTITION_LEF)" \
 	SYNTH_BLACKBOX=ddc_channel SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=constraints/burgas_ddc.sdc
 
 TOP_PNR_ENV := BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) NETLIST=$(TOP_BUILD)/synth/burgas_ddc.v \

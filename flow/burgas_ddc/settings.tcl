@@ -1,6 +1,6 @@
 set design burgas_ddc
 set build $::env(BUILD_DIR)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the flow's platform views of the kit, which sign-off reads too
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set partition_lef $::env(PARTITION_LEF)
 set partition_lib $::env(PARTITION_LIB)
@@ -10,16 +10,16 @@ set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set directory_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set partition_master ddc_channel
 
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lefs [list $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-    $kit/sg13g2_sram/lef/$bank_master.lef \
-    $kit/sg13g2_sram/lef/$directory_master.lef \
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/$bank_master.lef \
+    $platform/lef/$directory_master.lef \
     $partition_lef]
 
 # slow corner only until the clock tree stage
-set libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/${bank_master}_slow_1p08V_125C.lib \
-    $kit/sg13g2_sram/lib/${directory_master}_slow_1p08V_125C.lib \
+set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/${bank_master}_slow_1p08V_125C.lib \
+    $platform/lib/${directory_master}_slow_1p08V_125C.lib \
     $partition_lib]
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,76 @@
+include = "signoff/burgas_ddc.limits.toml"
+design = "designs/burgas_ddc.json"
+related_clocks = [["smp_clk", "axi_clk"]]
+
+[vars]
+build = "build/burgas_ddc"
+partition = "build/ddc_channel/views"
+
+[files]
+synth = "$build/synth/burgas_ddc.v"
+def = "$build/6_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/burgas_ddc.sdc"]
+
+[[mode]]
+name = "func_bol"
+sdc = ["constraints/burgas_ddc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/burgas_ddc_shift.sdc"]
+
+# the scan ports keep a budget in the functional modes, where scan flops still check their scan data pins,
+# and the functional ports keep theirs while shifting
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "func_bol"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["adc*"]
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["rd_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["s_axi_*", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "ddc_channel"
+lef = "$partition/ddc_channel.lef"
+lib = { slow = "$partition/ddc_channel_slow.lib", typical = "$partition/ddc_channel_typ.lib", fast = "$partition/ddc_channel_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
+stage = "layout"
+reason = "the top's own flops become scan flops after the floorplan and chains 4 to 7 are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["smp_rst_n", "axi_rst_n", "rd_rst_n"]
+modes = ["func", "func_bol"]
+reason = "outside pins, asserted at any time and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seg_store.u_fifo.write_gray", "u_seg_store.u_fifo.read_gray"]
+reason = "Gray pointers of the readout fifo"
