@@ -14,7 +14,7 @@ module trigger_unit #(
     input  logic [7:0]  window_low,
     input  logic [7:0]  window_high,
     input  logic [31:0] holdoff,
-    input  logic        start,
+    input  logic        disarm,
     input  logic        force_event,
     input  logic        capture_ready,
     output logic        trig_valid,
@@ -102,28 +102,33 @@ module trigger_unit #(
     end
 
     // event stage
-    // The state bit is below, above or in_window, depending on the mode. Window enter fires on a state
-    // of 0 before the sample, so the bit is inverted there.
+    // The enable and the mode follow each pair down the pipeline, so an apply takes effect from the
+    // pair that the input register takes on its action edge. The state bit is below, above or
+    // inside, depending on the mode, and window enter fires on a state of 0 before the sample.
+    logic       enable_event;
+    logic       invert;
     logic       state_q;
     logic       state_middle;
     logic       state_next;
-    logic       invert;
     logic [1:0] event_next;
     logic [1:0] event_q;
 
     assign state_middle = set_q[0] || (!clear_q[0] && state_q);
     assign state_next = set_q[1] || (!clear_q[1] && state_middle);
-    assign invert = (mode == MODE_ENTER);
     assign event_next[0] = (state_q ^ invert) && condition_q[0];
     assign event_next[1] = (state_middle ^ invert) && condition_q[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            enable_event <= 1'b0;
+            invert <= 1'b0;
             state_q <= 1'b0;
             event_q <= '0;
         end else begin
-            state_q <= start ? 1'b0 : state_next;
-            event_q <= event_next;
+            enable_event <= enable;
+            invert <= (mode == MODE_ENTER);
+            state_q <= enable_event && state_next;
+            event_q <= event_next & {2{enable_event}};
         end
     end
 
@@ -143,6 +148,14 @@ module trigger_unit #(
     logic        holdoff_le1;
     logic        holdoff_le2;
     logic        holdoff_le3;
+    logic        enable_decision;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            enable_decision <= 1'b0;
+        else
+            enable_decision <= enable_event;
+    end
 
     // a forced event stands for the earlier sample of the pair judged in the command's cycle
     logic event_early;
@@ -150,9 +163,9 @@ module trigger_unit #(
     assign event_early = event_q[0] || force_event;
     assign hit_early = event_early && allow_early;
     assign hit_late = event_q[1] && allow_late;
-    assign decision = enable && armed && (hit_early || hit_late);
+    assign decision = enable_decision && armed && (hit_early || hit_late);
     assign position = !hit_early;
-    assign refused = enable && !armed && (event_early || event_q[1]);
+    assign refused = enable_decision && !armed && (event_early || event_q[1]);
 
     assign holdoff_le1 = (holdoff <= 32'd1);
     assign holdoff_le2 = (holdoff <= 32'd2);
@@ -177,7 +190,7 @@ module trigger_unit #(
             holdoff_left <= '0;
             allow_early <= 1'b1;
             allow_late <= 1'b1;
-        end else if (start) begin
+        end else if (!enable_decision) begin
             holdoff_left <= '0;
             allow_early <= 1'b1;
             allow_late <= 1'b1;
@@ -200,12 +213,12 @@ module trigger_unit #(
 
     // arming
     // capture_ready is a registered view of the capture state, so it is ignored for REARM_DELAY
-    // cycles after a decision or an enable until it reflects them
+    // cycles after a decision, an enable or a change of the channel set until it reflects them
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
             rearm_wait <= 2'(REARM_DELAY);
-        end else if (!enable || decision) begin
+        end else if (!enable_decision || disarm || decision) begin
             armed <= 1'b0;
             rearm_wait <= 2'(REARM_DELAY);
         end else begin
