@@ -241,16 +241,19 @@ passband is therefore +-12 MHz of a 30 MS/s complex output.
 synthesis to the length that brings the partition nearest 20,000 cells, with 31 taps planned.
 
 .. csv-table::
-   :header: "HB_TAPS", "K", "Multipliers per rail", "Group delay (filter inputs)"
-   :widths: 20, 20, 30, 30
+   :header: "HB_TAPS", "K", "Multipliers per rail", "Group delay (filter inputs)", "Stopband (dB)", "Passband ripple (dB)"
+   :widths: 14, 10, 18, 20, 18, 20
 
-   23, 6, 6, 11
-   27, 7, 7, 13
-   31, 8, 8, 15
-   35, 9, 9, 17
-   39, 10, 10, 19
-   43, 11, 11, 21
-   47, 12, 12, 23
+   23, 6, 6, 11, 41.9, 0.137
+   27, 7, 7, 13, 46.8, 0.078
+   31, 8, 8, 15, 51.6, 0.045
+   35, 9, 9, 17, 56.4, 0.026
+   39, 10, 10, 19, 61.5, 0.015
+   43, 11, 11, 21, 66.9, 0.007
+   47, 12, 12, 23, 73.1, 0.004
+
+The attenuation and ripple figures are those that the design script reports for the quantized coefficients, as
+recorded in the generated package.
 
 Packer
 ------
