@@ -51,26 +51,26 @@ module rd_control (
                 status_abandoned <= refuse;
                 abandoned <= refuse;
                 words <= 16'd0;
-            end else if (busy) begin
-                if (path_in_reset) begin
+            end else begin
+                // reads ahead of an error are still issued after busy clears
+                if (issued) begin
+                    words <= words + 16'd1;
+                end
+
+                if (busy && path_in_reset) begin
                     busy <= 1'b0;
                     abandoned <= 1'b1;
                     status_abandoned <= 1'b1;
-                end else if (abort_request) begin
+                end else if (busy && abort_request) begin
                     busy <= 1'b0;
-                end else begin
-                    if (issued) begin
-                        words <= words + 16'd1;
-                    end
-                    if (map_error) begin
-                        busy <= 1'b0;
-                        error <= 1'b1;
-                        status_error <= 1'b1;
-                    end else if (issued_last) begin
-                        busy <= 1'b0;
-                        done <= 1'b1;
-                        status_done <= 1'b1;
-                    end
+                end else if (busy && map_error) begin
+                    busy <= 1'b0;
+                    error <= 1'b1;
+                    status_error <= 1'b1;
+                end else if (busy && issued_last) begin
+                    busy <= 1'b0;
+                    done <= 1'b1;
+                    status_done <= 1'b1;
                 end
             end
         end

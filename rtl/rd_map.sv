@@ -267,6 +267,6 @@ module rd_map (
     end
 
     assign rd_req = r_valid && credit;
-    assign busy = index_valid || a_valid || r_valid || fetch_state != FETCH_IDLE;
+    assign busy = index_valid || a_valid || r_valid;
 
 endmodule
