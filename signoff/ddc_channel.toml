@@ -3,7 +3,7 @@ design = "designs/ddc_channel.json"
 
 [files]
 synth = "build/ddc_channel/synth/ddc_channel.v"
-def = "build/ddc_channel/place/ddc_channel.def"
+def = "build/ddc_channel/route/ddc_channel.def"
 gds = "build/ddc_channel/final/ddc_channel.gds"
 
 [[mode]]

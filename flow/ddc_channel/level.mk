@@ -2,19 +2,23 @@ CHAN := build/ddc_channel
 CHAN_REAL = $(realpath $(CHAN))
 CHAN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ddc_channel.json'))['files']))")
 CHAN_SDC := constraints/ddc_channel.sdc constraints/ddc_channel_aging.sdc
-CHAN_STAGES := synth floorplan pdn scan place views
+CHAN_STAGES := synth floorplan pdn scan place cts route final views picture
 
 $(CHAN)/%: THREADS := 6
 ddc_channel-%: THREADS := 6
 
 .PHONY: ddc_channel $(addprefix ddc_channel-,$(CHAN_STAGES) equiv check early signoff-design)
-ddc_channel: ddc_channel-place ddc_channel-views
+ddc_channel: ddc_channel-final ddc_channel-views
 ddc_channel-synth: $(CHAN)/synth/ddc_channel.v
 ddc_channel-floorplan: $(CHAN)/floorplan/ddc_channel.odb
 ddc_channel-pdn: $(CHAN)/pdn/ddc_channel.odb
 ddc_channel-scan: $(CHAN)/scan/ddc_channel.odb
 ddc_channel-place: $(CHAN)/place/ddc_channel.odb
+ddc_channel-cts: $(CHAN)/cts/ddc_channel.odb
+ddc_channel-route: $(CHAN)/route/ddc_channel.odb
+ddc_channel-final: $(CHAN)/final/ddc_channel.gds
 ddc_channel-views: $(CHAN)/views/ddc_channel.lef
+ddc_channel-picture: $(CHAN)/picture/ddc_channel.png
 
 # synthesis
 $(CHAN)/synth/inputs.sha: FORCE
@@ -61,16 +65,50 @@ $(CHAN)/place/ddc_channel.odb: $(CHAN)/place/inputs.sha
 	FLOW_IN=$(CHAN)/scan/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" \
 	$(PNR_CMD) flow/ddc_channel/place.tcl > $(@D)/place.log 2>&1
 
-# abstract and timing views for the top
-$(CHAN)/views/inputs.sha: $(CHAN)/place/ddc_channel.odb FORCE
+# clock tree and routing, repaired and timed at the slow and fast corners
+$(CHAN)/cts/inputs.sha: $(CHAN)/place/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/cts.tcl \
+		flow/common/checks.tcl flow/common/platform.tcl
+
+$(CHAN)/cts/ddc_channel.odb: $(CHAN)/cts/inputs.sha
+	rm -f $@
+	FLOW_IN=$(CHAN)/place/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" FLOW_CORNER="slow fast" \
+	$(PNR_CMD) flow/ddc_channel/cts.tcl > $(@D)/cts.log 2>&1
+
+$(CHAN)/route/inputs.sha: $(CHAN)/cts/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/route.tcl \
+		flow/common/checks.tcl flow/common/platform.tcl
+
+$(CHAN)/route/ddc_channel.odb: $(CHAN)/route/inputs.sha
+	rm -f $@
+	FLOW_IN=$(CHAN)/cts/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" FLOW_CORNER="slow fast" \
+	$(PNR_CMD) flow/ddc_channel/route.tcl > $(@D)/route.log 2>&1
+
+$(CHAN)/final/inputs.sha: $(CHAN)/route/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/ddc_channel/final.tcl flow/common/platform.tcl
+
+$(CHAN)/final/ddc_channel.gds: $(CHAN)/final/inputs.sha
+	rm -f $@
+	FLOW_IN=$(CHAN)/route/ddc_channel.odb FLOW_OUT=$(@D) $(PNR_CMD) flow/ddc_channel/final.tcl > $(@D)/final.log 2>&1
+
+# abstract and timing views for the top, from the routed partition, one corner a session
+CHAN_VIEWS := $(CHAN)/views/ddc_channel.lef $(foreach corner,slow typ fast,$(CHAN)/views/ddc_channel_$(corner).lib)
+
+$(CHAN)/views/inputs.sha: $(CHAN)/route/ddc_channel.odb FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< constraints/ddc_channel.sdc flow/ddc_channel/views.tcl flow/common/platform.tcl
 
-$(CHAN)/views/ddc_channel.lef: $(CHAN)/views/inputs.sha
-	rm -f $(@D)/*.lef $(@D)/*.lib
+$(CHAN_VIEWS) &: $(CHAN)/views/inputs.sha
+	rm -f $(CHAN_VIEWS)
 	for corner in fast typ slow; do \
-		FLOW_CORNER=$$corner FLOW_IN=$(CHAN)/place/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC=constraints/ddc_channel.sdc \
+		FLOW_CORNER=$$corner FLOW_IN=$(CHAN)/route/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC=constraints/ddc_channel.sdc \
 		$(PNR_CMD) flow/ddc_channel/views.tcl > $(@D)/views_$$corner.log 2>&1; \
 	done
+
+# picture of the routed partition
+$(CHAN)/picture/ddc_channel.png: $(CHAN)/route/ddc_channel.odb flow/ddc_channel/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CHAN)/route/ddc_channel.def PICTURE_PNG=$@ \
+	$(PICTURE_CMD) flow/ddc_channel/picture.tcl > $(@D)/picture.log 2>&1
 
 # equivalence of the placed netlist with the RTL
 $(CHAN)/equiv/inputs.sha: $(CHAN)/place/ddc_channel.odb FORCE
@@ -116,3 +154,8 @@ ddc_channel-signoff-design:
 
 ddc_channel-early: $(CHAN)/place/ddc_channel.odb
 	signoff run signoff/ddc_channel.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early
+
+# the whole sign-off of the routed partition
+.PHONY: ddc_channel-signoff
+ddc_channel-signoff: $(CHAN)/final/ddc_channel.gds $(CHAN)/synth/ddc_channel.v
+	signoff run signoff/ddc_channel.toml -j $(THREADS) --out build/ddc_channel/signoff

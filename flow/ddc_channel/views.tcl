@@ -14,9 +14,10 @@ foreach sdc $::env(FLOW_SDC) {
     close $in
 }
 close $out
+set ::clock_tree_built 1
 read_sdc $view_sdc
 source $orfs_platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $orfs_platform/IHP_rcx_patterns.rules
 
 write_timing_model -library_name ddc_channel_$corner $::env(FLOW_OUT)/ddc_channel_$corner.lib
 if {$corner eq "slow"} {

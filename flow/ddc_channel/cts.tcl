@@ -1,0 +1,47 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+read_db $::env(FLOW_IN)
+
+read_constraints $::env(FLOW_SDC)
+source $orfs_platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# clock tree
+# Leaves take at most 8 sinks, the kit's fanout limit, and skew is bounded so that
+# the registers at the ports stay near the mean arrival that the budgets count from.
+clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+
+# repair
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+
+# checks
+estimate_parasitics -placement
+check_constraints
+check_supplies
+
+# reports
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 -corner slow > $reports/worst.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 -corner slow > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 -corner fast > $reports/hold.rpt
+report_clock_skew > $reports/skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
+set summary [open $reports/summary.txt w]
+puts $summary "wns [format %.3f [worst_slack -max]]"
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+puts $summary "hold [format %.3f [worst_slack -min]]"
+puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
+close $summary
+puts [read [open $reports/summary.txt]]
+
+write_db $::env(FLOW_OUT)/ddc_channel.odb
+write_def $::env(FLOW_OUT)/ddc_channel.def
