@@ -47,6 +47,16 @@ puts $summary "wns [format %.3f [worst_slack -max]]"
 puts $summary "tns [format %.3f [total_negative_slack -max]]"
 puts $summary "hold [format %.3f [worst_slack -min]]"
 puts $summary "antennas $antennas"
-puts $summary "cells [llength [[ord::get_db_block] getInsts]]"
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_fill* [$master getName]]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $summary "cells $cells"
+puts $summary "area [format %.1f $area]"
 close $summary
 puts [read [open $reports/summary.txt]]
