@@ -42,7 +42,7 @@ module capture_ctrl (
     logic [9:0]  fill;
     logic [8:0]  remaining;
     logic [8:0]  mark_offset;
-    logic [9:0]  slot_total;
+    logic [9:0]  slot_last;
     logic [9:0]  slot_size;
     logic [8:0]  slot_mask;
     logic [8:0]  post_len;
@@ -54,13 +54,13 @@ module capture_ctrl (
         if (!rst_n) begin
             slot_size <= 10'd512;
             slot_mask <= 9'h1ff;
-            slot_total <= 10'd3;
+            slot_last <= 10'd2;
             post_len <= 9'd0;
             region_end <= 14'd0;
         end else begin
             slot_size <= 10'd1 << slot_log2;
             slot_mask <= 9'((10'd1 << slot_log2) - 10'd1);
-            slot_total <= 10'({6'd0, bank_count} << (4'd9 - slot_log2));
+            slot_last <= 10'({6'd0, bank_count} << (4'd9 - slot_log2)) - 10'd1;
             post_len <= 9'(slot_size - {1'b0, pre_len} - 10'd1);
             region_end <= {5'({1'b0, bank_first} + {1'b0, bank_count}), 9'd0};
         end
@@ -73,8 +73,7 @@ module capture_ctrl (
     logic        in_post;
     logic [8:0]  next_offset;
     logic [13:0] next_base;
-    logic [9:0]  used_after_close;
-    logic [9:0]  used_next;
+    logic        release_ok;
 
     assign take = active && word_valid;
     assign in_ring = state == RING;
@@ -83,8 +82,7 @@ module capture_ctrl (
     assign closing = write_word && ((in_ring && word_mark && post_len == 9'd0) || (in_post && remaining == 9'd1));
     assign next_offset = (offset + 9'd1) & slot_mask;
     assign next_base = {1'b0, slot_base} + {4'd0, slot_size};
-    assign used_after_close = used + {9'd0, closing};
-    assign used_next = (release_slot && used_after_close != 10'd0) ? used_after_close - 10'd1 : used_after_close;
+    assign release_ok = release_slot && (used != 10'd0 || closing);
 
     // ring, post and wait sequencing
     always_ff @(posedge clk or negedge rst_n) begin
@@ -109,7 +107,11 @@ module capture_ctrl (
             mark_offset <= 9'd0;
             used <= 10'd0;
         end else begin
-            used <= used_next;
+            if (closing && !release_ok) begin
+                used <= used + 10'd1;
+            end else if (release_ok && !closing) begin
+                used <= used - 10'd1;
+            end
 
             if (write_word) begin
                 offset <= next_offset;
@@ -138,12 +140,12 @@ module capture_ctrl (
                     slot_base <= next_base[12:0];
                     slot_bank <= 12'd1 << next_base[12:9];
                 end
-                if (used_next < slot_total) begin
-                    state <= RING;
-                end else begin
+                if (used == slot_last && !release_ok) begin
                     state <= WAIT;
+                end else begin
+                    state <= RING;
                 end
-            end else if (state == WAIT && used_next < slot_total) begin
+            end else if (state == WAIT && release_ok) begin
                 state <= RING;
                 offset <= 9'd0;
                 fill <= 10'd0;

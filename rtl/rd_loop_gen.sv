@@ -16,10 +16,28 @@ module rd_loop_gen (
 );
 
     logic [15:0]        level_bound [5];
-    logic signed [35:0] level_stride [5];
+    logic [15:0]        level_stride [5];
     logic [15:0]        level_count [5];
     logic signed [35:0] level_sum [5];
     logic [4:0]         at_bound;
+
+    // carry select above the stride's 16 bits, whose upper bits are all sign
+    logic signed [35:0] step_sum [5];
+
+    always_comb begin
+        for (int l = 0; l < 5; l++) begin
+            logic [16:0] low;
+            logic [19:0] high;
+            low = {1'b0, level_sum[l][15:0]} + {1'b0, level_stride[l]};
+            high = level_sum[l][35:16];
+            if (low[16] && !level_stride[l][15]) begin
+                high = high + 20'd1;
+            end else if (!low[16] && level_stride[l][15]) begin
+                high = high - 20'd1;
+            end
+            step_sum[l] = {high, low[15:0]};
+        end
+    end
 
     // innermost level that still counts
     logic [4:0]         advance;
@@ -40,7 +58,7 @@ module rd_loop_gen (
                 advance[l] = advance[l] & at_bound[m];
             end
             if (advance[l]) begin
-                next_sum = next_sum | (level_sum[l] + level_stride[l]);
+                next_sum = next_sum | step_sum[l];
             end
         end
     end
@@ -54,7 +72,7 @@ module rd_loop_gen (
             running <= 1'b0;
             for (int l = 0; l < 5; l++) begin
                 level_bound[l] <= 16'd0;
-                level_stride[l] <= '0;
+                level_stride[l] <= 16'd0;
                 level_count[l] <= 16'd0;
                 level_sum[l] <= '0;
             end
@@ -63,7 +81,7 @@ module rd_loop_gen (
             running <= 1'b1;
             for (int l = 0; l < 5; l++) begin
                 level_bound[l] <= bound[16 * l +: 16];
-                level_stride[l] <= 36'(signed'(stride[16 * l +: 16]));
+                level_stride[l] <= stride[16 * l +: 16];
                 level_count[l] <= 16'd0;
                 level_sum[l] <= 36'(signed'(start_index));
                 at_bound[l] <= bound[16 * l +: 16] == 16'd0;
