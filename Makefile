@@ -26,7 +26,7 @@ include flow/ddc_channel/level.mk
 all: ddc_channel
 
 # checks on every landing
-ci: ddc_channel-signoff-design ddc_channel-place ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
+ci: ddc_channel-signoff-design ddc_channel-place ddc_channel-equiv ddc_channel-check ddc_channel-check-cases ddc_channel-flow-cases \
 	ddc_channel-early ci-burgas_ddc-design ci-burgas_ddc-early
 
 # the top is judged on its synthesized netlist, which CI does not place

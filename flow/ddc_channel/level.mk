@@ -7,7 +7,7 @@ CHAN_STAGES := synth floorplan pdn scan place cts route final views picture
 $(CHAN)/%: THREADS := 6
 ddc_channel-%: THREADS := 6
 
-.PHONY: ddc_channel $(addprefix ddc_channel-,$(CHAN_STAGES) equiv check early signoff-design)
+.PHONY: ddc_channel $(addprefix ddc_channel-,$(CHAN_STAGES) equiv check check-cases flow-cases early signoff-design)
 ddc_channel: ddc_channel-final ddc_channel-views
 ddc_channel-synth: $(CHAN)/synth/ddc_channel.v
 ddc_channel-floorplan: $(CHAN)/floorplan/ddc_channel.odb
@@ -147,6 +147,12 @@ ddc_channel-check: $(CHAN)/check/report.txt
 ddc_channel-check-cases: $(CHAN)/place/ddc_channel.odb
 	$(CHAN_TARGETS) CHECK_DEF=$(CHAN)/place/ddc_channel.def OPENROAD="$(OPENROAD)" WORK=$(CHAN)/check/cases \
 		tests/cases/check_floorplan_misses.sh
+
+# the flow's own checks must stop a stage on each kind of fault
+ddc_channel-flow-cases: $(CHAN)/place/ddc_channel.odb
+	FLOW_IN=$(CHAN)/place/ddc_channel.odb FLOW_OUT=$(CHAN)/check/flow_cases \
+	$(PNR_CMD) tests/cases/flow_checks.tcl > $(CHAN)/check/flow_cases.log 2>&1
+	grep "stopped" $(CHAN)/check/flow_cases.log
 
 # sign-off configuration, design and bench, and constraints before routing
 ddc_channel-signoff-design:
