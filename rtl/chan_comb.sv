@@ -6,7 +6,6 @@ module chan_comb (
   input  logic signed [37:0] in_phase_odd,
   input  logic signed [37:0] quadrature_even,
   input  logic signed [37:0] quadrature_odd,
-  input  logic               take,
   input  logic               take_odd,
   input  logic               sample_valid,
   input  logic               sample_index_odd,
@@ -38,7 +37,7 @@ module chan_comb (
     if (!rst_n) begin
       decimated[0] <= '0;
       decimated[1] <= '0;
-    end else if (take) begin
+    end else begin
       decimated[0] <= take_odd ? in_phase_odd : in_phase_even;
       decimated[1] <= take_odd ? quadrature_odd : quadrature_even;
     end
@@ -72,8 +71,8 @@ module chan_comb (
     end else begin
       for (int rail = 0; rail < 2; rail++) begin
         for (int stage = 0; stage < Stages; stage++) begin
+          comb_out[rail][stage] <= comb_in[rail][stage] - comb_last[rail][stage];
           if (stage_valid[stage]) begin
-            comb_out[rail][stage] <= comb_in[rail][stage] - comb_last[rail][stage];
             comb_last[rail][stage] <= comb_in[rail][stage];
           end
         end

@@ -7,7 +7,6 @@ module chan_decimator #(
   input  logic [5:0] decim,
   input  logic       trigger,
   input  logic       trigger_odd,
-  output logic       take,
   output logic       take_odd,
   output logic       sample_valid,
   output logic       sample_index_odd,
@@ -28,6 +27,7 @@ module chan_decimator #(
   logic               mark_pending;
   logic signed [11:0] mark_distance;
   logic               mark_hit;
+  logic               take;
 
   assign ratio_minus_one = (decim < 6'd3) ? 7'd3 : {1'b0, decim};
 

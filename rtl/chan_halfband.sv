@@ -23,13 +23,14 @@ module chan_halfband
 
   logic signed [17:0] odd_line [2][2*Pairs];
   logic signed [17:0] even_line [2][Pairs];
-  logic signed [18:0] pair_sum [2][Pairs];
-  logic signed [17:0] centre [2];
-  logic signed [35:0] product [2][Terms];
-  logic signed [35:0] partial [2][Groups];
-  logic signed [35:0] total [2];
+  logic signed [18:0] pair_sum [Pairs];
+  logic signed [17:0] centre;
+  logic signed [35:0] partial [Groups];
+  logic signed [35:0] total;
+  logic signed [35:0] total_in_phase;
   logic [4:0]         valid_line;
   logic [4:0]         mark_line;
+  logic               quadrature_turn;
 
   function automatic logic signed [17:0] pair_coeff(input int pair);
     return 18'(hb_coeff(HB_TAPS, 2 * pair));
@@ -77,45 +78,44 @@ module chan_halfband
     end
   end
 
-  // symmetric pre-add, products, two adder levels
+  // the two rails share the arithmetic, in phase first and quadrature in the
+  // next cycle, because a new input sample is at least two cycles away
+  assign quadrature_turn = valid_line[1];
+
+  // symmetric pre-add, products with group sums, final sum
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int rail = 0; rail < 2; rail++) begin
-        for (int pair = 0; pair < Pairs; pair++) begin
-          pair_sum[rail][pair] <= '0;
-        end
-        for (int term = 0; term < Terms; term++) begin
-          product[rail][term] <= '0;
-        end
-        for (int group = 0; group < Groups; group++) begin
-          partial[rail][group] <= '0;
-        end
-        centre[rail] <= '0;
-        total[rail] <= '0;
+      for (int pair = 0; pair < Pairs; pair++) begin
+        pair_sum[pair] <= '0;
       end
+      for (int group = 0; group < Groups; group++) begin
+        partial[group] <= '0;
+      end
+      centre <= '0;
+      total <= '0;
+      total_in_phase <= '0;
     end else begin
-      for (int rail = 0; rail < 2; rail++) begin
-        for (int pair = 0; pair < Pairs; pair++) begin
-          pair_sum[rail][pair] <= 19'(odd_line[rail][pair]) + 19'(odd_line[rail][2*Pairs-1-pair]);
-          product[rail][pair] <= 36'(pair_sum[rail][pair]) * 36'(pair_coeff(pair));
-        end
-        centre[rail] <= even_line[rail][Pairs-1];
-        product[rail][Pairs] <= {{2{centre[rail][17]}}, centre[rail], 16'd0};
-
-        for (int group = 0; group < Groups; group++) begin
-          partial[rail][group] <= group_sum(product[rail], group);
-        end
-        total[rail] <= final_sum(partial[rail]);
+      for (int pair = 0; pair < Pairs; pair++) begin
+        pair_sum[pair] <= 19'(odd_line[quadrature_turn][pair]) + 19'(odd_line[quadrature_turn][2*Pairs-1-pair]);
       end
+      centre <= even_line[quadrature_turn][Pairs-1];
+      for (int group = 0; group < Groups; group++) begin
+        partial[group] <= group_sum(pair_sum, centre, group);
+      end
+      total <= final_sum(partial);
+      total_in_phase <= total;
     end
   end
 
-  function automatic logic signed [35:0] group_sum(input logic signed [35:0] terms [Terms], input int group);
+  function automatic logic signed [35:0] group_sum(input logic signed [18:0] sums [Pairs],
+                                                   input logic signed [17:0] middle, input int group);
     logic signed [35:0] sum;
     sum = '0;
     for (int term = 4 * group; term < 4 * group + 4; term++) begin
-      if (term < Terms) begin
-        sum = sum + terms[term];
+      if (term < Pairs) begin
+        sum = sum + 36'(sums[term]) * 36'(pair_coeff(term));
+      end else if (term == Pairs) begin
+        sum = sum + {{2{middle[17]}}, middle, 16'd0};
       end
     end
     return sum;
@@ -130,8 +130,8 @@ module chan_halfband
     return sum;
   endfunction
 
-  assign out_in_phase = total[0];
-  assign out_quadrature = total[1];
+  assign out_in_phase = total_in_phase;
+  assign out_quadrature = total;
   assign out_valid = valid_line[4];
   assign out_mark = mark_line[4];
 

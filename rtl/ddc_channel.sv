@@ -52,7 +52,6 @@ module ddc_channel
   logic signed [37:0] integrator_in_phase [5][2];
   logic signed [37:0] integrator_quadrature [5][2];
 
-  logic               take;
   logic               take_odd;
   logic               decimated_valid;
   logic               decimated_index_odd;
@@ -187,7 +186,6 @@ module ddc_channel
     .decim            (decim),
     .trigger          (trigger),
     .trigger_odd      (trigger_odd),
-    .take             (take),
     .take_odd         (take_odd),
     .sample_valid     (decimated_valid),
     .sample_index_odd (decimated_index_odd),
@@ -202,7 +200,6 @@ module ddc_channel
     .in_phase_odd     (integrator_in_phase[4][1]),
     .quadrature_even  (integrator_quadrature[4][0]),
     .quadrature_odd   (integrator_quadrature[4][1]),
-    .take             (take),
     .take_odd         (take_odd),
     .sample_valid     (decimated_valid),
     .sample_index_odd (decimated_index_odd),

@@ -1,13 +1,10 @@
 #!/usr/bin/env python3
-"""Half-band decimator coefficients for the channel, written as rtl/hb_coeff_pkg.sv.
+"""Half-band coefficients for the channel, written to rtl/hb_coeff_pkg.sv.
 
-Each length N = 4K - 1 is a Kaiser-windowed ideal half-band (cut-off at a quarter of
-the input rate). The design rule is a passband to 0.20 and a stopband from 0.30 of the
-filter's input rate. The Kaiser beta is searched per length for the largest stopband
-attenuation of the quantized filter. Coefficients are integers scaled so that the
-centre tap is exactly 65536, which makes the DC gain 2^17.
-
-Usage: scripts/hb_design.py [--default N] [--output rtl/hb_coeff_pkg.sv]
+Every length N = 4K - 1 is a Kaiser-windowed ideal half-band with its passband to
+0.20 and its stopband from 0.30 of the filter's input rate. The Kaiser beta is chosen
+per length for the largest stopband attenuation after rounding. The centre tap is
+exactly 65536, so the DC gain is close to 2^17.
 """
 
 import argparse
@@ -15,66 +12,46 @@ import math
 import pathlib
 import sys
 
+import numpy
+
 LENGTHS = (23, 27, 31, 35, 39, 43, 47)
 PASSBAND_EDGE = 0.20
 STOPBAND_EDGE = 0.30
 CENTRE = 65536
-GRID = 2048
+GRID = 4096
 
 
-def bessel_i0(x):
-    total = 1.0
-    term = 1.0
-    k = 1
-    while term > 1e-17 * total:
-        term *= (x / (2.0 * k)) ** 2
-        total += term
-        k += 1
-    return total
-
-
-def kaiser_halfband(taps, beta, scale):
+def kaiser_halfband(taps, beta):
     centre = (taps - 1) // 2
-    coeff = []
-    for i in range(taps):
-        n = i - centre
-        if n == 0:
-            coeff.append(scale // 2)
-        elif n % 2 == 0:
-            coeff.append(0)
-        else:
-            ideal = math.sin(math.pi * n / 2) / (math.pi * n)
-            ratio = n / centre
-            window = bessel_i0(beta * math.sqrt(max(0.0, 1.0 - ratio * ratio))) / bessel_i0(beta)
-            coeff.append(int(math.floor(ideal * window * scale + 0.5)) if ideal >= 0
-                         else -int(math.floor(-ideal * window * scale + 0.5)))
+    offset = numpy.arange(taps) - centre
+    ideal = numpy.zeros(taps)
+    odd = offset % 2 == 1
+    ideal[odd] = numpy.sin(numpy.pi * offset[odd] / 2) / (numpy.pi * offset[odd])
+    window = numpy.kaiser(taps, beta)
+    coeff = [int(v) for v in numpy.round(ideal * window * 2 * CENTRE)]
+    coeff[centre] = CENTRE
     return coeff
 
 
-def response(coeff, freq):
-    centre = (len(coeff) - 1) // 2
-    value = 0.0
-    for i, h in enumerate(coeff):
-        if h:
-            value += h * math.cos(2.0 * math.pi * freq * (i - centre))
-    return value
-
-
-def figures(coeff):
-    dc = response(coeff, 0.0)
-    stop = max(abs(response(coeff, STOPBAND_EDGE + (0.5 - STOPBAND_EDGE) * k / GRID)) for k in range(GRID + 1))
-    passband = [response(coeff, PASSBAND_EDGE * k / GRID) / dc for k in range(GRID + 1)]
-    attenuation = -20.0 * math.log10(stop / dc)
-    ripple = 20.0 * math.log10(max(passband) / min(passband))
+def figures(coeff, stop_basis, pass_basis):
+    weights = numpy.array(coeff, dtype=float)
+    dc = weights.sum()
+    stop_response = stop_basis @ weights
+    pass_response = pass_basis @ weights / dc
+    attenuation = -20.0 * math.log10(numpy.abs(stop_response).max() / dc)
+    ripple = 20.0 * math.log10(pass_response.max() / pass_response.min())
     return attenuation, ripple
 
 
 def design(taps):
+    offset = numpy.arange(taps) - (taps - 1) // 2
+    stop_basis = numpy.cos(2 * numpy.pi * numpy.outer(numpy.linspace(STOPBAND_EDGE, 0.5, GRID + 1), offset))
+    pass_basis = numpy.cos(2 * numpy.pi * numpy.outer(numpy.linspace(0.0, PASSBAND_EDGE, GRID + 1), offset))
     best = None
     for step in range(0, 1201):
         beta = step * 0.01
-        coeff = kaiser_halfband(taps, beta, 2 * CENTRE)
-        attenuation, ripple = figures(coeff)
+        coeff = kaiser_halfband(taps, beta)
+        attenuation, ripple = figures(coeff, stop_basis, pass_basis)
         if best is None or attenuation > best[1]:
             best = (beta, attenuation, ripple, coeff)
     return best
@@ -91,8 +68,8 @@ def check(taps, coeff):
             assert coeff[i] == 0
         elif offset:
             assert coeff[i] != 0
-    # the filter's accumulator is 38 bits wide for 18-bit inputs
-    assert sum(abs(h) for h in coeff) * 2 ** 17 < 2 ** 37
+    # the filter sums 18-bit samples into 36 bits and holds coefficients in 18
+    assert sum(abs(h) for h in coeff) * 2 ** 17 < 2 ** 35
     assert all(abs(h) < 2 ** 17 for h in coeff)
 
 
@@ -133,7 +110,7 @@ def package(designs, default):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--default", type=int, default=31, choices=LENGTHS)
+    parser.add_argument("--default", type=int, default=23, choices=LENGTHS)
     parser.add_argument("--output", default=str(pathlib.Path(__file__).resolve().parent.parent / "rtl" / "hb_coeff_pkg.sv"))
     args = parser.parse_args()
 
