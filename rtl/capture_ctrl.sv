@@ -1,6 +1,7 @@
 module capture_ctrl (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
 
     input  logic        enable,
     input  logic [3:0]  bank_first,
@@ -36,6 +37,7 @@ module capture_ctrl (
     localparam logic [1:0] WAIT = 2'd2;
 
     logic        active;
+
     logic [12:0] slot_base;
     logic [11:0] slot_bank;
     logic [8:0]  offset;
@@ -49,8 +51,18 @@ module capture_ctrl (
     logic [13:0] region_end;
     logic        mark_pos_held;
 
+    // the channel's clock runs while it is enabled and until its last write and close have left
+    logic channel_clk;
+
+    clk_gate u_gate (
+        .clk         (clk),
+        .enable      (enable || active || wr_valid || close_valid),
+        .test_enable (test_mode),
+        .gclk        (channel_clk)
+    );
+
     // slot geometry
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_size <= 10'd512;
             slot_mask <= 9'h1ff;
@@ -85,7 +97,7 @@ module capture_ctrl (
     assign release_ok = release_slot && (used != 10'd0 || closing);
 
     // ring, post and wait sequencing
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             active <= 1'b0;
             state <= RING;
@@ -154,7 +166,7 @@ module capture_ctrl (
     end
 
     // write port toward the banks
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             wr_valid <= 1'b0;
             wr_bank <= 12'd0;
@@ -171,7 +183,7 @@ module capture_ctrl (
     end
 
     // directory entry of the closed segment
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             close_valid <= 1'b0;
             close_start <= 13'd0;
@@ -185,7 +197,7 @@ module capture_ctrl (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             mark_pos_held <= 1'b0;
         end else if (write_word && in_ring && word_mark) begin
@@ -194,7 +206,7 @@ module capture_ctrl (
     end
 
     // dropped words
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             drop <= 12'd0;
         end else if (take && state == WAIT && drop != 12'hfff) begin

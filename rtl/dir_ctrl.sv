@@ -81,18 +81,33 @@ module dir_ctrl (
     end
 
     // macro input flops
+    logic write_clk;
+
+    clk_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_now),
+        .test_enable (test_mode),
+        .gclk        (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ram_wdata <= 64'd0;
+        end else begin
+            ram_wdata <= {close_timestamp, write_mark_pos, write_chan, write_start};
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_enable <= 1'b0;
             ram_write <= 1'b0;
             ram_addr <= 6'd0;
-            ram_wdata <= 64'd0;
         end else begin
             ram_enable <= write_now || fetch_grant || win_grant;
             ram_write <= write_now;
             if (write_now) begin
                 ram_addr <= tail[5:0];
-                ram_wdata <= {close_timestamp, write_mark_pos, write_chan, write_start};
             end else if (fetch_grant) begin
                 ram_addr <= fetch_entry;
             end else if (win_grant) begin
@@ -110,18 +125,27 @@ module dir_ctrl (
         .rdata  (ram_rdata)
     );
 
-    // read data straight from the macro pins
-    always_ff @(posedge clk or negedge rst_n) begin
+    // read tags: issued, read, captured
+    logic [1:0] fetch_tag;
+    logic [2:0] win_tag;
+
+    // read data straight from the macro pins, clocked only after a read
+    logic read_clk;
+
+    clk_gate u_read_gate (
+        .clk         (clk),
+        .enable      (fetch_tag[1] || win_tag[1]),
+        .test_enable (test_mode),
+        .gclk        (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             ram_rdata_q <= 64'd0;
         end else begin
             ram_rdata_q <= ram_rdata;
         end
     end
-
-    // read tags: issued, read, captured
-    logic [1:0] fetch_tag;
-    logic [2:0] win_tag;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -195,12 +219,12 @@ module dir_ctrl (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int e = 0; e < 64; e++) begin
                 entry_chan[e] <= 2'd0;
             end
-        end else if (write_now) begin
+        end else begin
             entry_chan[tail[5:0]] <= write_chan;
         end
     end

@@ -1,6 +1,7 @@
 module rd_loop_gen (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               test_mode,
 
     input  logic               start,
     input  logic               stop,
@@ -64,34 +65,67 @@ module rd_loop_gen (
     end
 
     logic fire;
+    logic step;
+    logic program_clk;
+    logic step_clk;
 
     assign fire = running && (!index_valid || index_take);
+    assign step = fire && !stop;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             running <= 1'b0;
+        end else if (start) begin
+            running <= 1'b1;
+        end else if (stop || (fire && last)) begin
+            running <= 1'b0;
+        end
+    end
+
+    // program, held from start to start
+    clk_gate u_program_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_mode),
+        .gclk        (program_clk)
+    );
+
+    always_ff @(posedge program_clk or negedge rst_n) begin
+        if (!rst_n) begin
             for (int l = 0; l < 5; l++) begin
                 level_bound[l] <= 16'd0;
                 level_stride[l] <= 16'd0;
+            end
+        end else begin
+            for (int l = 0; l < 5; l++) begin
+                level_bound[l] <= bound[16 * l +: 16];
+                level_stride[l] <= stride[16 * l +: 16];
+            end
+        end
+    end
+
+    // counters and partial sums, clocked only on a step
+    clk_gate u_step_gate (
+        .clk         (clk),
+        .enable      (start || step),
+        .test_enable (test_mode),
+        .gclk        (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int l = 0; l < 5; l++) begin
                 level_count[l] <= 16'd0;
                 level_sum[l] <= '0;
             end
             at_bound <= 5'd0;
         end else if (start) begin
-            running <= 1'b1;
             for (int l = 0; l < 5; l++) begin
-                level_bound[l] <= bound[16 * l +: 16];
-                level_stride[l] <= stride[16 * l +: 16];
                 level_count[l] <= 16'd0;
                 level_sum[l] <= 36'(signed'(start_index));
                 at_bound[l] <= bound[16 * l +: 16] == 16'd0;
             end
-        end else if (stop) begin
-            running <= 1'b0;
-        end else if (fire) begin
-            if (last) begin
-                running <= 1'b0;
-            end
+        end else if (step) begin
             for (int l = 0; l < 5; l++) begin
                 if (advance[l]) begin
                     level_count[l] <= level_count[l] + 16'd1;
@@ -110,16 +144,22 @@ module rd_loop_gen (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             index_valid <= 1'b0;
-            index <= '0;
-            index_last <= 1'b0;
         end else if (start || stop) begin
             index_valid <= 1'b0;
         end else if (fire) begin
             index_valid <= 1'b1;
-            index <= level_sum[4];
-            index_last <= last;
         end else if (index_take) begin
             index_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            index <= '0;
+            index_last <= 1'b0;
+        end else if (step && !start) begin
+            index <= level_sum[4];
+            index_last <= last;
         end
     end
 

@@ -103,6 +103,7 @@ module seg_store (
         capture_ctrl u_capture (
             .clk            (smp_clk),
             .rst_n          (smp_rst_n),
+            .test_mode      (test_mode),
             .enable         (cfg_chan_enable[k]),
             .bank_first     (cfg_bank_first[4 * k +: 4]),
             .bank_count     (cfg_bank_count[4 * k +: 4]),
@@ -241,6 +242,7 @@ module seg_store (
     rd_loop_gen u_generator (
         .clk         (smp_clk),
         .rst_n       (path_rst_n),
+        .test_mode   (test_mode),
         .start       (program_start),
         .stop        (program_stop),
         .start_index (rd_start_index),
