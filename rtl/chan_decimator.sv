@@ -1,5 +1,8 @@
-module chan_decimator #(
-  parameter int HB_TAPS = 31
+module chan_decimator
+  import hb_coeff_pkg::*;
+#(
+  parameter int HB_TAPS = HB_TAPS_DEFAULT,
+  parameter int INTEGRATOR_OUTPUT = 16
 ) (
   input  logic       clk,
   input  logic       rst_n,
@@ -13,9 +16,10 @@ module chan_decimator #(
   output logic       sample_mark
 );
 
-  // the trigger pins see the pair of four cycles earlier, the countdown is
-  // loaded two cycles after the pins and counts pairs at the integrator output
-  localparam int CountdownOffset = 18;
+  // the trigger register names the pair five cycles behind the input register,
+  // and the countdown is loaded two cycles later, when the last integrator
+  // holds the pair INTEGRATOR_OUTPUT - 7 pairs before the named one
+  localparam int CountdownOffset = 2 * (INTEGRATOR_OUTPUT - 7);
   localparam int HalfDelay = (HB_TAPS - 1) / 2;
 
   logic [6:0]         ratio_minus_one;

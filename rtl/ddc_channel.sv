@@ -178,7 +178,8 @@ module ddc_channel
   end
 
   chan_decimator #(
-    .HB_TAPS (HB_TAPS)
+    .HB_TAPS           (HB_TAPS),
+    .INTEGRATOR_OUTPUT (IntegratorOutput)
   ) u_decimator (
     .clk              (smp_clk),
     .rst_n            (rst_n),
