@@ -148,6 +148,8 @@ module trigger_unit #(
     logic        holdoff_le1;
     logic        holdoff_le2;
     logic        holdoff_le3;
+    logic [31:0] holdoff_late;
+    logic [31:0] holdoff_early;
     logic        enable_decision;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -170,6 +172,8 @@ module trigger_unit #(
     assign holdoff_le1 = (holdoff <= 32'd1);
     assign holdoff_le2 = (holdoff <= 32'd2);
     assign holdoff_le3 = (holdoff <= 32'd3);
+    assign holdoff_late = holdoff - 32'd1;
+    assign holdoff_early = holdoff - 32'd2;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -198,7 +202,7 @@ module trigger_unit #(
             if (position ? holdoff_le1 : holdoff_le2)
                 holdoff_left <= '0;
             else
-                holdoff_left <= holdoff + {31'd0, position} - 32'd2;
+                holdoff_left <= position ? holdoff_late : holdoff_early;
             allow_early <= position ? holdoff_le1 : holdoff_le2;
             allow_late <= position ? holdoff_le2 : holdoff_le3;
         end else begin
