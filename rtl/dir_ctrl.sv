@@ -194,6 +194,8 @@ module dir_ctrl (
     assign releasing = head_ptr != release_target;
     assign count = 7'(tail - head_ptr);
     assign head = head_ptr[5:0];
+    // a program counts entries from the release target, so releases still being applied one
+    // entry per cycle are not read again as its first entries
     assign first = release_target;
 
     always_ff @(posedge clk or negedge rst_n) begin

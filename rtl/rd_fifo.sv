@@ -95,6 +95,8 @@ module rd_fifo (
     end
 
     // output register
+    // the entry is read across the clock boundary; it was written at least two rd_clk edges before
+    // the synchronized write pointer shows it, so the path is bounded by a maximum delay, not timed
     logic pop;
 
     assign pop = read_gray != write_gray_synced && (!rd_valid || rd_ready);
