@@ -269,7 +269,7 @@ module burgas_ddc (
     logic [15:0]  cfg_bank_first;
     logic [15:0]  cfg_bank_count;
     logic [3:0]   chan_enable_next;
-    logic         trig_start;
+    logic         chan_change;
 
     shadow_config u_shadow_config (
         .clk                   (smp_clk),
@@ -314,7 +314,7 @@ module burgas_ddc (
         .cfg_bank_count        (cfg_bank_count),
         .chan_enable_next      (chan_enable_next),
         .apply_refused         (apply_refused),
-        .trig_start            (trig_start),
+        .chan_change           (chan_change),
         .apply_error           (apply_error)
     );
 
@@ -336,7 +336,7 @@ module burgas_ddc (
         .window_low    (cfg_window_low),
         .window_high   (cfg_window_high),
         .holdoff       (cfg_holdoff),
-        .start         (trig_start),
+        .disarm        (chan_change),
         .force_event   (command_strobe[3]),
         .capture_ready (capture_ready),
         .trig_valid    (trig_valid),

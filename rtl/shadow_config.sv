@@ -44,7 +44,7 @@ module shadow_config (
 
     output logic [3:0]   chan_enable_next,
     output logic         apply_refused,
-    output logic         trig_start,
+    output logic         chan_change,
     output logic         apply_error
 );
 
@@ -102,7 +102,7 @@ module shadow_config (
     assign apply_accept = apply && !refuse_q;
     assign apply_refused = apply && refuse_q;
     assign chan_enable_next = apply_accept ? stage_chan_enable : cfg_chan_enable;
-    assign trig_start = apply_accept && stage_trig_enable && !cfg_trig_enable;
+    assign chan_change = apply_accept && (stage_chan_enable != cfg_chan_enable);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
