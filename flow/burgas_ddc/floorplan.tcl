@@ -1,9 +1,9 @@
 source flow/burgas_ddc/settings.tcl
-set_thread_count $threads
+set_thread_count $::env(FLOW_THREADS)
 load_views
-read_verilog $::env(NETLIST)
+read_verilog $::env(FLOW_NETLIST)
 link_design $design
-read_sdc constraints/burgas_ddc.sdc
+read_constraints $sdc_files
 
 # instance area with every flop counted as its scan twin
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -41,4 +41,4 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 align_tracks
 
-save_stage 1_floorplan
+save_stage

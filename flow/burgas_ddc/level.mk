@@ -1,48 +1,67 @@
-# burgas_ddc: synthesis with the partition as a black box, then the layout stages through placement
-
-TOP_BUILD := build/burgas_ddc
-TOP_THREADS := 4
+TOP := build/burgas_ddc
+TOP_REAL = $(realpath $(TOP))
+TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))" 2>/dev/null)
+TOP_SDC := constraints/burgas_ddc.sdc
+TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_LEF ?= build/ddc_channel/views/ddc_channel.lef
 TOP_PARTITION_LIB ?= build/ddc_channel/views/ddc_channel_slow.lib
-TOP_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/burgas_ddc.json"))["files"]))')
-TOP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TOP_STAGES := synth floorplan macros scan pdn pins place picture
 
-TOP_SYNTH_ENV := SYNTH_TOP=burgas_ddc SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) \
-	SYNTH_LIBS="$(TOP_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	$(foreach m,$(TOP_MACROS),$(TOP_PLATFORM)/lib/$(m)_slow_1p08V_125C.lib) $(TOP_PARTITION_LIB)" \
-	SYNTH_TECH_LEF=$(TOP_PLATFORM)/lef/sg13g2_tech.lef \
-	SYNTH_LEFS="$(TOP_PLATFORM)/lef/sg13g2_stdcell.lef \
-	$(foreach m,$(TOP_MACROS),$(TOP_PLATFORM)/lef/$(m).lef) $(TOP_PARTITION_LEF)" \
-	SYNTH_BLACKBOX=ddc_channel SYNTH_FILES="$(TOP_FILES)" SYNTH_SDC=constraints/burgas_ddc.sdc
+$(TOP)/%: THREADS := 4
+burgas_ddc-%: THREADS := 4
 
-TOP_PNR_ENV := BUILD_DIR=$(TOP_BUILD) THREADS=$(TOP_THREADS) NETLIST=$(TOP_BUILD)/synth/burgas_ddc.v \
-	PARTITION_LEF=$(TOP_PARTITION_LEF) PARTITION_LIB=$(TOP_PARTITION_LIB)
+.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early)
+burgas_ddc: burgas_ddc-place burgas_ddc-picture
+burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
+$(foreach stage,floorplan macros scan pdn pins place,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
+burgas_ddc-picture: $(TOP)/picture/burgas_ddc.png
 
-$(TOP_BUILD)/synth/burgas_ddc.v: $(TOP_FILES) constraints/burgas_ddc.sdc tools/synth.tcl $(TOP_PARTITION_LIB)
-	mkdir -p $(TOP_BUILD)/synth
-	$(TOP_SYNTH_ENV) $(SYNTH_CMD) > $(TOP_BUILD)/synth/synth.log 2>&1
+# synthesis with the partition as a black box, so that it needs none of the partition's views
+$(TOP)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ "$(SYNTH_CMD) $(TOOL_VERSIONS)" $(TOP_RTL) $(TOP_SDC) tools/synth.tcl
 
-TOP_COMMON := flow/burgas_ddc/settings.tcl constraints/burgas_ddc.sdc $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+$(TOP)/synth/burgas_ddc.v: $(TOP)/synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/hints $@
+	SYNTH_TOP=burgas_ddc SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC="$(TOP_SDC)" SYNTH_OUT=$(@D) SYNTH_BLACKBOX=ddc_channel \
+	SYNTH_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	SYNTH_LEFS="$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)" \
+	$(SYNTH_CMD) > $(@D)/synth.log 2>&1
 
-$(TOP_BUILD)/1_floorplan.odb: flow/burgas_ddc/floorplan.tcl $(TOP_BUILD)/synth/burgas_ddc.v $(TOP_COMMON)
-	$(TOP_PNR_ENV) $(PNR_CMD) $< > $(TOP_BUILD)/floorplan.log 2>&1
-$(TOP_BUILD)/2_macros.odb: flow/burgas_ddc/macros.tcl $(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON)
-	$(TOP_PNR_ENV) $(PNR_CMD) $< > $(TOP_BUILD)/macros.log 2>&1
-$(TOP_BUILD)/3_scan.odb: flow/burgas_ddc/scan.tcl $(TOP_BUILD)/2_macros.odb $(TOP_COMMON)
-	$(TOP_PNR_ENV) $(PNR_CMD) $< > $(TOP_BUILD)/scan.log 2>&1
-$(TOP_BUILD)/4_pdn.odb: flow/burgas_ddc/pdn.tcl $(TOP_BUILD)/3_scan.odb $(TOP_COMMON)
-	$(TOP_PNR_ENV) $(PNR_CMD) $< > $(TOP_BUILD)/pdn.log 2>&1
-$(TOP_BUILD)/5_pins.odb: flow/burgas_ddc/pins.tcl $(TOP_BUILD)/4_pdn.odb $(TOP_COMMON)
-	$(TOP_PNR_ENV) $(PNR_CMD) $< > $(TOP_BUILD)/pins.log 2>&1
-$(TOP_BUILD)/6_place.odb: flow/burgas_ddc/place.tcl flow/burgas_ddc/stitch.tcl $(TOP_BUILD)/5_pins.odb $(TOP_COMMON)
-	$(TOP_PNR_ENV) $(PNR_CMD) $< > $(TOP_BUILD)/place.log 2>&1
+# layout stages, each from the one before on the partition's abstract and slow timing view
+TOP_FLOW_INPUTS := flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
+TOP_FLOW_ENV = FLOW_PARTITION_LEF=$(TOP_PARTITION_LEF) FLOW_PARTITION_LIB=$(TOP_PARTITION_LIB)
 
-$(TOP_BUILD)/6_place.png: flow/burgas_ddc/picture.tcl $(TOP_BUILD)/6_place.odb
-	PICTURE_DEF=$(TOP_BUILD)/6_place.def PICTURE_PNG=$@ $(TOP_PNR_ENV) QT_QPA_PLATFORM=offscreen \
-		$(PICTURE_CMD) $< > $(TOP_BUILD)/picture.log 2>&1
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/burgas_ddc/floorplan.tcl $(TOP_FLOW_INPUTS)
 
-.PHONY: burgas_ddc-synth burgas_ddc-place burgas_ddc-picture
-burgas_ddc-synth: $(TOP_BUILD)/synth/burgas_ddc.v
-burgas_ddc-place: $(TOP_BUILD)/6_place.odb
-burgas_ddc-picture: $(TOP_BUILD)/6_place.png
+$(TOP)/floorplan/burgas_ddc.odb: $(TOP)/floorplan/inputs.sha
+	rm -f $@
+	FLOW_NETLIST=$(TOP)/synth/burgas_ddc.v FLOW_OUT=$(@D) $(TOP_FLOW_ENV) \
+	$(PNR_CMD) flow/burgas_ddc/floorplan.tcl > $(@D)/floorplan.log 2>&1
+
+# $(call top_stage,STAGE,PREVIOUS,MORE_INPUTS)
+define top_stage
+$(TOP)/$(1)/inputs.sha: $(TOP)/$(2)/burgas_ddc.odb FORCE
+	@$$(STAMP) $$@ "$$(PNR_CMD) $$(TOOL_VERSIONS)" $$< flow/burgas_ddc/$(1).tcl $(3) $$(TOP_FLOW_INPUTS)
+
+$(TOP)/$(1)/burgas_ddc.odb: $(TOP)/$(1)/inputs.sha
+	rm -f $$@
+	FLOW_IN=$(TOP)/$(2)/burgas_ddc.odb FLOW_OUT=$$(@D) $$(TOP_FLOW_ENV) \
+	$$(PNR_CMD) flow/burgas_ddc/$(1).tcl > $$(@D)/$(1).log 2>&1
+endef
+$(eval $(call top_stage,macros,floorplan))
+$(eval $(call top_stage,scan,macros))
+$(eval $(call top_stage,pdn,scan))
+$(eval $(call top_stage,pins,pdn))
+$(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl))
+
+# picture of the placed top
+$(TOP)/picture/burgas_ddc.png: $(TOP)/place/burgas_ddc.odb flow/burgas_ddc/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/place/burgas_ddc.def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
+	$(PICTURE_CMD) flow/burgas_ddc/picture.tcl > $(@D)/picture.log 2>&1
+
+# constraints before routing, on the placed top
+burgas_ddc-early: $(TOP)/place/burgas_ddc.odb
+	signoff run signoff/burgas_ddc.toml -j $(THREADS) --early $(TOP)/place/burgas_ddc.def --out $(TOP)/signoff-placed-early

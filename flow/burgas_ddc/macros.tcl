@@ -1,5 +1,5 @@
 source flow/burgas_ddc/settings.tcl
-load_stage 1_floorplan
+load_stage
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -92,4 +92,4 @@ foreach row [$block getRows] {
 puts [format "macros: partition row at x %.2f y %.2f, south band %.1f um, middle band %.1f um" \
     $row_x $partition_y [expr {$partition_y - $core_ly}] \
     [expr {$directory_y - $partition_y - $partition_height}]]
-save_stage 2_macros
+save_stage

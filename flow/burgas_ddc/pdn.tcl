@@ -1,5 +1,5 @@
 source flow/burgas_ddc/settings.tcl
-load_stage 3_scan
+load_stage
 
 # supply nets: cells, banks (array supply on VDD) and partitions
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -31,4 +31,4 @@ add_pdn_connect -grid partition -layers {Metal5 TopMetal1}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
-save_stage 4_pdn
+save_stage

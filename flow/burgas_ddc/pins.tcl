@@ -1,5 +1,5 @@
 source flow/burgas_ddc/settings.tcl
-load_stage 4_pdn
+load_stage
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -35,4 +35,4 @@ set south [get_ports {axi_clk axi_rst_n s_axi_* irq test_mode scan_en scan_in[*]
 set_io_pin_constraint -pin_names $south -region bottom:*
 
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4 -min_distance_in_tracks -corner_avoidance 20
-save_stage 5_pins
+save_stage

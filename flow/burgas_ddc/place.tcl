@@ -1,8 +1,9 @@
 source flow/burgas_ddc/settings.tcl
-load_stage 5_pins
-set reports $build/reports
+load_stage
+set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
+# global placement, then the scan chains by location
 set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source flow/burgas_ddc/stitch.tcl
@@ -10,19 +11,51 @@ source flow/burgas_ddc/stitch.tcl
 # electrical repair, then timing repair on what the placement left
 estimate_parasitics -placement
 repair_design
-report_worst_slack -max > $reports/place_before_repair.rpt
-report_tns >> $reports/place_before_repair.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    -fields {fanout cap slew} >> $reports/place_before_repair.rpt
-repair_timing -setup -setup_margin 0.0
+report_worst_slack -max > $reports/before_repair.rpt
+report_tns >> $reports/before_repair.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt
+repair_timing -setup
 detailed_placement
-check_placement
+check_placement -verbose
 
+# checks
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {fanout cap slew} \
-    > $reports/place_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_rules.rpt
-report_design_area
-save_stage 6_place
+with_output_to_variable log {
+    check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
+        -generated_clocks -clock_gating
+}
+puts -nonewline $log
+if {[string trim $log] ne ""} { error "the constraints leave paths untimed" }
+
+# the reset ports alone may lack an input delay: they are asynchronous, bounded by set_max_delay
+with_output_to_variable log { check_setup -verbose -no_input_delay }
+puts -nonewline $log
+set undelayed [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^Warning:}]
+foreach port $undelayed {
+    if {[string trim $port] ni {smp_rst_n axi_rst_n rd_rst_n}} { error "input [string trim $port] has no delay" }
+}
+global_connect
+check_supplies
+puts "place: [check_macros] macros placed"
+
+# reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
+report_design_area > $reports/area.rpt
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set summary [open $reports/summary.txt w]
+puts $summary "wns [format %.3f [worst_slack -max]]"
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+puts $summary "cells $cells"
+puts $summary "area [format %.1f $area]"
+close $summary
+puts [read [open $reports/summary.txt]]
+save_stage

@@ -1,5 +1,5 @@
 source flow/burgas_ddc/settings.tcl
-load_stage 2_macros
+load_stage
 
 # every flop becomes its scan twin with the shift enable on scan_en; the chains are stitched after placement.
 # The twin has two more pins, so the flop is rebuilt under its own name rather than swapped in place.
@@ -22,4 +22,4 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan: $swapped flops swapped"
-save_stage 3_scan
+save_stage
