@@ -47,8 +47,8 @@ module axi_slave (
 
     state_t state;
 
-    // One transfer at a time. Every output comes from a flop and every input is registered before
-    // it is decoded, because both sides of the port have 7.5 ns of external delay.
+    // every output comes from a flop and every input is registered before it is decoded, because
+    // both sides of the port have 7.5 ns of external delay
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;

@@ -413,8 +413,8 @@ module burgas_ddc (
     );
 
     // partitions
-    // Chains 0 to 3 pass through the four partitions in turn. The top's own chains 4 to 7 are
-    // stitched in layout, so their outputs are tied low here.
+    // chains 0 to 3 pass through the four partitions in turn, and the top's own chains 4 to 7 are
+    // stitched in layout, so their outputs are tied low here
     logic [3:0] scan_chain [5];
 
     assign scan_chain[0] = scan_in[3:0];

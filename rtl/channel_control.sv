@@ -17,8 +17,8 @@ module channel_control (
     logic warm_q;
     logic live_q;
 
-    // Enable opens the gate at once and releases the reset two cycles later. Disable asserts the
-    // reset at once and closes the gate one cycle later.
+    // enable opens the gate at once and releases the reset two cycles later, and disable asserts
+    // the reset at once and closes the gate one cycle later
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_delayed <= 1'b0;
@@ -46,7 +46,7 @@ module channel_control (
     assign live_valid = out_valid && live_q;
 
     // first local pair
-    // The pair in the input register in the cycle after the release is the partition's pair 0.
+    // the input register's content just after the release edge is the partition's pair 0
     logic start_clk;
 
     clk_gate u_start_gate (

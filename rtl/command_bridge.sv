@@ -33,8 +33,8 @@ module command_bridge #(
     // high in the sample cycle that ends on an axi_clk edge
     assign axi_phase = (toggle_seen == axi_toggle);
 
-    // A command is taken in the first sample cycle of its axi_clk cycle, so the strobe is high for
-    // exactly the second one and acts on the edge shared with axi_clk.
+    // a command is taken in the first sample cycle of its axi_clk cycle, so the strobe is high for
+    // exactly the second one and acts on the edge shared with axi_clk
     always_ff @(posedge smp_clk or negedge smp_rst_n) begin
         if (!smp_rst_n) begin
             toggle_seen <= 1'b0;
@@ -45,8 +45,8 @@ module command_bridge #(
         end
     end
 
-    // An event is held until the register side has sampled it. The toggle moves only on edges at
-    // which that side runs, so events stay held through its reset and are posted after it.
+    // an event is held until the register side has sampled it, and the toggle moves only on edges
+    // at which that side runs, so events stay held through its reset and are posted after it
     assign event_taken = (toggle_seen != axi_toggle) ? event_offered : '0;
 
     always_ff @(posedge smp_clk or negedge smp_rst_n) begin

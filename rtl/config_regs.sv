@@ -87,7 +87,6 @@ module config_regs (
     localparam logic [31:0] ID_VALUE = 32'h4244_4443;
 
     // group gates
-    // Each group of staging registers clocks only on a write to one of its members.
     logic       global_write;
     logic [3:0] chan_write;
     logic       readout_write;
@@ -310,8 +309,8 @@ module config_regs (
     assign dir_win_index = dir_index_word[5:0];
 
     // commands
-    // Bit 4 asks for a directory window read; the write's response waits for its answer, or for the
-    // sample domain to be seen in reset, which would never answer.
+    // bit 4 asks for a directory window read, and the write's response waits for its answer or for
+    // the sample domain to be seen in reset, which would never answer
     logic ctrl_write;
     logic dir_index_write;
 

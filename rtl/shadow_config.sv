@@ -90,8 +90,8 @@ module shadow_config (
     assign refuse = (|range_moved) || (|range_outside) || (|count_zero) || (|overlap)
         || slot_changed || slot_invalid || pre_too_long;
 
-    // Staging changes only on axi_clk edges and the shadow only on an apply, both at least one
-    // sample cycle before the apply acts, so the verdict is registered a cycle early.
+    // staging changes only on axi_clk edges and the shadow only on an apply, both at least one
+    // sample cycle before the apply acts, so the verdict is registered a cycle early
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             refuse_q <= 1'b0;

@@ -102,9 +102,9 @@ module trigger_unit #(
     end
 
     // event stage
-    // The enable and the mode follow each pair down the pipeline, so an apply takes effect from the
-    // pair that the input register takes on its action edge. The state bit is below, above or
-    // inside, depending on the mode, and window enter fires on a state of 0 before the sample.
+    // the enable and the mode follow each pair down the pipeline, so an apply takes effect from the
+    // pair that the input register takes on its action edge
+    // the state bit is below, above or inside by mode, and window enter fires on a state of 0
     logic       enable_event;
     logic       invert;
     logic       state_q;
