@@ -22,8 +22,8 @@ module chan_decimator
   localparam int CountdownOffset = 2 * (INTEGRATOR_OUTPUT - 7);
   localparam int HalfDelay = (HB_TAPS - 1) / 2;
 
-  logic [6:0]         ratio_minus_one;
-  logic [6:0]         distance;
+  logic [5:0]         ratio_minus_one;
+  logic [5:0]         distance;
   logic               index_odd;
   logic [11:0]        group_delay;
   logic               trigger_delayed;
@@ -33,10 +33,10 @@ module chan_decimator
   logic               mark_hit;
   logic               take;
 
-  assign ratio_minus_one = (decim < 6'd3) ? 7'd3 : {1'b0, decim};
+  assign ratio_minus_one = (decim < 6'd3) ? 6'd3 : decim;
 
   // decimation instant, distance counts samples from the current even sample
-  assign take = live && (distance <= 7'd1);
+  assign take = live && (distance <= 6'd1);
   assign take_odd = distance[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -47,9 +47,9 @@ module chan_decimator
       if (!live) begin
         distance <= ratio_minus_one;
       end else if (take) begin
-        distance <= distance + ratio_minus_one - 7'd1;
+        distance <= distance + ratio_minus_one - 6'd1;
       end else begin
-        distance <= distance - 7'd2;
+        distance <= distance - 6'd2;
       end
       if (take) begin
         index_odd <= !index_odd;
@@ -58,13 +58,13 @@ module chan_decimator
   end
 
   // trigger countdown, group delay 2(R-1) + R(HB_TAPS-1)/2 samples
+  assign group_delay = 12'(2 * ratio_minus_one) + 12'(HalfDelay) * 12'(ratio_minus_one + 6'd1) + 12'(CountdownOffset);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      group_delay <= '0;
       trigger_delayed <= 1'b0;
       trigger_odd_delayed <= 1'b0;
     end else begin
-      group_delay <= 12'(2 * ratio_minus_one) + 12'(HalfDelay) * 12'(ratio_minus_one + 7'd1) + 12'(CountdownOffset);
       trigger_delayed <= trigger;
       trigger_odd_delayed <= trigger_odd;
     end

@@ -10,8 +10,8 @@ module chan_halfband
   input  logic               in_valid,
   input  logic               in_index_odd,
   input  logic               in_mark,
-  output logic signed [35:0] out_in_phase,
-  output logic signed [35:0] out_quadrature,
+  output logic signed [17:0] out_in_phase,
+  output logic signed [17:0] out_quadrature,
   output logic               out_valid,
   output logic               out_mark
 );
@@ -26,8 +26,8 @@ module chan_halfband
   logic signed [18:0] pair_sum [Pairs];
   logic signed [17:0] centre;
   logic signed [35:0] partial [Groups];
-  logic signed [35:0] total;
-  logic signed [35:0] total_in_phase;
+  logic signed [17:0] total;
+  logic signed [17:0] total_in_phase;
   logic [4:0]         valid_line;
   logic [4:0]         mark_line;
   logic               quadrature_turn;
@@ -82,7 +82,8 @@ module chan_halfband
   // next cycle, because a new input sample is at least two cycles away
   assign quadrature_turn = valid_line[1];
 
-  // symmetric pre-add, products with group sums, final sum
+  // symmetric pre-add, products with group sums, final sum; the sum keeps
+  // bits 35:18 only, because rounding at bit 19 reads no lower bit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < Pairs; pair++) begin
@@ -102,7 +103,7 @@ module chan_halfband
       for (int group = 0; group < Groups; group++) begin
         partial[group] <= group_sum(pair_sum, centre, group);
       end
-      total <= final_sum(partial);
+      total <= 18'(final_sum(partial) >>> 18);
       total_in_phase <= total;
     end
   end

@@ -1,14 +1,18 @@
-module chan_integrator (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic signed [37:0] in_even,
-  input  logic signed [37:0] in_odd,
-  output logic signed [37:0] out_even,
-  output logic signed [37:0] out_odd
+module chan_integrator #(
+  parameter int IN_WIDTH = 38
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic signed [IN_WIDTH-1:0] in_even,
+  input  logic signed [IN_WIDTH-1:0] in_odd,
+  output logic signed [37:0]         out_even,
+  output logic signed [37:0]         out_odd
 );
 
-  logic signed [37:0] pair_sum;
-  logic signed [37:0] even_delayed;
+  localparam int SumWidth = (IN_WIDTH < 38) ? IN_WIDTH + 1 : 38;
+
+  logic signed [SumWidth-1:0] pair_sum;
+  logic signed [IN_WIDTH-1:0] even_delayed;
 
   // the pair sum is formed a cycle ahead, so the loop holds one adder
   always_ff @(posedge clk or negedge rst_n) begin
@@ -18,10 +22,10 @@ module chan_integrator (
       out_even <= '0;
       out_odd <= '0;
     end else begin
-      pair_sum <= in_even + in_odd;
+      pair_sum <= SumWidth'(in_even) + SumWidth'(in_odd);
       even_delayed <= in_even;
-      out_odd <= out_odd + pair_sum;
-      out_even <= out_odd + even_delayed;
+      out_odd <= out_odd + 38'(pair_sum);
+      out_even <= out_odd + 38'(even_delayed);
     end
   end
 

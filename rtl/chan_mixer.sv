@@ -2,42 +2,34 @@ module chan_mixer (
   input  logic               clk,
   input  logic               rst_n,
   input  logic signed [7:0]  sample,
-  input  logic signed [15:0] sine,
+  input  logic signed [15:0] minus_sine,
   input  logic signed [15:0] cosine,
   output logic signed [13:0] in_phase,
   output logic signed [13:0] quadrature
 );
 
-  logic signed [23:0] product_cosine;
-  logic signed [23:0] product_sine;
-  logic signed [24:0] rounded_in_phase;
-  logic signed [24:0] rounded_quadrature;
-  logic signed [15:0] scaled_in_phase;
-  logic signed [15:0] scaled_quadrature;
+  logic signed [15:0] product_in_phase;
+  logic signed [15:0] product_quadrature;
 
+  // products keep bits 23:8, which is all that rounding at bit 9 reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_cosine <= '0;
-      product_sine <= '0;
+      product_in_phase <= '0;
+      product_quadrature <= '0;
     end else begin
-      product_cosine <= 24'(sample) * 24'(cosine);
-      product_sine <= 24'(sample) * 24'(sine);
+      product_in_phase <= 16'((24'(sample) * 24'(cosine)) >>> 8);
+      product_quadrature <= 16'((24'(sample) * 24'(minus_sine)) >>> 8);
     end
   end
 
-  // round to 14 bits, quadrature takes minus the sine
-  assign rounded_in_phase = 25'(product_cosine) + 25'sd256;
-  assign rounded_quadrature = 25'sd256 - 25'(product_sine);
-  assign scaled_in_phase = 16'(rounded_in_phase >>> 9);
-  assign scaled_quadrature = 16'(rounded_quadrature >>> 9);
-
+  // round to 14 bits and saturate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_phase <= '0;
       quadrature <= '0;
     end else begin
-      in_phase <= saturate(scaled_in_phase);
-      quadrature <= saturate(scaled_quadrature);
+      in_phase <= saturate(16'((17'(product_in_phase) + 17'sd1) >>> 1));
+      quadrature <= saturate(16'((17'(product_quadrature) + 17'sd1) >>> 1));
     end
   end
 

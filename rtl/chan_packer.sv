@@ -1,8 +1,8 @@
 module chan_packer (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic signed [35:0] in_phase,
-  input  logic signed [35:0] quadrature,
+  input  logic signed [17:0] in_phase,
+  input  logic signed [17:0] quadrature,
   input  logic               in_valid,
   input  logic               in_mark,
   input  logic               pattern,
@@ -13,8 +13,6 @@ module chan_packer (
   output logic               out_mark_pos
 );
 
-  logic signed [36:0] rounded_in_phase;
-  logic signed [36:0] rounded_quadrature;
   logic signed [15:0] sample_in_phase;
   logic signed [15:0] sample_quadrature;
   logic               sample_valid;
@@ -24,10 +22,7 @@ module chan_packer (
   logic               low_mark;
   logic [31:0]        word_count;
 
-  // round to 16 bits at 2^19
-  assign rounded_in_phase = 37'(in_phase) + 37'sd262144;
-  assign rounded_quadrature = 37'(quadrature) + 37'sd262144;
-
+  // round to 16 bits, the input is the filter sum over 2^18
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_in_phase <= '0;
@@ -35,8 +30,8 @@ module chan_packer (
       sample_valid <= 1'b0;
       sample_mark <= 1'b0;
     end else begin
-      sample_in_phase <= saturate(18'(rounded_in_phase >>> 19));
-      sample_quadrature <= saturate(18'(rounded_quadrature >>> 19));
+      sample_in_phase <= saturate(18'((19'(in_phase) + 19'sd1) >>> 1));
+      sample_quadrature <= saturate(18'((19'(quadrature) + 19'sd1) >>> 1));
       sample_valid <= in_valid;
       sample_mark <= in_mark;
     end

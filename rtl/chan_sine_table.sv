@@ -2,7 +2,7 @@ module chan_sine_table (
   input  logic               clk,
   input  logic               rst_n,
   input  logic        [15:0] phase,
-  output logic signed [15:0] sine,
+  output logic signed [15:0] minus_sine,
   output logic signed [15:0] cosine
 );
 
@@ -10,15 +10,15 @@ module chan_sine_table (
   logic [14:0] base_direct;
   logic [9:0]  slope_direct;
   logic [7:0]  fraction_direct;
+  logic [7:0]  fraction_mirror;
   logic [14:0] base_mirror;
   logic [9:0]  slope_mirror;
-  logic [7:0]  fraction_mirror;
 
   logic [1:0]  quadrant_product;
   logic [14:0] base_direct_product;
   logic [14:0] base_mirror_product;
-  logic [17:0] product_direct;
-  logic [17:0] product_mirror;
+  logic [9:0]  product_direct;
+  logic [9:0]  product_mirror;
 
   logic [14:0] magnitude_direct;
   logic [14:0] magnitude_mirror;
@@ -107,17 +107,17 @@ module chan_sine_table (
       fraction_direct <= '0;
       base_mirror <= '0;
       slope_mirror <= '0;
-      fraction_mirror <= '0;
     end else begin
       quadrant_lookup <= phase[15:14];
       {base_direct, slope_direct} <= quarter_wave(phase[13:8]);
       fraction_direct <= phase[7:0];
       {base_mirror, slope_mirror} <= quarter_wave(~phase[13:8]);
-      fraction_mirror <= ~phase[7:0];
     end
   end
 
-  // interpolation products
+  // interpolation products, the low byte only ever falls away in the shift
+  assign fraction_mirror = ~fraction_direct;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quadrant_product <= '0;
@@ -129,35 +129,36 @@ module chan_sine_table (
       quadrant_product <= quadrant_lookup;
       base_direct_product <= base_direct;
       base_mirror_product <= base_mirror;
-      product_direct <= slope_direct * fraction_direct;
-      product_mirror <= slope_mirror * fraction_mirror;
+      product_direct <= 10'((18'(slope_direct) * 18'(fraction_direct)) >> 8);
+      product_mirror <= 10'((18'(slope_mirror) * 18'(fraction_mirror)) >> 8);
     end
   end
 
-  assign magnitude_direct = base_direct_product + 15'(product_direct >> 8);
-  assign magnitude_mirror = base_mirror_product + 15'(product_mirror >> 8);
+  assign magnitude_direct = base_direct_product + 15'(product_direct);
+  assign magnitude_mirror = base_mirror_product + 15'(product_mirror);
 
-  // quadrant signs, cosine is the sine a quarter turn ahead
+  // quadrant signs, cosine is the sine a quarter turn ahead, and the sine
+  // leaves negated because the mixer takes minus the sine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sine <= '0;
+      minus_sine <= '0;
       cosine <= '0;
     end else begin
       case (quadrant_product)
         2'd0: begin
-          sine <= 16'(magnitude_direct);
+          minus_sine <= -16'(magnitude_direct);
           cosine <= 16'(magnitude_mirror);
         end
         2'd1: begin
-          sine <= 16'(magnitude_mirror);
+          minus_sine <= -16'(magnitude_mirror);
           cosine <= -16'(magnitude_direct);
         end
         2'd2: begin
-          sine <= -16'(magnitude_direct);
+          minus_sine <= 16'(magnitude_direct);
           cosine <= -16'(magnitude_mirror);
         end
         default: begin
-          sine <= -16'(magnitude_mirror);
+          minus_sine <= 16'(magnitude_mirror);
           cosine <= 16'(magnitude_direct);
         end
       endcase

@@ -43,14 +43,14 @@ module ddc_channel
   logic [IntegratorOutput:1] live_line;
 
   logic signed [7:0] mixer_sample [2][5];
-  logic [31:0]       phase [2];
-  logic signed [15:0] sine [2];
+  logic [15:0]       phase [2];
+  logic signed [15:0] minus_sine [2];
   logic signed [15:0] cosine [2];
   logic signed [13:0] mixed_in_phase [2];
   logic signed [13:0] mixed_quadrature [2];
 
-  logic signed [37:0] integrator_in_phase [5][2];
-  logic signed [37:0] integrator_quadrature [5][2];
+  logic signed [37:0] integrator_in_phase [4][2];
+  logic signed [37:0] integrator_quadrature [4][2];
 
   logic               take_odd;
   logic               decimated_valid;
@@ -63,8 +63,8 @@ module ddc_channel
   logic               filter_index_odd;
   logic               filter_mark;
 
-  logic signed [35:0] halfband_in_phase;
-  logic signed [35:0] halfband_quadrature;
+  logic signed [17:0] halfband_in_phase;
+  logic signed [17:0] halfband_quadrature;
   logic               halfband_valid;
   logic               halfband_mark;
 
@@ -136,44 +136,63 @@ module ddc_channel
 
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     chan_sine_table u_sine_table (
-      .clk    (smp_clk),
-      .rst_n  (rst_n),
-      .phase  (phase[slot][31:16]),
-      .sine   (sine[slot]),
-      .cosine (cosine[slot])
+      .clk        (smp_clk),
+      .rst_n      (rst_n),
+      .phase      (phase[slot]),
+      .minus_sine (minus_sine[slot]),
+      .cosine     (cosine[slot])
     );
 
     chan_mixer u_mixer (
       .clk        (smp_clk),
       .rst_n      (rst_n),
       .sample     (mixer_sample[slot][4]),
-      .sine       (sine[slot]),
+      .minus_sine (minus_sine[slot]),
       .cosine     (cosine[slot]),
       .in_phase   (mixed_in_phase[slot]),
       .quadrature (mixed_quadrature[slot])
     );
-
-    assign integrator_in_phase[0][slot] = 38'(mixed_in_phase[slot]);
-    assign integrator_quadrature[0][slot] = 38'(mixed_quadrature[slot]);
   end
 
-  for (genvar stage = 0; stage < 4; stage++) begin : g_integrator
+  chan_integrator #(
+    .IN_WIDTH (14)
+  ) u_first_in_phase (
+    .clk      (smp_clk),
+    .rst_n    (rst_n),
+    .in_even  (mixed_in_phase[0]),
+    .in_odd   (mixed_in_phase[1]),
+    .out_even (integrator_in_phase[0][0]),
+    .out_odd  (integrator_in_phase[0][1])
+  );
+
+  chan_integrator #(
+    .IN_WIDTH (14)
+  ) u_first_quadrature (
+    .clk      (smp_clk),
+    .rst_n    (rst_n),
+    .in_even  (mixed_quadrature[0]),
+    .in_odd   (mixed_quadrature[1]),
+    .out_even (integrator_quadrature[0][0]),
+    .out_odd  (integrator_quadrature[0][1])
+  );
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_integrator
     chan_integrator u_in_phase (
       .clk      (smp_clk),
       .rst_n    (rst_n),
-      .in_even  (integrator_in_phase[stage][0]),
-      .in_odd   (integrator_in_phase[stage][1]),
-      .out_even (integrator_in_phase[stage+1][0]),
-      .out_odd  (integrator_in_phase[stage+1][1])
+      .in_even  (integrator_in_phase[stage-1][0]),
+      .in_odd   (integrator_in_phase[stage-1][1]),
+      .out_even (integrator_in_phase[stage][0]),
+      .out_odd  (integrator_in_phase[stage][1])
     );
 
     chan_integrator u_quadrature (
       .clk      (smp_clk),
       .rst_n    (rst_n),
-      .in_even  (integrator_quadrature[stage][0]),
-      .in_odd   (integrator_quadrature[stage][1]),
-      .out_even (integrator_quadrature[stage+1][0]),
-      .out_odd  (integrator_quadrature[stage+1][1])
+      .in_even  (integrator_quadrature[stage-1][0]),
+      .in_odd   (integrator_quadrature[stage-1][1]),
+      .out_even (integrator_quadrature[stage][0]),
+      .out_odd  (integrator_quadrature[stage][1])
     );
   end
 
@@ -197,10 +216,10 @@ module ddc_channel
     .clk              (smp_clk),
     .rst_n            (rst_n),
     .shift            (cic_shift),
-    .in_phase_even    (integrator_in_phase[4][0]),
-    .in_phase_odd     (integrator_in_phase[4][1]),
-    .quadrature_even  (integrator_quadrature[4][0]),
-    .quadrature_odd   (integrator_quadrature[4][1]),
+    .in_phase_even    (integrator_in_phase[3][0]),
+    .in_phase_odd     (integrator_in_phase[3][1]),
+    .quadrature_even  (integrator_quadrature[3][0]),
+    .quadrature_odd   (integrator_quadrature[3][1]),
     .take_odd         (take_odd),
     .sample_valid     (decimated_valid),
     .sample_index_odd (decimated_index_odd),
