@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after placement"
 
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition holds no clock gate or reset synchronizer to bypass, and the port stays in its fixed port list"
+
 [[timing.port]]
 name = ["adc*", "trig_*", "chan_id*", "cfg_*", "scan_in*"]
 modes = ["func", "func_bol"]

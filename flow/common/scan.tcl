@@ -51,7 +51,7 @@ proc stitch_scan_chains {chains in_port out_port band} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set net [[$block findBTerm "$in_port\[$chain\]"] getNet]
+        set net [scan_input_net [[$block findBTerm "$in_port\[$chain\]"] getNet] [lindex $flops $first 3] "${in_port}_buffer_$chain"]
         foreach entry [lrange $flops $first $last] {
             set flop [lindex $entry 3]
             [$flop findITerm SCD] connect $net
@@ -62,7 +62,7 @@ proc stitch_scan_chains {chains in_port out_port band} {
                 $q connect $net
             }
         }
-        connect_scan_output $net [[$block findBTerm "$out_port\[$chain\]"] getNet] $flop
+        connect_scan_output $net [[$block findBTerm "$out_port\[$chain\]"] getNet] $flop "${out_port}_buffer_$chain"
         lappend lengths [expr {$last - $first + 1}]
     }
     global_connect
@@ -99,7 +99,24 @@ proc remove_dead_cell {inst} {
     }
 }
 
-proc connect_scan_output {chain_net port_net last_flop} {
+# the net behind the input port's buffer, with a buffer added where the port has none
+proc scan_input_net {port_net first_flop buffer_name} {
+    foreach iterm [$port_net getITerms] {
+        if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+            return [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $buffer_name]
+    set net [odb::dbNet_create $block "${buffer_name}_out"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$first_flop getLocation]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+proc connect_scan_output {chain_net port_net last_flop buffer_name} {
     set block [ord::get_db_block]
 
     # the port must be tied low, through buffers and inverters alone
@@ -118,7 +135,7 @@ proc connect_scan_output {chain_net port_net last_flop} {
     [net_driver $port_net] disconnect
     remove_dead_cell $old
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "[$port_net getName]_buffer"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $buffer_name]
     [$buffer findITerm A] connect $chain_net
     [$buffer findITerm X] connect $port_net
     $buffer setLocation {*}[$last_flop getLocation]

@@ -7,6 +7,11 @@ read_constraints $::env(FLOW_SDC)
 source $orfs_platform/setRC.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# port buffers
+# Every switching port gets a buffer of its own, so that the top sees one known
+# load and drive at each pin. Ports under case analysis are left to repair.
+buffer_ports -inputs -outputs
+
 # global placement
 global_placement -timing_driven -density 0.68
 
