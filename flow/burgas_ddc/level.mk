@@ -28,11 +28,19 @@ $(TOP)/synth/burgas_ddc.v: $(TOP)/synth/inputs.sha
 	SYNTH_LEFS="$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)" \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1
 
-# layout stages, each from the one before on the partition's abstract and slow timing view
-TOP_FLOW_INPUTS := flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB)
-TOP_FLOW_ENV = FLOW_PARTITION_LEF=$(TOP_PARTITION_LEF) FLOW_PARTITION_LIB=$(TOP_PARTITION_LIB)
+# run-time copies of the memories' slow views with the read data load limit in the library's unit
+TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(TOP)/views/$(macro)_slow_1p08V_125C.lib)
 
-$(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v FORCE
+$(TOP)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+# layout stages, each from the one before on the partition's abstract and slow timing view
+TOP_FLOW_INPUTS := flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) \
+	$(TOP_MACRO_LIBS)
+TOP_FLOW_ENV = FLOW_PARTITION_LEF=$(TOP_PARTITION_LEF) FLOW_PARTITION_LIB=$(TOP_PARTITION_LIB) FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v $(TOP_MACRO_LIBS) FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/burgas_ddc/floorplan.tcl $(TOP_FLOW_INPUTS)
 
 $(TOP)/floorplan/burgas_ddc.odb: $(TOP)/floorplan/inputs.sha

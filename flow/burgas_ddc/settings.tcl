@@ -12,10 +12,10 @@ set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
     $platform/lef/$directory_master.lef \
     $::env(FLOW_PARTITION_LEF)]
 
-# slow corner only until the clock tree stage
+# slow corner only until the clock tree stage; the memories' views are run-time copies whose read data
+# pins have their load limit in picofarads, as the library's unit says (the kit writes 6.4e-14)
 set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $platform/lib/${bank_master}_slow_1p08V_125C.lib \
-    $platform/lib/${directory_master}_slow_1p08V_125C.lib \
+    {*}$::env(FLOW_MACRO_LIBS) \
     $::env(FLOW_PARTITION_LIB)]
 
 set sdc_files [list constraints/burgas_ddc.sdc]
