@@ -47,6 +47,10 @@ modes = ["shift"]
 input_ns = [0.0, 7.5]
 output_ns = [0.0, 7.5]
 
+[[timing.macro_pin]]
+name = ["u_seg_store.g_bank[*].u_bank.u_macro/A_DOUT*", "u_seg_store.u_dir.u_ram.u_macro/A_DOUT*"]
+reason = "the kit's memory views give the read data pins a load limit of 6.4e-14 in picofarads, which no wire meets; it is meant as 64 fF"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
@@ -74,3 +78,15 @@ reason = "outside pins, asserted at any time and released through a reset synchr
 scheme = "synchroniser"
 from = ["u_seg_store.u_fifo.write_gray", "u_seg_store.u_fifo.read_gray"]
 reason = "Gray pointers of the readout fifo"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_control.u_smp_rst_sync.synced"]
+modes = ["func", "func_bol"]
+reason = "the synchronized sample reset also resets the fifo's read side, through that side's own reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_seg_store.u_fifo.g_entry[*].entry_q"]
+to = ["u_seg_store.u_fifo.rd_data", "u_seg_store.u_fifo.rd_last"]
+reason = "fifo words, read on rd_clk only once the synchronized write pointer shows them written"
