@@ -14,6 +14,7 @@ repair_design
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt
+set_effort high
 repair_timing -setup
 detailed_placement
 check_placement -verbose
