@@ -2,3 +2,7 @@ level,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 ddc_channel,chan-1,f61c57a,place,0.585,0.000,0.196,,,567798.3,30165
 ddc_channel,chan-1,f61c57a,cts,0.415,0.000,0.053,,,576229.9,31118
 ddc_channel,chan-1,f61c57a,route,0.502,0.000,0.061,0,0,576257.1,31123
+ddc_channel,chan-2,67df593,place,0.606,0.000,0.253,,,414020.7,22096
+ddc_channel,chan-2,67df593,cts,0.443,0.000,0.051,,,419157.2,22687
+ddc_channel,chan-2,67df593,route,0.570,0.000,0.044,0,0,419189.9,22693
+ddc_channel,chan-2-signoff,67df593,route,0.762,0.000,0.049,0,0,419189.9,22693
