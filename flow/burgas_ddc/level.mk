@@ -3,17 +3,16 @@ TOP_REAL = $(realpath $(TOP))
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))" 2>/dev/null)
 TOP_SDC := constraints/burgas_ddc.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-TOP_PARTITION_LEF ?= build/ddc_channel/views/ddc_channel.lef
-TOP_PARTITION_LIB ?= build/ddc_channel/views/ddc_channel_slow.lib
-TOP_STAGES := synth floorplan macros scan pdn pins place picture
+TOP_PARTITION_VIEWS ?= build/ddc_channel/views
+TOP_STAGES := synth floorplan macros scan pdn pins place cts picture
 
 $(TOP)/%: THREADS := 4
 burgas_ddc-%: THREADS := 4
 
 .PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early)
-burgas_ddc: burgas_ddc-place burgas_ddc-picture
+burgas_ddc: burgas_ddc-cts burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
-$(foreach stage,floorplan macros scan pdn pins place,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
+$(foreach stage,floorplan macros scan pdn pins place cts,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-picture: $(TOP)/picture/burgas_ddc.png
 
 # synthesis with the partition as a black box, so that it needs none of the partition's views
@@ -28,17 +27,17 @@ $(TOP)/synth/burgas_ddc.v: $(TOP)/synth/inputs.sha
 	SYNTH_LEFS="$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)" \
 	$(SYNTH_CMD) > $(@D)/synth.log 2>&1
 
-# run-time copies of the memories' slow views with the read data load limit in the library's unit
-TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(TOP)/views/$(macro)_slow_1p08V_125C.lib)
+# run-time copies of the memories' views with the read data load limit in the library's unit
+TOP_MACRO_LIBS := $(foreach macro,$(TOP_MACROS),$(foreach corner,slow_1p08V_125C fast_1p32V_m55C,$(TOP)/views/$(macro)_$(corner).lib))
+TOP_PARTITION_FILES = $(TOP_PARTITION_VIEWS)/ddc_channel.lef $(foreach corner,slow fast,$(TOP_PARTITION_VIEWS)/ddc_channel_$(corner).lib)
 
 $(TOP)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	mkdir -p $(@D)
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # layout stages, each from the one before on the partition's abstract and slow timing view
-TOP_FLOW_INPUTS := flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_LEF) $(TOP_PARTITION_LIB) \
-	$(TOP_MACRO_LIBS)
-TOP_FLOW_ENV = FLOW_PARTITION_LEF=$(TOP_PARTITION_LEF) FLOW_PARTITION_LIB=$(TOP_PARTITION_LIB) FLOW_MACRO_LIBS="$(TOP_MACRO_LIBS)"
+TOP_FLOW_INPUTS = flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_FILES) $(TOP_MACRO_LIBS)
+TOP_FLOW_ENV = FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FLOW_MACRO_VIEWS=$(TOP)/views
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v $(TOP_MACRO_LIBS) FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/burgas_ddc/floorplan.tcl $(TOP_FLOW_INPUTS)
@@ -48,14 +47,14 @@ $(TOP)/floorplan/burgas_ddc.odb: $(TOP)/floorplan/inputs.sha
 	FLOW_NETLIST=$(TOP)/synth/burgas_ddc.v FLOW_OUT=$(@D) $(TOP_FLOW_ENV) \
 	$(PNR_CMD) flow/burgas_ddc/floorplan.tcl > $(@D)/floorplan.log 2>&1
 
-# $(call top_stage,STAGE,PREVIOUS,MORE_INPUTS)
+# $(call top_stage,STAGE,PREVIOUS,MORE_INPUTS,CORNERS)
 define top_stage
 $(TOP)/$(1)/inputs.sha: $(TOP)/$(2)/burgas_ddc.odb FORCE
-	@$$(STAMP) $$@ "$$(PNR_CMD) $$(TOOL_VERSIONS)" $$< flow/burgas_ddc/$(1).tcl $(3) $$(TOP_FLOW_INPUTS)
+	@$$(STAMP) $$@ "$$(PNR_CMD) $$(TOOL_VERSIONS) $(4)" $$< flow/burgas_ddc/$(1).tcl $(3) $$(TOP_FLOW_INPUTS)
 
 $(TOP)/$(1)/burgas_ddc.odb: $(TOP)/$(1)/inputs.sha
 	rm -f $$@
-	FLOW_IN=$(TOP)/$(2)/burgas_ddc.odb FLOW_OUT=$$(@D) $$(TOP_FLOW_ENV) \
+	FLOW_IN=$(TOP)/$(2)/burgas_ddc.odb FLOW_OUT=$$(@D) FLOW_CORNERS="$(or $(4),slow)" $$(TOP_FLOW_ENV) \
 	$$(PNR_CMD) flow/burgas_ddc/$(1).tcl > $$(@D)/$(1).log 2>&1
 endef
 $(eval $(call top_stage,macros,floorplan))
@@ -63,6 +62,9 @@ $(eval $(call top_stage,scan,macros))
 $(eval $(call top_stage,pdn,scan))
 $(eval $(call top_stage,pins,pdn))
 $(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl))
+
+# clock tree and its repair at the slow and fast corners
+$(eval $(call top_stage,cts,place,,slow fast))
 
 # picture of the placed top
 $(TOP)/picture/burgas_ddc.png: $(TOP)/place/burgas_ddc.odb flow/burgas_ddc/picture.tcl

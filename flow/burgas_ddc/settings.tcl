@@ -5,33 +5,49 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set directory_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set partition_master ddc_channel
+set partition_views $::env(FLOW_PARTITION_VIEWS)
 
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lefs [list $platform/lef/sg13g2_stdcell.lef \
     $platform/lef/$bank_master.lef \
     $platform/lef/$directory_master.lef \
-    $::env(FLOW_PARTITION_LEF)]
+    $partition_views/$partition_master.lef]
 
-# slow corner only until the clock tree stage; the memories' views are run-time copies whose read data
-# pins have their load limit in picofarads, as the library's unit says (the kit writes 6.4e-14)
-set libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    {*}$::env(FLOW_MACRO_LIBS) \
-    $::env(FLOW_PARTITION_LIB)]
+# Liberty by corner, the slow one alone until the clock tree. The memories' views are run-time copies whose
+# read data pins have their load limit in picofarads, as the library's unit says (the kit writes 6.4e-14).
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "slow"}]
+set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+proc libs_of {corner} {
+    global platform bank_master directory_master partition_views partition_master
+    list $platform/lib/sg13g2_stdcell_[dict get $::cell_corner $corner].lib \
+        $::env(FLOW_MACRO_VIEWS)/${bank_master}_[dict get $::macro_corner $corner].lib \
+        $::env(FLOW_MACRO_VIEWS)/${directory_master}_[dict get $::macro_corner $corner].lib \
+        $partition_views/${partition_master}_$corner.lib
+}
 
 set sdc_files [list constraints/burgas_ddc.sdc]
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 source flow/common/checks.tcl
 
+proc read_libraries {} {
+    if {[llength $::corners] > 1} { define_corners {*}$::corners }
+    foreach corner $::corners {
+        set scope [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+        foreach lib [libs_of $corner] { read_liberty {*}$scope $lib }
+    }
+}
+
 proc load_views {} {
     read_lef -tech $::tech_lef
     foreach lef $::cell_lefs { read_lef -library $lef }
-    foreach lib $::libs { read_liberty $lib }
+    read_libraries
 }
 
 proc load_stage {} {
     set_thread_count $::env(FLOW_THREADS)
-    foreach lib $::libs { read_liberty $lib }
+    read_libraries
     read_db $::env(FLOW_IN)
     read_constraints $::sdc_files
     source $::platform/setRC.tcl

@@ -1,0 +1,62 @@
+source flow/burgas_ddc/settings.tcl
+load_stage
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+
+# the tree: fanout of eight at every level, IHP's limit; trunks routed at double width and spacing
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+
+# a clock net that reaches no register, memory or partition is a trunk; the nets at the sinks keep the
+# plain rule
+set trunks 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_s?df} [$master getName]]} { set trunk 0 }
+    }
+    if {$trunk} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "cts: $trunks trunk nets at double width"
+
+# port budgets now count from the built tree
+set ::clock_tree_built 1
+read_constraints $sdc_files
+estimate_parasitics -placement
+report_clock_skew > $reports/skew_before_repair.rpt
+report_clock_latency > $reports/latency_before_repair.rpt
+
+# repair at both corners, hold with a margin into the memories
+repair_design
+set_effort high
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+
+# checks
+estimate_parasitics -placement
+global_connect
+check_supplies
+puts "cts: [check_macros] macros placed"
+
+# reports
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
+set summary [open $reports/summary.txt w]
+puts $summary "wns [format %.3f [worst_slack -max]]"
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+puts $summary "hold [format %.3f [worst_slack -min]]"
+close $summary
+puts [read [open $reports/summary.txt]]
+save_stage
