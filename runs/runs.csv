@@ -7,3 +7,5 @@ ddc_channel,chan-2,67df593,cts,0.443,0.000,0.051,,,419157.2,22687
 ddc_channel,chan-2,67df593,route,0.570,0.000,0.044,0,0,419189.9,22693
 ddc_channel,chan-2-signoff,67df593,route,0.762,0.000,0.049,0,0,419189.9,22693
 burgas_ddc,top-1,b1b89c1,place,-0.116,-0.268,-0.580,,,974841.0,55802
+burgas_ddc,top-2,3657a80,place,-0.116,-0.268,-0.580,,,974841.0,55802
+burgas_ddc,top-2,3657a80,cts,0.490,0.000,0.090,,,807839.8,49878
