@@ -66,6 +66,17 @@ The worst setup paths after the tree are the bank reads, from
 hold path runs from ``u_timestamp.low[4]`` to
 ``u_chan_control1.start_sample[5]`` (+0.090 ns).
 
+Global routing was tried on this database with a script outside the flow
+(``global_route -allow_congestion``, signals on Metal2 to TopMetal2). With the
+platform's layer adjustment of 0.05 on every layer, 100 gcell edges exceed the
+adjusted capacity, all with free tracks left; the congested gcells lie in the
+40 um channel between ``u_chan1`` and ``u_chan2`` (wires between the register
+file in the south band and the middle band) and in the channels between the
+bank rows of the two middle columns. With an adjustment of 0.3 on Metal2 to
+Metal5, which the kit's routing time favours, 1,129 gcells are congested, most
+of them in those bank-row channels. Sign-off's early run on this run's
+synthesized netlist passed sdc, constrained and exceptions in all three modes.
+
 Not done yet: routing the trunks only on Metal4 and Metal5 (the stage restricts
 clock nets to Metal2 to Metal5), flat timing and skew across the hierarchy,
 routing and everything after it.
