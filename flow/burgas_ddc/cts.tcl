@@ -3,28 +3,28 @@ load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# the tree: fanout of eight at every level, IHP's limit; trunks routed at double width and spacing
+# the tree: fanout of eight at every level, IHP's limit
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
 
-# a clock net that reaches no register, memory or partition is a trunk; the nets at the sinks keep the
-# plain rule
-set trunks 0
+# every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
+# entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width and spacing
+set trunks {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set trunk 1
     foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$master isBlock] || [regexp {^sg13g2_s?df} [$master getName]]} { set trunk 0 }
+        if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
     }
     if {$trunk} {
         assign_ndr -ndr clock_trunk -net [$net getName]
-        incr trunks
+        lappend trunks [$net getName]
     }
 }
-puts "cts: $trunks trunk nets at double width"
+set_net_routing -layers Metal4-Metal5 $trunks
+puts "cts: [llength $trunks] trunk nets on Metal4 and Metal5 at double width"
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1

@@ -4,15 +4,15 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 TOP_SDC := constraints/burgas_ddc.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_VIEWS ?= build/ddc_channel/views
-TOP_STAGES := synth floorplan macros scan pdn pins place cts picture
+TOP_STAGES := synth floorplan macros scan pdn pins place cts route picture
 
 $(TOP)/%: THREADS := 4
 burgas_ddc-%: THREADS := 4
 
 .PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early)
-burgas_ddc: burgas_ddc-cts burgas_ddc-picture
+burgas_ddc: burgas_ddc-route burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
-$(foreach stage,floorplan macros scan pdn pins place cts,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
+$(foreach stage,floorplan macros scan pdn pins place cts route,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-picture: $(TOP)/picture/burgas_ddc.png
 
 # synthesis with the partition as a black box, so that it needs none of the partition's views
@@ -66,10 +66,13 @@ $(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl))
 # clock tree and its repair at the slow and fast corners
 $(eval $(call top_stage,cts,place,,slow fast))
 
-# picture of the placed top
-$(TOP)/picture/burgas_ddc.png: $(TOP)/place/burgas_ddc.odb flow/burgas_ddc/picture.tcl
+# routing, repaired at the slow and fast corners
+$(eval $(call top_stage,route,cts,,slow fast))
+
+# picture of the routed top
+$(TOP)/picture/burgas_ddc.png: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/place/burgas_ddc.def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/route/burgas_ddc.def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
 	$(PICTURE_CMD) flow/burgas_ddc/picture.tcl > $(@D)/picture.log 2>&1
 
 # constraints before routing, on the placed top

@@ -1,0 +1,47 @@
+source flow/burgas_ddc/settings.tcl
+load_stage
+
+# port budgets against the built tree; the first timing update warns of the partitions' tied chan_id pins,
+# so it is made before the constraints are read again, which stop on any warning
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+
+# global routing, then repair on its wires
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+set_effort high
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# detailed routing, with the router's antenna cure, then fill without decap cells
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
+check_antennas -report_file $reports/antenna.rpt
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+check_supplies
+puts "route: [check_macros] macros placed"
+save_stage
+
+# timing on extracted wires at both corners
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
+report_clock_latency > $reports/latency.rpt
+set summary [open $reports/summary.txt w]
+puts $summary "wns [format %.3f [worst_slack -max]]"
+puts $summary "tns [format %.3f [total_negative_slack -max]]"
+puts $summary "hold [format %.3f [worst_slack -min]]"
+close $summary
+puts [read [open $reports/summary.txt]]
