@@ -58,6 +58,10 @@ random runs. The worst path after routing runs from
 ``u_comb.comb_last[1][3][1]`` to ``u_comb.comb_out[1][3][37]`` through 37 gates
 of the last comb stage.
 
+A second run with ``--only decks`` on the same GDS passed LVS (8 of 8 items, in
+11 minutes) and DRC (3 of 3 items, in 22 minutes of wall time), with every rule
+deck finding no marker. Density was not checked, and the layout has no metal
+fill yet.
+
 ``power`` and ``ir`` could not run, since the partition's bench is not in its
-design description yet, so static IR drop is unchecked. DRC and LVS of the GDS
-were not run.
+design description yet, so static IR drop is unchecked.
