@@ -118,7 +118,10 @@ module xcheck_tb;
         int early_unknown;
         repeat (3) @(posedge smp_clk);
         early_unknown = 0;
-        for (int index = 0; index < CONTROLS; index++) early_unknown += $isunknown(control(index));
+        for (int index = 0; index < CONTROLS; index++) begin
+            if ($isunknown(control(index))) early_unknown++;
+            else $display("%s is known before reset", names[index]);
+        end
         smp_rst_n = 1'b0;
         axi_rst_n = 1'b0;
         rd_rst_n = 1'b0;
