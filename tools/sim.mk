@@ -1,0 +1,35 @@
+# testbench runs in Verilator and in the four-state simulator (poppy)
+SIM_DIR := build/tb
+SIM_RUNS := workload idle regs trigger reset_smp reset_axi reset_rd ring r64
+SIM_PERIOD := +period_ns=8.333
+SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
+SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS := tb/model/clock_gate_cell.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(SIM_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
+SIM_THREADS ?= 4
+
+# the last line that the simulator itself did not print must be BENCH PASS
+SIM_VERDICT = grep -v '^- ' $(1) | grep -v '^poppy:' | tail -1 | grep -qx 'BENCH PASS'
+
+.PHONY: sim poppy $(addprefix sim-,$(SIM_RUNS)) $(addprefix poppy-,$(SIM_RUNS))
+
+$(SIM_DIR)/verilator/Vburgas_ddc_tb: $(SIM_SOURCES) $(SIM_MODELS) designs/burgas_ddc.json
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module burgas_ddc_tb -Mdir $(SIM_DIR)/verilator $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_DIR)/verilator_build.log 2>&1
+
+$(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/verilator/Vburgas_ddc_tb
+	$< +test=$* $(SIM_PERIOD) > $(SIM_DIR)/sim_$*.log 2>&1 || true
+	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/sim_$*.log | tail -8
+	$(call SIM_VERDICT,$(SIM_DIR)/sim_$*.log)
+
+sim: $(addprefix sim-,$(SIM_RUNS))
+
+$(addprefix poppy-,$(SIM_RUNS)): poppy-%:
+	mkdir -p $(SIM_DIR)
+	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_tb $(SIM_MODELS) $(SIM_SOURCES) \
+		+test=$* $(SIM_PERIOD) > $(SIM_DIR)/poppy_$*.log 2>&1 || true
+	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_$*.log | tail -8
+	$(call SIM_VERDICT,$(SIM_DIR)/poppy_$*.log)
+
+poppy: $(addprefix poppy-,$(SIM_RUNS))
