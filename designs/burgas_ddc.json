@@ -98,7 +98,8 @@
   "model": null,
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "ddc_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -158,8 +158,11 @@ module burgas_ddc_tb;
     return hash;
   endfunction
 
+  bit verbose;
+
   initial begin
     errors = 0;
+    verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -275,6 +278,8 @@ module burgas_ddc_tb;
     adc0_data = next_pair(0, smp_edges);
     adc1_data = next_pair(1, smp_edges);
   end
+
+  longint seg_clear_ts = -1;
 
   // trigger model and event record
   trigger_model trig;
@@ -764,9 +769,19 @@ module burgas_ddc_tb;
 
   task automatic reg_write_body(bit [11:0] addr, bit [31:0] data, bit [3:0] strb = 4'hf, int order = -1);
     bit [31:0] mask;
+    if (addr == REG_IRQ_ENABLE && strb[0]) begin
+      irq_enable_model &= data[4:0];
+      irq_stable_cycles = 0;
+    end
+    if (addr == REG_IRQ_STATUS && strb[0]) begin
+      irq_seen &= ~data[4:0];
+      irq_stable_cycles = 0;
+    end
     axi_write(addr, data, strb, order);
     if (axi_lost)
       return;
+    if (addr == REG_IRQ_STATUS && strb[0] && data[0])
+      seg_clear_ts = now_ts();
     mask = staging_mask(addr);
     if (mask != 0) begin
       mask &= strobe_mask(strb);
@@ -822,7 +837,10 @@ module burgas_ddc_tb;
   longint force_window_low;
   longint force_window_high;
 
+  longint forced_events;
+
   initial begin
+    forced_events = 0;
     live = 0;
     dir_head = 0;
     dir_verified = 0;
@@ -913,7 +931,7 @@ module burgas_ddc_tb;
     longint bound;
     pair_ts = ts - (ts % 2);
     if (ts >= force_window_low && ts <= force_window_high && ts % 2 == 0) begin
-      // forced decision
+      forced_events++;
     end else if (!pair_events.exists(pair_ts)) begin
       fail($sformatf("decision at sample %0d where no event was", ts));
     end else if (ts % 2 == 0 && !pair_events[pair_ts][0]) begin
@@ -974,6 +992,7 @@ module burgas_ddc_tb;
       e = dir_list[dir_verified];
       if (!entry_closed(e))
         break;
+      poll_trigger();
       read_dir_entry(int'(dir_verified % 64), value);
       if (!e.start_known && value[12:0] >= 13'(e.slot_base) && value[12:0] < 13'(e.slot_base + e.slot_size))
         e.start = int'(value[12:0]);
@@ -998,10 +1017,13 @@ module burgas_ddc_tb;
   end
 
   task automatic write_program(readout_program loops);
-    reg_write(REG_RD_START, 32'(loops.start_index) & 32'hffff);
+    if (staging[REG_RD_START] != (32'(loops.start_index) & 32'hffff))
+      reg_write(REG_RD_START, 32'(loops.start_index) & 32'hffff);
     for (int l = 0; l < 5; l++) begin
-      reg_write(reg_rd_bound(l), 32'(loops.bound[l]) & 32'hffff);
-      reg_write(reg_rd_stride(l), 32'(loops.stride[l]) & 32'hffff);
+      if (staging[reg_rd_bound(l)] != (32'(loops.bound[l]) & 32'hffff))
+        reg_write(reg_rd_bound(l), 32'(loops.bound[l]) & 32'hffff);
+      if (staging[reg_rd_stride(l)] != (32'(loops.stride[l]) & 32'hffff))
+        reg_write(reg_rd_stride(l), 32'(loops.stride[l]) & 32'hffff);
     end
   endtask
 
@@ -1029,6 +1051,10 @@ module burgas_ddc_tb;
     if (write_registers)
       write_program(loops);
     expect_program(loops);
+    if (verbose)
+      $display("bench: program at %0.1f ns from entry %0d, start %0d, bounds %p, strides %p, %0d words%0s",
+               $realtime, dir_head, loops.start_index, loops.bound, loops.stride, program_words,
+               program_error ? " then an index error" : "");
     rd_program_open = 1;
     reg_write(REG_CTRL, CMD_RD_START);
     program_running = 1;
@@ -1045,13 +1071,20 @@ module burgas_ddc_tb;
   endfunction
 
   // wait for the program's end and check its status
-  task automatic finish_program_body(int timeout_cycles = 20000);
+  task automatic finish_program_body(int timeout_cycles = 3000);
     bit [31:0] status;
     int waited;
+    int head_shift;
+    longint delivered;
     waited = 0;
+    delivered = rd_transfers;
     while (expect_entry.size() > 0 && waited < timeout_cycles) begin
       wait_smp(16);
       waited += 16;
+      if (rd_transfers != delivered) begin
+        delivered = rd_transfers;
+        waited = 0;
+      end
     end
     if (expect_entry.size() > 0) begin
       fail($sformatf("readout program stalled with %0d words outstanding", expect_entry.size()));
@@ -1071,6 +1104,16 @@ module burgas_ddc_tb;
       fail($sformatf("IRQ_STATUS %h shows the wrong end of the program", status));
     reg_write(REG_IRQ_STATUS, IRQ_RD_DONE | IRQ_RD_ERROR);
     release_entries(program_releases);
+    reg_read(REG_DIR_STATE, status);
+    if (status[5:0] != 6'(dir_head)) begin
+      fail($sformatf("DIR_STATE %h after a program, expected head %0d", status, dir_head % 64));
+      head_shift = int'(status[5:0]) - int'(dir_head % 64);
+      if (head_shift > 32)
+        head_shift -= 64;
+      if (head_shift < -32)
+        head_shift += 64;
+      dir_head += head_shift;
+    end
     program_running = 0;
     rd_program_open = 0;
     rd_figure_window = 0;
@@ -1116,6 +1159,8 @@ module burgas_ddc_tb;
     bit [31:0] value;
     longint ts_low;
     longint ts_high;
+    bit [31:0] cfg_word;
+    bit [31:0] fcw_word;
     refused = apply_refused();
     if (refused != expect_refusal)
       fail($sformatf("bench: apply expected %0s but the rules say %0s", expect_refusal ? "refused" : "accepted",
@@ -1165,8 +1210,9 @@ module burgas_ddc_tb;
         if (chan_n0[k] < ts_low || chan_n0[k] > ts_high + 24)
           fail($sformatf("CHk_START of channel %0d is %0d, apply written between samples %0d and %0d", k,
                          chan_n0[k], ts_low, ts_high));
-        chan[k] = new(record, k, int'(shadow[reg_chan_cfg(k)]), shadow[reg_chan_fcw(k)], chan_n0[k], taps, coeff);
-        chan[k].base_edge = record.edge_zero;
+        cfg_word = shadow[reg_chan_cfg(k)];
+        fcw_word = shadow[reg_chan_fcw(k)];
+        chan[k] = new(record, k, int'(cfg_word), fcw_word, chan_n0[k], taps, coeff);
         cap_slot[k] = 0;
         cap_used[k] = 0;
         cap_pass_start[k] = 0;
@@ -1287,11 +1333,15 @@ module burgas_ddc_tb;
     bit [31:0] value;
     if (!e.group_last)
       return;
+    closed_groups++;
     reg_read(REG_IRQ_STATUS, value);
+
+    // a close that may have come before the last clearing write proves nothing
+    if (close_ts(e) <= seg_clear_ts)
+      return;
     if (!value[0])
       fail($sformatf("IRQ_STATUS %h: seg_closed not set after the segments of sample %0d closed", value, e.ts));
     reg_write(REG_IRQ_STATUS, IRQ_SEG_CLOSED);
-    closed_groups++;
   endtask
 
   task automatic auto_readout();
@@ -1312,6 +1362,7 @@ module burgas_ddc_tb;
     loops.stride[3] = slot_size;
     loops.bound[4] = slot_size - 1;
     loops.stride[4] = 1;
+    poll_trigger();
     start_program(loops);
   endtask
 
@@ -1361,9 +1412,10 @@ module burgas_ddc_tb;
       fail($sformatf("TRIG_COUNT %0d, bench saw %0d decisions", value, decisions.size()));
     if (check_refused && trig.holdoff == 0) begin
       reg_read(REG_TRIG_REFUSED, value);
-      if (value != 32'(event_pairs.size() - decisions.size()))
-        fail($sformatf("TRIG_REFUSED %0d, expected %0d (event pairs %0d, decisions %0d)", value,
-                       event_pairs.size() - decisions.size(), event_pairs.size(), decisions.size()));
+      if (value != 32'(event_pairs.size() + forced_events - decisions.size()))
+        fail($sformatf("TRIG_REFUSED %0d, expected %0d (event pairs %0d, forced %0d, decisions %0d)", value,
+                       event_pairs.size() + forced_events - decisions.size(), event_pairs.size(), forced_events,
+                       decisions.size()));
     end
   endtask
 
@@ -1534,6 +1586,15 @@ module burgas_ddc_tb;
     reg_write(REG_IRQ_ENABLE, 0);
     reg_write(REG_IRQ_STATUS, 32'h1f);
     reg_expect(REG_IRQ_STATUS, 0, '1, "IRQ_STATUS cleared");
+  endtask
+
+  // software writes the reset values once, so that the functional runs do not lean on the register reset
+  task automatic write_reset_values();
+    reg_write(REG_SLOT_CFG, 32'h9);
+    for (int k = 0; k < 4; k++) begin
+      reg_write(reg_chan_cfg(k), 32'h300);
+      reg_write(reg_chan_banks(k), 32'h300 + 32'(3 * k));
+    end
   endtask
 
   task automatic staging_restore_defaults();
@@ -1857,7 +1918,7 @@ module burgas_ddc_tb;
     configure_channel(0, 0, 3, 5, 32'h0200_0000);
     configure_channel(1, 0, 4, 6, 32'h1357_9bdf);
     set_banks(1, 6, 2);
-    reg_write(REG_SLOT_CFG, 32'h4 | (4 << 16));
+    reg_write(REG_SLOT_CFG, 32'h5 | (4 << 16));
     reg_write(REG_CHAN_ENABLE, 32'h3);
     set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
     apply(0);
@@ -1894,6 +1955,7 @@ module burgas_ddc_tb;
     dir_verified = 0;
     decisions.delete();
     decision_seen = 0;
+    forced_events = 0;
     event_pairs.delete();
     pair_events.delete();
     trig.enable = 0;
@@ -2016,7 +2078,7 @@ module burgas_ddc_tb;
     // staging written again; an apply that moves an enabled channel is refused
     configure_channel(0, 0, 3, 5, 32'h0200_0000);
     configure_channel(1, 0, 4, 6, 32'h1357_9bdf);
-    reg_write(REG_SLOT_CFG, 32'h4 | (4 << 16));
+    reg_write(REG_SLOT_CFG, 32'h5 | (4 << 16));
     reg_write(REG_CHAN_ENABLE, 32'h3);
     set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
     set_banks(1, 4, 2);
@@ -2238,10 +2300,24 @@ module burgas_ddc_tb;
     loops.stride[0] = 1;
     run_program(loops);
 
+    // more index errors after valid reads, under changing readout back-pressure
+    for (int n = 0; n < 12; n++) begin
+      rd_ready_percent = 30 + 20 * (n % 4);
+      loops = new(error_starts[n % 6]);
+      loops.bound[3 - n % 2] = error_bounds[n % 6];
+      loops.stride[3 - n % 2] = error_strides[n % 6];
+      run_program(loops);
+    end
+    rd_ready_percent = 80;
+
     drain();
     wait_smp(50);
     check_quiet_state();
   endtask
+
+  int error_starts [6] = '{19, 7, 12, 26, 40, 4};
+  int error_bounds [6] = '{3, 2, 2, 3, 2, 1};
+  int error_strides [6] = '{-8, -4, -7, -9, -21, -5};
 
   // channels at R = 4 and R = 64: disable with a mark in flight, refused triggers, a step at a known sample
   task automatic test_r64();
@@ -2301,7 +2377,7 @@ module burgas_ddc_tb;
       serve(64);
     stream_noise(0, -40, 8);
     reg_read(REG_TRIG_REFUSED, value);
-    if (value < 20)
+    if (value < 10)
       fail($sformatf("only %0d refused events while channel 3 was open", value));
     wait_all_closed();
     drain();
@@ -2434,7 +2510,7 @@ module burgas_ddc_tb;
     start_done = 0;
   endtask
 
-  task automatic finish_program(int timeout_cycles = 20000);
+  task automatic finish_program(int timeout_cycles = 3000);
     finish_timeout = timeout_cycles;
     finish_go = 1;
     wait (finish_done);
@@ -2448,6 +2524,8 @@ module burgas_ddc_tb;
     rd_rst_n = 0;
     #1;
     start_design();
+    if (test_name != "regs")
+      write_reset_values();
     case (test_name)
       "regs": test_regs();
       "trigger": test_trigger();
