@@ -22,12 +22,13 @@ include tools/tools.mk
 include flow/ddc_channel/level.mk
 -include flow/burgas_ddc/level.mk
 include flow/common/scan.mk
+include flow/common/checks.mk
 
 .PHONY: all ci ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
 all: ddc_channel
 
 # every level rebuilt and signed off, outside CI
-signoff: ddc_channel-signoff scan xcheck
+signoff: ddc_channel-signoff scan xcheck checks checks-cases
 
 # checks on every landing
 ci: ddc_channel-signoff-design ddc_channel-place ddc_channel-equiv ddc_channel-check ddc_channel-check-cases ddc_channel-flow-cases \

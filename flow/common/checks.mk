@@ -1,0 +1,77 @@
+# flat timing, clock tree, clock trunks, idle power and clock gating across the hierarchy
+CHECKS := build/checks
+CHECK_THREADS := 4
+CHECK_TOP_DB ?= build/burgas_ddc/route/burgas_ddc.odb
+CHECK_PARTITION_DB ?= build/ddc_channel/route/ddc_channel.odb
+CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
+
+include tools/checks.mk
+
+.PHONY: checks checks-flat-timing checks-clock checks-power checks-cases
+
+checks: checks-flat-timing checks-clock checks-power
+
+# each level's routed netlist and extracted parasitics
+CHECK_LEVELS := $(foreach level,ddc_channel burgas_ddc,$(CHECKS)/parasitics/$(level).v $(CHECKS)/parasitics/$(level).spef)
+
+$(CHECKS)/parasitics/ddc_channel.v $(CHECKS)/parasitics/ddc_channel.spef &: $(CHECK_PARTITION_DB) scripts/level_parasitics.tcl
+	mkdir -p $(@D)
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$< CHECK_OUT=$(@D)/ddc_channel \
+	$(CHECK_PNR_CMD) scripts/level_parasitics.tcl > $(@D)/ddc_channel.log 2>&1
+
+$(CHECKS)/parasitics/burgas_ddc.v $(CHECKS)/parasitics/burgas_ddc.spef &: $(CHECK_TOP_DB) scripts/level_parasitics.tcl
+	mkdir -p $(@D)
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$< CHECK_OUT=$(@D)/burgas_ddc \
+	$(CHECK_PNR_CMD) scripts/level_parasitics.tcl > $(@D)/burgas_ddc.log 2>&1
+
+CHECK_FLAT = CHECK_THREADS=$(CHECK_THREADS) \
+	CHECK_TOP_NETLIST=$(CHECKS)/parasitics/burgas_ddc.v CHECK_TOP_SPEF=$(CHECKS)/parasitics/burgas_ddc.spef \
+	CHECK_PARTITION_NETLIST=$(CHECKS)/parasitics/ddc_channel.v CHECK_PARTITION_SPEF=$(CHECKS)/parasitics/ddc_channel.spef
+check_sdc = $(if $(filter shift,$(1)),constraints/burgas_ddc_shift.sdc,constraints/burgas_ddc.sdc)
+
+# flat setup and hold in every mode at the slow and fast corners; every session runs before the verdict
+checks-flat-timing: $(CHECK_LEVELS)
+	rm -rf $(CHECKS)/flat
+	mkdir -p $(CHECKS)/flat
+	status=0; \
+	$(foreach mode,func func_bol shift,$(foreach corner,slow fast, \
+	$(CHECK_FLAT) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(call check_sdc,$(mode)) CHECK_REPORTS=$(CHECKS)/flat \
+	$(CHECK_PNR_CMD) scripts/flat_timing.tcl > $(CHECKS)/flat/$(mode)_$(corner).log 2>&1 || status=1; \
+	grep "^flat: [a-zA-Z]* $(mode) " $(CHECKS)/flat/$(mode)_$(corner).log || { echo "flat: FAIL $(mode) $(corner) did not finish"; status=1; };)) \
+	exit $$status
+
+# skew and insertion delay through the hierarchy at both corners, and the trunks of the routed top
+checks-clock: $(CHECK_LEVELS)
+	rm -rf $(CHECKS)/clock
+	mkdir -p $(CHECKS)/clock
+	status=0; \
+	$(foreach corner,slow fast, \
+	$(CHECK_FLAT) CHECK_STEP=tree CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=$(call check_sdc,func) CHECK_REPORTS=$(CHECKS)/clock \
+	$(CHECK_PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock/tree_$(corner).log 2>&1 || status=1; \
+	grep "^clock: [a-zA-Z]* smp_clk $(corner) " $(CHECKS)/clock/tree_$(corner).log || { echo "clock: FAIL $(corner) did not finish"; status=1; }; \
+	grep "^clock: info" $(CHECKS)/clock/tree_$(corner).log || true;) \
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_STEP=trunks CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_REPORTS=$(CHECKS)/clock \
+	$(CHECK_PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock/trunks.log 2>&1 || status=1; \
+	grep "^trunks: [a-zA-Z]* trunk" $(CHECKS)/clock/trunks.log || { echo "trunks: FAIL did not finish"; status=1; }; \
+	exit $$status
+
+# port dumps of the bench's idle and sustained runs; the power check reads each run's verdict from its log
+$(CHECKS)/power/%_ports.vcd: $(CHECK_BENCH_FILES) scripts/power_ports.sv
+	mkdir -p $(@D)
+	rm -f $@
+	$(call check_bench_dump,$*,$@) > $(@D)/$*_bench.log 2>&1 || true
+
+CHECK_POWER_RUNS = idle $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/idle_bench.log \
+	workload $(CHECKS)/power/workload_ports.vcd $(CHECKS)/power/workload_bench.log
+
+# idle against sustained power at the typical corner, as sign-off's power, and the gated share of flops
+checks-power: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
+	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=$(call check_sdc,func) CHECK_REPORTS=$(CHECKS)/power \
+	CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$(CHECK_POWER_RUNS)" \
+	$(CHECK_PNR_CMD) scripts/power_check.tcl > $(CHECKS)/power/power.log 2>&1 || { cat $(CHECKS)/power/power_summary.txt; exit 1; }
+	cat $(CHECKS)/power/power_summary.txt
+
+# each check must reject a bad input
+checks-cases: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
+	$(CHECK_FLAT) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) \
+	CHECK_POWER_RUNS="$(CHECK_POWER_RUNS)" WORK=$(CHECKS)/cases tests/cases/checks_misses.sh
