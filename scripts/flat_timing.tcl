@@ -13,7 +13,9 @@ set setup [worst_slack -max]
 set hold [worst_slack -min]
 set tns [total_negative_slack -max]
 set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "pass"}]
-set line [format "%s %s %s setup %.3f tns %.3f hold %.3f" $verdict $mode $corner $setup $tns $hold]
+set setup_ends [sta::endpoint_violation_count max]
+set hold_ends [sta::endpoint_violation_count min]
+set line [format "%s %s %s setup %.3f tns %.3f ends %d hold %.3f ends %d" $verdict $mode $corner $setup $tns $setup_ends $hold $hold_ends]
 puts "flat: $line"
 set summary [open $reports/summary_$name.txt w]
 puts $summary $line
