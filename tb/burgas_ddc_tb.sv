@@ -1006,6 +1006,7 @@ module burgas_ddc_tb;
   endtask
 
   // readout program
+  longint program_indices [$];
   longint program_releases;
   int program_words;
   bit program_error;
@@ -1033,6 +1034,7 @@ module burgas_ddc_tb;
     longint k;
     longint o;
     loops.indices(slot_log2, indices, error);
+    program_indices = indices;
     program_releases = 0;
     program_words = indices.size();
     program_error = error;
@@ -1112,6 +1114,9 @@ module burgas_ddc_tb;
         head_shift -= 64;
       if (head_shift < -32)
         head_shift += 64;
+      for (int n = head_shift; n < 0; n++)
+        if (live[dir_list[dir_head + n].chan] && chan[dir_list[dir_head + n].chan] == dir_list[dir_head + n].model)
+          cap_used[dir_list[dir_head + n].chan]++;
       dir_head += head_shift;
     end
     program_running = 0;
@@ -2227,6 +2232,18 @@ module burgas_ddc_tb;
     finish_program();
     wait_all_closed();
 
+    // abort a program that rd_ready holds back
+    rd_ready_mode = 2;
+    loops = new(0);
+    loops.bound[3] = 9;
+    loops.stride[3] = 16;
+    loops.bound[4] = 15;
+    loops.stride[4] = 1;
+    start_program(loops);
+    wait_smp(300);
+    abort_program();
+    rd_ready_mode = 1;
+
     // three ring segments of channel 3 in bank 11, each from its oldest word
     available = dir_list.size() - dir_head;
     first = -1;
@@ -2313,6 +2330,52 @@ module burgas_ddc_tb;
     drain();
     wait_smp(50);
     check_quiet_state();
+  endtask
+
+  // abort a running program once rd_ready has held it back, then drain what was read
+  task automatic abort_program();
+    bit [31:0] status;
+    longint delivered;
+    longint releases;
+    longint seen;
+    int quiet;
+    reg_read(REG_RD_STATUS, status);
+    if (status[3:0] != 4'b0001)
+      fail($sformatf("RD_STATUS %h while a program is held back", status));
+    reg_expect(REG_STATUS, 32'h4, 32'h4, "rd_busy while a program runs");
+    reg_write(REG_CTRL, CMD_RD_ABORT);
+    rd_ready_mode = 0;
+    quiet = 0;
+    seen = rd_transfers;
+    while (quiet < 200) begin
+      wait_smp(10);
+      quiet += 10;
+      if (rd_transfers != seen) begin
+        seen = rd_transfers;
+        quiet = 0;
+      end
+    end
+    delivered = program_words - expect_entry.size();
+    if (expect_entry.size() == 0)
+      fail("bench: the aborted program had already finished");
+    drop_expectations();
+    reg_read(REG_RD_STATUS, status);
+    if (status[3:0] != 4'b0000 || status[31:16] != 16'(delivered))
+      fail($sformatf("RD_STATUS %h after an abort, %0d words delivered", status, delivered));
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[2:1] != 0)
+      fail($sformatf("IRQ_STATUS %h after an abort", status));
+    releases = 0;
+    for (longint n = 0; n < delivered; n++)
+      if ((program_indices[n] & (slot_size - 1)) == slot_size - 1 && (program_indices[n] >> slot_log2) + 1 > releases)
+        releases = (program_indices[n] >> slot_log2) + 1;
+    release_entries(releases);
+    reg_read(REG_DIR_STATE, status);
+    if (status[5:0] != 6'(dir_head))
+      fail($sformatf("DIR_STATE %h after an abort, expected head %0d", status, dir_head % 64));
+    program_running = 0;
+    rd_program_open = 0;
+    rd_figure_window = 0;
   endtask
 
   int error_starts [6] = '{19, 7, 12, 26, 40, 4};
