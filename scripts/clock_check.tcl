@@ -10,7 +10,7 @@ if {$step eq "tree"} {
         set pins {}
         foreach pin [all_registers -${edge}_clock [get_clocks $clock] -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
-            if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+            if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} continue
             lappend pins $pin
         }
         return $pins
@@ -65,6 +65,20 @@ if {$step eq "tree"} {
         }
         if {[llength $values] == 0} continue
         set line [format "  smp_clk %s registers %d nominal %.3f to %.3f" $group [llength $values] \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        puts "clock:$line"
+        puts $out $line
+    }
+
+    # memories' clock pins, which the banks' read path sets against the registers beside them
+    set values {}
+    foreach memory [get_cells -quiet -hierarchical -filter "is_memory == true" *] {
+        foreach pin [get_pins -of_objects $memory] {
+            if {[get_property $pin name] eq "A_CLK"} { lappend values [get_property $pin arrival_max_rise] }
+        }
+    }
+    if {[llength $values]} {
+        set line [format "  smp_clk memories %d nominal %.3f to %.3f" [llength $values] \
             [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
         puts "clock:$line"
         puts $out $line

@@ -49,7 +49,7 @@ set gated 0
 set ungated {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro]} continue
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} continue
     incr flops
     set source [clock_source $pin]
     if {$source eq "gate"} { incr gated } else { dict lappend ungated $source [get_full_name $cell] }
