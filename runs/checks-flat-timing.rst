@@ -1,0 +1,81 @@
+Flat timing across the hierarchy, first run
+===========================================
+
+``make checks-flat-timing`` times the whole design flat. The partition is run
+chan-2 (commit 67df593). The top is the routed database of the top's third run
+(top-3), built from a clean clone at commit 1e69452 on the partition views of
+run chan-2, read with ``CHECK_TOP_DB`` pointing to it because the top had not
+yet been routed in the main build folder. The RTL and constraints are the same
+at both commits and at this run. Each level's netlist and parasitics were
+written from its routed database, the top's netlist was linked to the
+partition's netlist, and each partition's parasitics were read under its
+instance. Every one of the 143,096 nets was annotated. Each mode and corner ran
+in a session of its own with the committed constraints of the top, on four
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Hold endpoints failing
+   * - func
+     - slow
+     - +0.393
+     - -0.111
+     - 13
+   * - func
+     - fast
+     - +3.413
+     - -0.070
+     - 57
+   * - func_bol
+     - slow
+     - +0.831
+     - -0.003
+     - 1
+   * - func_bol
+     - fast
+     - +3.497
+     - -0.027
+     - 1
+   * - shift
+     - slow
+     - +10.316
+     - -1.036
+     - 6
+   * - shift
+     - fast
+     - +15.992
+     - -0.472
+     - 6
+
+Setup is met everywhere and the check fails on hold. In the functional modes
+every failing endpoint is a configuration input flop of a partition (``fcw``
+and ``decim`` of ``u_chan1`` and ``u_chan2``), fed from the top's shadow
+registers through one input buffer::
+
+    u_shadow_config.cfg_fcw[95]$_DFF_PP0_/CLK   clock network delay 1.992
+    u_chan2/fcw[31]$_DFF_PN0_/D                 arrival 2.623
+    u_chan2/fcw[31]$_DFF_PN0_/CLK               clock network delay 3.040
+    -0.111   slack (VIOLATED)
+
+The capturing flop sees the clock about 1 ns after the launching one. The
+top's repair timed these paths against the partition's timing view and saw no
+miss, so the view does not carry the partition's own tree latency into the
+hold check at its inputs. Clocking the partitions earlier, or giving the top's
+repair the flat latency, would close them. ``runs/checks-clock.rst`` shows the
+same 1 ns between the top's registers and the partitions' registers.
+
+In shift mode the worst endpoints are the functional data pins of the readout
+fifo's read pointer synchronizers, launched on ``rd_clk`` and captured on
+``smp_clk`` (-1.036 ns). The shift constraints time these crossings, which the
+functional constraints bound with ``set_max_delay`` and release from hold.
+Whether the shift mode needs the same exception is a question for its
+constraints. The seventh shift endpoint is ``u_chan2/fcw[31]`` again.
+
+Not covered: one extraction rules model exists for the kit, so the same
+parasitics serve the slow and the fast corner. The check does not judge slew,
+capacitance or fanout.
