@@ -70,7 +70,8 @@
       "+test=reset_axi",
       "+test=reset_rd",
       "+test=ring",
-      "+test=r64"
+      "+test=r64",
+      "+test=wait"
     ]
   },
   "spec": "doc/specification.rst",

@@ -822,6 +822,7 @@ module burgas_ddc_tb;
   bit [3:0] live;
   longint chan_n0 [4];
   int cap_slot [4];
+  bit cap_waited [4];
   int cap_used [4];
   longint cap_pass_start [4];
   bit cap_pass_known [4];
@@ -917,6 +918,8 @@ module burgas_ddc_tb;
       cap_slot[k] = (cap_slot[k] + 1) % n_slots(k);
       cap_pass_start[k] = e.first_word + slot_size;
       cap_pass_known[k] = cap_used[k] < n_slots(k);
+      if (!cap_pass_known[k])
+        cap_waited[k] = 1;
       group.push_back(e);
     end
     group.sort() with (item.close_key * 4 + item.chan);
@@ -1222,6 +1225,7 @@ module burgas_ddc_tb;
         cap_used[k] = 0;
         cap_pass_start[k] = 0;
         cap_pass_known[k] = 1;
+        cap_waited[k] = 0;
       end
     end
     for (int k = 0; k < 4; k++)
@@ -1409,7 +1413,7 @@ module burgas_ddc_tb;
         if (value[17:0] != 0)
           fail($sformatf("CH%0d_STATUS %h of a disabled channel", k, value));
       end else if (value[9:0] != 10'(cap_used[k]) || value[17:16] != 2'(cap_used[k] >= n_slots(k) ? 2 : 0) ||
-                   (cap_used[k] < n_slots(k) && value[31:20] != 0))
+                   (!cap_waited[k] && value[31:20] != 0))
         fail($sformatf("CH%0d_STATUS %h, expected used %0d", k, value, cap_used[k]));
     end
     reg_read(REG_TRIG_COUNT, value);
@@ -2382,12 +2386,94 @@ module burgas_ddc_tb;
   int error_bounds [6] = '{3, 2, 2, 3, 2, 1};
   int error_strides [6] = '{-8, -4, -7, -9, -21, -5};
 
+  // one slot per channel: WAIT after the first close, drops counted, release by readout
+  task automatic test_wait();
+    bit [31:0] value;
+    bit [31:0] drops;
+    bit [31:0] later;
+    readout_program loops;
+    segment_entry first;
+    segment_entry second;
+    longint w_close;
+    longint offset;
+    stream_tone(0, 100, 0.009);
+    stream_level(1, -70);
+    configure_channel(0, 0, 3, 5, 32'h0280_0000);
+    configure_channel(2, 1, 5, 6, 32'h0011_0000);
+    set_banks(0, 4, 1);
+    set_banks(2, 8, 2);
+    reg_write(REG_SLOT_CFG, 32'h9 | (8 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'h5);
+    set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
+    apply(0);
+    wait_armed();
+    stream_level(1, 70);
+    wait_smp(40);
+    poll_trigger();
+    stream_level(1, -70);
+    wait_all_closed();
+    first = dir_list[0];
+    if (first.chan != 0)
+      first = dir_list[1];
+    w_close = first.first_word + slot_size - 1;
+
+    // channel 0 holds its only slot: WAIT, dropping words, and the trigger refuses
+    reg_read(reg_chan_status(0), drops);
+    if (drops[17:0] != 18'h20001 || drops[31:20] == 0)
+      fail($sformatf("CH0_STATUS %h with its only slot held", drops));
+    reg_read(reg_chan_status(2), value);
+    if (value[17:0] != 18'h00001)
+      fail($sformatf("CH2_STATUS %h with one of two slots held", value));
+    reg_expect(REG_STATUS, 32'h0, 32'h3, "capture not ready while a channel waits");
+    stream_level(1, 70);
+    wait_smp(200);
+    stream_level(1, -70);
+    reg_read(reg_chan_status(0), later);
+    if (later[31:20] < drops[31:20] + 20 || later[31:20] > drops[31:20] + 30)
+      fail($sformatf("drop count went from %0d to %0d over 200 cycles", drops[31:20], later[31:20]));
+    reg_expect(REG_TRIG_COUNT, 1, '1, "no decision while a channel waits");
+
+    // reading both segments releases the slots
+    loops = new(0);
+    loops.bound[3] = 1;
+    loops.stride[3] = slot_size;
+    loops.bound[4] = slot_size - 1;
+    loops.stride[4] = 1;
+    run_program(loops);
+    reg_read(reg_chan_status(0), drops);
+    if (drops[17:0] != 0)
+      fail($sformatf("CH0_STATUS %h after its slot was released", drops));
+    wait_smp(100);
+    reg_read(reg_chan_status(0), later);
+    if (later[31:20] != drops[31:20])
+      fail($sformatf("drop count moved from %0d to %0d in RING", drops[31:20], later[31:20]));
+
+    // the next segment's start tells where the ring began again, after exactly the dropped words
+    wait_armed();
+    stream_level(1, 70);
+    wait_smp(40);
+    poll_trigger();
+    stream_level(1, -70);
+    wait_all_closed();
+    second = dir_list[2];
+    if (second.chan != 0)
+      second = dir_list[3];
+    offset = second.start - second.slot_base;
+    if (modulo(second.first_word - (w_close + 1 + longint'(drops[31:20])), slot_size) != offset)
+      fail($sformatf("segment after WAIT starts at offset %0d, but %0d words were counted as dropped", offset,
+                     drops[31:20]));
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+  endtask
+
   // channels at R = 4 and R = 64: disable with a mark in flight, refused triggers, a step at a known sample
   task automatic test_r64();
     bit [31:0] value;
     longint step_edge;
     longint step_ts;
     longint slow_close;
+    longint slow_mark;
     stream_noise(0, -40, 8);
     stream_level(1, -70);
     configure_channel(0, 0, 3, 4, 32'h0400_0000);
@@ -2434,8 +2520,16 @@ module burgas_ddc_tb;
     stream_square(0, -40, 60, 100);
     slow_close = -1;
     foreach (dir_list[i])
-      if (dir_list[i].chan == 3 && dir_list[i].ts == step_ts)
+      if (dir_list[i].chan == 3 && dir_list[i].ts == step_ts) begin
         slow_close = close_ts(dir_list[i]);
+        slow_mark = dir_list[i].model.n0 + dir_list[i].model.last_sample_of_word(dir_list[i].first_word + pre_len);
+      end
+    while (now_ts() < slow_mark + 800)
+      serve(32);
+    reg_read(reg_chan_status(3), value);
+    if (value[17:0] != 18'h10000)
+      fail($sformatf("CH3_STATUS %h while its segment is past the mark", value));
+    reg_expect(REG_STATUS, 32'h0, 32'h3, "not armed while a channel is in POST");
     while (now_ts() < slow_close - 600)
       serve(64);
     stream_noise(0, -40, 8);
@@ -2599,6 +2693,7 @@ module burgas_ddc_tb;
       "reset_rd": test_reset_rd();
       "ring": test_ring();
       "r64": test_r64();
+      "wait": test_wait();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
