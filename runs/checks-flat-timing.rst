@@ -11,7 +11,7 @@ written from its routed database, the top's netlist was linked to the
 partition's netlist, and each partition's parasitics were read under its
 instance. Every one of the 143,096 nets was annotated. Each mode and corner ran
 in a session of its own with the committed constraints of the top, on four
-threads.
+threads. The same figures came again from a clean export of commit 058e070.
 
 .. list-table::
    :header-rows: 1

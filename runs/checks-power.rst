@@ -3,8 +3,8 @@ Idle power and clock gating, first run
 
 ``make checks-power`` ran on the same layouts as ``runs/checks-flat-timing.rst``:
 the partition of run chan-2 and the routed top of run top-3 (commit 1e69452).
-The testbench's idle and workload runs were simulated on the RTL of commit
-edbb5de, with the block's ports dumped. The layout tool then replayed each dump
+The testbench's idle and workload runs were simulated on the RTL and bench of
+a clean export of commit 058e070, with the block's ports dumped. The layout tool then replayed each dump
 through the flat netlist of both levels, at the typical corner with extracted
 parasitics, so every pin's activity comes from the netlist itself, clock gates
 included. Both bench runs passed, and both gave activity on every pin.
