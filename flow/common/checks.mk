@@ -7,9 +7,9 @@ CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs
 
 include tools/checks.mk
 
-.PHONY: checks checks-flat-timing checks-clock checks-power checks-cases
+.PHONY: checks checks-flat-timing checks-clock checks-power checks-utilization checks-cases
 
-checks: checks-flat-timing checks-clock checks-power
+checks: checks-flat-timing checks-clock checks-power checks-utilization
 
 # each level's routed netlist and extracted parasitics
 CHECK_LEVELS := $(foreach level,ddc_channel burgas_ddc,$(CHECKS)/parasitics/$(level).v $(CHECKS)/parasitics/$(level).spef)
@@ -71,7 +71,21 @@ checks-power: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/wor
 	$(CHECK_PNR_CMD) scripts/power_check.tcl > $(CHECKS)/power/power.log 2>&1 || { cat $(CHECKS)/power/power_summary.txt; exit 1; }
 	cat $(CHECKS)/power/power_summary.txt
 
+# starting utilization of each level on its netlist with scan flops, and the routed figure beside it
+CHECK_START_DBS := build/ddc_channel/scan/ddc_channel.odb build/burgas_ddc/scan/burgas_ddc.odb
+
+checks-utilization: $(CHECK_START_DBS) $(CHECK_PARTITION_DB) $(CHECK_TOP_DB)
+	mkdir -p $(CHECKS)/utilization
+	status=0; \
+	$(foreach run,ddc_channel:scan:58 burgas_ddc:scan:52 ddc_channel:route: burgas_ddc:route:, \
+	$(eval level := $(word 1,$(subst :, ,$(run)))) $(eval stage := $(word 2,$(subst :, ,$(run)))) \
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_STAGE=$(if $(filter scan,$(stage)),start,routed) CHECK_TARGET=$(word 3,$(subst :, ,$(run))) \
+	CHECK_DB=$(if $(filter route,$(stage)),$(if $(filter ddc_channel,$(level)),$(CHECK_PARTITION_DB),$(CHECK_TOP_DB)),build/$(level)/$(stage)/$(level).odb) \
+	$(CHECK_PNR_CMD) scripts/utilization.tcl > $(CHECKS)/utilization/$(level)_$(stage).log 2>&1 || status=1; \
+	grep "^utilization: " $(CHECKS)/utilization/$(level)_$(stage).log || { echo "utilization: FAIL $(level) $(stage) did not finish"; status=1; };) \
+	exit $$status
+
 # each check must reject a bad input
 checks-cases: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
-	$(CHECK_FLAT) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) \
+	$(CHECK_FLAT) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_START_DB=build/ddc_channel/scan/ddc_channel.odb CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) \
 	CHECK_POWER_RUNS="$(CHECK_POWER_RUNS)" WORK=$(CHECKS)/cases tests/cases/checks_misses.sh

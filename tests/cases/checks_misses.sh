@@ -86,4 +86,10 @@ SCRIPT=scripts/power_check.tcl expect power_no_activity "no activity for the idl
     CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=constraints/burgas_ddc.sdc \
     CHECK_REPORTS="$WORK/power_no_activity" CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$runs"
 
+# the partition's core cut by a tenth of its height in a copy of its scan-stage database
+CASE_IN="$CHECK_START_DB" CASE_OUT="$WORK/short_core.odb" $CHECK_PNR_CMD tests/cases/utilization_core.tcl > "$WORK/short_core_copy.log" 2>&1 \
+    || { echo "short_core: the copy was not made"; status=1; }
+SCRIPT=scripts/utilization.tcl expect short_core "FAIL ddc_channel start utilization" \
+    CHECK_DB="$WORK/short_core.odb" CHECK_STAGE=start CHECK_TARGET=58
+
 exit $status
