@@ -53,6 +53,14 @@ set_input_delay {*}$axi_ports -min 0.0 $axi_inputs
 set_output_delay {*}$axi_ports -max 7.5 $axi_outputs
 set_output_delay {*}$axi_ports -min 0.0 $axi_outputs
 
+# rd_clk and smp_clk share the tester while shifting, but their crossings in the readout fifo carry no scan
+# data: every flop takes its scan input while scan_en is high, so the fifo's pointers and words are bounded
+# as in the functional modes and their hold checks, which the trees' different insertion would fail, dropped
+set_max_delay 8.333 -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
+set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
+set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
+set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
+
 # reset ports reach every flop through the synchronizers' test bypass; the tester holds them released
 # while shifting, so only a bound of half a shift cycle is kept and the hold check is dropped
 set reset_ports [get_ports {smp_rst_n axi_rst_n rd_rst_n}]

@@ -8,7 +8,7 @@ partition = "build/ddc_channel/views"
 
 [files]
 synth = "$build/synth/burgas_ddc.v"
-def = "$build/place/burgas_ddc.def"
+def = "$build/route/burgas_ddc.def"
 
 [[mode]]
 name = "func"

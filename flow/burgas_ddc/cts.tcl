@@ -33,11 +33,12 @@ estimate_parasitics -placement
 report_clock_skew > $reports/skew_before_repair.rpt
 report_clock_latency > $reports/latency_before_repair.rpt
 
-# repair at both corners, hold with a margin into the memories
+# repair at both corners, hold with a margin: the kit's memories took a tenth of a nanosecond more
+# from sign-off's extraction than from the flow's
 repair_design
 set_effort high
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 

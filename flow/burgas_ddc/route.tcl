@@ -19,7 +19,7 @@ estimate_parasitics -global_routing
 repair_design
 set_effort high
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -33,8 +33,8 @@ check_supplies
 puts "route: [check_macros] macros placed"
 save_stage
 
-# timing on extracted wires at both corners
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+# timing on extracted wires at both corners, couplings included as sign-off extracts them
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt

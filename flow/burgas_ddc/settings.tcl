@@ -52,6 +52,12 @@ proc load_stage {} {
     read_constraints $::sdc_files
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
+
+    # vias at the technology LEF's resistance per cut, which sign-off extracts with, in place of the
+    # platform's tenth of it; long wires across the top climb to Metal5 and back through many of them
+    foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000}]
+    }
 }
 
 proc save_stage {} {
