@@ -94,3 +94,41 @@ at twice the layer's minimum width. 38 wire pieces miss::
 Of the misses, 36 are single-width pieces on Metal4 and Metal5 (two port stubs
 of 12.7 and 10.5 um, the rest jogs of 0.2 to 2.3 um), one is on TopMetal1 and
 one on Metal3. The full list is in ``build/checks/clock/trunks.txt``.
+
+Second run, on the rerouted top
+-------------------------------
+
+On the top rebuilt with the flow of commit 6dcf39a (see
+``runs/checks-flat-timing.rst``) the figures moved little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First
+     - Second
+   * - smp_clk skew, slow (ns)
+     - 0.821
+     - 0.799
+   * - smp_clk insertion, slow (ns)
+     - 3.061
+     - 3.043
+   * - smp_clk skew, fast (ns)
+     - 0.331
+     - 0.322
+   * - axi_clk skew, slow (ns)
+     - 0.175
+     - 0.468
+   * - trunk nets
+     - 409
+     - 368
+   * - trunk pieces that miss
+     - 38
+     - 51
+
+The top's registers now see the clock at 1.955 to 2.317 ns and the partitions'
+at 2.397 to 2.754 ns. Of the 51 trunk misses none is off Metal4 and Metal5,
+and all are single width. The longest is the stub from the ``smp_clk`` port,
+72.9 um on Metal4. Three more run 3 to 10 um (``axi_clk`` 10.1 um on Metal5
+at its port, ``rd_clk`` 3.9 um and ``clknet_leaf_10_smp_clk`` 3.1 um), and the
+rest are jogs under 2.1 um.

@@ -79,3 +79,64 @@ constraints. The seventh shift endpoint is ``u_chan2/fcw[31]`` again.
 Not covered: one extraction rules model exists for the kit, so the same
 parasitics serve the slow and the fast corner. The check does not judge slew,
 capacitance or fanout.
+
+Second run, on the rerouted top
+-------------------------------
+
+The top was then rebuilt through the clock tree and routing in the same clone
+with the flow and shift constraints of commit 6dcf39a (hold margin 0.15 ns, the
+fifo crossings bounded while shifting). The checks ran again at commit 082ec39
+on that database, with the partition of run chan-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, first (ns)
+     - Setup, second (ns)
+     - Hold, first (ns)
+     - Hold, second (ns)
+   * - func, slow
+     - +0.393
+     - +0.155
+     - -0.111 (13)
+     - -0.193 (44)
+   * - func, fast
+     - +3.413
+     - +3.033
+     - -0.070 (57)
+     - -0.092 (53)
+   * - func_bol, slow
+     - +0.831
+     - +0.497
+     - -0.003 (1)
+     - -0.059 (15)
+   * - func_bol, fast
+     - +3.497
+     - +3.136
+     - -0.027 (1)
+     - -0.039 (32)
+   * - shift, slow
+     - +10.316
+     - +6.315
+     - -1.036 (6)
+     - -0.059 (15)
+   * - shift, fast
+     - +15.992
+     - +7.516
+     - -0.472 (6)
+     - -0.039 (32)
+
+The failing hold endpoints are given in brackets. The shift mode's crossing
+misses are gone. What remains are the partitions' input flops: the
+configuration inputs of ``u_chan1`` as before, and now the first flop of scan
+chain 1 in ``u_chan0``, reached from ``scan_in[1]`` through one delay cell::
+
+    scan_in[1] (in)                                  2.017
+    u_chan0/u_halfband.odd_line[0][2][0]$_DFFE_PN0P_/SCD   2.339
+    clock network delay at its CLK                   2.688
+    -0.193   slack (VIOLATED)
+
+The input delay counts from the mean clock arrival, which the top's own
+registers hold near 2.0 ns, while the partition's flops see the clock at
+2.4 to 2.8 ns. The cause is the same latency step between the levels.

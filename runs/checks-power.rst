@@ -48,3 +48,8 @@ simulated in the replay, and their 832 outputs are taken to change 0.1 times a
 cycle in both runs. Glitches are not counted. A clock gate that is always
 enabled would still count as gated in the share, which only the idle figure
 would show.
+
+On the top rebuilt with the flow of commit 6dcf39a (see
+``runs/checks-flat-timing.rst``), with the same bench dumps, the idle figure
+was 6.649 mW against 139.152 mW sustained (4.8%), and the gated share was
+unchanged at 96.3%.
