@@ -1925,7 +1925,7 @@ module burgas_ddc_tb;
     stream_tone(0, 100, 0.021);
     stream_level(1, -70);
     configure_channel(0, 0, 3, 5, 32'h0200_0000);
-    configure_channel(1, 0, 4, 6, 32'h1357_9bdf);
+    configure_channel(1, 0, 4, 6, 32'h1357_9bdf, 1);
     set_banks(1, 6, 2);
     reg_write(REG_SLOT_CFG, 32'h5 | (4 << 16));
     reg_write(REG_CHAN_ENABLE, 32'h3);
@@ -2086,7 +2086,7 @@ module burgas_ddc_tb;
 
     // staging written again; an apply that moves an enabled channel is refused
     configure_channel(0, 0, 3, 5, 32'h0200_0000);
-    configure_channel(1, 0, 4, 6, 32'h1357_9bdf);
+    configure_channel(1, 0, 4, 6, 32'h1357_9bdf, 1);
     reg_write(REG_SLOT_CFG, 32'h5 | (4 << 16));
     reg_write(REG_CHAN_ENABLE, 32'h3);
     set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
@@ -2396,14 +2396,18 @@ module burgas_ddc_tb;
     segment_entry second;
     longint w_close;
     longint offset;
+    first = null;
+    second = null;
     stream_tone(0, 100, 0.009);
     stream_level(1, -70);
     configure_channel(0, 0, 3, 5, 32'h0280_0000);
-    configure_channel(2, 1, 5, 6, 32'h0011_0000);
+    configure_channel(2, 1, 5, 6, 32'h0011_0000, 1);
+    configure_channel(3, 0, 3, 6, 32'h0011_0000, 1);
     set_banks(0, 4, 1);
     set_banks(2, 8, 2);
+    set_banks(3, 10, 2);
     reg_write(REG_SLOT_CFG, 32'h9 | (8 << 16));
-    reg_write(REG_CHAN_ENABLE, 32'h5);
+    reg_write(REG_CHAN_ENABLE, 32'hd);
     set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
     apply(0);
     wait_armed();
@@ -2412,9 +2416,9 @@ module burgas_ddc_tb;
     poll_trigger();
     stream_level(1, -70);
     wait_all_closed();
-    first = dir_list[0];
-    if (first.chan != 0)
-      first = dir_list[1];
+    foreach (dir_list[i])
+      if (dir_list[i].chan == 0 && first == null)
+        first = dir_list[i];
     w_close = first.first_word + slot_size - 1;
 
     // channel 0 holds its only slot: WAIT, dropping words, and the trigger refuses
@@ -2435,7 +2439,7 @@ module burgas_ddc_tb;
 
     // reading both segments releases the slots
     loops = new(0);
-    loops.bound[3] = 1;
+    loops.bound[3] = 2;
     loops.stride[3] = slot_size;
     loops.bound[4] = slot_size - 1;
     loops.stride[4] = 1;
@@ -2455,9 +2459,9 @@ module burgas_ddc_tb;
     poll_trigger();
     stream_level(1, -70);
     wait_all_closed();
-    second = dir_list[2];
-    if (second.chan != 0)
-      second = dir_list[3];
+    foreach (dir_list[i])
+      if (dir_list[i].chan == 0 && dir_list[i] != first && second == null)
+        second = dir_list[i];
     offset = second.start - second.slot_base;
     if (modulo(second.first_word - (w_close + 1 + longint'(drops[31:20])), slot_size) != offset)
       fail($sformatf("segment after WAIT starts at offset %0d, but %0d words were counted as dropped", offset,
@@ -2476,7 +2480,7 @@ module burgas_ddc_tb;
     longint slow_mark;
     stream_noise(0, -40, 8);
     stream_level(1, -70);
-    configure_channel(0, 0, 3, 4, 32'h0400_0000);
+    configure_channel(0, 0, 3, 4, 32'h0400_0000, 1);
     configure_channel(3, 0, 63, 20, 32'h0400_0000);
     reg_write(REG_SLOT_CFG, 32'h4 | (2 << 16));
     reg_write(REG_CHAN_ENABLE, 32'h9);
@@ -2542,7 +2546,7 @@ module burgas_ddc_tb;
     check_quiet_state();
   endtask
 
-  // Each of these tasks has one body, run by its own process: the simulator copies a task into every
+  // each of these tasks has one body, run by its own process, because the simulator copies a task into every
   // caller, and a bench that calls them from hundreds of places would not compile in reasonable time.
   bit reg_go;
   bit reg_done;
