@@ -50,6 +50,6 @@ enabled would still count as gated in the share, which only the idle figure
 would show.
 
 On the top rebuilt with the flow of commit 6dcf39a (see
-``runs/checks-flat-timing.rst``), with the same bench dumps, the idle figure
+``runs/checks-flat-timing.rst``), with the bench dumps of the same clean export, the idle figure
 was 6.649 mW against 139.152 mW sustained (4.8%), and the gated share was
 unchanged at 96.3%.
