@@ -74,15 +74,18 @@ checks-power: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/wor
 # starting utilization of each level on its netlist with scan flops, and the routed figure beside it
 CHECK_START_DBS := build/ddc_channel/scan/ddc_channel.odb build/burgas_ddc/scan/burgas_ddc.odb
 
+# $(call check_utilization,NAME,DATABASE,STAGE,TARGET)
+check_utilization = CHECK_THREADS=$(CHECK_THREADS) CHECK_DB=$(2) CHECK_STAGE=$(3) CHECK_TARGET=$(4) \
+	$(CHECK_PNR_CMD) scripts/utilization.tcl > $(CHECKS)/utilization/$(1).log 2>&1 || status=1; \
+	grep "^utilization: " $(CHECKS)/utilization/$(1).log || { echo "utilization: FAIL $(1) did not finish"; status=1; };
+
 checks-utilization: $(CHECK_START_DBS) $(CHECK_PARTITION_DB) $(CHECK_TOP_DB)
 	mkdir -p $(CHECKS)/utilization
 	status=0; \
-	$(foreach run,ddc_channel:scan:58 burgas_ddc:scan:52 ddc_channel:route: burgas_ddc:route:, \
-	$(eval level := $(word 1,$(subst :, ,$(run)))) $(eval stage := $(word 2,$(subst :, ,$(run)))) \
-	CHECK_THREADS=$(CHECK_THREADS) CHECK_STAGE=$(if $(filter scan,$(stage)),start,routed) CHECK_TARGET=$(word 3,$(subst :, ,$(run))) \
-	CHECK_DB=$(if $(filter route,$(stage)),$(if $(filter ddc_channel,$(level)),$(CHECK_PARTITION_DB),$(CHECK_TOP_DB)),build/$(level)/$(stage)/$(level).odb) \
-	$(CHECK_PNR_CMD) scripts/utilization.tcl > $(CHECKS)/utilization/$(level)_$(stage).log 2>&1 || status=1; \
-	grep "^utilization: " $(CHECKS)/utilization/$(level)_$(stage).log || { echo "utilization: FAIL $(level) $(stage) did not finish"; status=1; };) \
+	$(call check_utilization,ddc_channel_start,build/ddc_channel/scan/ddc_channel.odb,start,58) \
+	$(call check_utilization,burgas_ddc_start,build/burgas_ddc/scan/burgas_ddc.odb,start,52) \
+	$(call check_utilization,ddc_channel_routed,$(CHECK_PARTITION_DB),routed,) \
+	$(call check_utilization,burgas_ddc_routed,$(CHECK_TOP_DB),routed,) \
 	exit $$status
 
 # each check must reject a bad input
