@@ -7,7 +7,7 @@ file mkdir $reports
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+    -sink_clustering_size 8 -apply_ndr none
 
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width and spacing
@@ -23,7 +23,7 @@ foreach net [[ord::get_db_block] getNets] {
         lappend trunks [$net getName]
     }
 }
-set_net_routing -layers Metal4-Metal5 $trunks
+hook trunks
 puts "cts: [llength $trunks] trunk nets on Metal4 and Metal5 at double width"
 
 # port budgets now count from the built tree
@@ -35,8 +35,8 @@ report_clock_latency > $reports/latency_before_repair.rpt
 
 # repair at both corners, hold with a margin: the kit's memories took a tenth of a nanosecond more
 # from sign-off's extraction than from the flow's
-repair_design
-set_effort high
+repair_design -slew_margin 20
+hook repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement

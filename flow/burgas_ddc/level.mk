@@ -36,8 +36,9 @@ $(TOP)/views/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
 
 # layout stages, each from the one before on the partition's abstract and slow timing view
-TOP_FLOW_INPUTS = flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_FILES) $(TOP_MACRO_LIBS)
-TOP_FLOW_ENV = FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FLOW_MACRO_VIEWS=$(TOP)/views
+TOP_FLOW_INPUTS = flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_FILES) $(TOP_MACRO_LIBS) \
+	$(if $(TOP_HOOKS),$(wildcard $(TOP_HOOKS)/burgas_ddc_*.tcl))
+TOP_FLOW_ENV = FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FLOW_MACRO_VIEWS=$(TOP)/views $(if $(TOP_HOOKS),FLOW_HOOKS=$(TOP_HOOKS))
 
 $(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v $(TOP_MACRO_LIBS) FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/burgas_ddc/floorplan.tcl $(TOP_FLOW_INPUTS)

@@ -3,7 +3,8 @@ load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# global placement, then the scan chains by location
+# a buffer at every switching port, then global placement and the scan chains by location
+buffer_ports -inputs -outputs
 set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source flow/burgas_ddc/stitch.tcl
@@ -14,7 +15,7 @@ repair_design
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt
-set_effort high
+hook repair
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -60,6 +60,11 @@ proc load_stage {} {
     }
 }
 
+# tool settings that are not OpenROAD's stand with the tools, as hooks that the make include names
+proc hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)]} { uplevel #0 [list source $::env(FLOW_HOOKS)/burgas_ddc_$name.tcl] }
+}
+
 proc save_stage {} {
     write_db $::env(FLOW_OUT)/$::design.odb
     write_def $::env(FLOW_OUT)/$::design.def
