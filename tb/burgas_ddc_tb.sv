@@ -1823,6 +1823,8 @@ module burgas_ddc_tb;
 
   task automatic test_idle();
     bit [31:0] value;
+    real idle_from_ns;
+    real idle_to_ns;
     stream_noise(0, 0, 30);
     stream_noise(1, -40, 20);
     set_trigger(1, 1, MODE_RISING, 30, 10, 0, 0, 0);
@@ -1831,7 +1833,9 @@ module burgas_ddc_tb;
     wait_smp(50);
     reg_expect(REG_STATUS, 32'h3, 32'h3f, "idle armed");
     idle_irq_low = 1;
+    idle_from_ns = $realtime;
     wait_smp(4000);
+    idle_to_ns = $realtime;
     reg_expect(REG_STATUS, 32'h3, 32'h3f, "idle still armed");
     reg_expect(REG_TRIG_COUNT, 0, '1, "idle decisions");
     reg_expect(REG_TRIG_REFUSED, 0, '1, "idle refusals");
@@ -1844,7 +1848,8 @@ module burgas_ddc_tb;
       fail("bench: idle stimulus crossed the trigger level");
     if (rd_transfers != 0)
       fail("readout words in idle");
-    $display("FIGURE idle_cycles 4000");
+    $display("FIGURE idle_from_ns %0d", longint'(idle_from_ns));
+    $display("FIGURE idle_to_ns %0d", longint'(idle_to_ns));
   endtask
 
   bit idle_irq_low;
