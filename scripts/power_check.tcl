@@ -86,13 +86,30 @@ proc standard_cell_power {} {
     expr {[dict get $watts Total] - [dict get $watts Macro] - [dict get $watts Pad]}
 }
 
-set scope $::env(CHECK_VCD_SCOPE)
-set power {}
-foreach {run vcd log} $::env(CHECK_RUNS) {
-    if {![file exists $vcd]} { error "no activity for the $run run: $vcd is missing" }
-    if {![file exists $log]} { error "no log of the $run run: $log is missing" }
-    set bench [expr {![catch {exec grep -q "^BENCH PASS" $log}]}]
-    load_activity $vcd $scope
+# a copy of a dump cut at a time in ns, so that the replay ends there
+proc cut_dump {vcd time copy} {
+    set input [open $vcd]
+    set output [open $copy w]
+    set scale ""
+    set cut ""
+    while {[gets $input line] >= 0} {
+        if {$scale eq "" && [regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)} $line -> number unit]} {
+            set scale [expr {$number * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]}]
+            set cut [expr {wide(round($time / $scale))}]
+        }
+        if {$cut ne "" && [regexp {^#(\d+)} $line -> now] && $now > $cut} break
+        puts $output $line
+    }
+    close $input
+    if {$cut eq ""} { error "$vcd has no timescale" }
+    puts $output "#$cut"
+    close $output
+}
+
+# mean standard-cell power of one replay, with its activity checked
+proc replay_power {run vcd} {
+    global failed
+    load_activity $vcd $::env(CHECK_VCD_SCOPE)
 
     # Sign-off's power check wants activity on 95% of the pins, and so does this one.
     with_output_to_variable annotation report_activity_annotation
@@ -107,14 +124,36 @@ foreach {run vcd log} $::env(CHECK_RUNS) {
         record [format "FAIL %s run leaves %.1f%% of pins without activity" $run $missing]
         set failed 1
     }
-    if {!$bench} {
+    return [standard_cell_power]
+}
+
+# A run whose bench prints its window (FIGURE RUN_from_ns and RUN_to_ns) is judged on that window
+# alone: the replay is cut at both ends, and the energy up to the start is taken from that up to the
+# end. Each cut may be off by part of a clock cycle, since the replay counts whole cycles.
+set power {}
+foreach {run vcd log} $::env(CHECK_RUNS) {
+    if {![file exists $vcd]} { error "no activity for the $run run: $vcd is missing" }
+    if {![file exists $log]} { error "no log of the $run run: $log is missing" }
+    set text [read [set file [open $log]]]
+    close $file
+    if {![regexp -line {^BENCH PASS} $text]} {
         record "FAIL $run run did not pass its bench, so its activity is not that of the specified behaviour"
         set failed 1
     }
-    dict set power $run [standard_cell_power]
+    if {[regexp -line "^FIGURE ${run}_from_ns (\\d+)" $text -> from] && [regexp -line "^FIGURE ${run}_to_ns (\\d+)" $text -> to]} {
+        cut_dump $vcd $from $reports/${run}_start.vcd
+        cut_dump $vcd $to $reports/${run}_end.vcd
+        set start_power [replay_power $run $reports/${run}_start.vcd]
+        set end_power [replay_power $run $reports/${run}_end.vcd]
+        set mean [expr {($end_power * $to - $start_power * $from) / ($to - $from)}]
+        set window [format "from %d to %d ns" $from $to]
+    } else {
+        set mean [replay_power $run $vcd]
+        set window "whole run"
+    }
+    dict set power $run $mean
     report_power > $reports/power_$run.rpt
-    record [format "%s standard cells %.3f mW, activity on %.1f%% of pins" $run \
-        [expr {1e3 * [dict get $power $run]}] [expr {100.0 - $missing}]]
+    record [format "%s standard cells %.3f mW, %s" $run [expr {1e3 * $mean}] $window]
 }
 
 # idle against sustained capture
