@@ -132,3 +132,39 @@ and all are single width. The longest is the stub from the ``smp_clk`` port,
 72.9 um on Metal4. Three more run 3 to 10 um (``axi_clk`` 10.1 um on Metal5
 at its port, ``rd_clk`` 3.9 um and ``clknet_leaf_10_smp_clk`` 3.1 um), and the
 rest are jogs under 2.1 um.
+
+Third run, on the top of commit 92b0b84
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Result
+   * - smp_clk skew, slow (ns)
+     - 0.659
+     - pass
+   * - smp_clk insertion, slow (ns)
+     - 3.047
+     - pass
+   * - smp_clk skew, fast (ns)
+     - 0.306
+     - pass
+   * - smp_clk insertion, fast (ns)
+     - 1.378
+     - pass
+   * - trunk nets
+     - 379
+     -
+   * - trunk pieces that miss
+     - 131
+     - fail
+
+The top's registers now see the clock at 2.099 to 2.415 ns and the partitions'
+at 2.407 to 2.758 ns, so skew passes with 0.041 ns to spare. The memories'
+clock pins see it at 1.485 to 1.970 ns. All 131 trunk misses are single-width
+pieces on Metal5 (106) and Metal4 (25). Several run about 20 um, on
+``clknet_1_0__f_smp_clk``, ``clknet_2_1_0_smp_clk`` and
+``clknet_0__01332_``, the rest under 14 um. The bank rows' branch
+(``_01332_``) holds 39 of them.

@@ -140,3 +140,54 @@ chain 1 in ``u_chan0``, reached from ``scan_in[1]`` through one delay cell::
 The input delay counts from the mean clock arrival, which the top's own
 registers hold near 2.0 ns, while the partition's flops see the clock at
 2.4 to 2.8 ns. The cause is the same latency step between the levels.
+
+Third run, on the top of commit 92b0b84
+---------------------------------------
+
+The top's fifth run, a clean clone at commit 92b0b84 (its layout scripts kept
+to OpenROAD's commands and every switching port buffered), was checked from a
+clean export of commit 604b909 with the partition of run chan-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ns)
+     - Hold (ns)
+     - Hold endpoints failing
+   * - func
+     - slow
+     - +0.758
+     - -0.006
+     - 1
+   * - func
+     - fast
+     - +3.451
+     - -0.019
+     - 18
+   * - func_bol
+     - slow
+     - +1.171
+     - +0.103
+     - 0
+   * - func_bol
+     - fast
+     - +3.544
+     - +0.021
+     - 0
+   * - shift
+     - slow
+     - +6.492
+     - +0.103
+     - 0
+   * - shift
+     - fast
+     - +7.592
+     - +0.021
+     - 0
+
+func_bol and shift pass. The func misses are the aging derate's share of the
+same partition inputs as before (``fcw`` and ``decim`` of ``u_chan2``, one
+``fcw`` bit of ``u_chan1``, one comb flop of ``u_chan0``), whose capture clock
+the 6% late derate delays.

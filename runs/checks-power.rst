@@ -53,3 +53,32 @@ On the top rebuilt with the flow of commit 6dcf39a (see
 ``runs/checks-flat-timing.rst``), with the bench dumps of the same clean export, the idle figure
 was 6.649 mW against 139.152 mW sustained (4.8%), and the gated share was
 unchanged at 96.3%.
+
+Third run, on the top of commit 92b0b84
+---------------------------------------
+
+The bench now prints the window in which it holds the design idle (2,473 to
+35,808 ns), and the check judges only that window. The idle run's replay is
+cut at both ends and the energy up to the start is taken from that up to the
+end. Each cut may be off by part of a clock cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Result
+   * - standard-cell power, idle window
+     - 6.986 mW
+     -
+   * - standard-cell power, workload run
+     - 140.160 mW
+     -
+   * - idle against sustained capture
+     - 5.0%
+     - pass
+   * - flops behind clock gates
+     - 96.3%
+     - pass
+
+The first 2.47 us of the idle run, reset and configuration, ran at 6.33 mW.

@@ -30,3 +30,6 @@ with the flow of commit 6dcf39a in its clone.
 
 The top's scan stage in the main build folder, from an earlier floorplan with
 a core of 10,332,282 um2, gave 51.90%. Both starting figures pass.
+
+On the top's fifth run (commit 92b0b84) the starting figure was 52.04% of a
+10,281,566 um2 core and the routed figure 54.34%.
