@@ -81,4 +81,4 @@ end. Each cut may be off by part of a clock cycle.
      - 96.3%
      - pass
 
-The first 2.47 us of the idle run, reset and configuration, ran at 6.33 mW.
+The first 2.47 us of the idle run, reset and configuration, drew 6.33 mW with the memories.
