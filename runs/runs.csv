@@ -9,3 +9,9 @@ ddc_channel,chan-2-signoff,67df593,route,0.762,0.000,0.049,0,0,419189.9,22693
 burgas_ddc,top-1,b1b89c1,place,-0.116,-0.268,-0.580,,,974841.0,55802
 burgas_ddc,top-2,3657a80,place,-0.116,-0.268,-0.580,,,974841.0,55802
 burgas_ddc,top-2,3657a80,cts,0.490,0.000,0.090,,,807839.8,49878
+burgas_ddc,top-3,1e69452,route,0.152,0.000,0.068,0,0,817710.2,50875
+burgas_ddc,top-3-signoff,1e69452,route,-0.313,-0.313,-1.084,0,0,817710.2,50875
+burgas_ddc,top-4,6dcf39a,route,0.086,0.000,-0.014,0,0,874181.5,55426
+burgas_ddc,top-4-signoff,6dcf39a,route,0.009,0.000,0.023,0,0,874181.5,55426
+burgas_ddc,top-5,92b0b84,route,0.733,0.000,0.076,0,0,825913.1,50211
+burgas_ddc,top-5-signoff,92b0b84,route,0.719,0.000,0.027,0,0,825913.1,50211
