@@ -40,7 +40,7 @@ TOP_FLOW_INPUTS = flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC)
 	$(if $(TOP_HOOKS),$(wildcard $(TOP_HOOKS)/burgas_ddc_*.tcl))
 TOP_FLOW_ENV = FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FLOW_MACRO_VIEWS=$(TOP)/views $(if $(TOP_HOOKS),FLOW_HOOKS=$(TOP_HOOKS))
 
-$(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v $(TOP_MACRO_LIBS) FORCE
+$(TOP)/floorplan/inputs.sha: $(TOP)/synth/burgas_ddc.v $(TOP_MACRO_LIBS) $(TOP_PARTITION_FILES) FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/burgas_ddc/floorplan.tcl $(TOP_FLOW_INPUTS)
 
 $(TOP)/floorplan/burgas_ddc.odb: $(TOP)/floorplan/inputs.sha
