@@ -518,7 +518,7 @@ module burgas_ddc (
 
     clk_gate u_bank_gate (
         .clk         (smp_clk),
-        .enable      (bank_clk_en),
+        .enable      (bank_clk_en || !smp_reset_n),
         .test_enable (test_mode),
         .gclk        (bank_clk)
     );

@@ -56,7 +56,7 @@ module capture_ctrl (
 
     clk_gate u_gate (
         .clk         (clk),
-        .enable      (enable || active || wr_valid || close_valid),
+        .enable      (enable || active || wr_valid || close_valid || !rst_n),
         .test_enable (test_mode),
         .gclk        (channel_clk)
     );

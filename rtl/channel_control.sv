@@ -51,7 +51,7 @@ module channel_control (
 
     clk_gate u_start_gate (
         .clk         (clk),
-        .enable      (release_q && !warm_q),
+        .enable      ((release_q && !warm_q) || !rst_n),
         .test_enable (test_mode),
         .gclk        (start_clk)
     );

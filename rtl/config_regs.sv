@@ -87,6 +87,9 @@ module config_regs (
     localparam logic [31:0] ID_VALUE = 32'h4244_4443;
 
     // group gates
+    // every gate is also open while the reset is asserted, so that the flops behind it take their
+    // reset value at a clock edge too; a reset that is already low when the clock starts has no
+    // falling edge in a simulator, and a gated flop would then keep its start value
     logic       global_write;
     logic [3:0] chan_write;
     logic       readout_write;
@@ -105,21 +108,21 @@ module config_regs (
 
     clk_gate u_global_gate (
         .clk         (clk),
-        .enable      (global_write),
+        .enable      (global_write || !rst_n),
         .test_enable (test_mode),
         .gclk        (global_clk)
     );
 
     clk_gate u_readout_gate (
         .clk         (clk),
-        .enable      (readout_write),
+        .enable      (readout_write || !rst_n),
         .test_enable (test_mode),
         .gclk        (readout_clk)
     );
 
     clk_gate u_misc_gate (
         .clk         (clk),
-        .enable      (misc_write),
+        .enable      (misc_write || !rst_n),
         .test_enable (test_mode),
         .gclk        (misc_clk)
     );
@@ -202,7 +205,7 @@ module config_regs (
 
         clk_gate u_chan_gate (
             .clk         (clk),
-            .enable      (chan_write[k]),
+            .enable      (chan_write[k] || !rst_n),
             .test_enable (test_mode),
             .gclk        (chan_clk[k])
         );

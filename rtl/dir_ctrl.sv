@@ -85,7 +85,7 @@ module dir_ctrl (
 
     clk_gate u_write_gate (
         .clk         (clk),
-        .enable      (write_now),
+        .enable      (write_now || !rst_n),
         .test_enable (test_mode),
         .gclk        (write_clk)
     );
@@ -134,7 +134,7 @@ module dir_ctrl (
 
     clk_gate u_read_gate (
         .clk         (clk),
-        .enable      (fetch_tag[1] || win_tag[1]),
+        .enable      (fetch_tag[1] || win_tag[1] || !rst_n),
         .test_enable (test_mode),
         .gclk        (read_clk)
     );
@@ -168,7 +168,7 @@ module dir_ctrl (
 
     clk_gate u_win_gate (
         .clk         (clk),
-        .enable      (win_tag[2]),
+        .enable      (win_tag[2] || !rst_n),
         .test_enable (test_mode),
         .gclk        (win_clk)
     );

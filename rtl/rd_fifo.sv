@@ -39,7 +39,7 @@ module rd_fifo (
 
         clk_gate u_gate (
             .clk         (wr_clk),
-            .enable      (wr_valid && write_ptr[3:0] == 4'(e)),
+            .enable      ((wr_valid && write_ptr[3:0] == 4'(e)) || !wr_rst_n),
             .test_enable (test_mode),
             .gclk        (entry_clk)
         );

@@ -85,7 +85,7 @@ module rd_loop_gen (
     // program, held from start to start
     clk_gate u_program_gate (
         .clk         (clk),
-        .enable      (start),
+        .enable      (start || !rst_n),
         .test_enable (test_mode),
         .gclk        (program_clk)
     );
@@ -107,7 +107,7 @@ module rd_loop_gen (
     // counters and partial sums, clocked only on a step
     clk_gate u_step_gate (
         .clk         (clk),
-        .enable      (start || step),
+        .enable      (start || step || !rst_n),
         .test_enable (test_mode),
         .gclk        (step_clk)
     );

@@ -116,7 +116,7 @@ module shadow_config (
 
     clk_gate u_shadow_gate (
         .clk         (clk),
-        .enable      (apply_accept),
+        .enable      (apply_accept || !rst_n),
         .test_enable (test_mode),
         .gclk        (shadow_clk)
     );

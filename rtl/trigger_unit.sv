@@ -263,14 +263,14 @@ module trigger_unit #(
 
     clk_gate u_decision_gate (
         .clk         (clk),
-        .enable      (decision_q),
+        .enable      (decision_q || !rst_n),
         .test_enable (test_mode),
         .gclk        (decision_clk)
     );
 
     clk_gate u_refused_gate (
         .clk         (clk),
-        .enable      (refused_q),
+        .enable      (refused_q || !rst_n),
         .test_enable (test_mode),
         .gclk        (refused_clk)
     );
