@@ -229,13 +229,15 @@ module rd_map (
     assign next_row = (next_start & ~offset_mask) | ((next_start + a_offset) & offset_mask);
     assign release_word = a_offset == offset_mask;
 
+    // an index error stops the program behind the read already mapped, which is still issued, so
+    // only a start or an abort drops it
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             r_valid <= 1'b0;
             rd_bank <= 12'd0;
             rd_row <= 9'd0;
             rd_tag <= 10'd0;
-        end else if (start || stop) begin
+        end else if (start || (stop && !error)) begin
             r_valid <= 1'b0;
         end else if (r_free) begin
             r_valid <= a_go;
