@@ -498,6 +498,11 @@ resets. The FIFO storage sits behind clock gates enabled by its writes. Reads in
 never overflows. The readout sustains one word per ``rd_clk`` cycle while data are available and ``rd_ready`` is
 high.
 
+At the start of a program the write pointer is shown to the read side only once four words of the program are in
+the FIFO, or once every read issued has returned, and it then advances by one word per ``smp_clk`` cycle. The read
+side thus starts with enough words to cover a read that is delayed early in the program, by a bank cycle taken
+by capture or by the first directory fetch, and ``rd_valid`` shows no gap after the program's first words.
+
 
 Pipeline and latencies
 ======================

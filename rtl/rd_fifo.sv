@@ -5,6 +5,8 @@ module rd_fifo (
     input  logic        wr_valid,
     input  logic [63:0] wr_data,
     input  logic        wr_last,
+    input  logic        wr_start,
+    input  logic        wr_drained,
     output logic [4:0]  wr_read_ptr,
 
     input  logic        rd_clk,
@@ -21,14 +23,44 @@ module rd_fifo (
     logic [4:0] read_gray;
     logic [64:0] storage [16];
 
+    localparam logic [4:0] PRIME_WORDS = 5'd4;
+
     // write pointer
     always_ff @(posedge wr_clk or negedge wr_rst_n) begin
         if (!wr_rst_n) begin
             write_ptr <= 5'd0;
-            write_gray <= 5'd0;
         end else if (wr_valid) begin
             write_ptr <= write_ptr + 5'd1;
-            write_gray <= (write_ptr + 5'd1) ^ ((write_ptr + 5'd1) >> 1);
+        end
+    end
+
+    // published write pointer
+    // a program's first words are shown to the read side only once PRIME_WORDS of them are here, or
+    // once its reads have all returned, so that a read delayed early in the program leaves no gap on
+    // rd_valid; the pointer then steps one word per cycle, so the gray code changes one bit at a time
+    logic [4:0] publish_ptr;
+    logic       priming;
+    logic       publish;
+
+    assign publish = !priming && (publish_ptr != write_ptr || wr_valid);
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            priming <= 1'b0;
+        end else if (wr_start) begin
+            priming <= 1'b1;
+        end else if (write_ptr - publish_ptr >= PRIME_WORDS || (wr_drained && write_ptr != publish_ptr)) begin
+            priming <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+        if (!wr_rst_n) begin
+            publish_ptr <= 5'd0;
+            write_gray <= 5'd0;
+        end else if (publish) begin
+            publish_ptr <= publish_ptr + 5'd1;
+            write_gray <= (publish_ptr + 5'd1) ^ ((publish_ptr + 5'd1) >> 1);
         end
     end
 

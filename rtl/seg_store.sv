@@ -341,6 +341,8 @@ module seg_store (
         .wr_valid    (ret_valid),
         .wr_data     (ret_data),
         .wr_last     (ret_last),
+        .wr_start    (program_start),
+        .wr_drained  (!xbar_busy),
         .wr_read_ptr (fifo_read_ptr),
         .rd_clk      (rd_clk),
         .rd_rst_n    (fifo_read_rst_n),
