@@ -190,6 +190,8 @@ and ``IRQ_STATUS.apply_error`` are set.
   channel enabled after the apply.
 * ``slot_log2`` is outside 4 to 9, ``pre_len`` is not below the slot size S, or a channel enabled after the
   apply has a ``bank_count`` of 0.
+* A channel that is disabled before the apply and enabled after it still has slots that are not released, because
+  its new ring would overwrite segments that the directory still lists.
 
 An accepted apply clears ``STATUS.apply_error``.
 

@@ -397,9 +397,10 @@ Capture readiness guarantees at least P words before the mark, so every word of 
 capture write is never refused or delayed. It reaches its bank a fixed number of cycles after the channel's word,
 because a bank is written only by the channel that owns it and capture goes ahead of readout at the bank.
 
-Note that a channel restarts in slot 0 with no slot used each time it is enabled. If entries of its earlier
-segments are still in the directory, their slots will be overwritten, and their later release must not take the
-new used count below 0. Software should therefore read out, and so release, a channel's segments before enabling
+Note that a channel restarts in slot 0 with no slot used each time it is enabled. A disabled channel's used count
+still falls as its entries are released, although ``CHk_STATUS`` shows 0, and an apply that would enable the
+channel again while that count is not 0 is refused, because its new ring would overwrite segments that the
+directory still lists. Software should therefore read out, and so release, a channel's segments before enabling
 it again. The same holds for a change of ``slot_log2``, because entries written under the old slot size are
 mapped with the new one.
 

@@ -153,6 +153,8 @@ module burgas_ddc (
     logic [127:0] chan_start;
     logic [7:0]   ch_state;
     logic [39:0]  ch_used;
+    logic [39:0]  ch_used_shown;
+    logic [3:0]   chan_held;
     logic [47:0]  ch_drop;
     logic [5:0]   dir_head;
     logic [6:0]   dir_count;
@@ -188,7 +190,7 @@ module burgas_ddc (
         .trig_ts               (trig_ts),
         .chan_start            (chan_start),
         .ch_state              (ch_state),
-        .ch_used               (ch_used),
+        .ch_used               (ch_used_shown),
         .ch_drop               (ch_drop),
         .dir_head              (dir_head),
         .dir_count             (dir_count),
@@ -271,6 +273,12 @@ module burgas_ddc (
     logic [3:0]   chan_enable_next;
     logic         chan_change;
 
+    // a disabled channel's slots stay counted until they are released, and it shows 0 used
+    for (genvar k = 0; k < 4; k++) begin : gen_held
+        assign chan_held[k] = ch_used[10*k +: 10] != 10'd0;
+        assign ch_used_shown[10*k +: 10] = cfg_chan_enable[k] ? ch_used[10*k +: 10] : 10'd0;
+    end
+
     shadow_config u_shadow_config (
         .clk                   (smp_clk),
         .rst_n                 (smp_reset_n),
@@ -294,6 +302,7 @@ module burgas_ddc (
         .stage_fcw             (stage_fcw),
         .stage_bank_first      (stage_bank_first),
         .stage_bank_count      (stage_bank_count),
+        .chan_held             (chan_held),
         .cfg_chan_enable       (cfg_chan_enable),
         .cfg_slot_log2         (cfg_slot_log2),
         .cfg_pre_len           (cfg_pre_len),

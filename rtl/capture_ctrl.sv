@@ -51,12 +51,13 @@ module capture_ctrl (
     logic [13:0] region_end;
     logic        mark_pos_held;
 
-    // the channel's clock runs while it is enabled and until its last write and close have left
+    // the channel's clock runs while it is enabled, until its last write and close have left, and for
+    // each release of one of its slots
     logic channel_clk;
 
     clk_gate u_gate (
         .clk         (clk),
-        .enable      (enable || active || wr_valid || close_valid || !rst_n),
+        .enable      (enable || active || wr_valid || close_valid || release_slot || !rst_n),
         .test_enable (test_mode),
         .gclk        (channel_clk)
     );
@@ -107,7 +108,6 @@ module capture_ctrl (
             fill <= 10'd0;
             remaining <= 9'd0;
             mark_offset <= 9'd0;
-            used <= 10'd0;
         end else if (!enable || !active) begin
             active <= enable;
             state <= RING;
@@ -117,14 +117,7 @@ module capture_ctrl (
             fill <= 10'd0;
             remaining <= 9'd0;
             mark_offset <= 9'd0;
-            used <= 10'd0;
         end else begin
-            if (closing && !release_ok) begin
-                used <= used + 10'd1;
-            end else if (release_ok && !closing) begin
-                used <= used - 10'd1;
-            end
-
             if (write_word) begin
                 offset <= next_offset;
                 if (fill != slot_size) begin
@@ -162,6 +155,19 @@ module capture_ctrl (
                 offset <= 9'd0;
                 fill <= 10'd0;
             end
+        end
+    end
+
+    // slots closed and not yet released
+    // the count goes on while the channel is disabled, and an apply refuses to enable the channel
+    // until it is 0, so a channel always starts with no slot used
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            used <= 10'd0;
+        end else if (closing && !release_ok) begin
+            used <= used + 10'd1;
+        end else if (release_ok && !closing) begin
+            used <= used - 10'd1;
         end
     end
 

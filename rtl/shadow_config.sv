@@ -22,6 +22,7 @@ module shadow_config (
     input  logic [127:0] stage_fcw,
     input  logic [15:0]  stage_bank_first,
     input  logic [15:0]  stage_bank_count,
+    input  logic [3:0]   chan_held,
 
     output logic [3:0]   cfg_chan_enable,
     output logic [3:0]   cfg_slot_log2,
@@ -52,6 +53,7 @@ module shadow_config (
     logic [3:0] range_moved;
     logic [3:0] range_outside;
     logic [3:0] count_zero;
+    logic [3:0] slots_held;
     logic [4:0] range_end [4];
     logic [5:0] overlap;
     logic       slot_changed;
@@ -72,6 +74,7 @@ module shadow_config (
             && ((first != cfg_bank_first[4*k +: 4]) || (count != cfg_bank_count[4*k +: 4]));
         assign range_outside[k] = stage_chan_enable[k] && (range_end[k] > 5'd12);
         assign count_zero[k] = stage_chan_enable[k] && (count == 4'd0);
+        assign slots_held[k] = stage_chan_enable[k] && !cfg_chan_enable[k] && chan_held[k];
     end
 
     for (genvar p = 0; p < 6; p++) begin : gen_overlap
@@ -87,7 +90,7 @@ module shadow_config (
         && ((stage_slot_log2 != cfg_slot_log2) || (stage_pre_len != cfg_pre_len));
     assign slot_invalid = (stage_slot_log2 < 4'd4) || (stage_slot_log2 > 4'd9);
     assign pre_too_long = (({7'd0, stage_pre_len} >> stage_slot_log2) != 16'd0);
-    assign refuse = (|range_moved) || (|range_outside) || (|count_zero) || (|overlap)
+    assign refuse = (|range_moved) || (|range_outside) || (|count_zero) || (|slots_held) || (|overlap)
         || slot_changed || slot_invalid || pre_too_long;
 
     // staging changes only on axi_clk edges and the shadow only on an apply, both at least one
