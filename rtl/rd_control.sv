@@ -22,11 +22,9 @@ module rd_control (
     output logic [15:0] words
 );
 
-    logic refuse;
-
-    // a start while the fifo read side is in reset is abandoned at once
-    assign refuse = start && path_in_reset;
-    assign program_start = start && !path_in_reset;
+    // a start is ignored while a program runs or the fifo read side is in reset, and an abort in the
+    // same command wins
+    assign program_start = start && !abort_request && !busy && !path_in_reset;
     assign program_stop = abort_request || map_error;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -44,12 +42,11 @@ module rd_control (
             error <= 1'b0;
             abandoned <= 1'b0;
 
-            if (start) begin
-                busy <= !refuse;
+            if (program_start) begin
+                busy <= 1'b1;
                 status_done <= 1'b0;
                 status_error <= 1'b0;
-                status_abandoned <= refuse;
-                abandoned <= refuse;
+                status_abandoned <= 1'b0;
                 words <= 16'd0;
             end else begin
                 // reads ahead of an error are still issued after busy clears
