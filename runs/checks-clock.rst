@@ -168,3 +168,6 @@ pieces on Metal5 (106) and Metal4 (25). Several run about 20 um, on
 ``clknet_1_0__f_smp_clk``, ``clknet_2_1_0_smp_clk`` and
 ``clknet_0__01332_``, the rest under 14 um. The bank rows' branch
 (``_01332_``) holds 39 of them.
+
+The top's sixth run (commit 414aa38) gave a skew of 0.658 ns and an insertion
+delay of 3.047 ns at the slow corner, and 122 single-width trunk pieces.

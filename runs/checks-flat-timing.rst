@@ -191,3 +191,6 @@ func_bol and shift pass. The func misses are the aging derate's share of the
 same partition inputs as before (``fcw`` and ``decim`` of ``u_chan2``, one
 ``fcw`` bit of ``u_chan1``, one comb flop of ``u_chan0``), whose capture clock
 the 6% late derate delays.
+
+The top's sixth run (commit 414aa38, repair on the extracted, routed top) gave
+the same figures within 0.001 ns, checked from a clean export of that commit.

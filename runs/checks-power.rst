@@ -82,3 +82,6 @@ end. Each cut may be off by part of a clock cycle.
      - pass
 
 The first 2.47 us of the idle run, reset and configuration, drew 6.33 mW with the memories.
+
+The top's sixth run (commit 414aa38), with the bench of that commit, gave the
+same figures: 6.986 mW idle, 140.160 mW sustained, 5.0%, and 96.3% gated.
