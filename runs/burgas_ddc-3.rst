@@ -36,6 +36,12 @@ by those views, so the figures leave out the paths inside them.
      - +0.719 / +0.027
      - 70
      - 0
+   * - top-6, 414aa38, with the repair on routed wires
+     - +0.188
+     - +0.758 / +0.132
+     - passed, every mode and corner
+     - 57
+     - 0
 
 Every routed database had no router violation and no antenna violation by the
 technology LEF's rules. Top-5 routed 5,468,050 um of wire and holds 50,211
@@ -81,6 +87,21 @@ counts 70 slews over 0.6 ns at the slow corner (12 at typical, 4 at fast),
 the worst 2.538 ns at ``rebuffer28293/A``, on nets whose drivers the repair on
 global routes chose and whose extracted wires are heavier. Repair on the
 extracted, routed design is the next step.
+
+Top-6
+-----
+
+Repair on the extracted, routed design (the router's own, called from the
+routing stage's hook with 0.1 ns of hold margin and a fifth of the slew limit in
+hand) left the flow's own count at 2 slews over the limit, but sign-off still
+counts 57 at the slow corner, 11 at typical and 4 at fast, the worst again
+2.539 ns at ``rebuffer28293/A``. That net (``net215``, from a buffer of the
+``test_mode`` tree to ``u_config_regs.u_misc_gate.u_cell/SCE``) climbs to
+TopMetal1 and runs 726 um north over ``u_chan1``, whose abstract covers Metal1
+to Metal5 with obstructions. Sign-off's extraction reads far more load on such
+wires than the flow's; that this is the cause of all 57 was not checked. The
+next step is to keep long nets off the partitions or to drive them before they
+cross, and to compare both extractions on one of these nets.
 
 Not run: flat timing (a separate record covers top-3), IR drop, the GDS merge,
 DRC and LVS, and the full sign-off.
