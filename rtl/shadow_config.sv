@@ -94,7 +94,8 @@ module shadow_config (
         || slot_changed || slot_invalid || pre_too_long;
 
     // staging changes only on axi_clk edges and the shadow only on an apply, both at least one
-    // sample cycle before the apply acts, so the verdict is registered a cycle early
+    // sample cycle before the apply acts, so the verdict is registered a cycle early; a disabled
+    // channel's held slots only fall, so a release in that last cycle can only refuse, never admit
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             refuse_q <= 1'b0;
