@@ -39,7 +39,7 @@ by those views, so the figures leave out the paths inside them.
    * - top-6, 414aa38, with the repair on routed wires
      - +0.188
      - +0.758 / +0.132
-     - passed, every mode and corner
+     - +0.719 / +0.125
      - 57
      - 0
 

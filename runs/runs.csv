@@ -16,3 +16,4 @@ burgas_ddc,top-4-signoff,6dcf39a,route,0.009,0.000,0.023,0,0,874181.5,55426
 burgas_ddc,top-5,92b0b84,route,0.733,0.000,0.076,0,0,825913.1,50211
 burgas_ddc,top-5-signoff,92b0b84,route,0.719,0.000,0.027,0,0,825913.1,50211
 burgas_ddc,top-6,414aa38,route,0.758,0.000,0.132,0,0,829525.5,50554
+burgas_ddc,top-6-signoff,414aa38,route,0.719,0.000,0.125,0,0,829525.5,50554
