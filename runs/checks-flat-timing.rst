@@ -64,8 +64,8 @@ registers through one input buffer::
 
 The capturing flop sees the clock about 1 ns after the launching one. The
 top's repair timed these paths against the partition's timing view and saw no
-miss, so the view does not carry the partition's own tree latency into the
-hold check at its inputs. Clocking the partitions earlier, or giving the top's
+miss, which suggests that the view does not carry the partition's own tree
+latency into the hold check at its inputs. The view itself was not read. Clocking the partitions earlier, or giving the top's
 repair the flat latency, would close them. ``runs/checks-clock.rst`` shows the
 same 1 ns between the top's registers and the partitions' registers.
 
