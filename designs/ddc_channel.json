@@ -71,7 +71,8 @@
       "+test=reset_rd",
       "+test=ring",
       "+test=r64",
-      "+test=wait"
+      "+test=wait",
+      "+test=chain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -360,6 +360,8 @@ module burgas_ddc_tb;
   longint rd_figure_cycles;
   longint rd_figure_words;
   bit rd_program_open;
+  bit rd_steady;
+  longint rd_program_taken;
   int rd_reset_ticks;
   int smp_reset_rd_ticks;
   bit reset_started;
@@ -374,6 +376,8 @@ module burgas_ddc_tb;
     rd_figure_cycles = 0;
     rd_figure_words = 0;
     rd_program_open = 0;
+    rd_steady = 0;
+    rd_program_taken = 0;
     rd_reset_ticks = 0;
     smp_reset_rd_ticks = 0;
     reset_started = 0;
@@ -390,6 +394,7 @@ module burgas_ddc_tb;
   endfunction
 
   function automatic void drop_expectations();
+    rd_steady = 0;
     expect_entry.delete();
     expect_offset.delete();
     expect_last.delete();
@@ -440,12 +445,19 @@ module burgas_ddc_tb;
       end
       if (rd_program_open && !rd_figure_window && rd_valid === 1'b1)
         rd_figure_window = 1;
+
+      // a program over closed segments streams without a gap once its first word is out
+      if (rd_steady && rd_program_taken > 0 && expect_entry.size() > 0 && rd_ready && !was_reset &&
+          rd_valid !== 1'b1)
+        fail($sformatf("readout gap with rd_ready high after %0d words of a program over closed segments, %0d to go",
+                       rd_program_taken, expect_entry.size()));
       if (rd_figure_window && rd_ready)
         rd_figure_cycles++;
       if (rd_valid === 1'b1 && rd_ready) begin
         rd_transfers++;
         if (rd_figure_window)
           rd_figure_words++;
+        rd_program_taken++;
         if (expect_entry.size() == 0) begin
           fail($sformatf("unexpected readout word %h last %0d", rd_data, rd_last));
           rd_mismatches++;
@@ -465,6 +477,7 @@ module burgas_ddc_tb;
           rd_lasts++;
           rd_figure_window = 0;
           rd_program_open = 0;
+          rd_steady = 0;
         end
       end
       stalled = rd_valid === 1'b1 && !rd_ready;
@@ -1052,6 +1065,22 @@ module burgas_ddc_tb;
     end
   endfunction
 
+  // consecutive indices, every segment closed and no error: the stream must not pause
+  function automatic bit steady_program();
+    longint entry;
+    if (program_error || program_indices.size() < 2)
+      return 0;
+    foreach (program_indices[n])
+      if (n > 0 && program_indices[n] != program_indices[n - 1] + 1)
+        return 0;
+    for (longint k = 0; k <= program_indices[$] >> slot_log2; k++) begin
+      entry = dir_head + k;
+      if (entry >= dir_verified || !entry_closed(dir_list[entry]))
+        return 0;
+    end
+    return 1;
+  endfunction
+
   task automatic start_program_body(readout_program loops, bit write_registers = 1);
     if (write_registers)
       write_program(loops);
@@ -1061,6 +1090,8 @@ module burgas_ddc_tb;
                $realtime, dir_head, loops.start_index, loops.bound, loops.stride, program_words,
                program_error ? " then an index error" : "");
     rd_program_open = 1;
+    rd_program_taken = 0;
+    rd_steady = steady_program();
     reg_write(REG_CTRL, CMD_RD_START);
     program_running = 1;
   endtask
@@ -1124,6 +1155,7 @@ module burgas_ddc_tb;
     end
     program_running = 0;
     rd_program_open = 0;
+    rd_steady = 0;
     rd_figure_window = 0;
   endtask
 
@@ -1152,6 +1184,10 @@ module burgas_ddc_tb;
         return 1;
       if (enabled_after[k] && (count[k] == 0 || first[k] + count[k] > 12))
         return 1;
+      if (!enabled_before[k] && enabled_after[k])
+        for (longint i = dir_head; i < dir_list.size(); i++)
+          if (dir_list[i].chan == k)
+            return 1;
     end
     for (int a = 0; a < 4; a++)
       for (int b = a + 1; b < 4; b++)
@@ -1218,6 +1254,12 @@ module burgas_ddc_tb;
         if (chan_n0[k] < ts_low || chan_n0[k] > ts_high + 24)
           fail($sformatf("CHk_START of channel %0d is %0d, apply written between samples %0d and %0d", k,
                          chan_n0[k], ts_low, ts_high));
+
+        // the apply acts on an edge shared with axi_clk (the even ones here) and the channel's rst_n rises two
+        // edges later, so n0 belongs to the pair of an even edge
+        if ((chan_n0[k] / 2 + record.edge_zero) % 2 != 0)
+          fail($sformatf("CHk_START of channel %0d is %0d, the pair of an edge between two axi_clk edges", k,
+                         chan_n0[k]));
         cfg_word = shadow[reg_chan_cfg(k)];
         fcw_word = shadow[reg_chan_fcw(k)];
         chan[k] = new(record, k, int'(cfg_word), fcw_word, chan_n0[k], taps, coeff);
@@ -1793,6 +1835,27 @@ module burgas_ddc_tb;
     trigger_step(20, 90);
     trigger_check("edge after holdoff");
 
+    // holdoff from a decision on the later sample: an event one sample short is ignored, the next one decides
+    trigger_mode(MODE_RISING, 5, 0, 0, 0, 200, -60);
+    edge_index = smp_edges + 4;
+    pair_override[1][edge_index] = {8'd40, 8'hc4};
+    pair_override[1][edge_index + 100] = {8'd5, 8'd5};
+    trigger_step(-60, 130);
+    trigger_check("holdoff from the later sample");
+    if (exact_ts != 2 * (edge_index + 100 - record.edge_zero) + 1)
+      fail($sformatf("bench: holdoff case decided at sample %0d", exact_ts));
+
+    // and from the earlier sample
+    trigger_mode(MODE_RISING, 5, 0, 0, 0, 200, -60);
+    edge_index = smp_edges + 4;
+    pair_override[1][edge_index] = {8'd40, 8'd40};
+    pair_override[1][edge_index + 99] = {8'd5, 8'hc4};
+    pair_override[1][edge_index + 100] = {8'hc4, 8'd5};
+    trigger_step(-60, 130);
+    trigger_check("holdoff from the earlier sample");
+    if (exact_ts != 2 * (edge_index + 100 - record.edge_zero))
+      fail($sformatf("bench: holdoff case decided at sample %0d", exact_ts));
+
     // the other stream does not trigger while source = 1
     trigger_mode(MODE_RISING, 0, 10, 0, 0, 0, -60);
     stream_level(0, -60);
@@ -1979,6 +2042,7 @@ module burgas_ddc_tb;
     pre_len = 0;
     program_running = 0;
     rd_program_open = 0;
+    rd_steady = 0;
     rd_figure_window = 0;
   endfunction
 
@@ -2141,6 +2205,7 @@ module burgas_ddc_tb;
     release_entries(head - dir_head);
     program_running = 0;
     rd_program_open = 0;
+    rd_steady = 0;
     rd_figure_window = 0;
     serve(300);
 
@@ -2352,6 +2417,7 @@ module burgas_ddc_tb;
     if (status[3:0] != 4'b0001)
       fail($sformatf("RD_STATUS %h while a program is held back", status));
     reg_expect(REG_STATUS, 32'h4, 32'h4, "rd_busy while a program runs");
+    rd_steady = 0;
     reg_write(REG_CTRL, CMD_RD_ABORT);
     rd_ready_mode = 0;
     quiet = 0;
@@ -2384,6 +2450,7 @@ module burgas_ddc_tb;
       fail($sformatf("DIR_STATE %h after an abort, expected head %0d", status, dir_head % 64));
     program_running = 0;
     rd_program_open = 0;
+    rd_steady = 0;
     rd_figure_window = 0;
   endtask
 
@@ -2471,6 +2538,99 @@ module burgas_ddc_tb;
     if (modulo(second.first_word - (w_close + 1 + longint'(drops[31:20])), slot_size) != offset)
       fail($sformatf("segment after WAIT starts at offset %0d, but %0d words were counted as dropped", offset,
                      drops[31:20]));
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+  endtask
+
+  function automatic bit holds_segment(int k);
+    for (longint i = dir_head; i < dir_verified; i++)
+      if (dir_list[i].chan == k)
+        return 1;
+    return 0;
+  endfunction
+
+  // every channel on live data: odd and even rates, clamped settings, segments that close on the mark word, then
+  // the widest rate with the largest shift
+  task automatic test_chain();
+    readout_program loops;
+    longint ready;
+    stream_tone(0, 100, 0.0137);
+    stream_noise(1, 0, 127);
+    configure_channel(0, 0, 1, 4, 32'h89ab_cdef);
+    configure_channel(1, 1, 6, 9, 32'h0123_4567);
+    configure_channel(2, 1, 12, 14, 32'h7fff_ffff);
+    configure_channel(3, 0, 4, 8, 32'hd1b7_1759);
+    reg_write(REG_SLOT_CFG, 32'h5 | (31 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'hf);
+    set_trigger(1, 0, MODE_RISING, 0, 30, 0, 0, 0);
+    apply(0);
+    rd_ready_mode = 1;
+    rd_ready_percent = 90;
+    auto_program = 1;
+    auto_batch = 4;
+    serve(14000);
+    if (decisions.size() < 4)
+      fail($sformatf("bench: only %0d decisions with every channel at P = S - 1", decisions.size()));
+    stream_level(0, -100);
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+
+    // channel 0 off, and channel 1 takes over its banks, then new slots and rates
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    set_trigger(0, 0, MODE_RISING, 0, 30, 0, 0, 0);
+    apply(0);
+    stream_tone(0, 100, 0.0137);
+    configure_channel(1, 1, 0, 4, 32'h3c3c_3c3c, 1);
+    configure_channel(2, 0, 63, 31, 32'h008e_a5c3);
+    configure_channel(3, 1, 9, 10, 32'hffff_0001);
+    set_banks(0, 11, 1);
+    set_banks(1, 0, 4);
+    set_banks(2, 11, 1);
+    set_banks(3, 4, 7);
+    reg_write(REG_SLOT_CFG, 32'h4 | (6 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'he);
+    set_trigger(1, 0, MODE_FALLING, 10, 40, 0, 0, 0);
+    apply(0);
+    serve(16000);
+
+    // a channel switched off with segments still held cannot come back until they are read
+    auto_program = 0;
+    if (program_running)
+      finish_program();
+    while (!holds_segment(3) && decisions.size() < 40)
+      serve(64);
+    reg_write(REG_CHAN_ENABLE, 32'h6);
+    apply(0);
+    serve(4000);
+    reg_write(REG_CHAN_ENABLE, 32'he);
+    apply(1);
+    if (decisions.size() < 8)
+      fail($sformatf("bench: only %0d decisions in the chain run", decisions.size()));
+
+    // the words around each mark, which keeps the segments, then one word of each, which releases them
+    ready = 0;
+    while (dir_head + ready < dir_verified && entry_closed(dir_list[dir_head + ready]) && ready < 12)
+      ready++;
+    loops = new(pre_len - 3);
+    loops.bound[3] = int'(ready) - 1;
+    loops.stride[3] = slot_size;
+    loops.bound[4] = 6;
+    loops.stride[4] = 1;
+    run_program(loops);
+    loops = new(slot_size - 1);
+    loops.bound[4] = int'(ready) - 1;
+    loops.stride[4] = slot_size;
+    run_program(loops);
+    stream_level(0, 100);
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+    apply(0);
+    stream_tone(0, 100, 0.0137);
+    serve(3000);
+    stream_level(0, 100);
     drain();
     wait_smp(50);
     check_quiet_state();
@@ -2703,6 +2863,7 @@ module burgas_ddc_tb;
       "ring": test_ring();
       "r64": test_r64();
       "wait": test_wait();
+      "chain": test_chain();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
