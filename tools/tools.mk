@@ -44,3 +44,6 @@ tools-installed:
 	@for command in gatesyn laypnr eqcheck poppy; do \
 		command -v $$command > /dev/null || { echo "$$command is not installed"; exit 1; }; \
 	done
+
+# layout hooks of the top: repair effort, clock trunk layers, repair on routed wires
+TOP_HOOKS := tools/hooks
