@@ -2555,7 +2555,10 @@ module burgas_ddc_tb;
   task automatic test_chain();
     readout_program loops;
     longint ready;
-    stream_tone(0, 100, 0.0137);
+
+    // the trigger source stays flat across every apply that enables or disables the trigger, because the bench
+    // cannot tell the action edge to the cycle
+    stream_level(0, -100);
     stream_noise(1, 0, 127);
     configure_channel(0, 0, 1, 4, 32'h89ab_cdef);
     configure_channel(1, 1, 6, 9, 32'h0123_4567);
@@ -2565,6 +2568,7 @@ module burgas_ddc_tb;
     reg_write(REG_CHAN_ENABLE, 32'hf);
     set_trigger(1, 0, MODE_RISING, 0, 30, 0, 0, 0);
     apply(0);
+    stream_tone(0, 100, 0.0137);
     rd_ready_mode = 1;
     rd_ready_percent = 90;
     auto_program = 1;
@@ -2581,7 +2585,7 @@ module burgas_ddc_tb;
     reg_write(REG_CHAN_ENABLE, 32'h0);
     set_trigger(0, 0, MODE_RISING, 0, 30, 0, 0, 0);
     apply(0);
-    stream_tone(0, 100, 0.0137);
+    stream_level(0, 100);
     configure_channel(1, 1, 0, 4, 32'h3c3c_3c3c, 1);
     configure_channel(2, 0, 63, 31, 32'h008e_a5c3);
     configure_channel(3, 1, 9, 10, 32'hffff_0001);
@@ -2593,6 +2597,7 @@ module burgas_ddc_tb;
     reg_write(REG_CHAN_ENABLE, 32'he);
     set_trigger(1, 0, MODE_FALLING, 10, 40, 0, 0, 0);
     apply(0);
+    stream_tone(0, 100, 0.0137);
     serve(16000);
 
     // a channel switched off with segments still held cannot come back until they are read
