@@ -15,6 +15,7 @@ SPACE := $(EMPTY) $(EMPTY)
 COMMA := ,
 OPENROAD := openroad -no_init -no_splash -exit
 PICTURE_CMD := $(OPENROAD)
+FINAL_CMD := klayout -zz -r
 THREADS ?= 4
 
 include tools/tools.mk
@@ -25,10 +26,10 @@ include flow/common/scan.mk
 include flow/common/checks.mk
 
 .PHONY: all ci ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
-all: ddc_channel
+all: ddc_channel burgas_ddc
 
 # every level rebuilt and signed off, outside CI
-signoff: ddc_channel-signoff scan xcheck checks checks-cases
+signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases
 
 # checks on every landing
 ci: ddc_channel-signoff-design ddc_channel-place ddc_channel-equiv ddc_channel-check ddc_channel-check-cases ddc_channel-flow-cases \

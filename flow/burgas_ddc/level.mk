@@ -4,15 +4,16 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 TOP_SDC := constraints/burgas_ddc.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_VIEWS ?= build/ddc_channel/views
-TOP_STAGES := synth floorplan macros scan pdn pins place cts route picture
+TOP_STAGES := synth floorplan macros scan pdn pins place cts route final picture
 
-$(TOP)/%: THREADS := 4
-burgas_ddc-%: THREADS := 4
+$(TOP)/%: THREADS := 8
+burgas_ddc-%: THREADS := 8
 
-.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early)
-burgas_ddc: burgas_ddc-route burgas_ddc-picture
+.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff)
+burgas_ddc: burgas_ddc-final burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
 $(foreach stage,floorplan macros scan pdn pins place cts route,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
+burgas_ddc-final: $(TOP)/final/burgas_ddc.gds
 burgas_ddc-picture: $(TOP)/picture/burgas_ddc.png
 
 # synthesis with the partition as a black box, so that it needs none of the partition's views
@@ -70,6 +71,18 @@ $(eval $(call top_stage,cts,place,,slow fast))
 # routing, repaired at the slow and fast corners
 $(eval $(call top_stage,route,cts,,slow fast))
 
+# GDS of the routed top, merged with the layouts of the kit's cells and memories and of the partition
+TOP_PARTITION_GDS ?= build/ddc_channel/final/ddc_channel.gds
+
+$(TOP)/final/inputs.sha: $(TOP)/route/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
+	@$(STAMP) $@ "$(FINAL_CMD)" $(TOP)/route/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
+
+$(TOP)/final/burgas_ddc.gds: $(TOP)/final/inputs.sha
+	rm -f $@
+	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(TOP)/route/burgas_ddc.def \
+	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
+	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
+
 # picture of the routed top
 $(TOP)/picture/burgas_ddc.png: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/picture.tcl
 	mkdir -p $(@D)
@@ -79,3 +92,8 @@ $(TOP)/picture/burgas_ddc.png: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/pictu
 # constraints before routing, on the placed top
 burgas_ddc-early: $(TOP)/place/burgas_ddc.odb
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) --early $(TOP)/place/burgas_ddc.def --out $(TOP)/signoff-placed-early
+
+# the whole sign-off of the routed top, after the partition's own, which its check of the levels reads
+burgas_ddc-signoff: THREADS := 8
+burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
+	signoff run signoff/burgas_ddc.toml -j $(THREADS) --out $(TOP)/signoff
