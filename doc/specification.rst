@@ -238,7 +238,22 @@ filter's input rate, and the script prints the stopband attenuation reached for 
 passband is therefore +-12 MHz of a 30 MS/s complex output.
 
 ``HB_TAPS`` is the partition's sizing parameter. Throughput does not depend on it. It is set after the first
-synthesis to the length that brings the partition nearest 20,000 cells, with 31 taps planned.
+synthesis to the length that brings the partition nearest 20,000 cells. With 31 taps planned, the first syntheses
+of the partition at the slow corner gave the counts below, so ``HB_TAPS`` is 23. Note that 27 taps would cost
+about 500 cells more and give 4.9 dB more stopband attenuation.
+
+.. csv-table::
+   :header: "HB_TAPS", "Cells", "Flops", "Cells without buffers"
+   :widths: 14, 14, 14, 20
+
+   23, "19,820", "3,702", "19,289"
+   27, "20,313", "3,828", "19,670"
+   31, "21,331", "3,971", "20,710"
+   47, "24,427", "4,509", "23,515"
+
+These counts come from synthesis with an 8.333 ns clock and no derates, before the flow's constraints existed. The
+flow's own synthesis of the partition, with its constraints and registers kept by name, gives 20,395 cells and
+3,705 flops (run chan-2 in the run table).
 
 .. csv-table::
    :header: "HB_TAPS", "K", "Multipliers per rail", "Group delay (filter inputs)", "Stopband (dB)", "Passband ripple (dB)"
