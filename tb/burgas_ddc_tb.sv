@@ -361,6 +361,7 @@ module burgas_ddc_tb;
   longint rd_figure_words;
   bit rd_program_open;
   bit rd_steady;
+  bit rd_aborted;
   longint rd_program_taken;
   int rd_reset_ticks;
   int smp_reset_rd_ticks;
@@ -377,6 +378,7 @@ module burgas_ddc_tb;
     rd_figure_words = 0;
     rd_program_open = 0;
     rd_steady = 0;
+    rd_aborted = 0;
     rd_program_taken = 0;
     rd_reset_ticks = 0;
     smp_reset_rd_ticks = 0;
@@ -473,6 +475,8 @@ module burgas_ddc_tb;
           void'(expect_offset.pop_front());
           void'(expect_last.pop_front());
         end
+        if (rd_last === 1'b1 && rd_aborted)
+          fail("rd_last sent after an abort");
         if (rd_last === 1'b1) begin
           rd_lasts++;
           rd_figure_window = 0;
@@ -1092,6 +1096,7 @@ module burgas_ddc_tb;
     rd_program_open = 1;
     rd_program_taken = 0;
     rd_steady = steady_program();
+    rd_aborted = 0;
     reg_write(REG_CTRL, CMD_RD_START);
     program_running = 1;
   endtask
@@ -1516,6 +1521,14 @@ module burgas_ddc_tb;
         reg_write(addresses[i], data, pass == 0 ? 4'hf : 4'($urandom_range(1, 15)), pass);
       end
       staging_check($sformatf("write pass %0d", pass));
+    end
+
+    // each byte lane left out once, with every bit of the others flipped
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (addresses[i])
+        if (addresses[i] != REG_DIR_INDEX)
+          reg_write(addresses[i], ~staging[addresses[i]], 4'hf & ~(4'h1 << lane));
+      staging_check($sformatf("byte lane %0d left out", lane));
     end
 
     // read-only and unmapped writes change nothing
@@ -2209,6 +2222,17 @@ module burgas_ddc_tb;
     rd_figure_window = 0;
     serve(300);
 
+    // nothing of the abandoned program goes on: no end of it and no release
+    reg_read(REG_RD_STATUS, value);
+    if (value[3:0] != 4'b1000)
+      fail($sformatf("RD_STATUS %h while the read side stays in reset", value));
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[2:1] != 0)
+      fail($sformatf("IRQ_STATUS %h: an abandoned program ended", value));
+    reg_read(REG_DIR_STATE, value);
+    if (value[5:0] != state[5:0])
+      fail($sformatf("DIR_STATE %h, head %0d at the abandon: released after it", value, state[5:0]));
+
     // ready is high from the release on, so the first valid word is taken at once
     rd_ready_mode = 0;
     @(negedge rd_clk);
@@ -2316,6 +2340,15 @@ module burgas_ddc_tb;
     start_program(loops);
     wait_smp(300);
     abort_program();
+
+    // the same with the program's last index mapped behind a full fifo: no rd_last once the abort has acted
+    rd_ready_mode = 2;
+    loops = new(0);
+    loops.bound[4] = 17;
+    loops.stride[4] = 1;
+    start_program(loops);
+    wait_smp(300);
+    abort_program();
     rd_ready_mode = 1;
 
     // three ring segments of channel 3 in bank 11, each from its oldest word
@@ -2418,6 +2451,7 @@ module burgas_ddc_tb;
       fail($sformatf("RD_STATUS %h while a program is held back", status));
     reg_expect(REG_STATUS, 32'h4, 32'h4, "rd_busy while a program runs");
     rd_steady = 0;
+    rd_aborted = 1;
     reg_write(REG_CTRL, CMD_RD_ABORT);
     rd_ready_mode = 0;
     quiet = 0;
@@ -2550,8 +2584,8 @@ module burgas_ddc_tb;
     return 0;
   endfunction
 
-  // every channel on live data: odd and even rates, clamped settings, segments that close on the mark word, then
-  // the widest rate with the largest shift
+  // all channels: odd and even rates, clamped settings, segments that close on the mark word, then the widest rate
+  // with the largest shift in banks that another channel left
   task automatic test_chain();
     readout_program loops;
     longint ready;
@@ -2561,9 +2595,11 @@ module burgas_ddc_tb;
     stream_level(0, -100);
     stream_noise(1, 0, 127);
     configure_channel(0, 0, 1, 4, 32'h89ab_cdef);
-    configure_channel(1, 1, 6, 9, 32'h0123_4567);
+    configure_channel(1, 1, 6, 9, 32'h0123_4567, 1);
     configure_channel(2, 1, 12, 14, 32'h7fff_ffff);
     configure_channel(3, 0, 4, 8, 32'hd1b7_1759);
+    set_banks(0, 4, 1);
+    set_banks(1, 0, 3);
     reg_write(REG_SLOT_CFG, 32'h5 | (31 << 16));
     reg_write(REG_CHAN_ENABLE, 32'hf);
     set_trigger(1, 0, MODE_RISING, 0, 30, 0, 0, 0);
@@ -2581,12 +2617,12 @@ module burgas_ddc_tb;
     wait_smp(50);
     check_quiet_state();
 
-    // channel 0 off, and channel 1 takes over its banks, then new slots and rates
+    // channel 0 off, and channel 3 takes over its bank, then new slots and rates
     reg_write(REG_CHAN_ENABLE, 32'h0);
     set_trigger(0, 0, MODE_RISING, 0, 30, 0, 0, 0);
     apply(0);
     stream_level(0, 100);
-    configure_channel(1, 1, 0, 4, 32'h3c3c_3c3c, 1);
+    configure_channel(1, 1, 0, 4, 32'h3c3c_3c3c);
     configure_channel(2, 0, 63, 31, 32'h008e_a5c3);
     configure_channel(3, 1, 9, 10, 32'hffff_0001);
     set_banks(0, 11, 1);
@@ -2624,6 +2660,17 @@ module burgas_ddc_tb;
     loops.bound[4] = 6;
     loops.stride[4] = 1;
     run_program(loops);
+
+    // two segments newest word first under heavy back-pressure, then an index below 0
+    rd_ready_percent = 25;
+    loops = new(2 * slot_size - 2);
+    loops.bound[4] = 2 * slot_size + 4;
+    loops.stride[4] = -1;
+    run_program(loops);
+    rd_ready_percent = 90;
+    ready = 0;
+    while (dir_head + ready < dir_verified && entry_closed(dir_list[dir_head + ready]) && ready < 12)
+      ready++;
     loops = new(slot_size - 1);
     loops.bound[4] = int'(ready) - 1;
     loops.stride[4] = slot_size;
