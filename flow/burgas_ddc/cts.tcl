@@ -3,14 +3,16 @@ load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# the tree: fanout of eight at every level, IHP's limit
+# the tree: fanout of eight at every level, IHP's limit, and a buffer every 800 um at most, since a buffer
+# of eight drove 2.6 mm of trunk to 0.41 ns against the clock slew limit of 0.35 ns (run top-10)
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
-create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -apply_ndr none
+    -sink_clustering_size 8 -distance_between_buffers 800 -apply_ndr none
 
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
-# entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width and spacing
+# entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'
+# own spacing: with double spacing as well the router narrowed some 60 trunk pieces to fit (run top-8).
 set trunks {}
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -28,14 +30,14 @@ puts "cts: [llength $trunks] trunk nets on Metal4 and Metal5 at double width"
 
 # port budgets now count from the built tree
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_top_constraints
 estimate_parasitics -placement
 report_clock_skew > $reports/skew_before_repair.rpt
 report_clock_latency > $reports/latency_before_repair.rpt
 
 # repair at both corners, hold with a margin: the kit's memories took a tenth of a nanosecond more
 # from sign-off's extraction than from the flow's
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -max_wire_length 600
 hook repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15

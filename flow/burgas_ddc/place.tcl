@@ -9,9 +9,20 @@ set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source flow/burgas_ddc/stitch.tcl
 
-# electrical repair, then timing repair on what the placement left
+# Constant nets lose the buffers that synthesis put behind their tie cells, and the repair gives each load a
+# tie of its own. Timing sees no slew on a constant net, so a tree behind a tie would never be repaired.
+set followers [tie_followers]
+while {[llength $followers]} {
+    puts "place: [llength $followers] buffers behind tie cells removed"
+    remove_buffers $followers
+    set left [tie_followers]
+    if {[lsort $left] eq [lsort $followers]} { error "cells behind tie cells that cannot be removed: $left" }
+    set followers $left
+}
+
+# electrical repair, long wires cut, then timing repair on what the placement left
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 600
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt
@@ -29,12 +40,12 @@ with_output_to_variable log {
 puts -nonewline $log
 if {[string trim $log] ne ""} { error "the constraints leave paths untimed" }
 
-# the reset ports alone may lack an input delay: they are asynchronous, bounded by set_max_delay
+# only the reset ports, bounded by set_max_delay, and the enables, held by case analysis, may lack an input delay
 with_output_to_variable log { check_setup -verbose -no_input_delay }
 puts -nonewline $log
 set undelayed [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^Warning:}]
 foreach port $undelayed {
-    if {[string trim $port] ni {smp_rst_n axi_rst_n rd_rst_n}} { error "input [string trim $port] has no delay" }
+    if {[string trim $port] ni {smp_rst_n axi_rst_n rd_rst_n test_mode scan_en}} { error "input [string trim $port] has no delay" }
 }
 global_connect
 check_supplies

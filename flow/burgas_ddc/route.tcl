@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 set ::clock_tree_built 1
-read_constraints $sdc_files
+read_top_constraints
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
@@ -16,7 +16,7 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin 20
+repair_design -slew_margin 30 -max_wire_length 500
 hook repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15
@@ -36,6 +36,8 @@ save_stage
 
 # timing on extracted wires at both corners, couplings included as sign-off extracts them
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FLOW_OUT)/$design.spef
+foreach corner $corners { read_spef -corner $corner $::env(FLOW_OUT)/$design.spef }
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
 report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/rules.rpt
@@ -44,5 +46,10 @@ set summary [open $reports/summary.txt w]
 puts $summary "wns [format %.3f [worst_slack -max]]"
 puts $summary "tns [format %.3f [total_negative_slack -max]]"
 puts $summary "hold [format %.3f [worst_slack -min]]"
+
+# limit misses, the enables' trees included, and what is left behind tie cells
+set violations [regexp -all -line {VIOLATED} [read [open $reports/rules.rpt]]]
+puts $summary "limit_violations $violations"
+puts $summary "tie_followers [llength [tie_followers]]"
 close $summary
 puts [read [open $reports/summary.txt]]

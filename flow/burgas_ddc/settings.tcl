@@ -45,11 +45,19 @@ proc load_views {} {
     read_libraries
 }
 
+# The partition's timing view asks up to 0.3 ns less hold at its inputs than flat timing across the hierarchy
+# finds (run top-6), so the top's repair holds the paths into the partitions to a wider margin than the SDC's.
+proc read_top_constraints {} {
+    read_constraints $::sdc_files
+    hold_enables_at_loads
+    set_clock_uncertainty -hold 0.45 [get_pins -of_objects [get_cells -filter "ref_name == $::partition_master"] -filter "name == smp_clk"]
+}
+
 proc load_stage {} {
     set_thread_count $::env(FLOW_THREADS)
     read_libraries
     read_db $::env(FLOW_IN)
-    read_constraints $::sdc_files
+    read_top_constraints
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
 
@@ -58,6 +66,51 @@ proc load_stage {} {
     foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         set_layer_rc -via $via -resistance [expr {$ohms / 1000}]
     }
+}
+
+# The test and scan enables are held at the pins of the cells that they control rather than at the ports.
+# Held at the ports, the whole buffer tree behind them is constant, so timing sees no slew on it and no repair
+# mends it, while sign-off holds those slews to the limit like any other.
+proc hold_enables_at_loads {} {
+    set block [ord::get_db_block]
+    foreach port {test_mode scan_en} {
+        unset_case_analysis [get_ports $port]
+        set pending [list [[$block findBTerm $port] getNet] 0]
+        set held 0
+        while {[llength $pending]} {
+            set pending [lassign $pending net inverted]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                    lappend pending [[$inst findITerm X] getNet] $inverted
+                } elseif {[regexp {^sg13g2_inv} $master]} {
+                    lappend pending [[$inst findITerm Y] getNet] [expr {!$inverted}]
+                } elseif {![regexp {^sg13g2_antenna} $master]} {
+                    set_case_analysis $inverted [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                    incr held
+                }
+            }
+        }
+        puts "$port held at $held pins"
+    }
+}
+
+# buffers and inverters behind tie cells
+proc tie_followers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set follower [$load getInst]
+                if {[regexp {^sg13g2_(buf|inv)_} [[$follower getMaster] getName]]} { lappend names [$follower getName] }
+            }
+        }
+    }
+    return $names
 }
 
 # tool settings that are not OpenROAD's stand with the tools, as hooks that the make include names
