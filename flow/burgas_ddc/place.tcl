@@ -20,14 +20,15 @@ while {[llength $followers]} {
     set followers $left
 }
 
-# electrical repair, long wires cut, then timing repair on what the placement left
+# electrical repair, long wires cut, then timing repair on what the placement left; setup repair keeps
+# every buffer, since it took a port's buffer out on run top-11
 estimate_parasitics -placement
 repair_design -max_wire_length 600
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt
 hook repair
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 
