@@ -39,7 +39,7 @@ report_clock_latency > $reports/latency_before_repair.rpt
 # from sign-off's extraction than from the flow's
 repair_design -slew_margin 20 -max_wire_length 600
 hook repair
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose

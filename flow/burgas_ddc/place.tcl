@@ -3,8 +3,17 @@ load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# a buffer at every switching port, then global placement and the scan chains by location
+# a buffer at every switching port, kept through repair, which took rd_ready's out on run top-11, then global
+# placement and the scan chains by location
 buffer_ports -inputs -outputs
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
 set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source flow/burgas_ddc/stitch.tcl
@@ -20,15 +29,14 @@ while {[llength $followers]} {
     set followers $left
 }
 
-# electrical repair, long wires cut, then timing repair on what the placement left; setup repair keeps
-# every buffer, since it took a port's buffer out on run top-11
+# electrical repair, long wires cut, then timing repair on what the placement left
 estimate_parasitics -placement
 repair_design -max_wire_length 600
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt
 hook repair
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -18,7 +18,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 30 -max_wire_length 500
 hook repair
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 global_route -start_incremental

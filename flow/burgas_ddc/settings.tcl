@@ -46,14 +46,13 @@ proc load_views {} {
 }
 
 # Sign-off's extraction reads slews about a tenth above the flow's (0.659 ns against 0.598 ns on run top-11),
-# so the flow holds slews to 0.52 ns and 0.32 ns on clock paths, within the constraints' 0.6 and 0.35 ns.
+# so the flow holds data slews to 0.52 ns, within the constraints' 0.6 ns.
 # The partition's timing view asks up to 0.3 ns less hold at its inputs than flat timing across the hierarchy
 # finds (run top-6), so the top's repair holds the paths into the partitions to a wider margin than the SDC's.
 proc read_top_constraints {} {
     read_constraints $::sdc_files
     hold_enables_at_loads
     set_max_transition 0.52 [current_design]
-    set_max_transition 0.32 -clock_path [all_clocks]
     set_clock_uncertainty -hold 0.45 [get_pins -of_objects [get_cells -filter "ref_name == $::partition_master"] -filter "name == smp_clk"]
 }
 
