@@ -9,6 +9,11 @@ partition = "build/ddc_channel/views"
 [files]
 synth = "$build/synth/burgas_ddc.v"
 def = "$build/route/burgas_ddc.def"
+gds = "$build/final/burgas_ddc.gds"
+
+# the die is over 10 mm2, where the kit's extra rules take over an hour; they run at a release
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"
@@ -61,6 +66,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "ddc_channel"
 lef = "$partition/ddc_channel.lef"
 lib = { slow = "$partition/ddc_channel_slow.lib", typical = "$partition/ddc_channel_typ.lib", fast = "$partition/ddc_channel_fast.lib" }
+gds = "build/ddc_channel/final/ddc_channel.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
