@@ -2,6 +2,9 @@ include = "signoff/burgas_ddc.limits.toml"
 design = "designs/burgas_ddc.json"
 related_clocks = [["smp_clk", "axi_clk"]]
 
+# a die of over 10 mm2 and 50,000 cells: every tool gets three times its usual time
+patience = 3
+
 [vars]
 build = "build/burgas_ddc"
 partition = "build/ddc_channel/views"
