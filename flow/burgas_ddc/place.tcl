@@ -6,6 +6,9 @@ file mkdir $reports
 # a buffer at every switching port, kept through repair, which took rd_ready's out on run top-11, then global
 # placement and the scan chains by location
 buffer_ports -inputs -outputs
+set_routing_layers -signal Metal2-TopMetal2
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+source flow/burgas_ddc/stitch.tcl
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
@@ -14,9 +17,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 set_dont_touch [get_cells $port_buffers]
-set_routing_layers -signal Metal2-TopMetal2
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
-source flow/burgas_ddc/stitch.tcl
 
 # Constant nets lose the buffers that synthesis put behind their tie cells, and the repair gives each load a
 # tie of its own. Timing sees no slew on a constant net, so a tree behind a tie would never be repaired.
