@@ -100,7 +100,7 @@ proc hold_enables_at_loads {} {
     }
 }
 
-# buffers and inverters behind tie cells
+# buffers and inverters behind tie cells, port buffers aside
 proc tie_followers {} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -109,6 +109,7 @@ proc tie_followers {} {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
                 set follower [$load getInst]
+                if {[$follower isDoNotTouch]} continue
                 if {[regexp {^sg13g2_(buf|inv)_} [[$follower getMaster] getName]]} { lappend names [$follower getName] }
             }
         }
