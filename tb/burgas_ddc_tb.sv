@@ -2675,7 +2675,16 @@ module burgas_ddc_tb;
     loops.bound[4] = int'(ready) - 1;
     loops.stride[4] = slot_size;
     run_program(loops);
+
+    // with the trigger quiet, the newest segment and then the oldest, while the entry after the newest is never
+    // written
     stream_level(0, 100);
+    wait_all_closed();
+    ready = dir_list.size() - dir_head;
+    loops = new((int'(ready) - 1) * slot_size);
+    loops.bound[4] = 1;
+    loops.stride[4] = -(int'(ready) - 1) * slot_size;
+    run_program(loops);
     drain();
     wait_smp(50);
     check_quiet_state();
