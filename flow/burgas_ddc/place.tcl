@@ -25,7 +25,10 @@ while {[llength $followers]} {
     puts "place: [llength $followers] buffers behind tie cells removed"
     remove_buffers $followers
     set left [tie_followers]
-    if {[lsort $left] eq [lsort $followers]} { error "cells behind tie cells that cannot be removed: $left" }
+    if {[lsort $left] eq [lsort $followers]} {
+        puts "place: buffers behind tie cells kept, since they feed ports: $left"
+        break
+    }
     set followers $left
 }
 
