@@ -37,7 +37,7 @@ report_clock_latency > $reports/latency_before_repair.rpt
 
 # repair at both corners, hold with a margin: the kit's memories took a tenth of a nanosecond more
 # from sign-off's extraction than from the flow's
-repair_design -slew_margin 20 -max_wire_length 600
+repair_design -slew_margin 20 -max_wire_length 800
 hook repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15

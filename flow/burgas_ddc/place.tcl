@@ -4,14 +4,14 @@ set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
 # a buffer at every switching port, kept through repair, which took rd_ready's out on run top-11, then global
-# placement and the scan chains by location
+# placement and the scan chains by location; the scan outputs' buffers, placed at the chains' ends, stay free
 buffer_ports -inputs -outputs
 set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 source flow/burgas_ddc/stitch.tcl
 set port_buffers {}
 foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [string match scan_out* [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
         if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
     }
@@ -34,7 +34,7 @@ while {[llength $followers]} {
 
 # electrical repair, long wires cut, then timing repair on what the placement left
 estimate_parasitics -placement
-repair_design -max_wire_length 600
+repair_design -max_wire_length 800
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt

@@ -16,7 +16,7 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin 30 -max_wire_length 500
+repair_design -slew_margin 30
 hook repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15
