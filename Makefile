@@ -25,15 +25,22 @@ include flow/ddc_channel/level.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
 
-.PHONY: all ci ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
+.PHONY: all ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
 all: ddc_channel burgas_ddc
 
 # every level rebuilt and signed off, outside CI
 signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases
 
-# checks on every landing
-ci: ddc_channel-signoff-design ddc_channel-place ddc_channel-equiv ddc_channel-check ddc_channel-check-cases ddc_channel-flow-cases \
-	ddc_channel-early ci-burgas_ddc-design ci-burgas_ddc-early
+# checks on every landing: the stages that several checks share come first
+CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
+CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early
+ci: $(CI_STAGES) $(CI_CHECKS)
+
+.PHONY: ci-list
+ci-list:
+	@echo $(CI_STAGES)
+	@echo $(CI_CHECKS)
 
 # the top is judged on its synthesized netlist, which CI does not place
 ci-burgas_ddc-design: THREADS := 4
