@@ -1069,7 +1069,7 @@ module burgas_ddc_tb;
     end
   endfunction
 
-  // consecutive indices, every segment closed and no error: the stream must not pause
+  // a program of consecutive indices over closed segments and without an index error
   function automatic bit steady_program();
     longint entry;
     if (program_error || program_indices.size() < 2)
@@ -1848,7 +1848,7 @@ module burgas_ddc_tb;
     trigger_step(20, 90);
     trigger_check("edge after holdoff");
 
-    // holdoff from a decision on the later sample: an event one sample short is ignored, the next one decides
+    // holdoff from a decision on the later sample, with an event one sample short of its end and one at it
     trigger_mode(MODE_RISING, 5, 0, 0, 0, 200, -60);
     edge_index = smp_edges + 4;
     pair_override[1][edge_index] = {8'd40, 8'hc4};
@@ -2222,7 +2222,7 @@ module burgas_ddc_tb;
     rd_figure_window = 0;
     serve(300);
 
-    // nothing of the abandoned program goes on: no end of it and no release
+    // the abandoned program neither ends nor releases a slot later
     reg_read(REG_RD_STATUS, value);
     if (value[3:0] != 4'b1000)
       fail($sformatf("RD_STATUS %h while the read side stays in reset", value));
@@ -2341,7 +2341,7 @@ module burgas_ddc_tb;
     wait_smp(300);
     abort_program();
 
-    // the same with the program's last index mapped behind a full fifo: no rd_last once the abort has acted
+    // the same with the program's last index waiting behind a full fifo, so rd_last must never come
     rd_ready_mode = 2;
     loops = new(0);
     loops.bound[4] = 17;
@@ -2584,8 +2584,8 @@ module burgas_ddc_tb;
     return 0;
   endfunction
 
-  // all channels: odd and even rates, clamped settings, segments that close on the mark word, then the widest rate
-  // with the largest shift in banks that another channel left
+  // every channel at odd and even rates with clamped settings and segments that close on the mark word, then the
+  // widest rate with the largest shift, in banks that another channel left
   task automatic test_chain();
     readout_program loops;
     longint ready;
