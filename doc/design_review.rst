@@ -5,8 +5,7 @@ BURGAS-DDC Design Review
 The architecture was reviewed against the requirements before design work began, by readers who had no part in
 the plan and worked concrete cases through it. Each finding below names the case that failed, its severity, the
 change that followed or the reason for none, and the run that covers it. The specification already contains every
-fix. Bench runs are named by purpose: the sustained workload, idle, the three single-domain reset runs, and the
-review cases.
+fix. Bench runs are named by their plusargs (``+test=NAME``).
 
 Findings on the plan
 ====================
@@ -15,16 +14,16 @@ Findings on the plan
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 30, 9, 30, 26
 
-   R1, "A 512-word slot whose oldest word is at row 444 is read with address plus stride and no wrap. Words 444 to 955 are read, 444 of them from the next bank's slot, and the trigger word at row 188 is never reached. In bank 11 the program runs past word 6143.", serious, "The loop generator forms logical indices. The upper bits select a directory entry and the lower bits an offset in time order, mapped as slot base + ((oldest word + offset) mod S). An index outside the memory or directory stops the program with an error, and a slot is released when its last word has left the bank.", "Review case for ring readout: a segment whose oldest word lies mid-slot, a segment in bank 11, and a stride that leaves the memory."
-   R2, "Channel 0 at R = 4 and channel 3 at R = 64 with a 10,000-clock holdoff. Channel 3 is still in its post-trigger phase at the second trigger, so the directory gets two entries for channel 0 and one for channel 3. A trigger soon after a close leaves stale words in the new slot's pre-trigger part, and the single timestamp latch is overwritten.", serious, "The trigger disarms at each decision and rearms only when capture is ready: every enabled channel closed, in a released slot with its pre-trigger words filled, and enough free directory entries. Refused triggers are counted.", "Review case for trigger pacing: channels at R = 4 and R = 64, holdoff 0, triggers faster than segments close, and ``rd_ready`` held low until the directory is full."
-   R3, "An 8-entry readout FIFO with a credit loop of 71 to 97 ns carries only 83 to 99.7 M words/s, short of one word per ``rd_clk``.", serious, "16 entries. The credit loop is derived in the specification.", "Workload run, ``readout_words_per_kcycle`` of at least 1000."
-   R4, "With 13 words written and 10 read, ``smp_rst_n`` alone returns the write pointer to 0 and three Gray bits change at once, so the read side delivers stale entries with ``rd_valid`` high. ``rd_rst_n`` alone lets the writer overwrite unread entries.", serious, "Both FIFO sides are reset together through reset synchronizers. ``rd_valid`` stays low until both are out of reset, and the program in flight is abandoned and reported.", "Reset runs for ``smp_rst_n`` alone and ``rd_rst_n`` alone during readout, each followed by a transfer in the first cycle after the reset ends."
-   R5, "A channel disabled just after its packer loaded a word keeps it frozen behind its root gate and writes it first after re-enable. At R = 64 a mark inside the filters closes a segment that no trigger decided.", serious, "A disabled channel is held in reset, released two cycles after its gate opens, and its outputs are ignored for two more cycles.", "Review case for channel disable: a channel at R = 64 disabled with a mark in flight and enabled again, with no old word or mark reaching memory."
-   R6, "``axi_rst_n`` alone changes enables, ``fcw``, R, slot sizes and bank ranges at any time relative to ``smp_clk``. A 32-bit ``fcw`` can be caught half written, and a gate enable can change inside its setup window. Moving channel 0 to banks 0 to 5 before moving channel 1 leaves both owning banks 3 to 5.", serious, "Shadow configuration on ``smp_clk``, loaded by one apply. Gate enables come from shadow flops. Bank ranges and slot sizes change only for disabled channels, or the apply is refused. ``axi_rst_n`` resets only the AXI slave, staging and interrupt registers.", "Reset run for ``axi_rst_n`` alone during capture, and an apply that moves an enabled channel's banks and must be refused."
-   R7, "A one-cycle ``seg_closed`` on an even sample edge is missed by the AXI flops for half of all phases, and an AXI command strobe of 16.7 ns is seen on two sample edges and acts twice.", moderate, "The ``axi_phase`` flag. Commands act for one sample clock on an aligned edge, and events are held until the AXI side has taken them.", "Review case for AXI phases: commands and events on both phases of ``axi_clk``."
-   R8, "The reference loop engine counts from 1 up to its bound, so a bound of 0 is reached only after the counter wraps and the outer loop never ends.", moderate, "Bounds are held as count minus 1, and the program is latched at start.", "Review case with the smallest bound at every level."
-   R9, "The partition was sized with scan flops (63.5 um2) but utilization was defined before scan (49.0 um2). The planned core then stands at 49%, and a core sized at 58% from it reaches about 68% after scan.", moderate, "Starting utilization is taken on the netlist with its scan flops, before clock tree and repair.", "Floorplan check in CI."
-   R10, "A mark carried beside its sample lands 2(R - 1) + R(HB_TAPS - 1)/2 samples before the filtered event, so channels at R = 4 and R = 64 mark instants 1,020 samples apart.", minor, "The mark is delayed by the group delay for the channel's own R.", "Model, and the review case for mark alignment: a step at a known sample on channels at R = 4 and R = 64."
+   R1, "A 512-word slot whose oldest word is at row 444 is read with address plus stride and no wrap. Words 444 to 955 are read, 444 of them from the next bank's slot, and the trigger word at row 188 is never reached. In bank 11 the program runs past word 6143.", serious, "The loop generator forms logical indices. The upper bits select a directory entry and the lower bits an offset in time order, mapped as slot base + ((oldest word + offset) mod S). An index outside the memory or directory stops the program with an error, and a slot is released when its last word has left the bank.", "Bench run ``ring``: segments whose oldest word lies mid-slot, read forward and backward, one in bank 11, and programs whose index leaves the memory."
+   R2, "Channel 0 at R = 4 and channel 3 at R = 64 with a 10,000-clock holdoff. Channel 3 is still in its post-trigger phase at the second trigger, so the directory gets two entries for channel 0 and one for channel 3. A trigger soon after a close leaves stale words in the new slot's pre-trigger part, and the single timestamp latch is overwritten.", serious, "The trigger disarms at each decision and rearms only when capture is ready: every enabled channel closed, in a released slot with its pre-trigger words filled, and enough free directory entries. Refused triggers are counted.", "Bench runs ``r64`` (R = 4 beside R = 64, triggers refused while the R = 64 segment is open) and ``ring`` (directory filled with ``rd_ready`` held low)."
+   R3, "An 8-entry readout FIFO with a credit loop of 71 to 97 ns carries only 83 to 99.7 M words/s, short of one word per ``rd_clk``.", serious, "16 entries. The credit loop is derived in the specification.", "Bench run ``workload``: ``readout_words_per_kcycle`` of 1000."
+   R4, "With 13 words written and 10 read, ``smp_rst_n`` alone returns the write pointer to 0 and three Gray bits change at once, so the read side delivers stale entries with ``rd_valid`` high. ``rd_rst_n`` alone lets the writer overwrite unread entries.", serious, "Both FIFO sides are reset together through reset synchronizers. ``rd_valid`` stays low until both are out of reset, and the program in flight is abandoned and reported.", "Bench runs ``reset_smp`` and ``reset_rd``, each followed by a transfer in the first cycle after the reset ends."
+   R5, "A channel disabled just after its packer loaded a word keeps it frozen behind its root gate and writes it first after re-enable. At R = 64 a mark inside the filters closes a segment that no trigger decided.", serious, "A disabled channel is held in reset, released two cycles after its gate opens, and its outputs are ignored for two more cycles.", "Bench run ``r64``: a channel at R = 64 disabled with a mark in flight and enabled again, with no old word or mark reaching memory."
+   R6, "``axi_rst_n`` alone changes enables, ``fcw``, R, slot sizes and bank ranges at any time relative to ``smp_clk``. A 32-bit ``fcw`` can be caught half written, and a gate enable can change inside its setup window. Moving channel 0 to banks 0 to 5 before moving channel 1 leaves both owning banks 3 to 5.", serious, "Shadow configuration on ``smp_clk``, loaded by one apply. Gate enables come from shadow flops. Bank ranges and slot sizes change only for disabled channels, or the apply is refused. ``axi_rst_n`` resets only the AXI slave, staging and interrupt registers.", "Bench runs ``reset_axi`` (``axi_rst_n`` alone during capture, then a refused bank move) and ``regs`` (every refusal)."
+   R7, "A one-cycle ``seg_closed`` on an even sample edge is missed by the AXI flops for half of all phases, and an AXI command strobe of 16.7 ns is seen on two sample edges and acts twice.", moderate, "The ``axi_phase`` flag. Commands act for one sample clock on an aligned edge, and events are held until the AXI side has taken them.", "Bench runs ``regs`` (force and readout start on both phases) and ``chain`` (commands on an edge shared with ``axi_clk``)."
+   R8, "The reference loop engine counts from 1 up to its bound, so a bound of 0 is reached only after the counter wraps and the outer loop never ends.", moderate, "Bounds are held as count minus 1, and the program is latched at start.", "Bench run ``ring``: every bound 0."
+   R9, "The partition was sized with scan flops (63.5 um2) but utilization was defined before scan (49.0 um2). The planned core then stands at 49%, and a core sized at 58% from it reaches about 68% after scan.", moderate, "Starting utilization is taken on the netlist with its scan flops, before clock tree and repair.", "Floorplan check in CI and the utilization check of both levels."
+   R10, "A mark carried beside its sample lands 2(R - 1) + R(HB_TAPS - 1)/2 samples before the filtered event, so channels at R = 4 and R = 64 mark instants 1,020 samples apart.", minor, "The mark is delayed by the group delay for the channel's own R.", "Model, and bench run ``r64``: a step on a known sample, marks checked on channels at R = 4 and R = 64."
    R11, "A registered ``scan_en`` inside the partition switches a clock late, so the capture clock after a shift still shifts, and a registered reset never reaches a partition whose clock is gated.", minor, "Clocks, resets, ``test_mode``, ``scan_en`` and scan data are exempt from the rule that every partition port is registered.", "Scan shift and capture simulation through every chain."
    R12, "Root gates on the partitions and bank rows cover 17,817 of about 19,887 flops, 89.6% against the 90% bar.", minor, "Gates on the FIFO storage and the configuration registers as well. The specification's count estimates about 92%.", "Clock-gating check on the routed netlist."
    R13, "The directory's clock to ``A_DOUT`` at the slow corner is 5.15 to 5.46 ns in its Liberty, not 5.05 to 5.2 ns, which leaves about 1.9 ns with derates.", minor, "Figure corrected. No design change is needed.", "Placed and signed-off timing at the slow corner."
@@ -44,6 +43,6 @@ architecture.
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 30, 9, 30, 26
 
-   S1, "Capture readiness judged by channel states alone stays true after a decision, because at R = 64 the mark spends up to 543 clocks in the filters while every channel is still in RING with its ring full. The trigger rearms at once and a second mark can enter a channel before the first has left. A channel that starts within four cycles of a decision never receives it, so a rule that waits for every enabled channel to close would never rearm.", serious, "A decision stays outstanding, and capture is not ready, until every channel that received it has closed its segment or been disabled.", "Review case for trigger pacing, which must show one entry per channel and trigger and a refused count while marks are in flight."
-   S2, "Holdoff judged as n >= n_last + HO on the 48-bit timestamp either skips the holdoff or blocks the trigger for 13.6 days when the sum crosses the wrap. A decision within HO samples of the wrap, once every 13.6 days of running, is enough.", moderate, "The holdoff is counted in samples from the decision and never compared with the timestamp.", "Holdoff cases of the trigger pacing run. No run reaches the timestamp wrap, which stays unchecked by simulation."
-   S3, "A channel disabled and enabled again starts in slot 0 with no slot used while the directory may still hold its earlier segments. Their slots are overwritten, and their later release lowers the new used count.", moderate, "None in hardware. The specification requires software to read out a channel's segments before enabling it again, and the used count must not fall below 0.", "Not covered. Listed as an open weakness."
+   S1, "Capture readiness judged by channel states alone stays true after a decision, because at R = 64 the mark spends up to 543 clocks in the filters while every channel is still in RING with its ring full. The trigger rearms at once and a second mark can enter a channel before the first has left. A channel that starts within four cycles of a decision never receives it, so a rule that waits for every enabled channel to close would never rearm.", serious, "A decision stays outstanding, and capture is not ready, until every channel that received it has closed its segment or been disabled.", "Bench runs ``workload`` (one entry per channel and trigger, rearm only after every channel closed) and ``r64`` (refused count while a mark is in flight)."
+   S2, "Holdoff judged as n >= n_last + HO on the 48-bit timestamp either skips the holdoff or blocks the trigger for 13.6 days when the sum crosses the wrap. A decision within HO samples of the wrap, once every 13.6 days of running, is enough.", moderate, "The holdoff is counted in samples from the decision and never compared with the timestamp.", "Bench run ``trigger`` (holdoff cases). No run reaches the timestamp wrap, which stays unchecked by simulation."
+   S3, "A channel disabled and enabled again starts in slot 0 with no slot used while the directory may still hold its earlier segments. Their slots are overwritten, and their later release lowers the new used count.", moderate, "An apply that enables a channel whose slots are not all released is refused with the apply error.", "Bench run ``chain``: the refused enable of a channel that still holds segments."
