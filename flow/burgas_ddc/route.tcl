@@ -11,6 +11,36 @@ read_top_constraints
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
+# A diode beside each input of the partitions. Sign-off's antenna check counts a partition pin's gate area
+# from the top's first metal, where the router's counts it from Metal5 only (run top-14: u_chan2/adc1_data[2]
+# at a ratio of 409.88 on Metal3). Diodes go just outside the partition's edge, where the rows are.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_height [$diode_master getHeight]
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $partition_master} continue
+    set outline [$inst getBBox]
+    set middle [expr {([$outline yMin] + [$outline yMax]) / 2}]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
+        [$diode findITerm A] connect [$iterm getNet]
+        if {[$pin yMin] > $middle} {
+            set y [expr {[$outline yMax] + 3000}]
+        } else {
+            set y [expr {[$outline yMin] - 3000 - $diode_height}]
+        }
+        $diode setLocation [$pin xMin] $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+}
+global_connect
+detailed_placement
+puts "route: $diodes diodes beside the partitions' inputs"
+
 # global routing, then repair on its wires
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
