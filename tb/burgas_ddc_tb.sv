@@ -2118,6 +2118,12 @@ module burgas_ddc_tb;
         @(posedge axi_clk);
         #4.3;
         axi_rst_n = 0;
+
+        // the reset acts at once, before the next axi_clk edge
+        #2;
+        if (irq !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
+            s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+          fail("irq or an AXI ready or valid output still high just after axi_rst_n was asserted");
       end
     join
     s_axi_arvalid = 0;
