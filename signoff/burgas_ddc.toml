@@ -99,3 +99,13 @@ scheme = "qualified"
 from = ["u_seg_store.u_fifo.g_entry[*].entry_q"]
 to = ["u_seg_store.u_fifo.rd_data", "u_seg_store.u_fifo.rd_last"]
 reason = "fifo words, read on rd_clk only once the synchronized write pointer shows them written"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every write and read response is OKAY, as the register map gives it"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are word aligned, so the byte offset within a word selects nothing"
