@@ -17,3 +17,16 @@ burgas_ddc,top-5,92b0b84,route,0.733,0.000,0.076,0,0,825913.1,50211
 burgas_ddc,top-5-signoff,92b0b84,route,0.719,0.000,0.027,0,0,825913.1,50211
 burgas_ddc,top-6,414aa38,route,0.758,0.000,0.132,0,0,829525.5,50554
 burgas_ddc,top-6-signoff,414aa38,route,0.719,0.000,0.125,0,0,829525.5,50554
+burgas_ddc,top-7,de11d7c,route,0.652,0.000,0.095,0,0,867785.8,54578
+burgas_ddc,top-8,de11d7c,route,0.760,0.000,0.119,0,0,840749.4,52594
+burgas_ddc,top-8-signoff,de11d7c,route,0.665,0.000,0.081,0,0,840749.4,52594
+burgas_ddc,top-9,de11d7c,route,0.754,0.000,0.120,0,0,840480.9,52581
+burgas_ddc,top-10,de11d7c,route,0.609,0.000,0.124,0,0,882094.1,55752
+burgas_ddc,top-11,5a0d96c,route,0.759,0.000,0.119,0,0,842237.2,52458
+burgas_ddc,top-12,90d17f0,route,-0.081,-0.081,0.135,0,0,,
+burgas_ddc,top-13,a619ed9,route,0.793,0.000,0.132,0,0,,
+burgas_ddc,top-14,6b8593b,route,0.286,0.000,0.123,0,0,869112.1,54439
+burgas_ddc,top-11-signoff,5a0d96c,route,0.650,0.000,0.129,0,0,842237.2,52458
+burgas_ddc,top-14-signoff,6b8593b,route,0.140,0.000,0.115,0,0,869112.1,54439
+burgas_ddc,top-15,f399928,route,0.706,0.000,0.130,0,0,873669.9,54951
+burgas_ddc,top-15-signoff,f399928,route,0.663,0.000,0.130,0,0,873669.9,54951
