@@ -395,6 +395,29 @@ module burgas_ddc_tb;
     return e.model.word(e.first_word + offset);
   endfunction
 
+  // words compared among the first after an enable, and compared samples clamped at -32768
+  int early_word_limit;
+  int early_words [4];
+  int low_clamps;
+
+  initial begin
+    early_word_limit = 0;
+    low_clamps = 0;
+    for (int k = 0; k < 4; k++)
+      early_words[k] = 0;
+  end
+
+  function automatic void note_compared_word(longint entry, int offset, bit [63:0] data);
+    segment_entry e;
+    e = dir_list[entry];
+    if (e.first_word + offset < early_word_limit)
+      early_words[e.chan]++;
+    if (!e.model.pattern)
+      for (int half = 0; half < 4; half++)
+        if (data[16 * half +: 16] == 16'h8000)
+          low_clamps++;
+  endfunction
+
   function automatic void drop_expectations();
     rd_steady = 0;
     expect_entry.delete();
@@ -470,7 +493,8 @@ module burgas_ddc_tb;
                            rd_transfers - 1, expect_entry[0], expect_offset[0], expected, expect_last[0], rd_data,
                            rd_last));
             rd_mismatches++;
-          end
+          end else
+            note_compared_word(expect_entry[0], expect_offset[0], rd_data);
           void'(expect_entry.pop_front());
           void'(expect_offset.pop_front());
           void'(expect_last.pop_front());
@@ -897,12 +921,13 @@ module burgas_ddc_tb;
     return now_ts() > close_ts(e) + margin;
   endfunction
 
+  // a channel enabled again since the decision starts its ring afresh and no longer delays the rearm
   function automatic longint rearm_bound(longint ts);
     longint bound;
     longint w_close;
     bound = -1;
     foreach (dir_list[i])
-      if (dir_list[i].ts == ts) begin
+      if (dir_list[i].ts == ts && live[dir_list[i].chan] && chan[dir_list[i].chan] == dir_list[i].model) begin
         w_close = dir_list[i].first_word + dir_list[i].slot_size - 1;
         if (dir_list[i].model.n0 + dir_list[i].model.last_sample_of_word(w_close + pre_len) > bound)
           bound = dir_list[i].model.n0 + dir_list[i].model.last_sample_of_word(w_close + pre_len);
@@ -1201,6 +1226,12 @@ module burgas_ddc_tb;
     return 0;
   endfunction
 
+  // cycles from an apply to a forced trigger written with it, or -1 for none
+  int force_after_apply;
+
+  initial
+    force_after_apply = -1;
+
   task automatic apply_body(bit expect_refusal = 0);
     bit refused;
     bit [3:0] enabled_before;
@@ -1235,6 +1266,10 @@ module burgas_ddc_tb;
     ts_low = now_ts();
     reg_write(REG_CTRL, CMD_APPLY);
     ts_high = now_ts();
+    if (force_after_apply >= 0) begin
+      wait_smp(force_after_apply);
+      force_trigger();
+    end
     wait_smp(8);
     reg_read(REG_STATUS, value);
     if (value[3] != refused)
@@ -2776,6 +2811,78 @@ module burgas_ddc_tb;
     drain();
     wait_smp(50);
     check_quiet_state();
+
+    // first words of channels 1 and 2 after reset and of channels 0 and 3 after their small signals, with a
+    // trigger level that the streams never reach
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    set_trigger(1, 0, MODE_RISING, 127, 0, 0, 0, 0);
+    apply(0);
+    stream_noise(0, 0, 120);
+    stream_tone(1, 120, 0.71);
+    configure_channel(0, 0, 3, 4, 32'h1234_5679);
+    configure_channel(1, 1, 3, 3, 32'h0ccc_cccd);
+    configure_channel(2, 0, 15, 12, 32'h0765_4321);
+    configure_channel(3, 1, 3, 5, 32'hf333_3333);
+    first_words_after_enable(4'hf, 2);
+
+    // again after the large signals, and at R = 64 on channel 3
+    serve(400);
+    configure_channel(1, 0, 3, 2, 32'h2aaa_aaab);
+    configure_channel(2, 1, 3, 4, 32'h0000_0000);
+    configure_channel(3, 0, 63, 20, 32'hc000_0001);
+    first_words_after_enable(4'hf, 2);
+
+    // a square of full-scale steps at 0 Hz on channel 1, whose half-band overshoot passes -32768 after every
+    // falling step, captured around each rising step
+    stream_square(1, -128, 127, 400);
+    configure_channel(1, 1, 15, 11, 32'h0000_0000);
+    reg_write(REG_SLOT_CFG, 32'h5 | (20 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'h3);
+    set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
+    low_clamps = 0;
+    apply(0);
+    auto_program = 1;
+    auto_batch = 2;
+    serve(8000);
+    stream_level(1, -100);
+    wait_all_closed();
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+    if (low_clamps < 20)
+      fail($sformatf("only %0d compared samples at -32768 in the saturation case", low_clamps));
+  endtask
+
+  // one forced segment of 16 words per channel, the trigger forced right after the apply that enables them, so the
+  // segments hold the channel's first words and show any filter state left from before the reset
+  task automatic first_words_after_enable(bit [3:0] channels, int expected_early);
+    longint decided;
+    decided = decisions.size();
+    for (int k = 0; k < 4; k++)
+      early_words[k] = 0;
+    early_word_limit = 8;
+    reg_write(REG_SLOT_CFG, 32'h4);
+    reg_write(REG_CHAN_ENABLE, 32'(channels));
+    force_after_apply = 2;
+    apply(0);
+    force_after_apply = -1;
+    serve(200);
+    poll_trigger();
+    if (decisions.size() != decided + 1)
+      fail($sformatf("bench: %0d decisions after the forced trigger at the enable", decisions.size() - decided));
+    wait_all_closed();
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+    if (verbose)
+      $display("bench: first 8 words compared per channel %p, %0d clamped at -32768", early_words, low_clamps);
+    for (int k = 0; k < 4; k++)
+      if (channels[k] && early_words[k] < expected_early)
+        fail($sformatf("bench: only %0d of channel %0d's first 8 words compared after its enable", early_words[k], k));
+    early_word_limit = 0;
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    apply(0);
+    wait_smp(20);
   endtask
 
   // each of these tasks has one body, run by its own process, because the simulator copies a task into every
