@@ -1229,8 +1229,30 @@ module burgas_ddc_tb;
   // cycles from an apply to a forced trigger written with it, or -1 for none
   int force_after_apply;
 
-  initial
+  // samples from the start of an apply's write to CHk_START on the last enable, and an event placed that many
+  // samples before the predicted CHk_START of the next one
+  longint start_offset;
+  int event_before_start;
+
+  initial begin
     force_after_apply = -1;
+    start_offset = -1;
+    event_before_start = 0;
+  end
+
+  // the decision lands on a sample just before the channels' first one, but after the apply, so it reaches
+  // every channel and marks its earliest half-band outputs
+  function automatic void schedule_start_event(longint ts_low);
+    longint n0;
+    longint event_edge;
+    n0 = ts_low + start_offset;
+    if ((n0 / 2 + record.edge_zero) % 2 != 0)
+      n0 += 2;
+    event_edge = (n0 - event_before_start) / 2 + record.edge_zero;
+    if (start_offset < 0 || event_edge <= smp_edges + 1)
+      fail($sformatf("bench: no room for an event %0d samples before sample %0d", event_before_start, n0));
+    pair_override[int'(trig.source)][event_edge] = {8'd127, 8'd127};
+  endfunction
 
   task automatic apply_body(bit expect_refusal = 0);
     bit refused;
@@ -1264,6 +1286,10 @@ module burgas_ddc_tb;
         exact_holdoff_end = -1;
     end
     ts_low = now_ts();
+    if (event_before_start > 0) begin
+      schedule_start_event(ts_low);
+      event_before_start = 0;
+    end
     reg_write(REG_CTRL, CMD_APPLY);
     ts_high = now_ts();
     if (force_after_apply >= 0) begin
@@ -1300,6 +1326,7 @@ module burgas_ddc_tb;
         if ((chan_n0[k] / 2 + record.edge_zero) % 2 != 0)
           fail($sformatf("CHk_START of channel %0d is %0d, the pair of an edge between two axi_clk edges", k,
                          chan_n0[k]));
+        start_offset = chan_n0[k] - ts_low;
         cfg_word = shadow[reg_chan_cfg(k)];
         fcw_word = shadow[reg_chan_fcw(k)];
         chan[k] = new(record, k, int'(cfg_word), fcw_word, chan_n0[k], taps, coeff);
@@ -2830,7 +2857,7 @@ module burgas_ddc_tb;
     configure_channel(1, 0, 3, 2, 32'h2aaa_aaab);
     configure_channel(2, 1, 3, 4, 32'h0000_0000);
     configure_channel(3, 0, 63, 20, 32'hc000_0001);
-    first_words_after_enable(4'hf, 2);
+    first_words_after_enable(4'hf, 2, 6);
 
     // a square of full-scale steps at 0 Hz on channel 1, whose half-band overshoot passes -32768 after every
     // falling step, captured around each rising step
@@ -2853,9 +2880,10 @@ module burgas_ddc_tb;
       fail($sformatf("only %0d compared samples at -32768 in the saturation case", low_clamps));
   endtask
 
-  // one forced segment of 16 words per channel, the trigger forced right after the apply that enables them, so the
-  // segments hold the channel's first words and show any filter state left from before the reset
-  task automatic first_words_after_enable(bit [3:0] channels, int expected_early);
+  // one segment of 16 words per channel, decided by a forced trigger right after the apply that enables them or by
+  // an event just before their first sample, so the segments hold the channel's first words and show any filter
+  // state left from before the reset
+  task automatic first_words_after_enable(bit [3:0] channels, int expected_early, int event_before = 0);
     longint decided;
     decided = decisions.size();
     for (int k = 0; k < 4; k++)
@@ -2863,7 +2891,10 @@ module burgas_ddc_tb;
     early_word_limit = 8;
     reg_write(REG_SLOT_CFG, 32'h4);
     reg_write(REG_CHAN_ENABLE, 32'(channels));
-    force_after_apply = 2;
+    if (event_before > 0)
+      event_before_start = event_before;
+    else
+      force_after_apply = 2;
     apply(0);
     force_after_apply = -1;
     serve(200);
