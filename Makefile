@@ -45,7 +45,7 @@ ci-list:
 # the top is judged on its synthesized netlist, which CI does not place
 ci-burgas_ddc-design: THREADS := 4
 ci-burgas_ddc-design:
-	signoff run signoff/burgas_ddc.toml -j $(THREADS) --only lock,design,bench --out build/burgas_ddc/signoff-design
+	signoff run signoff/burgas_ddc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
 
 ci-burgas_ddc-early: THREADS := 4
 ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v

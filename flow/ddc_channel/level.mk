@@ -156,7 +156,7 @@ ddc_channel-flow-cases: $(CHAN)/place/ddc_channel.odb
 
 # sign-off configuration, design and bench, and constraints before routing
 ddc_channel-signoff-design:
-	signoff run signoff/ddc_channel.toml -j $(THREADS) --only lock,design,bench --out build/ddc_channel/signoff-design
+	signoff run signoff/ddc_channel.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ddc_channel/signoff-design
 
 ddc_channel-early: $(CHAN)/place/ddc_channel.odb
 	signoff run signoff/ddc_channel.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early
