@@ -115,3 +115,62 @@ electrical check found one pin over the slew limit, which top-14 did not have::
 Setup and hold at sign-off were +0.663 and +0.130 ns, clock skew 0.474 ns.
 Flat timing, the trunk check and the rest of sign-off on top-15 are in the next
 section.
+
+Top-15 in full
+--------------
+
+The main build folder holds top-15, rebuilt at commit 92e6f73 (the flow of
+f399928; its DEF is the export's to the byte). Flat timing passes in every mode
+and corner, the worst hold +0.130 ns (func, fast) and the worst setup
++0.706 ns (func, slow). The trunk check counts 11 pieces at single width, all
+pin access that starts within 3 um of a memory's ``A_CLK`` or a partition's
+``smp_clk``, the longest 2.69 um.
+
+``signoff run signoff/burgas_ddc.toml -j 8 --out build/burgas_ddc/signoff`` at
+commit 256341f, it passed 28 checks and failed
+three, in about 40 minutes::
+
+    FAIL  electrical   25 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst remap50779/B 0.6258 ns (at most 0.6)
+            (the same pin in func_bol and shift)
+    FAIL  levels       0 of 1 items passed
+            fail ddc_channel: build/signoff/ddc_channel/report.json says FAIL
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for burgas_ddc: run once with --record, and commit it
+    SIGNOFF FAIL burgas_ddc (not signed off): 28 passed; failed: electrical, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top-14
+     - Top-15
+   * - Setup / hold slack (ns)
+     - +0.140 / +0.115
+     - +0.663 / +0.130
+   * - Pins over the slew limit, slow corner
+     - 0
+     - 1 (0.6258 ns)
+   * - Clock skew / latency at the top's registers (ns)
+     - 0.347 / 2.468
+     - 0.474 / 2.476
+   * - Power at the workload (mW), the partitions included
+     - 177.15
+     - 177.18
+   * - Static IR drop
+     - 0.22% (2.69 mV)
+     - 0.22% (2.69 mV)
+   * - Antenna, routing, DRC (main rules), LVS
+     - 2 nets; pass; pass; pass
+     - pass; pass; pass; pass
+   * - Placed cells, utilization
+     - 54,439, 54.8%
+     - 54,951, 54.8%
+
+Structure and antenna pass now. The one slew miss is a pin that the flow
+already read over its own limit of 0.52 ns (its last report counts one miss),
+which the repair on routed wires did not close. The partition's own whole run
+(build/signoff/ddc_channel) says FAIL on its mutant score and its record row,
+so the check of the levels fails with it. The record check needs a row for the
+top, written by a run with ``--record``; none was made. The kit's extra DRC
+rules and the density rules were not run.

@@ -30,3 +30,4 @@ burgas_ddc,top-11-signoff,5a0d96c,route,0.650,0.000,0.129,0,0,842237.2,52458
 burgas_ddc,top-14-signoff,6b8593b,route,0.140,0.000,0.115,0,0,869112.1,54439
 burgas_ddc,top-15,f399928,route,0.706,0.000,0.130,0,0,873669.9,54951
 burgas_ddc,top-15-signoff,f399928,route,0.663,0.000,0.130,0,0,873669.9,54951
+burgas_ddc,top-15-signoff-full,256341f,route,0.663,0.000,0.130,0,0,873669.9,54951
