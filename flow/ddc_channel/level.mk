@@ -161,7 +161,7 @@ ddc_channel-signoff-design:
 ddc_channel-early: $(CHAN)/place/ddc_channel.odb
 	signoff run signoff/ddc_channel.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early
 
-# the whole sign-off of the routed partition
+# the whole sign-off of the routed partition, in the folder where the top's levels check reads it
 .PHONY: ddc_channel-signoff
 ddc_channel-signoff: $(CHAN)/final/ddc_channel.gds $(CHAN)/synth/ddc_channel.v
-	signoff run signoff/ddc_channel.toml -j $(THREADS) --out build/ddc_channel/signoff
+	signoff run signoff/ddc_channel.toml -j $(THREADS) --out build/signoff/ddc_channel
