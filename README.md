@@ -31,8 +31,8 @@ read both levels' netlists and parasitics. runs/runs.csv has every run.
 | clock skew through the hierarchy | < 0.7 ns | 0.060 ns (alone) | 0.631 ns (slow), 0.254 ns (fast) | met |
 | clock insertion delay through the hierarchy | < 5.1 ns | 0.99 ns (alone) | 3.216 ns (slow) | met |
 | clock trunks on Metal4 or Metal5 at double width | every piece | | 11 pieces of pin access at single width (at most 2.69 um) | open |
-| starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.04% | met |
-| static IR drop per rail | 1.5% per level | 0.06% | 0.22% | met |
+| starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.07% | met |
+| static IR drop per rail, fed at every supply pin shape | 1.5% per level | 0.06% | 0.22% | met |
 | idle standard-cell power against sustained capture | <= 15% | | 5.1% (7.17 of 140.16 mW) | met |
 | flops behind clock gates | >= 90% | | 96.3% (20,615 of 21,406, both levels) | met |
 | capture rate, four channels at R = 4 | >= 500 words per kcycle | 500 | 500 | met |
@@ -69,7 +69,7 @@ tools/README.rst names. `build/` may be a link to a folder outside the checkout.
 | command | what it does |
 |---|---|
 | `make` | both levels from RTL to GDS and views |
-| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, and the constraint checks of every level |
+| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, and the constraint checks of every level |
 | `make sim`, `make poppy` | every testbench run in Verilator and in the four-state simulator |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks: flat timing, clock tree and trunks, idle power and gating, utilization, scan shift and the four-state reset simulation |
 
@@ -93,10 +93,10 @@ Synthesized areas and the outlines they give, with every flop counted as its sca
 | level | synthesized cells | synthesized area | area with scan flops | target | core | die |
 |---|---|---|---|---|---|---|
 | `ddc_channel` | 20,395 | 345,236 um2 | 399,105 um2 | 58%, 3:2 | 1,022.88 x 672.84 um (688,235 um2, 57.99%) | 1,045.92 x 695.52 um |
-| `burgas_ddc` | 25,903 of its own, 12 banks, directory | 2,348,157 um2 with the memories | 5,353,780 um2 with the four partitions | 52%, 2:1 | 10,295,731 um2 (52.0%) | 4,568.76 x 2,284.38 um |
+| `burgas_ddc` | 25,903 of its own, 12 banks, directory | 2,348,157 um2 with the memories | 5,353,780 um2 with the four partitions | 52%, 2:1 | 4,548.48 x 2,260.44 um (10,281,566 um2, 52.07%) | 4,568.76 x 2,284.38 um |
 
 The partition needs 399,105 / 0.58 = 688,112 um2 of core. At 3:2 that is 1,016 x 677 um, which the placement grid
 (0.48 um sites, 3.78 um rows) rounds to 2,131 sites by 178 rows. An 11.52 um margin on each side gives the die.
 The top needs 5,353,780 / 0.52 = 10,295,731 um2 of core. A die of H x 2H with a 10.08 um margin gives
-H = 2,283.3 um, rounded up to whole rows. The top's die is larger than the plan's 4,440 x 2,220 um because its own
+H = 2,283.3 um, rounded up to whole rows, which leaves a core of 10,281,566 um2. The top's die is larger than the plan's 4,440 x 2,220 um because its own
 cells take 0.50 mm2 before scan against the plan's 0.33 mm2.
