@@ -174,3 +174,21 @@ which the repair on routed wires did not close. The partition's own whole run
 so the check of the levels fails with it. The record check needs a row for the
 top, written by a run with ``--record``; none was made. The kit's extra DRC
 rules and the density rules were not run.
+
+Recorded figures of top-15
+--------------------------
+
+A run with ``--record`` over every check that gives a figure (all but mutants,
+DRC and LVS) at commit 437f86c, on the top-15 layout, wrote the top's 18
+figures to runs/signoff.csv (setup +0.663 ns, hold +0.130 ns, 177.2 mW). Its
+gate-level simulation failed where top-15's whole run had passed, because the
+bench's run r64 had gained the enable-time segments in between::
+
+    FAIL  gatesim      20 of 22 items passed, 757 s
+            fail synth/test=r64: fails from seed2, seed3: BENCH FAIL at 68178.3 ns: directory entry 7:
+            expected 000000003bda0002 (channel 0, start 2, mark 0, ts 15322), read b409234d5612d842
+
+The RTL bench with the same random start also fails that run with seeds 2 and 4
+(readout words of entry 7) and 3 (fewer than two of a channel's first eight
+words compared), so the new case depends on the seed. It stands in
+signoff/pending until the bench or the design is found at fault.

@@ -39,11 +39,14 @@ read both levels' netlists and parasitics. runs/runs.csv has every run.
 | readout rate | >= 1000 words per kcycle of rd_clk | 1000 | 1000 | met |
 | dropped words | 0 | 0 | 0 | met |
 | DRC (kit deck, main rules) and LVS | clean | clean (extra rules too) | clean (main rules; sign-off leaves the extra rules out above 10,000 cells) | met |
+| bench on the synthesized and final netlists, three random starts and all ones | every run | | run r64 fails from random starts 2 and 3 | open |
 | lines and branches covered | >= 90% | 100% / 100% | 100% / 99.4% | met |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 23 / 18 | 26 / 18 | open at the partition |
 | synthesized cells | 20,000 / 14,000 estimated | 20,395 | 25,886 of its own | see below |
 
-Every sign-off check of the partition passes except the mutant bar. The top's cell count is 1.85 times the
+Every sign-off check of the partition passed in its whole run except the mutant bar. The bench's enable-time
+segments, added to run r64 after that run, depend on the random seed: the top's gate-level simulation and the RTL
+with other seeds fail them, and the cause (bench or design) is not yet known. The top's cell count is 1.85 times the
 requirement's estimate of 14,000: the bank interface flops, the 16-entry readout FIFO, the staging and shadow
 copies of the configuration and the crossbar's multiplexers hold most of it (6,580 flops in all). The locked
 limits plan 40,000 cells for the partition and 28,000 for the top, twice the requirement's estimates, so
