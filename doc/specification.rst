@@ -65,7 +65,7 @@ SRAMs, clock gates and synchronizers sit behind wrappers, so no kit cell is name
 
    ``clk_gate``, "``sg13g2_slgcp_1``, with ``test_mode`` on its scan enable so that every gate is open in shift mode."
    ``sync_2ff``, "Two flops, reset to 0."
-   ``rst_sync``, "Two flops released by the clock. With ``test_mode`` at 1 the reset input passes straight through."
+   ``rst_sync``, "Two flops without asynchronous clear that sample the reset on the clock, so the reset is both asserted and released just after an edge. With ``test_mode`` at 1 the reset input passes straight through."
    ``seg_bank``, "``RM_IHPSG13_1P_512x64_c2_bm_bist``. Read enable is memory enable without write, all mask bits set, BIST pins tied off, ``A_DLY`` tied to 1."
    ``dir_ram``, "``RM_IHPSG13_1P_64x64_c2_bm_bist``, tied off the same way."
 
@@ -103,28 +103,43 @@ Configuration
 
 The host writes the configuration into staging registers on ``axi_clk``. One apply command copies all of them
 into shadow registers on ``smp_clk`` at one edge. The running logic and every clock-gate enable read only the
-shadow copy, so a 32-bit frequency word or a gate enable never changes half-way. The bank ranges, slot size and
-pre-trigger length of enabled channels cannot be changed. An apply that tries is refused as a whole and sets an
-error bit. The readout program is the exception to the shadow rule, because it is latched from the staging registers
-when a readout starts.
+shadow copy, so a 32-bit frequency word or a gate enable never changes half-way. The bank range of an enabled
+channel or of a channel whose segments are still listed in the directory cannot be changed, nor can the slot size
+and pre-trigger length while a channel is enabled or any segment is listed. An apply that tries is refused as a
+whole and sets an error bit (see Capture). The readout program is the exception to the shadow rule, because it is
+latched from the staging registers when a readout starts.
 
 Resets
 ------
 
-Each domain has its own active-low reset (``smp_rst_n``, ``axi_rst_n``, ``rd_rst_n``), asserted asynchronously
-and released through a two-flop synchronizer in that domain. No port accepts a transfer while the logic behind it
-is in reset.
+Each domain has its own active-low reset pin (``smp_rst_n``, ``axi_rst_n``, ``rd_rst_n``). Every domain that a
+reset reaches takes it through a two-flop synchronizer on its own clock, for assertion as well as release, so every
+functional flop's reset changes only just after an edge of that flop's clock. The flops of a domain that keeps
+running and the receivers outside the block sample these flops at their own edges. A reset that cleared a flop
+between two edges could change a bit inside such a sampling window. With ``test_mode`` at 1 the synchronizers are
+bypassed and each reset passes straight from its pin. No port accepts a transfer while the logic behind it is in
+reset.
 
 * ``axi_rst_n`` alone resets the AXI slave, the staging registers and the interrupt registers. The shadow
-  configuration, capture and readout go on.
-* ``smp_rst_n`` resets every ``smp_clk`` flop, the shadow copy included, and with it the FIFO write side.
-* The two sides of the readout FIFO are reset together. Each side takes its own domain's reset or the other
-  side's, brought in through a reset synchronizer, and ``rd_valid`` stays low until both sides are out of reset.
-  A readout program in progress is abandoned and reported.
+  configuration, capture and readout go on. The staging registers, the AXI command flops and the event handshake
+  enter reset at one ``axi_clk`` edge, which is also an action edge. An apply that acts at or before that edge
+  copies the complete staging values from before the reset, and no apply acts after it until a new ``CTRL`` write,
+  so the shadow copy receives all of a configuration or none of it.
+* ``smp_rst_n`` resets every ``smp_clk`` flop, the shadow copy included, and with it the FIFO write side. The
+  sample domain enters reset at an ``smp_clk`` edge, so the AXI side samples its status and events either from
+  before the reset or from after it. Events not yet taken by the AXI side are lost.
+* The two sides of the readout FIFO are reset together. The side in the other domain enters reset through its own
+  two-flop synchronizer of the first side's reset. A side's Gray pointer is cleared only while the other side is
+  also held in reset, and a side leaves reset only after the other side's pointer has been cleared. Neither side
+  therefore sees the other's pointer move except forward by one step, and no stale or repeated word appears on
+  ``rd_data`` with ``rd_valid`` high. ``rd_valid`` is low from the second ``rd_clk`` edge after the read side
+  enters reset, whichever reset caused it, until both sides are out of reset. A readout program in progress is
+  abandoned and reported, and releases what it had read (see Release).
 * A disabled channel is held in reset. Its reset is released two cycles after its clock gate opens, and the top
   ignores the channel's outputs for two more, so no word or mark from before the disable reaches the memory.
 
-The full effect of each reset alone is listed in the BURGAS-DDC Interface, section Resets of one domain.
+The edges at which each domain enters and leaves reset, and the full effect of each reset alone, are given in the
+BURGAS-DDC Interface, section Resets of one domain.
 
 Modes
 -----
@@ -355,6 +370,12 @@ With no channel enabled, capture is ready and decisions only latch the timestamp
 waits for capture, one decision always gives one segment in every channel that received it, all with one
 timestamp. When the last of those channels closes its segment, ``IRQ_STATUS.seg_closed`` is set.
 
+An apply that changes the set of enabled channels disarms the trigger in its own action cycle. An event or a
+forced trigger judged in that cycle is refused and counted in ``TRIG_REFUSED``, and the trigger arms again only
+once capture is ready for the new set of channels. A decision is thus made only in a cycle in which the trigger is
+armed, and the trigger is armed only while capture is ready for the channels that are enabled. Without this, a
+decision in the action cycle would be judged ready for a channel set that is being replaced.
+
 The rule on outstanding decisions matters because a mark spends up to 543 clocks inside the filters at R = 64.
 During that time every channel is still in RING with its ring full, so without the rule the trigger could rearm
 and a second mark could enter a channel before the first has left it.
@@ -412,12 +433,20 @@ Capture readiness guarantees at least P words before the mark, so every word of 
 capture write is never refused or delayed. It reaches its bank a fixed number of cycles after the channel's word,
 because a bank is written only by the channel that owns it and capture goes ahead of readout at the bank.
 
-Note that a channel restarts in slot 0 with no slot used each time it is enabled. A disabled channel's used count
-still falls as its entries are released, although ``CHk_STATUS`` shows 0, and an apply that would enable the
-channel again while that count is not 0 is refused, because its new ring would overwrite segments that the
-directory still lists. Software should therefore read out, and so release, a channel's segments before enabling
-it again. The same holds for a change of ``slot_log2``, because entries written under the old slot size are
-mapped with the new one.
+A channel starts in slot 0 with no slot used each time it is enabled, and the readout maps every listed entry with
+the slot size in force and finds its mark at offset P. A segment listed in the directory therefore needs its slot
+to stay where it is, with the same slot size and pre-trigger length, until it is released. An apply is refused as
+a whole when it would:
+
+* enable a channel that holds unreleased segments, whose new ring would overwrite them;
+* change the bank range of a channel that holds unreleased segments, enabled or not;
+* enable a channel whose bank range overlaps that of another channel holding unreleased segments;
+* change ``slot_log2`` or ``pre_len`` while the directory holds any segment.
+
+These add to the refusals for enabled channels and for invalid values. The complete list is in the BURGAS-DDC
+Interface, section Staging, shadow and apply. A disabled channel's used count still falls as its entries are
+released, although ``CHk_STATUS`` shows 0. Unwanted segments are dropped with the discard command (see End of a
+program), after which such an apply is accepted.
 
 
 Directory
@@ -440,13 +469,13 @@ Readout
 Program and indices
 -------------------
 
-A readout program has a start index ``RD_START`` (16-bit signed) and, for each level l from 0 (outer) to 4
-(inner), a bound B_l (16 bits, the iteration count minus 1) and a stride D_l (16-bit signed). It is latched from
-the staging registers when ``rd_start`` acts, so the staging registers can be rewritten while it runs. The loop
-counters follow the programmable loop engine of Talla, John and Burger, *Hardware Support to Reduce Overhead in
-Fine-Grain Media Codes* (Laboratory for Computer Architecture, The University of Texas at Austin), section 3.1,
-Loop support and Address generation, with bounds held as count minus 1, so that every value is a valid count and
-the loops always end, and with signed strides.
+A readout program has a start index ``RD_START`` (16-bit signed), a release level r (``RD_RELEASE``, 0 to 7)
+and, for each level l from 0 (outer) to 4 (inner), a bound B_l (16 bits, the iteration count minus 1) and a stride
+D_l (16-bit signed). It is latched from the staging registers when ``rd_start`` acts, so the staging registers
+can be rewritten while it runs. The loop counters follow the programmable loop engine of Talla, John and Burger,
+*Hardware Support to Reduce Overhead in Fine-Grain Media Codes* (Laboratory for Computer Architecture, The
+University of Texas at Austin), section 3.1, Loop support and Address generation, with bounds held as count minus
+1, so that every value is a valid count and the loops always end, and with signed strides.
 
 ::
 
@@ -474,36 +503,75 @@ So each segment is read from its oldest word and wraps inside its own slot, what
    :header: "Index", "Action"
    :widths: 30, 70
 
-   "i < 0 or k >= 64", "Error. The program stops without reading, and sends no ``rd_last``. ``RD_STATUS.error`` and ``IRQ_STATUS.rd_error`` are set."
+   "i < 0, k >= 64, or entry k released at an earlier release point of the same program", "Error. The program stops without reading this index and sends no ``rd_last``. ``RD_STATUS.error`` and ``IRQ_STATUS.rd_error`` are set."
    "Entry k not yet written", "The generator waits until that entry is written."
    "Otherwise", "The word at the mapped address is read and sent to the FIFO."
-
-When the read of offset S - 1 of relative entry k has left the bank, every entry from the head up to relative
-entry k is released. The head advances, the count falls, and each released entry's channel has one slot fewer in
-use. Entries are released only in order. A segment whose newest word (offset S - 1) is never read is therefore
-never released, and its channel will stop in WAIT once its slots are all held.
 
 The mapping prefetches the next directory entry, so crossing from one segment to the next costs no issue cycle
 in the common case. The generator issues up to one read per ``smp_clk`` while the FIFO has credit for it.
 
-``rd_done`` is raised when the last read has been issued, and ``rd_last`` travels with that word. ``rd_abort``
-stops the program. Words already read are still delivered, but ``rd_last`` is not sent.
+Release
+-------
+
+A closed segment holds its slot until a readout program releases it, and a channel whose slots are all held stops
+in WAIT. Segments are released in directory order at the release points that the program's release level r
+selects.
+
+.. csv-table::
+   :header: "r", "Release points"
+   :widths: 10, 90
+
+   "0 to 4", "Every index at which the counters of levels r to 4 all stand at their bounds, which is the last index of each pass of level r's loop. At r = 0 this is only the program's last index, and at r = 4 the end of every pass of the innermost loop."
+   "5 to 7", "None. The program releases nothing, even when it stops early."
+
+At a release point, once the read of that index has left its bank, every entry from the head up to the highest
+relative entry that the program has read a word from is released. A word counts as read once its read has been
+issued to a bank. Entries below that one that the program skipped are released as well. The release travels with
+the read, so every earlier read of the program has left its bank by then. Released entries leave the directory one
+per cycle from the head. The head advances, the count falls, and each entry's channel has one slot fewer in use,
+whether the channel is enabled or not. A released slot can be overwritten by capture at once, which is why an index
+whose entry was released at an earlier release point of the same program is an error.
+
+A program that stops early releases too, unless r is 5 to 7. When it stops on ``rd_abort``, on an index error, on
+the discard command or because ``rd_rst_n`` abandons it, every entry up to the highest one that it has read a word
+from is released, once the reads already issued have left the banks. A reset of the sample domain empties the
+directory instead.
+
+End of a program
+----------------
+
+``RD_STATUS.busy`` is set when ``rd_start`` acts. It stays set until the program has stopped, its reads have left
+the banks and its releases have reached the directory, and a new ``rd_start`` is ignored until then. A program that
+completes raises ``rd_done`` (``RD_STATUS.done`` and ``IRQ_STATUS.rd_done``) at that same point, so
+``DIR_STATE`` already shows its releases when software sees ``done`` set or ``busy`` clear. ``rd_last`` travels
+through the FIFO with the word of the last index.
+
+``rd_abort`` stops the program. Words already read are still delivered, but ``rd_last`` is not sent.
+
+The discard command stops a running program as ``rd_abort`` does, with that program's own release. It also
+releases every entry that the directory holds in the command's action cycle, once the reads in flight have left
+the banks. Entries closed after the action cycle stay. With no program running and an empty directory it does
+nothing.
 
 Examples
 --------
 
-With E channels enabled, each trigger leaves E consecutive entries. The following programs assume slot size S and
-that the program starts at the directory head.
+With E channels enabled, each trigger leaves E consecutive entries. The programs below assume slot size S and a
+start at the directory head. ``RD_START``, bounds and strides that are not named are 0.
 
 .. csv-table::
    :header: "Purpose", "Program", "Words"
-   :widths: 30, 50, 20
+   :widths: 34, 46, 20
 
-   "Every word of the next n segments", "B4 = S - 1, D4 = 1, B3 = n - 1, D3 = S, all other bounds 0", "n * S"
-   "2W + 1 words around each mark of n segments", "``RD_START`` = P - W, B4 = 2W, D4 = 1, B3 = n - 1, D3 = S", "n * (2W + 1)"
-   "Release n segments, reading one word of each", "``RD_START`` = S - 1, B4 = n - 1, D4 = S", "n"
+   "Every word of n segments, each released once it is read", "B4 = S - 1, D4 = 1, B3 = n - 1, D3 = S, r = 4", "n * S"
+   "One segment read twice, released at the end", "B4 = S - 1, D4 = 1, B0 = 1, D0 = 0, r = 0", "2 * S"
+   "64 words of each of 3 segments at stride 8 (S = 512), each released after its pass", "B4 = 63, D4 = 8, B3 = 2, D3 = S, r = 4", "192"
+   "2W + 1 words around each mark of n segments, which stay held (W <= P < S - W)", "``RD_START`` = P - W, B4 = 2W, D4 = 1, B3 = n - 1, D3 = S, r = 7", "n * (2W + 1)"
+   "Release n segments, reading one word of each", "B4 = n - 1, D4 = S, r = 0", "n"
 
-The second program leaves its segments held because it does not read offset S - 1. The third releases them.
+The stride-8 program never reads offset S - 1, and its segments are released all the same at the end of each
+pass. In the read-twice program a release level of 4 would release the segment after the first pass, so the
+second pass would stop at its first index with an index error.
 
 Readout FIFO
 ------------
