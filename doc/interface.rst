@@ -59,6 +59,10 @@ The AXI4-Lite port has no ``AxPROT`` signals. The port budgets are the specifica
 on the ADC ports against ``smp_clk``, 4.5 ns in and out on the readout ports against ``rd_clk``, 7.5 ns in and
 out on the AXI4-Lite ports and ``irq`` against ``axi_clk``, and 10 ns in and out on the scan ports in shift mode.
 
+Every functional output changes only just after a rising edge of its own clock, in reset as in operation. The
+AXI4-Lite outputs and ``irq`` change after ``axi_clk`` edges, and ``rd_data``, ``rd_valid`` and ``rd_last`` after
+``rd_clk`` edges.
+
 Scan chains
 -----------
 
@@ -129,10 +133,10 @@ Timing reference points
 Sample numbering and the timestamp
 ----------------------------------
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. After
-``smp_rst_n`` rises, the first two ``smp_clk`` edges at which it is high shift the release through the
-synchronizer, and the sample domain runs from the third. Note that ``smp_rst_n`` should be released away from an
-``smp_clk`` edge, or the edge count can be one more.
+Each reset pin is sampled by a two-flop synchronizer in its own domain, for assertion as well as release (see
+Resets of one domain). After ``smp_rst_n`` rises, the first two ``smp_clk`` edges at which it is high shift the
+release through the synchronizer, and the sample domain runs from the third. Note that ``smp_rst_n`` should be
+released away from an ``smp_clk`` edge, or the edge count can be one more.
 
 The ADC input register takes the pins at every edge. The pair that it takes at the third edge carries timestamp 0
 for its earlier sample and 1 for its later sample, and each following pair adds 2. The timestamp is 48 bits wide
@@ -169,8 +173,8 @@ taken while a write response is waiting. A read raises ``s_axi_arready`` for one
 of this interface, so a master must follow the handshakes.
 
 Every response is OKAY. Reads of an unmapped address return 0, and writes to an unmapped address or a read-only
-register are ignored. A byte lane whose ``s_axi_wstrb`` bit is 0 is not written. While ``axi_rst_n`` is asserted,
-and until its synchronizer releases, every ready and valid output of the slave is low.
+register are ignored. A byte lane whose ``s_axi_wstrb`` bit is 0 is not written. While the AXI domain is in reset
+(see Resets of one domain), every ready and valid output of the slave is low.
 
 Staging, shadow and apply
 -------------------------
@@ -178,22 +182,25 @@ Staging, shadow and apply
 Registers of the access type *staging* are written and read back on ``axi_clk``. The running logic never reads
 them. An apply command copies all staging registers except the readout program at one ``smp_clk`` edge into the
 shadow copy, which is what the channels, the trigger and the capture use. The readout program (``RD_START``,
-``RD_BOUNDl``, ``RD_STRIDEl``) is copied from the staging registers by the readout start command instead. An
-apply copies the values of every write whose response was sent before the ``CTRL`` write was accepted.
+``RD_RELEASE``, ``RD_BOUNDl``, ``RD_STRIDEl``) is copied from the staging registers by the readout start command
+instead. An apply copies the values of every write whose response was sent before the ``CTRL`` write was accepted.
 
 An apply is refused as a whole when any of the following holds. Nothing is then copied, and ``STATUS.apply_error``
 and ``IRQ_STATUS.apply_error`` are set.
 
 * A channel that is enabled before and after the apply would change ``bank_first`` or ``bank_count``.
-* ``slot_log2`` or ``pre_len`` would change while any channel is enabled before the apply.
-* A channel enabled after the apply has a bank range that ends beyond bank 11 or overlaps the range of another
-  channel enabled after the apply.
+* A channel that holds unreleased segments, enabled or not, would change ``bank_first`` or ``bank_count``.
+* ``slot_log2`` or ``pre_len`` would change while any channel is enabled before the apply or the directory holds
+  any entry.
+* A channel enabled after the apply has a bank range that ends beyond bank 11, or that overlaps the range of
+  another channel enabled after the apply or of another channel that holds unreleased segments, enabled or not.
 * ``slot_log2`` is outside 4 to 9, ``pre_len`` is not below the slot size S, or a channel enabled after the
   apply has a ``bank_count`` of 0.
-* A channel that is disabled before the apply and enabled after it still has slots that are not released, because
-  its new ring would overwrite segments that the directory still lists.
+* A channel that is disabled before the apply and enabled after it holds unreleased segments.
 
-An accepted apply clears ``STATUS.apply_error``.
+A channel holds unreleased segments while its used count, which ``CHk_STATUS.used`` shows while the channel is
+enabled, is not 0. The reasons are given in the BURGAS-DDC Specification, section Capture. The discard command
+releases every entry, after which such an apply is accepted. An accepted apply clears ``STATUS.apply_error``.
 
 Commands
 --------
@@ -205,7 +212,9 @@ registers. Commands written while the sample domain is in reset are dropped, whi
 
 When one write sets several bits, all of them act in the same action cycle. The apply then takes effect at the end
 of that cycle, so a forced trigger in the same write is judged against the configuration from before the apply.
-``rd_abort`` wins over ``rd_start`` in the same write, and no program starts.
+An apply that changes the set of enabled channels is the exception. It disarms the trigger in its own action
+cycle, so the forced trigger is refused and counted in ``TRIG_REFUSED``. ``rd_abort`` and ``discard`` each win
+over ``rd_start`` in the same write, and no program starts.
 
 Events from the sample domain toward the AXI side (segment closed, readout done, error or abandoned, refused
 apply) are held until the AXI side has taken them, so none is lost or counted twice. An event that occurs while
@@ -242,6 +251,7 @@ Registers are 32 bits wide and word aligned. Reserved bits read 0 and ignore wri
    0x08C + 0x10k, ``CHk_START``, RO, 0x00000000, "Channel k start timestamp n0, bits 31:0"
    0x0C0 + 0x4k, ``CHk_STATUS``, RO, 0x00000000, "Channel k capture state"
    0x100, ``RD_START``, staging, 0x00000000, "Readout start index"
+   0x104, ``RD_RELEASE``, staging, 0x00000000, "Readout release level"
    0x108 + 0x8l, ``RD_BOUNDl``, staging, 0x00000000, "Readout bound of level l"
    0x10C + 0x8l, ``RD_STRIDEl``, staging, 0x00000000, "Readout stride of level l"
    0x130, ``RD_STATUS``, RO, 0x00000000, "Readout status"
@@ -263,16 +273,17 @@ Control and status
 
    ``CTRL``, 0, ``apply``, "Copy the staging registers into the shadow copy, or refuse."
    ``CTRL``, 1, ``rd_start``, "Latch the readout program and start it. Ignored while ``RD_STATUS.busy`` or ``STATUS.rd_in_reset`` is set."
-   ``CTRL``, 2, ``rd_abort``, "Stop the running program. No effect when none runs."
+   ``CTRL``, 2, ``rd_abort``, "Stop the running program, which releases what it has read. No effect when none runs."
    ``CTRL``, 3, ``force_trig``, "An event on the earlier sample of the pair that the trigger judges in the action cycle."
+   ``CTRL``, 4, ``discard``, "Stop the running program as ``rd_abort`` does, and release every directory entry held in the action cycle."
    ``STATUS``, 0, ``armed``, "The trigger is armed."
    ``STATUS``, 1, ``capture_ready``, "Capture is ready, as defined in the specification, section Capture readiness and rearm."
-   ``STATUS``, 2, ``rd_busy``, "A readout program runs."
+   ``STATUS``, 2, ``rd_busy``, "Copy of ``RD_STATUS.busy``."
    ``STATUS``, 3, ``apply_error``, "The last apply was refused."
    ``STATUS``, 4, ``smp_in_reset``, "The sample domain is in reset."
    ``STATUS``, 5, ``rd_in_reset``, "The readout FIFO's read side is in reset."
    ``IRQ_STATUS``, 0, ``seg_closed``, "Every channel that received a trigger decision has closed its segment of it."
-   ``IRQ_STATUS``, 1, ``rd_done``, "A readout program has issued its last read."
+   ``IRQ_STATUS``, 1, ``rd_done``, "A readout program has completed, as ``RD_STATUS.done``."
    ``IRQ_STATUS``, 2, ``rd_error``, "A readout program stopped on an index error."
    ``IRQ_STATUS``, 3, ``apply_error``, "An apply was refused."
    ``IRQ_STATUS``, 4, ``rd_abandoned``, "A readout-domain reset abandoned a program."
@@ -346,10 +357,11 @@ Readout and directory
    :widths: 14, 8, 18, 60
 
    ``RD_START``, 15:0, "", "Start index, signed."
+   ``RD_RELEASE``, 2:0, ``level``, "Release level r. 0 to 4 releases at the last index of each pass of level r, 5 to 7 releases nothing."
    ``RD_BOUNDl``, 15:0, "", "Iteration count of level l, minus 1."
    ``RD_STRIDEl``, 15:0, "", "Stride of level l, signed."
-   ``RD_STATUS``, 0, ``busy``, "A program runs."
-   ``RD_STATUS``, 1, ``done``, "The last program completed."
+   ``RD_STATUS``, 0, ``busy``, "A program runs, or its reads have not all left the banks, or its releases have not all reached the directory."
+   ``RD_STATUS``, 1, ``done``, "The last program completed. Its reads have left the banks and its releases are in ``DIR_STATE``."
    ``RD_STATUS``, 2, ``error``, "The last program stopped on an index error."
    ``RD_STATUS``, 3, ``abandoned``, "The last program was abandoned by a readout-domain reset."
    ``RD_STATUS``, 31:16, ``words``, "Reads issued by the current or last program, bits 15:0."
@@ -360,8 +372,9 @@ Readout and directory
    ``DIR_HI``, 31:0, "", "Entry bits 63:32."
 
 ``RD_STATUS`` bits 1 to 3 are sticky and are cleared, together with ``words``, by the next accepted
-``rd_start``. A write to ``DIR_INDEX`` while the sample domain is in reset updates the index, leaves ``DIR_LO``
-and ``DIR_HI`` unchanged and is answered at once.
+``rd_start``. The release rules behind ``RD_RELEASE``, ``busy`` and ``done`` are given in the BURGAS-DDC
+Specification, sections Release and End of a program. A write to ``DIR_INDEX`` while the sample domain is in
+reset updates the index, leaves ``DIR_LO`` and ``DIR_HI`` unchanged and is answered at once.
 
 .. csv-table:: Directory entry
    :header: "Bits", "Field", "Meaning"
@@ -379,8 +392,9 @@ Readout stream
 ``rd_data``, ``rd_valid`` and ``rd_last`` come from flops on ``rd_clk``. A word is transferred in a cycle in
 which ``rd_valid`` and ``rd_ready`` are both high. While ``rd_valid`` is high and ``rd_ready`` is low, the three
 outputs hold. Words leave in the order of the program's indices, and each is the 64-bit word that the channel
-wrote. ``rd_last`` is high on the word of the last index of a program that completes, and never after an abort
-or an error. While data are available and ``rd_ready`` is high, one word leaves in every ``rd_clk`` cycle.
+wrote. ``rd_last`` is high on the word of the last index of a program that completes, and never after an abort,
+a discard or an error. While data are available and ``rd_ready`` is high, one word leaves in every ``rd_clk``
+cycle.
 
 
 Requests that meet
@@ -397,18 +411,22 @@ Requests that meet
    "Directory", "Readout mapping read and window read", "The readout goes first."
    "Directory", "Closes of several channels in one cycle", "Written one per cycle in channel order."
    "Directory state", "Close and release in one cycle", "Both take effect. The count changes by one minus the entries released, and each channel's ``used`` likewise."
+   "Directory state", "Discard and closes", "Entries held in the action cycle are released. Entries closed after it stay."
    "Register", "AXI write and read pending in one cycle", "The write goes first. The read returns the value after the write."
    "AXI write channels", "Address before data or data before address", "The order is free."
    "Staging registers", "Staging write and apply", "An apply copies the writes answered before the ``CTRL`` write was accepted."
+   "Staging registers", "Apply and ``axi_rst_n``", "An apply that acts at or before the edge at which the AXI domain enters reset copies the complete staging values from before the reset. No apply acts after that edge until a new ``CTRL`` write."
    "Shadow copy", "Apply while channels run", "Refused for the cases under Staging, shadow and apply. Otherwise accepted, see the note below."
    "Trigger", "Event while enabled and disarmed", "No decision. ``TRIG_REFUSED`` increments once for the pair, whether one or both samples have events."
    "Trigger", "Event while armed and within holdoff", "No decision and no count."
    "Trigger", "Event while disabled", "No decision and no count."
    "Trigger", "Forced event while disarmed", "Counted as refused, like any event."
+   "Trigger", "Event or forced event in the action cycle of an apply that changes the set of enabled channels", "Refused and counted in ``TRIG_REFUSED``. The trigger arms again once capture is ready for the new set."
    "Trigger", "Events on both samples of a pair", "The earlier sample decides."
-   "Readout", "Start while a program runs", "The start is ignored."
+   "Readout", "Start while ``RD_STATUS.busy`` is set", "The start is ignored."
+   "Readout", "``rd_start`` with ``rd_abort`` or ``discard`` in one write", "No program starts."
    "Readout", "Index of an entry not yet closed", "The generator waits until the entry is written."
-   "Readout", "Index of an entry released earlier in the same program", "The read is done and returns the slot's current content, which may belong to a newer segment."
+   "Readout", "Index of an entry released at an earlier release point of the same program", "Index error. The program stops without reading it, sets ``RD_STATUS.error`` and ``IRQ_STATUS.rd_error``, and sends no ``rd_last``."
    "IRQ_STATUS", "Event and clearing write on one bit in one cycle", "The bit stays set."
 
 An apply that changes ``stream_sel``, ``pattern``, ``decim``, ``cic_shift`` or ``fcw`` of a running channel is
@@ -424,27 +442,47 @@ keeps its state bits, holdoff and armed state.
 Resets of one domain
 ====================
 
+Each reset pin is sampled for assertion as well as release by a two-flop synchronizer on the clock of every
+domain that it reaches. A domain enters reset at an edge of its own clock and leaves it at a later edge, and its
+flops run again from the edge after that. The edges below hold with ``test_mode`` at 0 and count the rising edges
+of the named clock after the pin changes.
+
+.. csv-table:: Reset entry and exit
+   :header: "Pin", "Logic", "Enters reset", "Leaves reset"
+   :widths: 12, 34, 27, 27
+
+   ``axi_rst_n``, "AXI slave, staging and interrupt registers, ``irq``", "2nd ``axi_clk`` edge after the pin falls", "2nd ``axi_clk`` edge after the pin rises"
+   ``smp_rst_n``, "Every ``smp_clk`` flop, FIFO write side", "2nd ``smp_clk`` edge after the pin falls", "2nd ``smp_clk`` edge after the pin rises"
+   ``smp_rst_n``, "FIFO read side and output register", "2nd ``rd_clk`` edge after the write side enters reset", "Once the write side's pointer is cleared"
+   ``rd_rst_n``, "FIFO read side and output register", "2nd ``rd_clk`` edge after the pin falls", "2nd ``rd_clk`` edge after the pin rises, once the write side's pointer is cleared"
+   ``rd_rst_n``, "FIFO write side", "2nd ``smp_clk`` edge after the read side enters reset", "Once the read side's pointer is cleared"
+
+Between the pin falling and the domain entering reset the logic still runs, so a transfer on its port may still
+complete. An AXI transfer in progress at the entry edge is lost, and its write may or may not have taken effect.
+A readout word taken with ``rd_valid`` and ``rd_ready`` high before ``rd_valid`` falls is a normal transfer.
+
 .. csv-table:: Effect of each reset alone
    :header: "Reset", "Clears", "Continues", "Ports"
    :widths: 12, 34, 30, 24
 
-   ``axi_rst_n``, "AXI slave, staging registers, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq``", "Shadow copy, channels, trigger, capture, directory, readout, FIFO", "AXI ready and valid outputs low"
-   ``smp_rst_n``, "Every ``smp_clk`` flop, the shadow copy included: channels and trigger disabled, directory emptied, readout stopped. The FIFO's write side, and its read side through a synchronizer", "AXI slave, staging registers, ``IRQ_STATUS``", "``rd_valid`` low until both FIFO sides are out of reset. ADC samples ignored"
-   ``rd_rst_n``, "FIFO read side and output register, and the write side through a synchronizer. A running program is abandoned", "Channels, trigger, capture, directory, AXI slave", "``rd_valid`` low until both FIFO sides are out of reset"
+   ``axi_rst_n``, "AXI slave, staging registers, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq``", "Shadow copy, channels, trigger, capture, directory, readout, FIFO", "AXI ready and valid outputs and ``irq`` low while in reset"
+   ``smp_rst_n``, "Every ``smp_clk`` flop, the shadow copy included: channels and trigger disabled, directory emptied, readout stopped. Both sides of the FIFO", "AXI slave, staging registers, ``IRQ_STATUS``", "``rd_valid`` low until both FIFO sides are out of reset. ADC samples ignored"
+   ``rd_rst_n``, "Both sides of the FIFO and the output register. A running program is abandoned", "Channels, trigger, capture, directory, AXI slave", "``rd_valid`` low until both FIFO sides are out of reset"
 
 After ``axi_rst_n`` the staging registers hold their reset values while the shadow copy keeps the running
-configuration, so the staging registers must be written again before the next apply. A transfer in progress when
-``axi_rst_n`` is asserted is lost, and its write may or may not have taken effect.
+configuration, so the staging registers must be written again before the next apply. The shadow copy receives
+all of a configuration or none of it, as given under Requests that meet.
 
 After ``smp_rst_n`` the staging registers still hold what was last written, so one apply restores the
-configuration. Events held in the sample domain and not yet taken by the AXI side are lost, and the reset raises
-no interrupt of its own. ``RD_STATUS`` reads 0 afterwards.
+configuration. The AXI side sees the sample domain's status and events either from before the entry edge or from
+after it. Events held in the sample domain and not yet taken by the AXI side are lost, and the reset raises no
+interrupt of its own. ``RD_STATUS`` reads 0 afterwards.
 
-When ``rd_rst_n`` abandons a program, ``RD_STATUS.abandoned`` and ``IRQ_STATUS.rd_abandoned`` are set and
-``RD_STATUS.busy`` clears. Words in the FIFO and reads in flight are discarded. Directory entries released before
-the reset stay released, even if some of their words were still in the FIFO. The entry being read and those after
-it are not released. Capture goes on throughout, and a channel whose slots are all held waits in WAIT until a later
-program releases them.
+When ``rd_rst_n`` abandons a program, ``RD_STATUS.abandoned`` and ``IRQ_STATUS.rd_abandoned`` are set. Words in
+the FIFO and reads in flight are discarded. Unless the program's release level is 5 to 7, every entry up to the
+highest one that it has read a word from is released once the reads already issued have left the banks, including
+entries whose words were discarded. ``RD_STATUS.busy`` clears once that release has reached the directory. Capture
+goes on throughout.
 
 In every case the first transfer after the reset ends is accepted normally: an AXI access in the first
 ``axi_clk`` cycle after the AXI slave leaves reset, and a readout word in the first ``rd_clk`` cycle in which

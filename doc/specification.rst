@@ -132,8 +132,8 @@ reset.
   two-flop synchronizer of the first side's reset. A side's Gray pointer is cleared only while the other side is
   also held in reset, and a side leaves reset only after the other side's pointer has been cleared. Neither side
   therefore sees the other's pointer move except forward by one step, and no stale or repeated word appears on
-  ``rd_data`` with ``rd_valid`` high. ``rd_valid`` is low from the second ``rd_clk`` edge after the read side
-  enters reset, whichever reset caused it, until both sides are out of reset. A readout program in progress is
+  ``rd_data`` with ``rd_valid`` high. ``rd_valid`` is low while the read side is in reset, whichever reset caused
+  it, and until both sides are out of reset. A readout program in progress when ``rd_rst_n`` is asserted is
   abandoned and reported, and releases what it had read (see Release).
 * A disabled channel is held in reset. Its reset is released two cycles after its clock gate opens, and the top
   ignores the channel's outputs for two more, so no word or mark from before the disable reaches the memory.
