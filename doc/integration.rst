@@ -36,9 +36,12 @@ The axi_clk and smp_clk phase window
 ------------------------------------
 
 Paths between ``axi_clk`` and ``smp_clk`` are timed inside the block as synchronous, with the two trees balanced
-to each other, so any difference in arrival at the two clock pins adds straight to those paths. Let d be the
-arrival of an ``axi_clk`` rising edge at its pin minus the arrival of the coinciding ``smp_clk`` edge at its pin.
-A positive d delays every ``axi_clk`` register against every ``smp_clk`` register by d.
+to each other, so any difference in arrival at the two clock pins adds straight to those paths. Each rising edge
+of ``axi_clk`` at its pin must lie within 0.3 ns of the matching rising edge of ``smp_clk`` at its pin, early or
+late.
+
+Let d be the arrival of an ``axi_clk`` rising edge at its pin minus the arrival of the matching ``smp_clk`` edge at
+its pin. A positive d delays every ``axi_clk`` register against every ``smp_clk`` register by d.
 
 .. csv-table::
    :header: "Crossing", "Setup", "Hold", "Effect of d"
@@ -47,17 +50,10 @@ A positive d delays every ``axi_clk`` register against every ``smp_clk`` registe
    "``axi_clk`` to ``smp_clk`` (staging to shadow, command strobes)", "8.333 ns, to the next sample edge", "same edge", "setup slack falls by d, hold slack rises by d"
    "``smp_clk`` to ``axi_clk`` (status, counters, directory window, events)", "8.333 ns, from the sample edge half-way through the AXI cycle", "same edge", "setup slack rises by d, hold slack falls by d"
 
-The allowed window is therefore
-
-::
-
-   -min(hold slack axi to smp, setup slack smp to axi)  <=  d  <=  min(setup slack axi to smp, hold slack smp to axi)
-
-with the slacks taken from the block's own timing with ideally aligned pins. Each crossing is a register, a
-multiplexer or a short compare, so its setup slack is several nanoseconds and does not limit the window. The limit
-is the hold slack at the fast corner, which timing repair leaves at about 0.1 ns on the worst crossing. Until the
-clock tree is built and the crossings' hold slacks are read from the routed design, the window is estimated at
-d = 0 +- 0.1 ns.
+Since d can take either sign, each crossing loses up to 0.3 ns of setup or hold slack in one direction or the
+other. The block's constraints therefore add 0.3 ns to the clock uncertainty of every path between the two
+clocks, in both directions and for setup and hold alike. Those paths are timed with 0.55 ns of setup and 0.35 ns
+of hold uncertainty, while paths inside one clock keep 0.25 and 0.05 ns.
 
 Note that the divider's own clock-to-output delay counts in d. The divider must be balanced against the
 ``smp_clk`` branch that feeds the block, not only against its own input.
@@ -81,14 +77,16 @@ Every budget counts from the mean arrival of the clock at the block's port regis
 so that an upstream register and the block's port registers see the same edge. Each input is timed as driven by
 ``sg13g2_buf_4`` and each output with a 10 fF load. The readout outputs cross the die to the bridge, so the chip
 must buffer them next to the pins and keep the route within the 4.5 ns left to it. The reset ports are
-asynchronous and are released through synchronizers inside the block.
+sampled by synchronizers inside the block and have no timing budget of their own.
 
 Resets
 ======
 
-Each reset is asserted asynchronously and released inside the block through a two-flop synchronizer in its own
-domain. Hold each reset low for at least two cycles of its clock. At power-up all three resets are asserted while
-the clocks start, and they can be released in any order.
+Each reset pin is sampled inside the block by a two-flop synchronizer on the clock of each domain that it reaches,
+for assertion as well as release, so a reset takes effect only at edges of those clocks. Each clock must run while
+its reset pin is low, for at least 4 cycles of that clock. A pin held low for fewer cycles, or while its clock is
+stopped, may be missed. At power-up hold all three resets low until each clock has run for at least 4 cycles. They
+can then be released in any order.
 
 * ``smp_rst_n`` sets the timestamp origin. The pair on the ADC pins at the third ``smp_clk`` edge after its
   release has timestamp 0. Release it from a flop on ``smp_clk`` so that the edge count is exact. If the two
@@ -96,7 +94,8 @@ the clocks start, and they can be released in any order.
 * ``axi_rst_n`` should be released together with, or after, the configuration interconnect. The first AXI
   access can be made in the first ``axi_clk`` cycle after the block's synchronizer releases.
 * ``rd_rst_n`` can be asserted alone to flush the readout path. A running program is then abandoned and
-  reported, and capture goes on.
+  reported, the segments that it has read from are released unless its release level is 5 to 7, and capture goes
+  on.
 
 Before issuing commands, software should see ``STATUS.smp_in_reset`` at 0, because commands written while the
 sample domain is in reset are dropped. A reset of the sample domain alone clears the shadow configuration and the
