@@ -92,7 +92,7 @@ can then be released in any order.
   release has timestamp 0. Release it from a flop on ``smp_clk`` so that the edge count is exact. If the two
   instances must share one timestamp origin, release both from one flop.
 * ``axi_rst_n`` should be released together with, or after, the configuration interconnect. The first AXI
-  access can be made in the first ``axi_clk`` cycle after the block's synchronizer releases.
+  access can be made in the first ``axi_clk`` cycle after the AXI domain leaves reset.
 * ``rd_rst_n`` can be asserted alone to flush the readout path. A running program is then abandoned and
   reported, the segments that it has read from are released unless its release level is 5 to 7, and capture goes
   on.

@@ -122,9 +122,8 @@ reset.
 
 * ``axi_rst_n`` alone resets the AXI slave, the staging registers and the interrupt registers. The shadow
   configuration, capture and readout go on. The staging registers, the AXI command flops and the event handshake
-  enter reset at one ``axi_clk`` edge, which is also an action edge. An apply that acts at or before that edge
-  copies the complete staging values from before the reset, and no apply acts after it until a new ``CTRL`` write,
-  so the shadow copy receives all of a configuration or none of it.
+  enter reset at one ``axi_clk`` edge, which is also an action edge, so an apply copies all of a configuration or
+  none of it (BURGAS-DDC Interface, section Requests that meet).
 * ``smp_rst_n`` resets every ``smp_clk`` flop, the shadow copy included, and with it the FIFO write side. The
   sample domain enters reset at an ``smp_clk`` edge, so the AXI side samples its status and events either from
   before the reset or from after it. Events not yet taken by the AXI side are lost.
