@@ -7,9 +7,9 @@ CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs
 
 include tools/checks.mk
 
-.PHONY: checks checks-flat-timing checks-clock checks-power checks-utilization checks-cases
+.PHONY: checks checks-flat-timing checks-clock checks-power checks-utilization checks-reset checks-reset-cases checks-cases
 
-checks: checks-flat-timing checks-clock checks-power checks-utilization
+checks: checks-flat-timing checks-clock checks-power checks-utilization checks-reset
 
 # each level's routed netlist and extracted parasitics
 CHECK_LEVELS := $(foreach level,ddc_channel burgas_ddc,$(CHECKS)/parasitics/$(level).v $(CHECKS)/parasitics/$(level).spef)
@@ -88,7 +88,25 @@ checks-utilization: $(CHECK_START_DBS) $(CHECK_PARTITION_DB) $(CHECK_TOP_DB)
 	$(call check_utilization,burgas_ddc_routed,$(CHECK_TOP_DB),routed,) \
 	exit $$status
 
+# asynchronous resets and sets of the top's flops and partitions driven only by flops of their own clock
+RESET_CHECK := build/reset_check
+CHECK_RESET_NETLIST ?= build/burgas_ddc/synth/burgas_ddc.v
+CHECK_RESET_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+CHECK_RESET_CMD := python3 scripts/reset_check.py $(foreach lib,$(CHECK_RESET_LIBS),--liberty $(lib)) \
+	--clocks smp_clk axi_clk rd_clk --constant test_mode=0 --box ddc_channel:rst_n:smp_clk
+
+checks-reset: $(CHECK_RESET_NETLIST) scripts/reset_check.py
+	mkdir -p $(RESET_CHECK)
+	$(CHECK_RESET_CMD) --top burgas_ddc --netlist $< > $(RESET_CHECK)/reset.log 2>&1 \
+		|| { grep -v "^reset: pass" $(RESET_CHECK)/reset.log; exit 1; }
+	cat $(RESET_CHECK)/reset.log
+
+checks-reset-cases: scripts/reset_check.py
+	tests/cases/reset_check/run_cases.sh $(RESET_CHECK)/cases $(CHECK_RESET_CMD)
+
 # each check must reject a bad input
-checks-cases: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
+checks-cases: checks-reset-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
 	$(CHECK_FLAT) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_START_DB=build/ddc_channel/scan/ddc_channel.odb CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) \
 	CHECK_POWER_RUNS="$(CHECK_POWER_RUNS)" WORK=$(CHECKS)/cases tests/cases/checks_misses.sh
