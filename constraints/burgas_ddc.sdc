@@ -9,8 +9,18 @@ create_clock -name rd_clk -period 10.0 [get_ports rd_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# axi_clk is smp_clk divided by two outside the block with rising edges aligned, so the two are timed together
-# as they are by default; rd_clk has no phase relation to either (crossings below)
+# axi_clk is smp_clk divided by two outside the block with rising edges aligned, so the two are timed together;
+# rd_clk has no phase relation to either (crossings below)
+
+# phase window between the axi_clk and smp_clk pins
+# axi_clk may arrive up to 0.3 ns early or late against the matching smp_clk edge. The window is added to the
+# uncertainty of every path between the two clocks in both directions, for setup and for hold, so each crossing
+# keeps its margin at either end of the window. Paths inside one clock are unaffected.
+set phase_window 0.3
+foreach {from to} {smp_clk axi_clk axi_clk smp_clk} {
+    set_clock_uncertainty -setup [expr {0.25 + $phase_window}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {0.05 + $phase_window}] -from [get_clocks $from] -to [get_clocks $to]
+}
 
 # functional mode: scan and test bypasses off
 set_case_analysis 0 [get_ports test_mode]
