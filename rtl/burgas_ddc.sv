@@ -44,6 +44,7 @@ module burgas_ddc (
     logic smp_reset_n;
     logic axi_reset_n;
     logic smp_in_reset;
+    logic path_settled;
 
     reset_control u_reset_control (
         .smp_clk      (smp_clk),
@@ -51,6 +52,7 @@ module burgas_ddc (
         .axi_clk      (axi_clk),
         .axi_rst_n    (axi_rst_n),
         .test_mode    (test_mode),
+        .path_settled (path_settled),
         .smp_reset_n  (smp_reset_n),
         .axi_reset_n  (axi_reset_n),
         .smp_in_reset (smp_in_reset)
@@ -119,7 +121,7 @@ module burgas_ddc (
     );
 
     // staging registers
-    logic [4:0]   command_write;
+    logic [5:0]   command_write;
     logic [5:0]   event_hold;
     logic [3:0]   stage_chan_enable;
     logic [3:0]   stage_slot_log2;
@@ -142,6 +144,7 @@ module burgas_ddc (
     logic [15:0]  rd_start_index;
     logic [79:0]  rd_bound;
     logic [79:0]  rd_stride;
+    logic [2:0]   rd_release_level;
     logic [5:0]   dir_win_index;
 
     logic         armed;
@@ -222,11 +225,12 @@ module burgas_ddc (
         .rd_start_index        (rd_start_index),
         .rd_bound              (rd_bound),
         .rd_stride             (rd_stride),
+        .rd_release_level      (rd_release_level),
         .dir_win_index         (dir_win_index)
     );
 
     // commands and events between the register and sample domains
-    logic [4:0] command_strobe;
+    logic [5:0] command_strobe;
     logic [5:0] event_pulse;
     logic       apply_refused;
     logic       seg_closed;
@@ -236,7 +240,7 @@ module burgas_ddc (
     logic       dir_win_ack;
 
     command_bridge #(
-        .COMMANDS (5),
+        .COMMANDS (6),
         .EVENTS   (6)
     ) u_command_bridge (
         .axi_clk        (axi_clk),
@@ -563,6 +567,8 @@ module burgas_ddc (
         .rd_start_index      (rd_start_index),
         .rd_bound            (rd_bound),
         .rd_stride           (rd_stride),
+        .rd_release_level    (rd_release_level),
+        .rd_discard          (command_strobe[5]),
         .rd_busy             (rd_busy),
         .rd_done             (rd_done),
         .rd_error            (rd_error),
@@ -576,6 +582,7 @@ module burgas_ddc (
         .dir_win_ack         (dir_win_ack),
         .dir_win_data        (dir_win_data),
         .rd_in_reset         (rd_in_reset),
+        .path_settled        (path_settled),
         .rd_data             (rd_data),
         .rd_valid            (rd_valid),
         .rd_last             (rd_last),

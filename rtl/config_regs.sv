@@ -12,7 +12,7 @@ module config_regs (
     input  logic [9:0]   read_index,
     output logic [31:0]  read_data,
 
-    output logic [4:0]   command_write,
+    output logic [5:0]   command_write,
     input  logic [5:0]   event_hold,
     output logic         irq,
 
@@ -58,6 +58,7 @@ module config_regs (
     output logic [15:0]  rd_start_index,
     output logic [79:0]  rd_bound,
     output logic [79:0]  rd_stride,
+    output logic [2:0]   rd_release_level,
     output logic [5:0]   dir_win_index
 );
 
@@ -79,6 +80,7 @@ module config_regs (
     localparam logic [9:0] INDEX_CHAN_BASE = 10'h020;
     localparam logic [9:0] INDEX_CHAN_STATUS = 10'h030;
     localparam logic [9:0] INDEX_RD_START = 10'h040;
+    localparam logic [9:0] INDEX_RD_RELEASE = 10'h041;
     localparam logic [9:0] INDEX_RD_LEVEL = 10'h042;
     localparam logic [9:0] INDEX_RD_STATUS = 10'h04C;
     localparam logic [9:0] INDEX_DIR_INDEX = 10'h060;
@@ -262,6 +264,19 @@ module config_regs (
 
     assign rd_start_index = rd_start_word[15:0];
 
+    logic [31:0] rd_release_word;
+
+    staging_register #(.MASK(32'h0000_0007), .RESET_VALUE(32'h0)) u_rd_release (
+        .clk          (readout_clk),
+        .rst_n        (rst_n),
+        .select       (write_index == INDEX_RD_RELEASE),
+        .write_data   (write_data),
+        .write_strobe (write_strobe),
+        .value        (rd_release_word)
+    );
+
+    assign rd_release_level = rd_release_word[2:0];
+
     for (genvar l = 0; l < 5; l++) begin : gen_level
         localparam logic [9:0] INDEX_BOUND = INDEX_RD_LEVEL + 10'(2 * l);
 
@@ -313,7 +328,8 @@ module config_regs (
 
     // commands
     // bit 4 asks for a directory window read, and the write's response waits for its answer or for
-    // the sample domain to be seen in reset, which would never answer
+    // the sample domain to be seen in reset, which would never answer; bit 5 is the discard in
+    // CTRL bit 4
     logic ctrl_write;
     logic dir_index_write;
 
@@ -321,6 +337,7 @@ module config_regs (
     assign dir_index_write = write_enable && (write_index == INDEX_DIR_INDEX);
     assign command_write[3:0] = ctrl_write ? write_data[3:0] : 4'd0;
     assign command_write[4] = dir_index_write;
+    assign command_write[5] = ctrl_write && write_data[4];
     assign write_wait = dir_index_write;
     assign write_release = event_hold[5] || smp_in_reset;
 
@@ -369,6 +386,7 @@ module config_regs (
             word[INDEX_CHAN_STATUS + 10'(k)] = {ch_drop[12*k +: 12], 2'd0, ch_state[2*k +: 2], 6'd0, ch_used[10*k +: 10]};
         end
         word[INDEX_RD_START] = rd_start_word;
+        word[INDEX_RD_RELEASE] = rd_release_word;
         for (int l = 0; l < 5; l++) begin
             word[INDEX_RD_LEVEL + 10'(2 * l)] = rd_bound_word[l];
             word[INDEX_RD_LEVEL + 10'(2 * l + 1)] = rd_stride_word[l];

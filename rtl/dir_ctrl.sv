@@ -23,6 +23,7 @@ module dir_ctrl (
     input  logic        release_valid,
     input  logic [7:0]  release_entry,
     output logic [3:0]  release_chan,
+    output logic        release_busy,
 
     output logic [5:0]  head,
     output logic [7:0]  first,
@@ -193,6 +194,7 @@ module dir_ctrl (
     assign release_gap = release_next - release_target;
     assign releasing = head_ptr != release_target;
     assign count = 7'(tail - head_ptr);
+    assign release_busy = releasing || release_chan != 4'd0;
     assign head = head_ptr[5:0];
     // a program counts entries from the release target, so releases still being applied one
     // entry per cycle are not read again as its first entries

@@ -10,7 +10,8 @@ module rd_fifo (
     output logic [4:0]  wr_read_ptr,
 
     input  logic        rd_clk,
-    input  logic        rd_rst_n,
+    input  logic        rd_clear_n,
+    input  logic        rd_hold_n,
     output logic [63:0] rd_data,
     output logic        rd_valid,
     output logic        rd_last,
@@ -120,7 +121,7 @@ module rd_fifo (
     for (genvar i = 0; i < 5; i++) begin : g_write_sync
         sync_2ff u_sync (
             .clk   (rd_clk),
-            .rst_n (rd_rst_n),
+            .rst_n (rd_clear_n),
             .d     (write_gray[i]),
             .q     (write_gray_synced[i])
         );
@@ -129,20 +130,28 @@ module rd_fifo (
     // output register
     // the entry is read across the clock boundary; it was written at least two rd_clk edges before
     // the synchronized write pointer shows it, so the path is bounded by a maximum delay, not timed
+    // the read pointer is cleared only with the write side held, while a reset of the read side alone
+    // first only empties the output register and stops the pops
     logic pop;
 
-    assign pop = read_gray != write_gray_synced && (!rd_valid || rd_ready);
+    assign pop = rd_hold_n && read_gray != write_gray_synced && (!rd_valid || rd_ready);
 
-    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
-        if (!rd_rst_n) begin
+    always_ff @(posedge rd_clk or negedge rd_clear_n) begin
+        if (!rd_clear_n) begin
             read_ptr <= 5'd0;
             read_gray <= 5'd0;
+        end else if (pop) begin
+            read_ptr <= read_ptr + 5'd1;
+            read_gray <= (read_ptr + 5'd1) ^ ((read_ptr + 5'd1) >> 1);
+        end
+    end
+
+    always_ff @(posedge rd_clk or negedge rd_hold_n) begin
+        if (!rd_hold_n) begin
             rd_valid <= 1'b0;
             rd_data <= 64'd0;
             rd_last <= 1'b0;
         end else if (pop) begin
-            read_ptr <= read_ptr + 5'd1;
-            read_gray <= (read_ptr + 5'd1) ^ ((read_ptr + 5'd1) >> 1);
             rd_valid <= 1'b1;
             rd_data <= storage[read_ptr[3:0]][63:0];
             rd_last <= storage[read_ptr[3:0]][64];

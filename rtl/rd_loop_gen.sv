@@ -8,16 +8,19 @@ module rd_loop_gen (
     input  logic [15:0]        start_index,
     input  logic [79:0]        bound,
     input  logic [79:0]        stride,
+    input  logic [2:0]         release_level,
 
     output logic               running,
     output logic               index_valid,
     output logic signed [35:0] index,
     output logic               index_last,
+    output logic               index_release,
     input  logic               index_take
 );
 
     logic [15:0]        level_bound [5];
     logic [15:0]        level_stride [5];
+    logic [2:0]         level_release;
     logic [15:0]        level_count [5];
     logic signed [35:0] level_sum [5];
     logic [4:0]         at_bound;
@@ -64,6 +67,18 @@ module rd_loop_gen (
         end
     end
 
+    // release point: the counters of the release level and every level inside it at their bounds
+    logic release_point;
+
+    always_comb begin
+        release_point = 1'b0;
+        for (int l = 0; l < 5; l++) begin
+            if (level_release == 3'(l)) begin
+                release_point = wrap[l];
+            end
+        end
+    end
+
     logic fire;
     logic step;
     logic program_clk;
@@ -96,11 +111,13 @@ module rd_loop_gen (
                 level_bound[l] <= 16'd0;
                 level_stride[l] <= 16'd0;
             end
+            level_release <= 3'd0;
         end else begin
             for (int l = 0; l < 5; l++) begin
                 level_bound[l] <= bound[16 * l +: 16];
                 level_stride[l] <= stride[16 * l +: 16];
             end
+            level_release <= release_level;
         end
     end
 
@@ -157,9 +174,11 @@ module rd_loop_gen (
         if (!rst_n) begin
             index <= '0;
             index_last <= 1'b0;
+            index_release <= 1'b0;
         end else if (step && !start) begin
             index <= level_sum[4];
             index_last <= last;
+            index_release <= release_point;
         end
     end
 

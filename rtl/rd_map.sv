@@ -11,6 +11,7 @@ module rd_map (
     input  logic               index_valid,
     input  logic signed [35:0] index,
     input  logic               index_last,
+    input  logic               index_release,
     output logic               index_take,
 
     output logic               fetch_req,
@@ -67,6 +68,24 @@ module rd_map (
     logic [5:0]  a_entry;
     logic [8:0]  a_offset;
     logic        a_last;
+    logic        a_release;
+
+    // highest entry mapped to a read so far, and highest entry passed by a release point; an index
+    // that goes back to a released entry is an error, checked as it enters the stage, where a
+    // release point still in the stage has gone by the time the index is taken
+    logic        mapped_any;
+    logic [5:0]  mapped_high;
+    logic [5:0]  read_high;
+    logic        released_any;
+    logic [5:0]  released_high;
+    logic        passed_any;
+    logic [5:0]  passed_high;
+    logic        index_released;
+
+    assign read_high = (mapped_any && mapped_high > a_entry) ? mapped_high : a_entry;
+    assign passed_any = released_any || (a_valid && a_release);
+    assign passed_high = (a_valid && a_release) ? read_high : released_high;
+    assign index_released = passed_any && index_entry <= passed_high;
 
     // two cached entries
     logic        current_valid;
@@ -100,15 +119,36 @@ module rd_map (
             a_entry <= 6'd0;
             a_offset <= 9'd0;
             a_last <= 1'b0;
+            a_release <= 1'b0;
         end else if (start || stop || error) begin
             a_valid <= 1'b0;
         end else if (a_free) begin
             a_valid <= index_valid;
             if (index_valid) begin
-                a_error <= index_error;
+                a_error <= index_error || index_released;
                 a_entry <= index_entry;
                 a_offset <= index_offset;
                 a_last <= index_last;
+                a_release <= index_release;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mapped_any <= 1'b0;
+            mapped_high <= 6'd0;
+            released_any <= 1'b0;
+            released_high <= 6'd0;
+        end else if (start) begin
+            mapped_any <= 1'b0;
+            released_any <= 1'b0;
+        end else if (a_go) begin
+            mapped_any <= 1'b1;
+            mapped_high <= read_high;
+            if (a_release) begin
+                released_any <= 1'b1;
+                released_high <= read_high;
             end
         end
     end
@@ -223,11 +263,9 @@ module rd_map (
     // bank address of the word
     logic [8:0]  current_row;
     logic [8:0]  next_row;
-    logic        release_word;
 
     assign current_row = (current_start & ~offset_mask) | ((current_start + a_offset) & offset_mask);
     assign next_row = (next_start & ~offset_mask) | ((next_start + a_offset) & offset_mask);
-    assign release_word = a_offset == offset_mask;
 
     // an index error stops the program behind the read already mapped, which is still issued, so
     // only a start or an abort drops it
@@ -244,7 +282,7 @@ module rd_map (
             if (a_go) begin
                 rd_bank <= hit_current ? current_bank : next_bank;
                 rd_row <= hit_current ? current_row : next_row;
-                rd_tag <= {a_last, release_word, 8'(base_entry + {2'd0, a_entry})};
+                rd_tag <= {a_last, a_release, 8'(base_entry + {2'd0, read_high})};
             end
         end
     end

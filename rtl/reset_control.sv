@@ -4,6 +4,7 @@ module reset_control (
     input  logic axi_clk,
     input  logic axi_rst_n,
     input  logic test_mode,
+    input  logic path_settled,
     output logic smp_reset_n,
     output logic axi_reset_n,
     output logic smp_in_reset
@@ -26,11 +27,12 @@ module reset_control (
         .rst_n     (axi_reset_n)
     );
 
-    // the sample reset asserts at any time, so the register side sees it through two flops
+    // the register side sees the sample reset through two flops, and sees it end only once the
+    // readout fifo's reset sequence that it started is over, so that a readout start is not lost
     always_ff @(posedge smp_clk or negedge smp_reset_n) begin
         if (!smp_reset_n)
             smp_running <= 1'b0;
-        else
+        else if (path_settled)
             smp_running <= 1'b1;
     end
 

@@ -8,14 +8,11 @@ module rst_sync (
     logic meta;
     logic synced;
 
-    always_ff @(posedge clk or negedge arst_n) begin
-        if (!arst_n) begin
-            meta <= 1'b0;
-            synced <= 1'b0;
-        end else begin
-            meta <= 1'b1;
-            synced <= meta;
-        end
+    // the pin is sampled for assertion as well as release, so the domain's reset changes only
+    // just after an edge of its own clock
+    always_ff @(posedge clk) begin
+        meta <= arst_n;
+        synced <= meta;
     end
 
     // scan shift drives the reset straight from the pin

@@ -34,6 +34,8 @@ module seg_store (
     input  logic [15:0]   rd_start_index,
     input  logic [79:0]   rd_bound,
     input  logic [79:0]   rd_stride,
+    input  logic [2:0]    rd_release_level,
+    input  logic          rd_discard,
     output logic          rd_busy,
     output logic          rd_done,
     output logic          rd_error,
@@ -49,6 +51,7 @@ module seg_store (
     output logic [63:0]   dir_win_data,
 
     output logic          rd_in_reset,
+    output logic          path_settled,
 
     output logic [63:0]   rd_data,
     output logic          rd_valid,
@@ -57,35 +60,82 @@ module seg_store (
 );
 
     // readout path resets
+    // the fifo's two sides are reset together in a sequence run from the sample side: hold the path
+    // and ask the read side to clear its pointer, clear the write pointer once the read side has
+    // answered, then let the read side go before the write side, so that neither side sees the
+    // other's gray pointer step back while it runs; the sequence always runs to its end, however
+    // short the reset pulse that started it
+    logic rd_domain_rst_n;
     logic rd_reset_smp_n;
+    logic hold_request;
+    logic hold_seen;
+    logic hold_ack;
+    logic path_hold;
+    logic write_clear;
     logic path_rst_n;
-    logic fifo_read_rst_n;
-    logic read_side_reset;
+    logic fifo_write_rst_n;
+    logic fifo_clear_n;
+    logic fifo_hold_n;
+
+    rst_sync u_rd_reset (
+        .clk       (rd_clk),
+        .arst_n    (rd_rst_n),
+        .test_mode (test_mode),
+        .rst_n     (rd_domain_rst_n)
+    );
 
     rst_sync u_rd_reset_smp (
         .clk       (smp_clk),
-        .arst_n    (rd_rst_n),
+        .arst_n    (rd_domain_rst_n),
         .test_mode (test_mode),
         .rst_n     (rd_reset_smp_n)
     );
 
-    assign path_rst_n = smp_rst_n && rd_reset_smp_n;
-
-    rst_sync u_fifo_read_reset (
-        .clk       (rd_clk),
-        .arst_n    (rd_rst_n && smp_rst_n),
-        .test_mode (test_mode),
-        .rst_n     (fifo_read_rst_n)
+    sync_2ff u_hold_sync (
+        .clk   (rd_clk),
+        .rst_n (1'b1),
+        .d     (hold_request),
+        .q     (hold_seen)
     );
 
-    sync_2ff u_rd_in_reset (
+    sync_2ff u_ack_sync (
         .clk   (smp_clk),
-        .rst_n (smp_rst_n),
-        .d     (!rd_reset_smp_n),
-        .q     (read_side_reset)
+        .rst_n (1'b1),
+        .d     (hold_seen),
+        .q     (hold_ack)
     );
 
-    assign rd_in_reset = read_side_reset;
+    // run, hold, clear, drop
+    // the sequence goes on while the sample domain is in reset, so that it ends soon after; the
+    // request is set at once by that reset, and an answer still left from an earlier hold can then
+    // only clear a write pointer that is already cleared, because the path stays held in between
+    always_ff @(posedge smp_clk or negedge smp_rst_n) begin
+        if (!smp_rst_n) begin
+            hold_request <= 1'b1;
+        end else if (!path_hold || (hold_request && write_clear)) begin
+            hold_request <= !rd_reset_smp_n;
+        end
+    end
+
+    always_ff @(posedge smp_clk) begin
+        if (hold_request) begin
+            path_hold <= 1'b1;
+            write_clear <= write_clear || hold_ack;
+        end else if (!path_hold) begin
+            path_hold <= !rd_reset_smp_n;
+        end else if (!hold_ack) begin
+            path_hold <= 1'b0;
+            write_clear <= 1'b0;
+        end
+    end
+
+    // scan shift takes every reset from its pin
+    assign path_rst_n = smp_rst_n && (test_mode || !path_hold);
+    assign fifo_write_rst_n = test_mode ? smp_rst_n : !write_clear;
+    assign fifo_clear_n = test_mode ? rd_domain_rst_n : !hold_seen;
+    assign fifo_hold_n = rd_domain_rst_n && (test_mode || !hold_seen);
+    assign rd_in_reset = path_hold;
+    assign path_settled = !path_hold || !rd_reset_smp_n;
 
     // capture controllers
     logic [3:0]   ring_ready;
@@ -170,6 +220,9 @@ module seg_store (
     logic [12:0] fetch_start;
     logic        left_release;
     logic [7:0]  left_entry;
+    logic        end_release;
+    logic [7:0]  end_entry;
+    logic        release_busy;
 
     dir_ctrl u_dir (
         .clk             (smp_clk),
@@ -189,9 +242,10 @@ module seg_store (
         .win_index       (dir_win_index),
         .win_ack         (dir_win_ack),
         .win_data        (dir_win_data),
-        .release_valid   (left_release),
-        .release_entry   (left_entry),
+        .release_valid   (left_release || end_release),
+        .release_entry   (left_release ? left_entry : end_entry),
         .release_chan    (release_chan),
+        .release_busy    (release_busy),
         .head            (dir_head),
         .first           (dir_first_ptr),
         .tail            (dir_tail_ptr),
@@ -214,12 +268,20 @@ module seg_store (
         .rst_n            (smp_rst_n),
         .start            (rd_start),
         .abort_request    (rd_abort),
-        .path_in_reset    (read_side_reset),
+        .discard_request  (rd_discard),
+        .path_in_reset    (path_hold),
+        .release_level    (rd_release_level),
         .map_error        (map_error),
         .issued           (rd_grant),
         .issued_last      (rd_grant && rd_req_tag[9]),
+        .issued_entry     (rd_req_tag[7:0]),
+        .path_busy        (map_busy || xbar_busy),
+        .dir_tail         (dir_tail_ptr),
+        .dir_busy         (release_busy),
         .program_start    (program_start),
         .program_stop     (program_stop),
+        .release_valid    (end_release),
+        .release_entry    (end_entry),
         .busy             (rd_busy),
         .done             (rd_done),
         .error            (rd_error),
@@ -235,24 +297,27 @@ module seg_store (
     logic               index_valid;
     logic signed [35:0] index;
     logic               index_last;
+    logic               index_release;
     logic               index_take;
     logic [4:0]         fifo_read_ptr;
     logic               map_busy;
 
     rd_loop_gen u_generator (
-        .clk         (smp_clk),
-        .rst_n       (path_rst_n),
-        .test_mode   (test_mode),
-        .start       (program_start),
-        .stop        (program_stop),
-        .start_index (rd_start_index),
-        .bound       (rd_bound),
-        .stride      (rd_stride),
-        .running     (generator_running),
-        .index_valid (index_valid),
-        .index       (index),
-        .index_last  (index_last),
-        .index_take  (index_take)
+        .clk           (smp_clk),
+        .rst_n         (path_rst_n),
+        .test_mode     (test_mode),
+        .start         (program_start),
+        .stop          (program_stop),
+        .start_index   (rd_start_index),
+        .bound         (rd_bound),
+        .stride        (rd_stride),
+        .release_level (rd_release_level),
+        .running       (generator_running),
+        .index_valid   (index_valid),
+        .index         (index),
+        .index_last    (index_last),
+        .index_release (index_release),
+        .index_take    (index_take)
     );
 
     rd_map u_map (
@@ -266,6 +331,7 @@ module seg_store (
         .index_valid   (index_valid),
         .index         (index),
         .index_last    (index_last),
+        .index_release (index_release),
         .index_take    (index_take),
         .fetch_req     (fetch_req),
         .fetch_entry   (fetch_entry),
@@ -336,7 +402,7 @@ module seg_store (
     // readout fifo into rd_clk
     rd_fifo u_fifo (
         .wr_clk      (smp_clk),
-        .wr_rst_n    (path_rst_n),
+        .wr_rst_n    (fifo_write_rst_n),
         .test_mode   (test_mode),
         .wr_valid    (ret_valid),
         .wr_data     (ret_data),
@@ -345,7 +411,8 @@ module seg_store (
         .wr_drained  (!xbar_busy),
         .wr_read_ptr (fifo_read_ptr),
         .rd_clk      (rd_clk),
-        .rd_rst_n    (fifo_read_rst_n),
+        .rd_clear_n  (fifo_clear_n),
+        .rd_hold_n   (fifo_hold_n),
         .rd_data     (rd_data),
         .rd_valid    (rd_valid),
         .rd_last     (rd_last),
