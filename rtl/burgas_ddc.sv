@@ -279,7 +279,6 @@ module burgas_ddc (
 
     // a disabled channel's slots stay counted until they are released, and it shows 0 used
     for (genvar k = 0; k < 4; k++) begin : gen_held
-        assign chan_held[k] = ch_used[10*k +: 10] != 10'd0;
         assign ch_used_shown[10*k +: 10] = cfg_chan_enable[k] ? ch_used[10*k +: 10] : 10'd0;
     end
 
@@ -559,6 +558,7 @@ module burgas_ddc (
         .seg_closed          (seg_closed),
         .ch_state            (ch_state),
         .ch_used             (ch_used),
+        .ch_held             (chan_held),
         .ch_drop             (ch_drop),
         .dir_head            (dir_head),
         .dir_count           (dir_count),

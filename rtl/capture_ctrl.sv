@@ -29,6 +29,7 @@ module capture_ctrl (
     output logic        ring_ready,
     output logic [1:0]  state,
     output logic [9:0]  used,
+    output logic        held,
     output logic [11:0] drop
 );
 
@@ -161,13 +162,25 @@ module capture_ctrl (
     // slots closed and not yet released
     // the count goes on while the channel is disabled, and an apply refuses to enable the channel
     // until it is 0, so a channel always starts with no slot used
+    // held is a copy of used != 0 in a flop of its own, for the apply's refusal checks
+    logic [9:0] used_next;
+
+    always_comb begin
+        used_next = used;
+        if (closing && !release_ok) begin
+            used_next = used + 10'd1;
+        end else if (release_ok && !closing) begin
+            used_next = used - 10'd1;
+        end
+    end
+
     always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             used <= 10'd0;
-        end else if (closing && !release_ok) begin
-            used <= used + 10'd1;
-        end else if (release_ok && !closing) begin
-            used <= used - 10'd1;
+            held <= 1'b0;
+        end else begin
+            used <= used_next;
+            held <= used_next != 10'd0;
         end
     end
 

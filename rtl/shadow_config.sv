@@ -51,16 +51,24 @@ module shadow_config (
 
     // refusal checks
     logic [3:0] range_moved;
+    logic [3:0] range_changed;
     logic [3:0] range_outside;
     logic [3:0] count_zero;
-    logic [3:0] slots_held;
+    logic [3:0] newly_enabled;
     logic [4:0] range_end [4];
     logic [5:0] overlap;
+    logic [5:0] enabled_overlap;
+    logic [3:0] overlap_of;
+    logic [3:0] needs_free;
+    logic [3:0] needs_free_q;
+    logic       slot_differs;
     logic       slot_changed;
     logic       slot_invalid;
     logic       pre_too_long;
+    logic       refuse_static;
+    logic       refuse_static_q;
+    logic       enable_differs_q;
     logic       refuse;
-    logic       refuse_q;
     logic       apply_accept;
 
     for (genvar k = 0; k < 4; k++) begin : gen_range
@@ -70,49 +78,70 @@ module shadow_config (
         assign first = stage_bank_first[4*k +: 4];
         assign count = stage_bank_count[4*k +: 4];
         assign range_end[k] = {1'b0, first} + {1'b0, count};
-        assign range_moved[k] = cfg_chan_enable[k] && stage_chan_enable[k]
-            && ((first != cfg_bank_first[4*k +: 4]) || (count != cfg_bank_count[4*k +: 4]));
+        assign range_changed[k] = (first != cfg_bank_first[4*k +: 4]) || (count != cfg_bank_count[4*k +: 4]);
+        assign range_moved[k] = cfg_chan_enable[k] && stage_chan_enable[k] && range_changed[k];
         assign range_outside[k] = stage_chan_enable[k] && (range_end[k] > 5'd12);
         assign count_zero[k] = stage_chan_enable[k] && (count == 4'd0);
-        assign slots_held[k] = stage_chan_enable[k] && !cfg_chan_enable[k] && chan_held[k];
+        assign newly_enabled[k] = stage_chan_enable[k] && !cfg_chan_enable[k];
     end
 
+    // staged ranges that overlap, pair by pair
     for (genvar p = 0; p < 6; p++) begin : gen_overlap
         localparam int A = (p < 3) ? 0 : (p < 5) ? 1 : 2;
         localparam int B = (p < 3) ? p + 1 : (p < 5) ? p - 1 : 3;
 
-        assign overlap[p] = stage_chan_enable[A] && stage_chan_enable[B]
-            && ({1'b0, stage_bank_first[4*A +: 4]} < range_end[B])
+        assign overlap[p] = ({1'b0, stage_bank_first[4*A +: 4]} < range_end[B])
             && ({1'b0, stage_bank_first[4*B +: 4]} < range_end[A]);
+        assign enabled_overlap[p] = overlap[p] && stage_chan_enable[A] && stage_chan_enable[B];
     end
 
-    assign slot_changed = (|cfg_chan_enable)
-        && ((stage_slot_log2 != cfg_slot_log2) || (stage_pre_len != cfg_pre_len));
+    // a channel whose staged range overlaps that of another channel enabled after the apply
+    assign overlap_of[0] = (overlap[0] && stage_chan_enable[1]) || (overlap[1] && stage_chan_enable[2])
+        || (overlap[2] && stage_chan_enable[3]);
+    assign overlap_of[1] = (overlap[0] && stage_chan_enable[0]) || (overlap[3] && stage_chan_enable[2])
+        || (overlap[4] && stage_chan_enable[3]);
+    assign overlap_of[2] = (overlap[1] && stage_chan_enable[0]) || (overlap[3] && stage_chan_enable[1])
+        || (overlap[5] && stage_chan_enable[3]);
+    assign overlap_of[3] = (overlap[2] && stage_chan_enable[0]) || (overlap[4] && stage_chan_enable[1])
+        || (overlap[5] && stage_chan_enable[2]);
+
+    assign slot_differs = (stage_slot_log2 != cfg_slot_log2) || (stage_pre_len != cfg_pre_len);
+    assign slot_changed = (|cfg_chan_enable) && slot_differs;
     assign slot_invalid = (stage_slot_log2 < 4'd4) || (stage_slot_log2 > 4'd9);
     assign pre_too_long = (({7'd0, stage_pre_len} >> stage_slot_log2) != 16'd0);
-    assign refuse = (|range_moved) || (|range_outside) || (|count_zero) || (|slots_held) || (|overlap)
+    assign refuse_static = (|range_moved) || (|range_outside) || (|count_zero) || (|enabled_overlap)
         || slot_changed || slot_invalid || pre_too_long;
 
+    // what a channel that still holds segments refuses: a change of its range, its enable, a range
+    // of another enabled channel over its own, or a change of slot size or pre-trigger length
+    assign needs_free = range_changed | newly_enabled | overlap_of | {4{slot_differs}};
+
     // staging changes only on axi_clk edges and the shadow only on an apply, both at least one
-    // sample cycle before the apply acts, so the verdict is registered a cycle early; a disabled
-    // channel's held slots only fall, so a release in that last cycle can only refuse, never admit
+    // sample cycle before the apply acts, so these verdicts are registered a cycle early; whether
+    // a channel holds segments can change in any cycle and is taken from its own flop as it stands
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            refuse_q <= 1'b0;
-        else
-            refuse_q <= refuse;
+        if (!rst_n) begin
+            refuse_static_q <= 1'b0;
+            needs_free_q <= 4'd0;
+            enable_differs_q <= 1'b0;
+        end else begin
+            refuse_static_q <= refuse_static;
+            needs_free_q <= needs_free;
+            enable_differs_q <= stage_chan_enable != cfg_chan_enable;
+        end
     end
 
-    assign apply_accept = apply && !refuse_q;
-    assign apply_refused = apply && refuse_q;
+    assign refuse = refuse_static_q || |(chan_held & needs_free_q);
+    assign apply_accept = apply && !refuse;
+    assign apply_refused = apply && refuse;
     assign chan_enable_next = apply_accept ? stage_chan_enable : cfg_chan_enable;
-    assign chan_change = apply_accept && (stage_chan_enable != cfg_chan_enable);
+    assign chan_change = apply_accept && enable_differs_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             apply_error <= 1'b0;
         else if (apply)
-            apply_error <= refuse_q;
+            apply_error <= refuse;
     end
 
     // shadow copy

@@ -165,9 +165,14 @@ module trigger_unit #(
     assign event_early = event_q[0] || force_event;
     assign hit_early = event_early && allow_early;
     assign hit_late = event_q[1] && allow_late;
-    assign decision = enable_decision && armed && (hit_early || hit_late);
+    // an apply that changes the channel set disarms in its own action cycle, so a pair judged in
+    // that cycle is refused
+    logic armed_now;
+
+    assign armed_now = armed && !disarm;
+    assign decision = enable_decision && armed_now && (hit_early || hit_late);
     assign position = !hit_early;
-    assign refused = enable_decision && !armed && (event_early || event_q[1]);
+    assign refused = enable_decision && !armed_now && (event_early || event_q[1]);
 
     assign holdoff_le1 = (holdoff <= 32'd1);
     assign holdoff_le2 = (holdoff <= 32'd2);
