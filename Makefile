@@ -34,7 +34,7 @@ signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
-	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list

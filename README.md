@@ -72,7 +72,7 @@ tools/README.rst names. `build/` may be a link to a folder outside the checkout.
 | command | what it does |
 |---|---|
 | `make` | both levels from RTL to GDS and views |
-| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, and the constraint checks of every level |
+| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, and the reset check on the top's synthesized netlist with its bad inputs |
 | `make sim` | every testbench run in Verilator (tools/sim.mk also runs them in the four-state simulator) |
 | `make signoff` | every level rebuilt and signed off, with the project's own checks: flat timing, clock tree and trunks, idle power and gating, utilization, scan shift and the four-state reset simulation |
 
