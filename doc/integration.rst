@@ -86,7 +86,9 @@ Each reset pin is sampled inside the block by a two-flop synchronizer on the clo
 for assertion as well as release, so a reset takes effect only at edges of those clocks. Each clock must run while
 its reset pin is low, for at least 4 cycles of that clock. A pin held low for fewer cycles, or while its clock is
 stopped, may be missed. At power-up hold all three resets low until each clock has run for at least 4 cycles. They
-can then be released in any order.
+can then be released in any order. After ``smp_rst_n`` or ``rd_rst_n`` the readout FIFO is reset by a handshake
+between ``smp_clk`` and ``rd_clk``, so both clocks must run until ``STATUS.smp_in_reset`` and
+``STATUS.rd_in_reset`` read 0.
 
 * ``smp_rst_n`` sets the timestamp origin. The pair on the ADC pins at the third ``smp_clk`` edge after its
   release has timestamp 0. Release it from a flop on ``smp_clk`` so that the edge count is exact. If the two

@@ -190,8 +190,8 @@ and ``IRQ_STATUS.apply_error`` are set.
 
 * A channel that is enabled before and after the apply would change ``bank_first`` or ``bank_count``.
 * A channel that holds unreleased segments, enabled or not, would change ``bank_first`` or ``bank_count``.
-* ``slot_log2`` or ``pre_len`` would change while any channel is enabled before the apply or the directory holds
-  any entry.
+* ``slot_log2`` or ``pre_len`` would change while any channel is enabled before the apply or any channel holds
+  unreleased segments.
 * A channel enabled after the apply has a bank range that ends beyond bank 11, or that overlaps the range of
   another channel enabled after the apply or of another channel that holds unreleased segments, enabled or not.
 * ``slot_log2`` is outside 4 to 9, ``pre_len`` is not below the slot size S, or a channel enabled after the
@@ -206,15 +206,18 @@ Commands
 --------
 
 A write of 1 to a bit of ``CTRL`` issues a command. A command acts in exactly one ``smp_clk`` cycle, called the
-action cycle, which begins at an ``smp_clk`` edge that coincides with an ``axi_clk`` edge (the action edge). A
-read whose address is accepted after the command's write response sees the command's effect in the status
-registers. Commands written while the sample domain is in reset are dropped, which ``STATUS.smp_in_reset`` shows.
+action cycle, which ends at an ``smp_clk`` edge that coincides with an ``axi_clk`` edge (the action edge). The
+command takes effect at the action edge. A read whose address is accepted after the command's write response sees
+the command's effect in the status registers, except for releases. Those of a program show in ``DIR_STATE`` once
+``RD_STATUS.busy`` has cleared, and those of a discard with no program running follow one entry per cycle, as
+given in the BURGAS-DDC Specification, section End of a program. Commands written while the sample domain is in
+reset are dropped, which ``STATUS.smp_in_reset`` shows.
 
 When one write sets several bits, all of them act in the same action cycle. The apply then takes effect at the end
 of that cycle, so a forced trigger in the same write is judged against the configuration from before the apply.
-An apply that changes the set of enabled channels is the exception. It disarms the trigger in its own action
-cycle, so the forced trigger is refused and counted in ``TRIG_REFUSED``. ``rd_abort`` and ``discard`` each win
-over ``rd_start`` in the same write, and no program starts.
+An accepted apply that changes the set of enabled channels is the exception. It disarms the trigger in its own
+action cycle, so the forced trigger is refused and counted in ``TRIG_REFUSED``. ``rd_abort`` and ``discard`` each
+win over ``rd_start`` in the same write, and no program starts.
 
 Events from the sample domain toward the AXI side (segment closed, readout done, error or abandoned, refused
 apply) are held until the AXI side has taken them, so none is lost or counted twice. An event that occurs while
@@ -275,13 +278,13 @@ Control and status
    ``CTRL``, 1, ``rd_start``, "Latch the readout program and start it. Ignored while ``RD_STATUS.busy`` or ``STATUS.rd_in_reset`` is set."
    ``CTRL``, 2, ``rd_abort``, "Stop the running program, which releases what it has read. No effect when none runs."
    ``CTRL``, 3, ``force_trig``, "An event on the earlier sample of the pair that the trigger judges in the action cycle."
-   ``CTRL``, 4, ``discard``, "Stop the running program as ``rd_abort`` does, and release every directory entry held in the action cycle."
+   ``CTRL``, 4, ``discard``, "Stop the running program as ``rd_abort`` does, and release every directory entry written before the action cycle."
    ``STATUS``, 0, ``armed``, "The trigger is armed."
    ``STATUS``, 1, ``capture_ready``, "Capture is ready, as defined in the specification, section Capture readiness and rearm."
    ``STATUS``, 2, ``rd_busy``, "Copy of ``RD_STATUS.busy``."
    ``STATUS``, 3, ``apply_error``, "The last apply was refused."
-   ``STATUS``, 4, ``smp_in_reset``, "The sample domain is in reset."
-   ``STATUS``, 5, ``rd_in_reset``, "The readout FIFO's read side is in reset."
+   ``STATUS``, 4, ``smp_in_reset``, "The sample domain is in reset, or the readout FIFO's reset sequence that its reset started has not ended."
+   ``STATUS``, 5, ``rd_in_reset``, "The readout path is held for the readout FIFO's reset sequence."
    ``IRQ_STATUS``, 0, ``seg_closed``, "Every channel that received a trigger decision has closed its segment of it."
    ``IRQ_STATUS``, 1, ``rd_done``, "A readout program has completed, as ``RD_STATUS.done``."
    ``IRQ_STATUS``, 2, ``rd_error``, "A readout program stopped on an index error."
@@ -289,7 +292,8 @@ Control and status
    ``IRQ_STATUS``, 4, ``rd_abandoned``, "A readout-domain reset abandoned a program."
    ``IRQ_ENABLE``, 4:0, "", "Enables for the ``IRQ_STATUS`` bits of the same position."
 
-``STATUS`` bits 0 to 3 and 5 are sample-domain flops and read 0 while the sample domain is in reset.
+``STATUS`` bits 0 to 3 are sample-domain flops and read 0 while the sample domain is in reset. Bit 5 reads 1
+during that reset and until the readout FIFO's reset sequence has ended (see Resets of one domain).
 ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. ``irq`` is the OR of ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` bit by bit, registered on ``axi_clk``, so it follows a change one cycle later.
 
@@ -411,17 +415,18 @@ Requests that meet
    "Directory", "Readout mapping read and window read", "The readout goes first."
    "Directory", "Closes of several channels in one cycle", "Written one per cycle in channel order."
    "Directory state", "Close and release in one cycle", "Both take effect. The count changes by one minus the entries released, and each channel's ``used`` likewise."
-   "Directory state", "Discard and closes", "Entries held in the action cycle are released. Entries closed after it stay."
+   "Directory state", "Discard and closes", "Entries written before the action cycle are released. An entry written in the action cycle or later stays."
    "Register", "AXI write and read pending in one cycle", "The write goes first. The read returns the value after the write."
    "AXI write channels", "Address before data or data before address", "The order is free."
    "Staging registers", "Staging write and apply", "An apply copies the writes answered before the ``CTRL`` write was accepted."
    "Staging registers", "Apply and ``axi_rst_n``", "An apply that acts at or before the edge at which the AXI domain enters reset copies the complete staging values from before the reset. No apply acts after that edge until a new ``CTRL`` write."
    "Shadow copy", "Apply while channels run", "Refused for the cases under Staging, shadow and apply. Otherwise accepted, see the note below."
+   "Shadow copy", "Apply with ``discard`` in one write", "The apply is judged against the segments held before the discard's releases, so a refusal for held segments still applies."
    "Trigger", "Event while enabled and disarmed", "No decision. ``TRIG_REFUSED`` increments once for the pair, whether one or both samples have events."
    "Trigger", "Event while armed and within holdoff", "No decision and no count."
    "Trigger", "Event while disabled", "No decision and no count."
    "Trigger", "Forced event while disarmed", "Counted as refused, like any event."
-   "Trigger", "Event or forced event in the action cycle of an apply that changes the set of enabled channels", "Refused and counted in ``TRIG_REFUSED``. The trigger arms again once capture is ready for the new set."
+   "Trigger", "Event or forced event in the action cycle of an accepted apply that changes the set of enabled channels", "Refused and counted in ``TRIG_REFUSED``. The trigger arms again once capture is ready for the new set."
    "Trigger", "Events on both samples of a pair", "The earlier sample decides."
    "Readout", "Start while ``RD_STATUS.busy`` is set", "The start is ignored."
    "Readout", "``rd_start`` with ``rd_abort`` or ``discard`` in one write", "No program starts."
@@ -443,23 +448,48 @@ Resets of one domain
 ====================
 
 Each reset pin is sampled for assertion as well as release by a two-flop synchronizer on the clock of every
-domain that it reaches. A domain enters reset at an edge of its own clock and leaves it at a later edge, and its
-flops run again from the edge after that. The edges below hold with ``test_mode`` at 0 and count the rising edges
-of the named clock after the pin changes.
+domain that it reaches. A domain enters reset just after an edge of its own clock and leaves it just after a later
+edge, and its flops run again from the edge after that. The counts below hold with ``test_mode`` at 0 and are
+rising edges of the named clock. Where a step crosses between ``rd_clk`` and ``smp_clk``, the count can be one
+edge more when edges of the two clocks nearly coincide.
 
 .. csv-table:: Reset entry and exit
    :header: "Pin", "Logic", "Enters reset", "Leaves reset"
    :widths: 12, 34, 27, 27
 
    ``axi_rst_n``, "AXI slave, staging and interrupt registers, ``irq``", "2nd ``axi_clk`` edge after the pin falls", "2nd ``axi_clk`` edge after the pin rises"
-   ``smp_rst_n``, "Every ``smp_clk`` flop, FIFO write side", "2nd ``smp_clk`` edge after the pin falls", "2nd ``smp_clk`` edge after the pin rises"
-   ``smp_rst_n``, "FIFO read side and output register", "2nd ``rd_clk`` edge after the write side enters reset", "Once the write side's pointer is cleared"
-   ``rd_rst_n``, "FIFO read side and output register", "2nd ``rd_clk`` edge after the pin falls", "2nd ``rd_clk`` edge after the pin rises, once the write side's pointer is cleared"
-   ``rd_rst_n``, "FIFO write side", "2nd ``smp_clk`` edge after the read side enters reset", "Once the read side's pointer is cleared"
+   ``smp_rst_n``, "Every ``smp_clk`` flop, the partitions included", "2nd ``smp_clk`` edge after the pin falls", "2nd ``smp_clk`` edge after the pin rises"
+   ``rd_rst_n``, "Readout output register (``rd_valid``, ``rd_data``, ``rd_last``)", "2nd ``rd_clk`` edge after the pin falls", "At the end of the FIFO's reset sequence"
 
 Between the pin falling and the domain entering reset the logic still runs, so a transfer on its port may still
 complete. An AXI transfer in progress at the entry edge is lost, and its write may or may not have taken effect.
 A readout word taken with ``rd_valid`` and ``rd_ready`` high before ``rd_valid`` falls is a normal transfer.
+
+Readout FIFO reset sequence
+---------------------------
+
+Either ``smp_rst_n`` or ``rd_rst_n`` starts the same sequence. The sample side runs it, and it always runs to its
+end, however short the pulse that started it.
+
+#. The sample side holds the readout path (loop generator, mapping and read pipeline) and asks the read side to
+   clear. After ``smp_rst_n`` this happens at the edge at which the sample domain enters reset. After
+   ``rd_rst_n`` it happens at the 3rd ``smp_clk`` edge after the readout output register entered reset, a running
+   program is abandoned, and ``STATUS.rd_in_reset`` is set.
+#. At the 2nd ``rd_clk`` edge after step 1 the read side clears its read pointer and holds its output register,
+   so ``rd_valid`` is low from that edge on (after ``rd_rst_n`` it is low already).
+#. At the 3rd ``smp_clk`` edge after step 2 the write pointer is cleared.
+#. The sample side withdraws its request at the first ``smp_clk`` edge after step 3 that is also at least the 3rd
+   ``smp_clk`` edge after the reset that started the sequence has ended. That is the 3rd edge after
+   ``smp_rst_n`` rises, or the 3rd edge after the readout output register's own synchronizer releases, which
+   happens at the 2nd ``rd_clk`` edge after ``rd_rst_n`` rises.
+#. At the 2nd ``rd_clk`` edge after step 4 the read side leaves reset.
+#. At the 3rd ``smp_clk`` edge after step 5 the write side and the readout path leave reset and
+   ``STATUS.rd_in_reset`` clears. After a reset of the sample domain, ``STATUS.smp_in_reset`` clears only after
+   this step.
+
+A side's pointer is thus cleared only while the other side is held, and a side leaves reset only after the other
+side's pointer is cleared. ``rd_valid`` stays low until both sides are out of reset and a new program has written
+a word.
 
 .. csv-table:: Effect of each reset alone
    :header: "Reset", "Clears", "Continues", "Ports"
@@ -478,11 +508,10 @@ configuration. The AXI side sees the sample domain's status and events either fr
 after it. Events held in the sample domain and not yet taken by the AXI side are lost, and the reset raises no
 interrupt of its own. ``RD_STATUS`` reads 0 afterwards.
 
-When ``rd_rst_n`` abandons a program, ``RD_STATUS.abandoned`` and ``IRQ_STATUS.rd_abandoned`` are set. Words in
-the FIFO and reads in flight are discarded. Unless the program's release level is 5 to 7, every entry up to the
-highest one that it has read a word from is released once the reads already issued have left the banks, including
-entries whose words were discarded. ``RD_STATUS.busy`` clears once that release has reached the directory. Capture
-goes on throughout.
+When ``rd_rst_n`` abandons a program, words in the FIFO and reads in flight are discarded. Unless the program's
+release level is 5 to 7, every entry up to the highest one that it has read a word from is released, including
+entries whose words were discarded. Once that release has reached the directory, ``RD_STATUS.abandoned`` and
+``IRQ_STATUS.rd_abandoned`` are set and ``RD_STATUS.busy`` clears. Capture goes on throughout.
 
 In every case the first transfer after the reset ends is accepted normally: an AXI access in the first
 ``axi_clk`` cycle after the AXI slave leaves reset, and a readout word in the first ``rd_clk`` cycle in which

@@ -93,7 +93,7 @@ Commands and events between axi_clk and smp_clk
 
 A toggle flop on ``axi_clk``, sampled on ``smp_clk``, gives the flag ``axi_phase``, which marks each ``smp_clk``
 edge that coincides with an ``axi_clk`` edge. A command from the AXI side acts in one ``smp_clk`` cycle that
-begins on such an edge, so it is neither lost nor repeated. An event from the sample domain (a segment closed, a
+ends on such an edge, so it is neither lost nor repeated. An event from the sample domain (a segment closed, a
 readout done, an error) is held until the AXI side has taken it. Without this, a one-cycle event on
 ``smp_clk`` is missed by the AXI flops at half of all phases, and a command strobe of one ``axi_clk`` period is
 seen on two ``smp_clk`` edges.
@@ -369,7 +369,7 @@ With no channel enabled, capture is ready and decisions only latch the timestamp
 waits for capture, one decision always gives one segment in every channel that received it, all with one
 timestamp. When the last of those channels closes its segment, ``IRQ_STATUS.seg_closed`` is set.
 
-An apply that changes the set of enabled channels disarms the trigger in its own action cycle. An event or a
+An accepted apply that changes the set of enabled channels disarms the trigger in its own action cycle. An event or a
 forced trigger judged in that cycle is refused and counted in ``TRIG_REFUSED``, and the trigger arms again only
 once capture is ready for the new set of channels. A decision is thus made only in a cycle in which the trigger is
 armed, and the trigger is armed only while capture is ready for the channels that are enabled. Without this, a
@@ -440,7 +440,7 @@ a whole when it would:
 * enable a channel that holds unreleased segments, whose new ring would overwrite them;
 * change the bank range of a channel that holds unreleased segments, enabled or not;
 * enable a channel whose bank range overlaps that of another channel holding unreleased segments;
-* change ``slot_log2`` or ``pre_len`` while the directory holds any segment.
+* change ``slot_log2`` or ``pre_len`` while any channel holds unreleased segments.
 
 These add to the refusals for enabled channels and for invalid values. The complete list is in the BURGAS-DDC
 Interface, section Staging, shadow and apply. A disabled channel's used count still falls as its entries are
@@ -548,9 +548,11 @@ through the FIFO with the word of the last index.
 ``rd_abort`` stops the program. Words already read are still delivered, but ``rd_last`` is not sent.
 
 The discard command stops a running program as ``rd_abort`` does, with that program's own release. It also
-releases every entry that the directory holds in the command's action cycle, once the reads in flight have left
-the banks. Entries closed after the action cycle stay. With no program running and an empty directory it does
-nothing.
+releases every entry written into the directory before the command's action cycle, once the reads in flight have
+left the banks. An entry written in the action cycle or later stays. With no program running and an empty
+directory it does nothing. A discard with no program running does not set ``busy``. Its entries leave the
+directory one per cycle from the third ``smp_clk`` edge after the action edge, so n entries are gone n + 2 edges
+after it.
 
 Examples
 --------
@@ -603,6 +605,9 @@ Pipeline and latencies
    "Trigger sample", "Its filter centre at the packer", "2(R - 1) + R(N - 1)/2 ADC samples"
    "One word", "The next word of the same channel", "2R clocks"
    "Readout read issue", "Word in the return register", "5 clocks"
+   "Readout read issue at a release point", "First entry released (``DIR_STATE.head`` advances)", "5 clocks, then one entry per clock"
+   "Entry released", "Its channel's used count falls", "1 clock"
+   "Last entry released by a program", "``RD_STATUS.busy`` clear, ``rd_done``", "2 clocks"
    "``rd_start``", "First ``rd_valid``", "about 0.1 us, estimated"
    "``IRQ_STATUS`` change", "``irq``", "1 ``axi_clk`` cycle"
 
