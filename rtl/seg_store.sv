@@ -256,6 +256,8 @@ module seg_store (
 
 
     // readout program control
+    logic map_busy;
+    logic xbar_busy;
     logic program_start;
     logic program_stop;
     logic map_error;
@@ -302,7 +304,6 @@ module seg_store (
     logic               index_release;
     logic               index_take;
     logic [4:0]         fifo_read_ptr;
-    logic               map_busy;
 
     rd_loop_gen u_generator (
         .clk           (smp_clk),
@@ -359,7 +360,6 @@ module seg_store (
     logic         ret_valid;
     logic         ret_last;
     logic [63:0]  ret_data;
-    logic         xbar_busy;
 
     bank_xbar u_xbar (
         .clk         (smp_clk),
