@@ -224,9 +224,11 @@ module capture_ctrl (
         end
     end
 
-    // dropped words
+    // dropped words, counted from the channel's start
     always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
+            drop <= 12'd0;
+        end else if (enable && !active) begin
             drop <= 12'd0;
         end else if (take && state == WAIT && drop != 12'hfff) begin
             drop <= drop + 12'd1;
