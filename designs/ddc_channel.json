@@ -72,7 +72,8 @@
       "+test=ring",
       "+test=r64",
       "+test=wait",
-      "+test=chain"
+      "+test=chain",
+      "+test=release"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ module burgas_ddc_tb;
   localparam bit [11:0] REG_TRIG_LEVEL = 12'h04c;
   localparam bit [11:0] REG_TRIG_HOLDOFF = 12'h050;
   localparam bit [11:0] REG_RD_START = 12'h100;
+  localparam bit [11:0] REG_RD_RELEASE = 12'h104;
   localparam bit [11:0] REG_RD_STATUS = 12'h130;
   localparam bit [11:0] REG_DIR_INDEX = 12'h180;
   localparam bit [11:0] REG_DIR_LO = 12'h184;
@@ -28,6 +29,7 @@ module burgas_ddc_tb;
   localparam int CMD_RD_START = 2;
   localparam int CMD_RD_ABORT = 4;
   localparam int CMD_FORCE = 8;
+  localparam int CMD_DISCARD = 16;
 
   localparam int IRQ_SEG_CLOSED = 1;
   localparam int IRQ_RD_DONE = 2;
@@ -141,12 +143,13 @@ module burgas_ddc_tb;
   real period_ns;
   real rd_phase_ns;
   int errors;
+  int fail_limit;
   int taps;
   int coeff [];
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 30)
+    if (errors <= fail_limit)
       $display("BENCH FAIL at %0.1f ns: %s", $realtime, message);
   endfunction
 
@@ -162,6 +165,8 @@ module burgas_ddc_tb;
 
   initial begin
     errors = 0;
+    if (!$value$plusargs("fail_limit=%d", fail_limit))
+      fail_limit = 30;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -174,13 +179,20 @@ module burgas_ddc_tb;
       coeff[i] = int'(hb_coeff_pkg::hb_coeff(taps, i));
   end
 
-  // clocks: axi_clk toggles on every smp_clk rise so that its rising edges coincide with smp_clk's
+  // clocks: axi_clk toggles on every smp_clk rise so that its rising edges coincide with smp_clk's. The time of
+  // each rising edge is noted before the edge, so that every process woken by the edge sees it.
+  realtime axi_rise_ns;
+  realtime rd_rise_ns;
+
   initial begin
     smp_clk = 0;
     axi_clk = 0;
+    axi_rise_ns = 0;
     #1;
     forever begin
       #(period_ns / 2.0);
+      if (!axi_clk)
+        axi_rise_ns = $realtime;
       smp_clk = 1;
       axi_clk = !axi_clk;
       #(period_ns / 2.0);
@@ -190,10 +202,13 @@ module burgas_ddc_tb;
 
   initial begin
     rd_clk = 0;
+    rd_rise_ns = 0;
     #1;
     #(rd_phase_ns);
     forever begin
       #5.0;
+      if (!rd_clk)
+        rd_rise_ns = $realtime;
       rd_clk = !rd_clk;
     end
   end
@@ -363,9 +378,14 @@ module burgas_ddc_tb;
   bit rd_steady;
   bit rd_aborted;
   longint rd_program_taken;
-  int rd_reset_ticks;
-  int smp_reset_rd_ticks;
+  int rd_reset_edges;
+  int smp_reset_rd_edges;
+  int smp_reset_edges;
+  int axi_reset_edges;
   bit reset_started;
+
+  // outputs are judged once every domain's first reset has acted
+  bit edge_check;
 
   initial begin
     rd_ready_mode = 0;
@@ -380,9 +400,12 @@ module burgas_ddc_tb;
     rd_steady = 0;
     rd_aborted = 0;
     rd_program_taken = 0;
-    rd_reset_ticks = 0;
-    smp_reset_rd_ticks = 0;
+    rd_reset_edges = 0;
+    smp_reset_rd_edges = 0;
+    smp_reset_edges = 0;
+    axi_reset_edges = 0;
     reset_started = 0;
+    edge_check = 0;
   end
 
   function automatic bit [63:0] expected_word(longint entry, int offset);
@@ -437,6 +460,10 @@ module burgas_ddc_tb;
     rd_ready = 0;
     forever begin
       @(posedge rd_clk);
+
+      // rd_clk edges with rd_rst_n low, and since the sample domain entered reset
+      rd_reset_edges = rd_rst_n !== 1'b1 ? rd_reset_edges + 1 : 0;
+      smp_reset_rd_edges = smp_reset_edges >= 2 ? smp_reset_rd_edges + 1 : 0;
       #1;
       case (rd_ready_mode)
         0: rd_ready = 1;
@@ -444,23 +471,16 @@ module burgas_ddc_tb;
         default: rd_ready = 0;
       endcase
       #5;
-      if (!reset_started)
+      if (!edge_check)
         continue;
-      was_reset = 0;
-      if (rd_rst_n !== 1'b1) begin
-        rd_reset_ticks++;
-        was_reset = 1;
-      end else
-        rd_reset_ticks = 0;
-      if (smp_rst_n !== 1'b1) begin
-        smp_reset_rd_ticks++;
-        was_reset = 1;
-      end else
-        smp_reset_rd_ticks = 0;
-      if (rd_reset_ticks >= 1 && rd_valid !== 1'b0)
-        fail("rd_valid high while rd_rst_n is asserted");
-      if (smp_reset_rd_ticks >= 4 && rd_valid !== 1'b0)
-        fail("rd_valid high while the sample domain is in reset");
+      was_reset = rd_rst_n !== 1'b1 || smp_rst_n !== 1'b1 || rd_reset_edges > 0 || smp_reset_edges > 0;
+
+      // the read side holds rd_valid low from the second rd_clk edge after rd_rst_n falls, and from the second
+      // after the sample domain entered reset, one more where the two clocks' edges nearly coincide
+      if (rd_reset_edges >= 2 && rd_valid !== 1'b0)
+        fail($sformatf("rd_valid high %0d rd_clk edges after rd_rst_n fell", rd_reset_edges));
+      if (smp_reset_rd_edges >= 3 && rd_valid !== 1'b0)
+        fail($sformatf("rd_valid high %0d rd_clk edges after the sample domain entered reset", smp_reset_rd_edges));
       if (stalled && !was_reset) begin
         if (rd_valid !== 1'b1)
           fail("rd_valid dropped before the word was taken");
@@ -520,7 +540,6 @@ module burgas_ddc_tb;
   bit [4:0] irq_enable_model;
   bit [4:0] irq_seen;
   int irq_stable_cycles;
-  bit axi_reset_prev;
 
   initial begin
     writes_open = 0;
@@ -528,7 +547,6 @@ module burgas_ddc_tb;
     irq_enable_model = 0;
     irq_seen = 0;
     irq_stable_cycles = 0;
-    axi_reset_prev = 1;
   end
 
   initial begin : axi_monitor
@@ -546,16 +564,20 @@ module burgas_ddc_tb;
     held_rresp = 0;
     forever begin
       @(posedge axi_clk);
+      axi_reset_edges = axi_rst_n !== 1'b1 ? axi_reset_edges + 1 : 0;
       #10;
       if (!reset_started)
         continue;
+
+      // the AXI domain enters reset at the second axi_clk edge after the pin falls
+      if (axi_reset_edges >= 2) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+            s_axi_rvalid !== 1'b0)
+          fail($sformatf("AXI ready or valid high %0d axi_clk edges after axi_rst_n fell", axi_reset_edges));
+        if (irq !== 1'b0)
+          fail($sformatf("irq high %0d axi_clk edges after axi_rst_n fell", axi_reset_edges));
+      end
       if (axi_rst_n !== 1'b1) begin
-        if (axi_reset_prev && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
-                               s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
-          fail("AXI ready or valid high while axi_rst_n is asserted");
-        if (axi_reset_prev && irq !== 1'b0)
-          fail("irq high while axi_rst_n is asserted");
-        axi_reset_prev = 1;
         writes_open = 0;
         reads_open = 0;
         b_stalled = 0;
@@ -563,7 +585,6 @@ module burgas_ddc_tb;
         irq_stable_cycles = 0;
         continue;
       end
-      axi_reset_prev = 0;
       if (b_stalled && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_bresp))
         fail("write response changed before it was taken");
       if (r_stalled && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== held_rdata || s_axi_rresp !== held_rresp))
@@ -606,6 +627,20 @@ module burgas_ddc_tb;
       end
     end
   end
+
+  always @(posedge smp_clk)
+    smp_reset_edges = smp_rst_n !== 1'b1 ? smp_reset_edges + 1 : 0;
+
+  // every output changes only just after a rising edge of its own clock, in reset as in operation
+  always @(s_axi_awready or s_axi_wready or s_axi_bresp or s_axi_bvalid or s_axi_arready or s_axi_rdata or
+           s_axi_rresp or s_axi_rvalid or irq)
+    if (edge_check && $realtime - axi_rise_ns > 0.5)
+      fail($sformatf("an AXI output or irq changed %0.3f ns after the last axi_clk edge", $realtime - axi_rise_ns));
+
+  always @(rd_data or rd_valid or rd_last)
+    if (edge_check && $realtime - rd_rise_ns > 0.5)
+      fail($sformatf("rd_data, rd_valid or rd_last changed %0.3f ns after the last rd_clk edge",
+                     $realtime - rd_rise_ns));
 
   // AXI master
   bit axi_lost;
@@ -751,6 +786,8 @@ module burgas_ddc_tb;
       return 32'h0000_003f;
     if (addr == REG_RD_START)
       return 32'h0000_ffff;
+    if (addr == REG_RD_RELEASE)
+      return 32'h0000_0007;
     for (int l = 0; l < 5; l++)
       if (addr == reg_rd_bound(l) || addr == reg_rd_stride(l))
         return 32'h0000_ffff;
@@ -779,6 +816,7 @@ module burgas_ddc_tb;
     staging[REG_IRQ_ENABLE] = 0;
     staging[REG_DIR_INDEX] = 0;
     staging[REG_RD_START] = 0;
+    staging[REG_RD_RELEASE] = 0;
     for (int l = 0; l < 5; l++) begin
       staging[reg_rd_bound(l)] = 0;
       staging[reg_rd_stride(l)] = 0;
@@ -941,7 +979,10 @@ module burgas_ddc_tb;
     longint j;
     longint w_mark;
     for (int k = 0; k < 4; k++) begin
-      if (!live[k])
+
+      // a channel started after the decision's sample never received it, although the bench may note the
+      // decision only after the apply
+      if (!live[k] || ts < chan_n0[k])
         continue;
       e = new();
       e.model = chan[k];
@@ -1051,6 +1092,7 @@ module burgas_ddc_tb;
   endtask
 
   // readout program
+  readout_program program_loops;
   longint program_indices [$];
   longint program_releases;
   int program_words;
@@ -1065,6 +1107,8 @@ module burgas_ddc_tb;
   task automatic write_program(readout_program loops);
     if (staging[REG_RD_START] != (32'(loops.start_index) & 32'hffff))
       reg_write(REG_RD_START, 32'(loops.start_index) & 32'hffff);
+    if (staging[REG_RD_RELEASE] != 32'(loops.release_level))
+      reg_write(REG_RD_RELEASE, 32'(loops.release_level));
     for (int l = 0; l < 5; l++) begin
       if (staging[reg_rd_bound(l)] != (32'(loops.bound[l]) & 32'hffff))
         reg_write(reg_rd_bound(l), 32'(loops.bound[l]) & 32'hffff);
@@ -1079,18 +1123,17 @@ module burgas_ddc_tb;
     longint k;
     longint o;
     loops.indices(slot_log2, indices, error);
+    program_loops = loops;
     program_indices = indices;
-    program_releases = 0;
     program_words = indices.size();
     program_error = error;
+    program_releases = loops.released_after_stop(indices.size());
     foreach (indices[n]) begin
       k = indices[n] >> slot_log2;
       o = indices[n] & (slot_size - 1);
       expect_entry.push_back(dir_head + k);
       expect_offset.push_back(int'(o));
       expect_last.push_back(!error && n == indices.size() - 1);
-      if (o == slot_size - 1 && k + 1 > program_releases)
-        program_releases = k + 1;
     end
   endfunction
 
@@ -1139,6 +1182,7 @@ module burgas_ddc_tb;
   // wait for the program's end and check its status
   task automatic finish_program_body(int timeout_cycles = 3000);
     bit [31:0] status;
+    bit [31:0] state;
     int waited;
     int head_shift;
     longint delivered;
@@ -1157,7 +1201,12 @@ module burgas_ddc_tb;
       drop_expectations();
     end
     wait_smp(8);
-    reg_read(REG_RD_STATUS, status);
+
+    // busy stays until the program's releases are in the directory, which takes a cycle per entry
+    status = 32'h1;
+    for (int poll = 0; poll < 40 && status[0]; poll++)
+      reg_read(REG_RD_STATUS, status);
+    reg_read(REG_DIR_STATE, state);
     if (program_error) begin
       if (status[3:0] !== 4'b0100 || status[31:16] !== 16'(program_words))
         fail($sformatf("RD_STATUS %h after an index error at word %0d", status, program_words));
@@ -1170,10 +1219,9 @@ module burgas_ddc_tb;
       fail($sformatf("IRQ_STATUS %h shows the wrong end of the program", status));
     reg_write(REG_IRQ_STATUS, IRQ_RD_DONE | IRQ_RD_ERROR);
     release_entries(program_releases);
-    reg_read(REG_DIR_STATE, status);
-    if (status[5:0] != 6'(dir_head)) begin
-      fail($sformatf("DIR_STATE %h after a program, expected head %0d", status, dir_head % 64));
-      head_shift = int'(status[5:0]) - int'(dir_head % 64);
+    if (state[5:0] != 6'(dir_head)) begin
+      fail($sformatf("DIR_STATE %h as busy clears after a program, expected head %0d", state, dir_head % 64));
+      head_shift = int'(state[5:0]) - int'(dir_head % 64);
       if (head_shift > 32)
         head_shift -= 64;
       if (head_shift < -32)
@@ -1189,70 +1237,62 @@ module burgas_ddc_tb;
     rd_figure_window = 0;
   endtask
 
+  // channels that still hold unreleased segments
+  function automatic bit [3:0] holding_channels();
+    bit [3:0] holds;
+    holds = 0;
+    for (longint i = dir_head; i < dir_list.size(); i++)
+      holds[dir_list[i].chan] = 1;
+    return holds;
+  endfunction
+
   // apply with the bench's own verdict on refusal
   function automatic bit apply_refused();
     bit [3:0] enabled_before;
     bit [3:0] enabled_after;
+    bit [3:0] holds;
     int first [4];
     int count [4];
     int log2;
     int pre;
     enabled_before = shadow[REG_CHAN_ENABLE][3:0];
     enabled_after = staging[REG_CHAN_ENABLE][3:0];
+    holds = holding_channels();
     log2 = int'(staging[REG_SLOT_CFG][3:0]);
     pre = int'(staging[REG_SLOT_CFG][24:16]);
     if (log2 < 4 || log2 > 9)
       return 1;
     if (pre >= (1 << log2))
       return 1;
-    if (enabled_before != 0 && staging[REG_SLOT_CFG] != shadow[REG_SLOT_CFG])
+    if ((enabled_before != 0 || dir_list.size() > dir_head) && staging[REG_SLOT_CFG] != shadow[REG_SLOT_CFG])
       return 1;
     for (int k = 0; k < 4; k++) begin
       first[k] = int'(staging[reg_chan_banks(k)][3:0]);
       count[k] = int'(staging[reg_chan_banks(k)][11:8]);
-      if (enabled_before[k] && enabled_after[k] && staging[reg_chan_banks(k)] != shadow[reg_chan_banks(k)])
+      if ((enabled_before[k] && enabled_after[k] || holds[k]) && staging[reg_chan_banks(k)] != shadow[reg_chan_banks(k)])
         return 1;
       if (enabled_after[k] && (count[k] == 0 || first[k] + count[k] > 12))
         return 1;
-      if (!enabled_before[k] && enabled_after[k])
-        for (longint i = dir_head; i < dir_list.size(); i++)
-          if (dir_list[i].chan == k)
-            return 1;
+      if (!enabled_before[k] && enabled_after[k] && holds[k])
+        return 1;
     end
     for (int a = 0; a < 4; a++)
-      for (int b = a + 1; b < 4; b++)
-        if (enabled_after[a] && enabled_after[b] && first[a] < first[b] + count[b] && first[b] < first[a] + count[a])
+      for (int b = 0; b < 4; b++)
+        if (a != b && enabled_after[a] && (enabled_after[b] || holds[b]) && first[a] < first[b] + count[b] &&
+            first[b] < first[a] + count[a])
           return 1;
     return 0;
   endfunction
 
-  // cycles from an apply to a forced trigger written with it, or -1 for none
-  int force_after_apply;
-
-  // samples from the start of an apply's write to CHk_START on the last enable, and an event placed that many
-  // samples before the predicted CHk_START of the next one
-  longint start_offset;
-  int event_before_start;
+  // pairs of trigger events placed from just after an apply's write response, and other commands written with
+  // the apply
+  int events_after_apply;
+  int apply_extra;
 
   initial begin
-    force_after_apply = -1;
-    start_offset = -1;
-    event_before_start = 0;
+    events_after_apply = 0;
+    apply_extra = 0;
   end
-
-  // the decision lands on a sample just before the channels' first one, but after the apply, so it reaches
-  // every channel and marks its earliest half-band outputs
-  function automatic void schedule_start_event(longint ts_low);
-    longint n0;
-    longint event_edge;
-    n0 = ts_low + start_offset;
-    if ((n0 / 2 + record.edge_zero) % 2 != 0)
-      n0 += 2;
-    event_edge = (n0 - event_before_start) / 2 + record.edge_zero;
-    if (start_offset < 0 || event_edge <= smp_edges + 1)
-      fail($sformatf("bench: no room for an event %0d samples before sample %0d", event_before_start, n0));
-    pair_override[int'(trig.source)][event_edge] = {8'd127, 8'd127};
-  endfunction
 
   task automatic apply_body(bit expect_refusal = 0);
     bit refused;
@@ -1261,8 +1301,6 @@ module burgas_ddc_tb;
     bit [31:0] value;
     longint ts_low;
     longint ts_high;
-    bit [31:0] cfg_word;
-    bit [31:0] fcw_word;
     refused = apply_refused();
     if (refused != expect_refusal)
       fail($sformatf("bench: apply expected %0s but the rules say %0s", expect_refusal ? "refused" : "accepted",
@@ -1286,16 +1324,18 @@ module burgas_ddc_tb;
         exact_holdoff_end = -1;
     end
     ts_low = now_ts();
-    if (event_before_start > 0) begin
-      schedule_start_event(ts_low);
-      event_before_start = 0;
+    if (apply_extra & CMD_FORCE) begin
+      force_window_low = ts_low - 24;
+      force_window_high = ts_low + 200;
     end
-    reg_write(REG_CTRL, CMD_APPLY);
+    reg_write(REG_CTRL, CMD_APPLY | apply_extra);
     ts_high = now_ts();
-    if (force_after_apply >= 0) begin
-      wait_smp(force_after_apply);
-      force_trigger();
-    end
+    if (apply_extra & CMD_FORCE)
+      force_window_high = ts_high + 16;
+
+    // the apply has acted once its response is back, so every event from here on meets the new configuration
+    for (int n = 0; n < events_after_apply; n++)
+      pair_override[int'(trig.source)][smp_edges + 2 + n] = {8'd127, 8'd127};
     wait_smp(8);
     reg_read(REG_STATUS, value);
     if (value[3] != refused)
@@ -1307,9 +1347,20 @@ module burgas_ddc_tb;
       reg_write(REG_IRQ_STATUS, IRQ_APPLY_ERROR);
       return;
     end
-    foreach (staging[addr])
+    take_apply(staging, enabled_before, ts_low, ts_high);
+  endtask
+
+  // the shadow copy takes an accepted apply's staging values, and channels enabled by it start
+  task automatic take_apply(bit [31:0] values [bit [11:0]], bit [3:0] enabled_before, longint ts_low,
+                            longint ts_high);
+    bit [3:0] enabled_after;
+    bit [31:0] value;
+    bit [31:0] cfg_word;
+    bit [31:0] fcw_word;
+    enabled_after = values[REG_CHAN_ENABLE][3:0];
+    foreach (values[addr])
       if (!is_program_reg(addr) && addr != REG_IRQ_ENABLE && addr != REG_DIR_INDEX)
-        shadow[addr] = staging[addr];
+        shadow[addr] = values[addr];
     slot_log2 = int'(shadow[REG_SLOT_CFG][3:0]);
     slot_size = 1 << slot_log2;
     pre_len = int'(shadow[REG_SLOT_CFG][24:16]);
@@ -1326,7 +1377,6 @@ module burgas_ddc_tb;
         if ((chan_n0[k] / 2 + record.edge_zero) % 2 != 0)
           fail($sformatf("CHk_START of channel %0d is %0d, the pair of an edge between two axi_clk edges", k,
                          chan_n0[k]));
-        start_offset = chan_n0[k] - ts_low;
         cfg_word = shadow[reg_chan_cfg(k)];
         fcw_word = shadow[reg_chan_fcw(k)];
         chan[k] = new(record, k, int'(cfg_word), fcw_word, chan_n0[k], taps, coeff);
@@ -1400,6 +1450,7 @@ module burgas_ddc_tb;
     @(negedge rd_clk);
     rd_rst_n = 1;
     wait_smp(8);
+    edge_check = 1;
   endtask
 
   // stimulus shorthands
@@ -1475,7 +1526,7 @@ module burgas_ddc_tb;
       ready++;
     if (ready == 0 || ready < auto_batch)
       return;
-    loops = new(0);
+    loops = new(0, 4);
     loops.bound[3] = int'(ready) - 1;
     loops.stride[3] = slot_size;
     loops.bound[4] = slot_size - 1;
@@ -1551,7 +1602,7 @@ module burgas_ddc_tb;
     bit [31:0] value;
     bit [31:0] data;
     bit [11:0] addr;
-    bit [11:0] unmapped [9] = '{12'h028, 12'h03c, 12'h054, 12'h0d0, 12'h104, 12'h134, 12'h18c, 12'h1fc, 12'hffc};
+    bit [11:0] unmapped [9] = '{12'h028, 12'h03c, 12'h054, 12'h0d0, 12'h138, 12'h134, 12'h18c, 12'h1fc, 12'hffc};
     bit [11:0] addresses [$];
     longint count;
 
@@ -1600,11 +1651,11 @@ module burgas_ddc_tb;
     reg_write(REG_DIR_STATE, 32'hffff_ffff);
     reg_write(reg_chan_start(2), 32'hffff_ffff);
     reg_write(12'h028, 32'hffff_ffff);
-    reg_write(12'h104, 32'hffff_ffff);
+    reg_write(12'h138, 32'hffff_ffff);
     reg_expect(REG_ID, 32'h4244_4443, '1, "ID after a write");
     reg_expect(REG_TRIG_COUNT, 0, '1, "TRIG_COUNT after a write");
     reg_expect(reg_chan_start(2), 0, '1, "CHk_START after a write");
-    reg_expect(12'h104, 0, '1, "unmapped after a write");
+    reg_expect(12'h138, 0, '1, "unmapped after a write");
     staging_check("after writes elsewhere");
 
     // a write and a read pending together: the read returns the new value
@@ -1731,6 +1782,7 @@ module burgas_ddc_tb;
     reset_values[REG_TRIG_LEVEL] = 0;
     reset_values[REG_TRIG_HOLDOFF] = 0;
     reset_values[REG_RD_START] = 0;
+    reset_values[REG_RD_RELEASE] = 0;
     for (int l = 0; l < 5; l++) begin
       reset_values[reg_rd_bound(l)] = 0;
       reset_values[reg_rd_stride(l)] = 0;
@@ -2082,10 +2134,11 @@ module burgas_ddc_tb;
     auto_batch = 4;
   endtask
 
-  task automatic wait_mid_program(int min_words);
+  task automatic wait_mid_program(int min_words, int min_taken = 0);
     int waited;
     waited = 0;
-    while (!(program_running && expect_entry.size() > min_words) && waited < 20000) begin
+    while (!(program_running && expect_entry.size() > min_words && rd_program_taken >= min_taken) && waited < 20000)
+    begin
       serve(16);
       waited += 16;
     end
@@ -2127,19 +2180,32 @@ module burgas_ddc_tb;
     serve(2500);
     wait_mid_program(24);
 
-    // assert between edges, mid-program
-    #3.1;
+    // assert off the clock edges, mid-program, while rd_ready holds a valid word
+    rd_ready_mode = 2;
+    repeat (2) @(posedge rd_clk);
+    while (rd_valid !== 1'b1)
+      @(posedge rd_clk);
+    #3.7;
     smp_rst_n = 0;
     auto_program = 0;
-    repeat (5) @(posedge rd_clk);
+
+    // once rd_valid has fallen, every word offered is stale
+    repeat (8) @(posedge rd_clk);
+    if (rd_valid !== 1'b0)
+      fail("rd_valid still high 8 rd_clk cycles after smp_rst_n fell");
     drop_expectations();
     forget_sample_domain();
-    reg_expect(REG_STATUS, 32'h10, '1, "STATUS in sample reset");
+    rd_ready_mode = 0;
+    reg_expect(REG_STATUS, 32'h30, '1, "STATUS in sample reset, with the readout path held");
     reg_write(REG_CTRL, CMD_APPLY);
     reg_expect(REG_RD_STATUS, 0, '1, "RD_STATUS in sample reset");
     wait_smp(20);
     release_smp_reset();
-    wait_smp(3);
+
+    // the sample domain shows itself in reset until the readout FIFO's reset sequence has ended
+    value = 32'h10;
+    for (int poll = 0; poll < 20 && value[4]; poll++)
+      reg_read(REG_STATUS, value);
     reg_expect(REG_STATUS, 32'h2, '1, "STATUS after sample reset, apply dropped");
     reg_expect(REG_TRIG_COUNT, 0, '1, "TRIG_COUNT after sample reset");
     reg_expect(REG_DIR_STATE, 0, '1, "DIR_STATE after sample reset");
@@ -2148,6 +2214,7 @@ module burgas_ddc_tb;
       reg_expect(reg_chan_status(k), 0, 32'h3ffff, "channel after sample reset");
 
     // restart: the staging registers still hold the configuration
+    rd_ready_mode = 1;
     stream_level(1, -70);
     reg_write(REG_IRQ_STATUS, 32'h1f);
     apply(0);
@@ -2180,12 +2247,7 @@ module burgas_ddc_tb;
         @(posedge axi_clk);
         #4.3;
         axi_rst_n = 0;
-
-        // the reset acts at once, before the next axi_clk edge
-        #2;
-        if (irq !== 1'b0 || s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
-            s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
-          fail("irq or an AXI ready or valid output still high just after axi_rst_n was asserted");
+        seg_clear_ts = now_ts() + 8;
       end
     join
     s_axi_arvalid = 0;
@@ -2248,7 +2310,89 @@ module burgas_ddc_tb;
     apply(0);
     reg_expect(reg_chan_start(0), start0, '1, "CH0_START after a repeated apply");
     serve(1500);
+
+    // axi_rst_n asserted in the cycles around an apply's action edge, from one before the write's handshake edge
+    // to two after it: the apply that enables channel 2 takes effect completely or not at all
+    for (int delay = -1; delay <= 2; delay++) begin
+      stream_square(1, -70, 70, 40);
+      restore_staging();
+      configure_channel(2, delay & 1, 3 + (delay & 1), 5, 32'h0246_8ace + 32'(delay), delay == 0);
+      set_banks(2, 8, 2);
+      reg_write(REG_CHAN_ENABLE, 32'h7);
+      apply_under_axi_reset(delay);
+      serve(1500);
+      stream_level(1, -70);
+      drain();
+      wait_smp(50);
+      check_quiet_state();
+      restore_staging();
+      if (shadow[REG_CHAN_ENABLE][2]) begin
+        reg_write(REG_CHAN_ENABLE, 32'h3);
+        apply(0);
+      end
+    end
     stop_traffic_and_check();
+  endtask
+
+  // staging written again from the shadow copy after an AXI reset
+  task automatic restore_staging();
+    foreach (shadow[addr])
+      if (staging[addr] != shadow[addr])
+        reg_write(addr, shadow[addr]);
+  endtask
+
+  task automatic apply_under_axi_reset(int delay);
+    bit [31:0] start_before;
+    bit [31:0] value;
+    bit [31:0] staged [bit [11:0]];
+    bit [3:0] enabled_before;
+    bit refused;
+    longint ts_low;
+    longint ts_high;
+    refused = apply_refused();
+    if (refused)
+      fail("bench: the apply under axi_rst_n would be refused");
+    staged = staging;
+    enabled_before = shadow[REG_CHAN_ENABLE][3:0];
+    reg_read(reg_chan_start(2), start_before);
+    wait_quiet_trigger();
+    ts_low = now_ts();
+    fork
+      axi_write(REG_CTRL, CMD_APPLY, 4'hf, 0);
+      begin
+        forever begin
+          @(negedge axi_clk);
+          if (s_axi_wvalid && s_axi_wready === 1'b1)
+            break;
+        end
+        if (delay < 0)
+          #1.3;
+        else begin
+          @(posedge axi_clk);
+          repeat (delay) @(posedge axi_clk);
+          #4.3;
+        end
+        axi_rst_n = 0;
+
+        // IRQ_STATUS clears as the AXI domain enters reset, two axi_clk edges later
+        seg_clear_ts = now_ts() + 8;
+      end
+    join
+    s_axi_bready = 0;
+    ts_high = now_ts();
+    repeat (6) @(posedge axi_clk);
+    @(negedge axi_clk);
+    axi_rst_n = 1;
+    staging_defaults();
+    repeat (4) @(posedge axi_clk);
+
+    // CHk_START moves only if the apply acted, and then every staged value reached the shadow copy
+    reg_read(reg_chan_start(2), value);
+    if (verbose)
+      $display("bench: apply with axi_rst_n %0d cycles after the handshake edge %0s", delay,
+               value != start_before ? "acted" : "did not act");
+    if (value != start_before)
+      take_apply(staged, enabled_before, ts_low, ts_high);
   endtask
 
   // keep applies away from trigger events, whose state an apply may reset
@@ -2261,28 +2405,42 @@ module burgas_ddc_tb;
     bit [31:0] value;
     bit [31:0] state;
     longint head;
+    longint releases;
     start_traffic();
     serve(2500);
-    wait_mid_program(30);
+    wait_mid_program(30, 40);
 
-    @(negedge rd_clk);
+    // assert off the clock edges, mid-program
+    @(posedge rd_clk);
+    #3.7;
     rd_rst_n = 0;
     auto_program = 0;
+
+    // words taken before the read side enters reset, at the second rd_clk edge, are normal transfers
+    repeat (2) @(posedge rd_clk);
+    #8;
     drop_expectations();
     wait_smp(10);
-    reg_expect(REG_STATUS, 32'h20, 32'h24, "STATUS with the read side in reset");
-    reg_read(REG_RD_STATUS, value);
+    reg_expect(REG_STATUS, 32'h20, 32'h20, "STATUS with the read side in reset");
+
+    // the abandoned program releases every entry it read a word from before busy clears
+    value = 32'h1;
+    for (int poll = 0; poll < 16 && value[0]; poll++)
+      reg_read(REG_RD_STATUS, value);
+    reg_read(REG_DIR_STATE, state);
     if (value[3:0] != 4'b1000)
       fail($sformatf("RD_STATUS %h after rd_rst_n abandoned a program", value));
+    releases = program_loops.released_after_stop(longint'(value[31:16]));
+    if (verbose)
+      $display("bench: abandoned after %0d reads of %0d, releasing %0d entries", value[31:16], program_words, releases);
+    if (state[5:0] != 6'(dir_head + releases))
+      fail($sformatf("DIR_STATE %h once the abandoned program is no longer busy, %0d reads issued: expected head %0d",
+                     state, value[31:16], (dir_head + releases) % 64));
     reg_read(REG_IRQ_STATUS, value);
     if (!value[4])
       fail($sformatf("IRQ_STATUS %h: rd_abandoned not set", value));
     reg_write(REG_IRQ_STATUS, 32'h1f);
-    reg_read(REG_DIR_STATE, state);
     head = dir_head + longint'(6'(state[5:0] - 6'(dir_head)));
-    if (head < dir_head || head > dir_head + program_releases)
-      fail($sformatf("directory head %0d after the abandon, program started at %0d and releases up to %0d", head,
-                     dir_head, dir_head + program_releases));
     release_entries(head - dir_head);
     program_running = 0;
     rd_program_open = 0;
@@ -2473,21 +2631,22 @@ module burgas_ddc_tb;
     loops.stride[4] = 1;
     run_program(loops);
 
-    // a stride that leaves the directory after two words
+    // a stride that leaves the directory after two words. The index error programs have no release level, so
+    // the entries they read stay for the next case.
     available = dir_list.size() - dir_head;
     if (available < 33)
       fail($sformatf("bench: only %0d entries left for the index error case", available));
-    loops = new(0);
+    loops = new(0, 7);
     loops.bound[4] = 2;
     loops.stride[4] = 512;
     run_program(loops);
 
     // an index below 0 after two words, and a negative start
-    loops = new(35);
+    loops = new(35, 7);
     loops.bound[4] = 2;
     loops.stride[4] = -20;
     run_program(loops);
-    loops = new(-1);
+    loops = new(-1, 7);
     loops.bound[0] = 7;
     loops.stride[0] = 1;
     run_program(loops);
@@ -2495,7 +2654,7 @@ module burgas_ddc_tb;
     // more index errors after valid reads, under changing readout back-pressure
     for (int n = 0; n < 12; n++) begin
       rd_ready_percent = 30 + 20 * (n % 4);
-      loops = new(error_starts[n % 6]);
+      loops = new(error_starts[n % 6], 5 + n % 3);
       loops.bound[3 - n % 2] = error_bounds[n % 6];
       loops.stride[3 - n % 2] = error_strides[n % 6];
       run_program(loops);
@@ -2542,10 +2701,7 @@ module burgas_ddc_tb;
     reg_read(REG_IRQ_STATUS, status);
     if (status[2:1] != 0)
       fail($sformatf("IRQ_STATUS %h after an abort", status));
-    releases = 0;
-    for (longint n = 0; n < delivered; n++)
-      if ((program_indices[n] & (slot_size - 1)) == slot_size - 1 && (program_indices[n] >> slot_log2) + 1 > releases)
-        releases = (program_indices[n] >> slot_log2) + 1;
+    releases = program_loops.released_after_stop(delivered);
     release_entries(releases);
     reg_read(REG_DIR_STATE, status);
     if (status[5:0] != 6'(dir_head))
@@ -2718,11 +2874,12 @@ module burgas_ddc_tb;
     if (decisions.size() < 8)
       fail($sformatf("bench: only %0d decisions in the chain run", decisions.size()));
 
-    // the words around each mark, which keeps the segments, then one word of each, which releases them
+    // the words around each mark with no release level, which keeps the segments, then one word of each, which
+    // releases them at the end
     ready = 0;
     while (dir_head + ready < dir_verified && entry_closed(dir_list[dir_head + ready]) && ready < 12)
       ready++;
-    loops = new(pre_len - 3);
+    loops = new(pre_len - 3, 7);
     loops.bound[3] = int'(ready) - 1;
     loops.stride[3] = slot_size;
     loops.bound[4] = 6;
@@ -2772,8 +2929,69 @@ module burgas_ddc_tb;
     longint step_ts;
     longint slow_close;
     longint slow_mark;
+    bit [31:0] refused;
+    bit [31:0] count;
+    longint decided;
     stream_noise(0, -40, 8);
     stream_level(1, -70);
+
+    // the trigger armed with no channel enabled, then four channels at R = 4 with P = 256
+    set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
+    apply(0);
+    wait_armed();
+    for (int k = 0; k < 4; k++)
+      configure_channel(k, k % 2, 3, 4 + k, 32'h0123_4567 * (k + 1));
+    reg_write(REG_SLOT_CFG, 32'h9 | (256 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'hf);
+    apply(0);
+
+    // an edge 100 clocks after the apply is refused while the rings fill
+    reg_read(REG_TRIG_REFUSED, refused);
+    reg_read(REG_TRIG_COUNT, count);
+    wait_smp(40);
+    reg_expect(REG_STATUS, 32'h0, 32'h1, "armed 100 clocks after an apply that enabled channels");
+    stream_level(1, 70);
+    wait_smp(40);
+    stream_level(1, -70);
+    wait_smp(200);
+    reg_expect(REG_TRIG_REFUSED, refused + 1, '1, "edge while the rings fill");
+    reg_expect(REG_TRIG_COUNT, count, '1, "edge while the rings fill");
+    reg_expect(REG_DIR_STATE, 0, 32'h7f00, "edge while the rings fill");
+
+    // armed only once every ring holds P words, and the next edge gives four full segments
+    value = 0;
+    for (int poll = 0; poll < 400 && !value[0]; poll++) begin
+      reg_read(REG_STATUS, value);
+      for (int k = 0; k < 4; k++)
+        if (value[0] && chan[k].words_ready_by(now_ts()) < pre_len)
+          fail($sformatf("armed with %0d words of channel %0d made, P = %0d", chan[k].words_ready_by(now_ts()), k,
+                         pre_len));
+    end
+    pulse_trigger();
+    wait_all_closed();
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+
+    // an apply that enables channels refuses a forced trigger in the same write
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    apply(0);
+    wait_armed();
+    reg_read(REG_TRIG_REFUSED, refused);
+    reg_read(REG_TRIG_COUNT, count);
+    reg_write(REG_CHAN_ENABLE, 32'h9);
+    apply_extra = CMD_FORCE;
+    apply(0);
+    apply_extra = 0;
+    forced_events++;
+    wait_smp(50);
+    reg_expect(REG_TRIG_REFUSED, refused + 1, '1, "force beside an apply that enables channels");
+    reg_expect(REG_TRIG_COUNT, count, '1, "force beside an apply that enables channels");
+    poll_trigger();
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    apply(0);
+    check_quiet_state();
+
     configure_channel(0, 0, 3, 4, 32'h0400_0000, 1);
     configure_channel(3, 0, 63, 20, 32'h0400_0000);
     reg_write(REG_SLOT_CFG, 32'h4 | (2 << 16));
@@ -2783,10 +3001,11 @@ module burgas_ddc_tb;
     wait_armed();
 
     // forced decision, then channel 3 off while its mark is still in the filters
+    decided = decisions.size();
     force_trigger();
     wait_smp(30);
     poll_trigger();
-    if (decisions.size() != 1)
+    if (decisions.size() != decided + 1)
       fail("forced decision not seen");
     wait_smp(150);
     reg_write(REG_CHAN_ENABLE, 32'h1);
@@ -2810,7 +3029,7 @@ module burgas_ddc_tb;
     stream_noise(0, 60, 8);
     wait_smp(30);
     poll_trigger();
-    if (decisions.size() != 2 || decisions[$] != step_ts)
+    if (decisions.size() != decided + 2 || decisions[$] != step_ts)
       fail($sformatf("decision for the step at sample %0d not seen (%0d decisions, last %0d)", step_ts,
                      decisions.size(), decisions[$]));
 
@@ -2857,7 +3076,7 @@ module burgas_ddc_tb;
     configure_channel(1, 0, 3, 2, 32'h2aaa_aaab);
     configure_channel(2, 1, 3, 4, 32'h0000_0000);
     configure_channel(3, 0, 63, 20, 32'hc000_0001);
-    first_words_after_enable(4'hf, 2, 6);
+    first_words_after_enable(4'hf, 2);
 
     // a square of full-scale steps at 0 Hz on channel 1, whose half-band overshoot passes -32768 after every
     // falling step, captured around each rising step
@@ -2880,10 +3099,11 @@ module burgas_ddc_tb;
       fail($sformatf("only %0d compared samples at -32768 in the saturation case", low_clamps));
   endtask
 
-  // one segment of 16 words per channel, decided by a forced trigger right after the apply that enables them or by
-  // an event just before their first sample, so the segments hold the channel's first words and show any filter
-  // state left from before the reset
-  task automatic first_words_after_enable(bit [3:0] channels, int expected_early, int event_before = 0);
+  // one segment of 16 words per channel, decided by the first of a train of events that starts just after the
+  // apply that enables them, so the segments hold the channel's first words and show any filter state left from
+  // before the reset. The train does not rest on the cycles from the write to the action edge, which the interface
+  // leaves open.
+  task automatic first_words_after_enable(bit [3:0] channels, int expected_early);
     longint decided;
     decided = decisions.size();
     for (int k = 0; k < 4; k++)
@@ -2891,16 +3111,13 @@ module burgas_ddc_tb;
     early_word_limit = 8;
     reg_write(REG_SLOT_CFG, 32'h4);
     reg_write(REG_CHAN_ENABLE, 32'(channels));
-    if (event_before > 0)
-      event_before_start = event_before;
-    else
-      force_after_apply = 2;
+    events_after_apply = 24;
     apply(0);
-    force_after_apply = -1;
+    events_after_apply = 0;
     serve(200);
     poll_trigger();
     if (decisions.size() != decided + 1)
-      fail($sformatf("bench: %0d decisions after the forced trigger at the enable", decisions.size() - decided));
+      fail($sformatf("%0d decisions from the events after the enabling apply", decisions.size() - decided));
     wait_all_closed();
     drain();
     wait_smp(50);
@@ -2914,6 +3131,333 @@ module burgas_ddc_tb;
     reg_write(REG_CHAN_ENABLE, 32'h0);
     apply(0);
     wait_smp(20);
+  endtask
+
+  // one rising edge on stream 1, which must make a decision
+  task automatic pulse_trigger();
+    longint decided;
+    decided = decisions.size();
+    stream_level(1, 70);
+    wait_smp(40);
+    poll_trigger();
+    stream_level(1, -70);
+    wait_smp(20);
+    if (decisions.size() != decided + 1)
+      fail($sformatf("no decision for an edge while the trigger was armed (%0d decisions)", decisions.size()));
+  endtask
+
+  // a running program stopped by rd_abort or discard, with what it read still delivered
+  task automatic stop_program(int command);
+    bit [31:0] status;
+    longint delivered;
+    longint releases;
+    longint held;
+    longint seen;
+    int quiet;
+    reg_read(REG_RD_STATUS, status);
+    if (status[3:0] != 4'b0001)
+      fail($sformatf("RD_STATUS %h while a program is held back", status));
+    rd_steady = 0;
+    rd_aborted = 1;
+    held = dir_list.size() - dir_head;
+    reg_write(REG_CTRL, command);
+    rd_ready_mode = 0;
+    quiet = 0;
+    seen = rd_transfers;
+    while (quiet < 200) begin
+      wait_smp(10);
+      quiet += 10;
+      if (rd_transfers != seen) begin
+        seen = rd_transfers;
+        quiet = 0;
+      end
+    end
+    delivered = program_words - expect_entry.size();
+    if (expect_entry.size() == 0)
+      fail("bench: the stopped program had already finished");
+    drop_expectations();
+    reg_read(REG_RD_STATUS, status);
+    if (status[3:0] != 4'b0000 || status[31:16] != 16'(delivered))
+      fail($sformatf("RD_STATUS %h after a stop command, %0d words delivered", status, delivered));
+    reg_read(REG_IRQ_STATUS, status);
+    if (status[2:1] != 0)
+      fail($sformatf("IRQ_STATUS %h after a stop command", status));
+    releases = command == CMD_DISCARD ? held : program_loops.released_after_stop(delivered);
+    release_entries(releases);
+    reg_read(REG_DIR_STATE, status);
+    if (status[5:0] != 6'(dir_head) || status[14:8] != 7'(dir_list.size() - dir_head))
+      fail($sformatf("DIR_STATE %h after a stop command, expected head %0d count %0d", status, dir_head % 64,
+                     dir_list.size() - dir_head));
+    program_running = 0;
+    rd_program_open = 0;
+    rd_steady = 0;
+    rd_figure_window = 0;
+  endtask
+
+  // discard with no program running releases every entry held
+  task automatic discard_entries();
+    bit [31:0] value;
+    reg_write(REG_CTRL, CMD_DISCARD);
+    wait_smp(80);
+    release_entries(dir_list.size() - dir_head);
+    reg_read(REG_DIR_STATE, value);
+    if (value[5:0] != 6'(dir_head) || value[14:8] != 0)
+      fail($sformatf("DIR_STATE %h after discard, expected head %0d and no entry", value, dir_head % 64));
+  endtask
+
+  // DIR_STATE is read while at least this many words of a program are still to come, so its last index cannot
+  // have been issued yet (16 words in the fifo and a few reads in flight)
+  localparam int WORDS_AHEAD = 40;
+
+  task automatic expect_no_release_before_end(string what);
+    bit [31:0] value;
+    bit [31:0] held;
+    longint remaining;
+    reg_read(REG_DIR_STATE, held);
+    while (expect_entry.size() > WORDS_AHEAD) begin
+      remaining = expect_entry.size();
+      reg_read(REG_DIR_STATE, value);
+      if (expect_entry.size() > WORDS_AHEAD && value != held)
+        fail($sformatf("%s: DIR_STATE went from %h to %h with %0d words of the program still to come", what, held,
+                       value, remaining));
+    end
+  endtask
+
+  // slot release by loop level, early stops, discard, and reconfiguration with segments still listed
+  task automatic test_release();
+    bit [31:0] value;
+    bit [31:0] drops;
+    bit [31:0] state;
+    bit [63:0] entry_value;
+    readout_program loops;
+    segment_entry e;
+    longint count;
+    int n_read;
+
+    // three channels with one bank of eight 64-word slots each
+    stream_tone(0, 100, 0.0123);
+    stream_level(1, -70);
+    configure_channel(0, 0, 3, 5, 32'h0220_0000);
+    configure_channel(1, 0, 3, 5, 32'h1357_9bdf, 1);
+    configure_channel(2, 0, 3, 6, 32'hf0f0_0f0f);
+    set_banks(0, 0, 1);
+    set_banks(1, 1, 1);
+    set_banks(2, 2, 1);
+    reg_write(REG_SLOT_CFG, 32'h6 | (12 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'h7);
+    set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
+    apply(0);
+    rd_ready_mode = 1;
+    rd_ready_percent = 50;
+
+    // eight triggers fill every slot, each after its ring has wrapped, so segments start mid-slot
+    for (int n = 0; n < 8; n++) begin
+      wait_armed();
+      serve(600);
+      pulse_trigger();
+    end
+    wait_all_closed();
+    serve(200);
+    check_quiet_state();
+    reg_expect(REG_STATUS, 32'h0, 32'h3, "capture not ready while every slot is held");
+
+    // one segment read twice with release at the end: both passes exact while its channel waits. The segment
+    // is the first of the oldest three that starts mid-slot, and the entries skipped below it go at the end too.
+    n_read = 0;
+    while (n_read < 2 && dir_list[dir_head + n_read].start == dir_list[dir_head + n_read].slot_base)
+      n_read++;
+    e = dir_list[dir_head + n_read];
+    if (e.start == e.slot_base)
+      fail("bench: none of the oldest three segments starts mid-slot");
+    loops = new(n_read * slot_size, 0);
+    loops.bound[0] = 1;
+    loops.stride[0] = 0;
+    loops.bound[4] = slot_size - 1;
+    loops.stride[4] = 1;
+    start_program(loops);
+    expect_no_release_before_end("segment read twice");
+    finish_program();
+    check_quiet_state();
+    reg_read(reg_chan_status(e.chan), drops);
+    serve(200);
+    reg_read(reg_chan_status(e.chan), value);
+    if (value[17:16] != 0 || value[31:20] != drops[31:20])
+      fail($sformatf("CH%0d_STATUS %h then %h: capture did not resume after the release", e.chan, drops, value));
+
+    // the same with release level 1: the second pass meets the entry its first pass released
+    loops = new(0, 1);
+    loops.bound[0] = 1;
+    loops.stride[0] = 0;
+    loops.bound[4] = slot_size - 1;
+    loops.stride[4] = 1;
+    run_program(loops);
+    check_quiet_state();
+
+    // stride 8 over three segments never reads offset S - 1, yet releases each after its pass
+    loops = new(0, 4);
+    loops.bound[3] = 2;
+    loops.stride[3] = slot_size;
+    loops.bound[4] = slot_size / 8 - 1;
+    loops.stride[4] = 8;
+    run_program(loops);
+    check_quiet_state();
+
+    // every channel has a free slot again, so the trigger rearms and a later segment closes
+    wait_armed();
+    pulse_trigger();
+    wait_all_closed();
+    check_quiet_state();
+
+    // release level 7 reads two segments and releases nothing
+    loops = new(0, 7);
+    loops.bound[3] = 1;
+    loops.stride[3] = slot_size;
+    loops.bound[4] = slot_size - 1;
+    loops.stride[4] = 1;
+    run_program(loops);
+    check_quiet_state();
+
+    // one word of each of eight segments, all released at the end: busy clears only once DIR_STATE shows it
+    count = dir_list.size() - dir_head;
+    loops = new(0, 0);
+    loops.bound[4] = 7;
+    loops.stride[4] = slot_size;
+    start_program(loops);
+    value = 32'h1;
+    for (int poll = 0; poll < 40 && value[0]; poll++)
+      reg_read(REG_RD_STATUS, value);
+    reg_read(REG_DIR_STATE, state);
+    if (value[1:0] != 2'b10 || state[14:8] != 7'(count - 8))
+      fail($sformatf("RD_STATUS %h then DIR_STATE %h: %0d entries held, 8 to be released before busy clears", value,
+                     state, count));
+    finish_program();
+    check_quiet_state();
+
+    // rd_abort after reads in twelve segments releases all twelve
+    rd_ready_mode = 2;
+    loops = new(0, 0);
+    loops.bound[3] = 3;
+    loops.stride[3] = 1;
+    loops.bound[4] = 11;
+    loops.stride[4] = slot_size + 1;
+    start_program(loops);
+    wait_smp(300);
+    stop_program(CMD_RD_ABORT);
+    rd_ready_mode = 1;
+    check_quiet_state();
+
+    // an index error after reads in two segments releases both
+    count = dir_list.size() - dir_head;
+    if (count < 2)
+      fail($sformatf("bench: %0d entries left for the index error case", count));
+    loops = new(slot_size + 16, 0);
+    loops.bound[4] = 2;
+    loops.stride[4] = -(slot_size + 6);
+    run_program(loops);
+    check_quiet_state();
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+
+    // discard stops a running program and releases every entry held, read or not
+    wait_armed();
+    pulse_trigger();
+    wait_armed();
+    pulse_trigger();
+    wait_all_closed();
+    rd_ready_mode = 2;
+    loops = new(0, 4);
+    loops.bound[3] = 5;
+    loops.stride[3] = slot_size;
+    loops.bound[4] = slot_size - 1;
+    loops.stride[4] = 1;
+    start_program(loops);
+    wait_smp(300);
+    stop_program(CMD_DISCARD);
+    rd_ready_mode = 1;
+    check_quiet_state();
+
+    // discard beside rd_start starts nothing
+    reg_read(REG_RD_STATUS, state);
+    reg_write(REG_CTRL, CMD_RD_START | CMD_DISCARD);
+    wait_smp(100);
+    reg_expect(REG_RD_STATUS, state, '1, "RD_STATUS after rd_start beside discard");
+
+    // channel 0 with two closed, unread segments in banks 0 to 2, then disabled
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    apply(0);
+    set_banks(0, 0, 3);
+    reg_write(REG_CHAN_ENABLE, 32'h1);
+    apply(0);
+    wait_armed();
+    pulse_trigger();
+    wait_armed();
+    pulse_trigger();
+    wait_all_closed();
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    apply(0);
+
+    // channel 1 may not take those banks, nor may the slot size or pre-trigger length change
+    set_banks(1, 0, 6);
+    reg_write(REG_CHAN_ENABLE, 32'h2);
+    apply(1);
+    set_banks(1, 3, 3);
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    reg_write(REG_SLOT_CFG, 32'h5 | (12 << 16));
+    apply(1);
+    reg_write(REG_SLOT_CFG, 32'h6 | (13 << 16));
+    apply(1);
+    reg_write(REG_SLOT_CFG, 32'h6 | (12 << 16));
+
+    // the refused applies left the directory and the data as they were
+    for (longint i = dir_head; i < dir_list.size(); i++) begin
+      read_dir_entry(int'(i % 64), entry_value);
+      if (entry_value !== dir_list[i].packed_entry())
+        fail($sformatf("directory entry %0d after the refused applies: expected %h, read %h", i,
+                       dir_list[i].packed_entry(), entry_value));
+    end
+    check_quiet_state();
+    loops = new(0, 7);
+    loops.bound[3] = 1;
+    loops.stride[3] = slot_size;
+    loops.bound[4] = slot_size - 1;
+    loops.stride[4] = 1;
+    run_program(loops);
+
+    // after discard the same apply is accepted, and channel 1 captures in banks 0 to 5
+    discard_entries();
+    check_quiet_state();
+    set_banks(1, 0, 6);
+    reg_write(REG_CHAN_ENABLE, 32'h2);
+    apply(0);
+    wait_armed();
+    pulse_trigger();
+    wait_all_closed();
+    if (dir_list[$].start / 512 > 5)
+      fail("bench: channel 1's segment is not in banks 0 to 5");
+    drain();
+    wait_smp(50);
+    check_quiet_state();
+
+    // a 512-word slot whose trigger comes just after the ring holds P words, read whole
+    reg_write(REG_CHAN_ENABLE, 32'h0);
+    apply(0);
+    reg_write(REG_SLOT_CFG, 32'h9 | (100 << 16));
+    reg_write(REG_CHAN_ENABLE, 32'h4);
+    apply(0);
+    value = 0;
+    for (int poll = 0; poll < 400 && !value[0]; poll++)
+      reg_read(REG_STATUS, value);
+    pulse_trigger();
+    e = dir_list[$];
+    if (e.first_word > 16 || e.first_word + pre_len >= slot_size)
+      fail($sformatf("bench: the segment's oldest word is word %0d of the ring, not just after P", e.first_word));
+    if (e.start != e.slot_base + e.first_word)
+      fail($sformatf("bench: entry start %0d for a ring that never wrapped", e.start));
+    wait_all_closed();
+    drain();
+    wait_smp(50);
+    check_quiet_state();
   endtask
 
   // each of these tasks has one body, run by its own process, because the simulator copies a task into every
@@ -3069,6 +3613,7 @@ module burgas_ddc_tb;
       "r64": test_r64();
       "wait": test_wait();
       "chain": test_chain();
+      "release": test_release();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end

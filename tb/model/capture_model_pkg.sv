@@ -87,9 +87,15 @@ package capture_model_pkg;
     int start_index;
     int bound [5];
     int stride [5];
+    int release_level;
 
-    function new(int start_index = 0);
+    // relative entries released once index n has left its bank, and the highest entry read by then plus one
+    longint released [$];
+    longint read_top [$];
+
+    function new(int start_index = 0, int release_level = 0);
       this.start_index = start_index;
+      this.release_level = release_level;
       for (int l = 0; l < 5; l++) begin
         bound[l] = 0;
         stride[l] = 0;
@@ -108,9 +114,17 @@ package capture_model_pkg;
     function void indices(int slot_log2, ref longint list[$], output bit error, input longint limit = 100000);
       int counter [5];
       longint index;
+      longint entry;
+      longint top;
+      longint freed;
+      bit at_release;
       bit finished;
       list.delete();
+      released.delete();
+      read_top.delete();
       error = 0;
+      top = 0;
+      freed = 0;
       for (int l = 0; l < 5; l++)
         counter[l] = 0;
       finished = 0;
@@ -118,11 +132,22 @@ package capture_model_pkg;
         index = start_index;
         for (int l = 0; l < 5; l++)
           index += longint'(counter[l]) * stride[l];
-        if (index < 0 || (index >> slot_log2) >= 64) begin
+        entry = index >>> slot_log2;
+        if (index < 0 || entry >= 64 || entry < freed) begin
           error = 1;
           return;
         end
         list.push_back(index);
+        if (entry + 1 > top)
+          top = entry + 1;
+        at_release = release_level <= 4;
+        for (int l = 0; l < 5; l++)
+          if (l >= release_level && counter[l] != bound[l])
+            at_release = 0;
+        if (at_release)
+          freed = top;
+        released.push_back(freed);
+        read_top.push_back(top);
         if (list.size() >= limit)
           return;
         finished = 1;
@@ -135,6 +160,13 @@ package capture_model_pkg;
           counter[l] = 0;
         end
       end
+    endfunction
+
+    // entries released by a program that stopped after issuing its first reads
+    function longint released_after_stop(longint reads);
+      if (reads <= 0 || release_level > 4)
+        return 0;
+      return read_top[reads - 1];
     endfunction
   endclass
 
