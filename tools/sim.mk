@@ -1,6 +1,6 @@
 # testbench runs in Verilator and in the four-state simulator (poppy)
 SIM_DIR := build/tb
-SIM_RUNS := workload idle regs trigger reset_smp reset_axi reset_rd ring r64 wait chain
+SIM_RUNS := workload idle regs trigger reset_smp reset_axi reset_rd ring r64 wait chain release
 SIM_PERIOD := +period_ns=8.333
 SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
