@@ -17,18 +17,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # core at 52% utilization inside a 2:1 die, its corner on the routing grid (0.48 um across, 0.42 um up)
+# The outline was fixed at the RTL freeze from that netlist's area, so later changes to the RTL keep the die,
+# the macro rows and the power grid where they were laid out and signed off.
+set frozen_area 5353780.0
 set utilization 0.52
 set margin 10.08
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {$instance_area / $utilization}]
+set core_area [expr {$frozen_area / $utilization}]
 set die_height [expr {(6 * $margin + sqrt(36 * $margin ** 2 - 8 * (4 * $margin ** 2 - $core_area))) / 4}]
 set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set sites [expr {int(floor((2 * $die_height - 2 * $margin) / $site_width))}]
 set side_margin [expr {ceil((2 * $die_height - $sites * $site_width) / 2 / $site_width) * $site_width}]
-puts [format "floorplan: instance area %.0f um2, core %.0f um2, die %.2f x %.2f um" \
-    $instance_area $core_area [expr {2 * $die_height}] $die_height]
+puts [format "floorplan: instance area %.0f um2, core %.0f um2, die %.2f x %.2f um, starting utilization %.2f%%" \
+    $instance_area $core_area [expr {2 * $die_height}] $die_height [expr {100.0 * $instance_area / $core_area}]]
 
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
