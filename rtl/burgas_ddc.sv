@@ -157,7 +157,7 @@ module burgas_ddc (
     logic [7:0]   ch_state;
     logic [39:0]  ch_used;
     logic [39:0]  ch_used_shown;
-    logic [3:0]   chan_held;
+    logic [3:0]   chan_held_next;
     logic [47:0]  ch_drop;
     logic [5:0]   dir_head;
     logic [6:0]   dir_count;
@@ -305,7 +305,7 @@ module burgas_ddc (
         .stage_fcw             (stage_fcw),
         .stage_bank_first      (stage_bank_first),
         .stage_bank_count      (stage_bank_count),
-        .chan_held             (chan_held),
+        .chan_held_next        (chan_held_next),
         .cfg_chan_enable       (cfg_chan_enable),
         .cfg_slot_log2         (cfg_slot_log2),
         .cfg_pre_len           (cfg_pre_len),
@@ -558,7 +558,7 @@ module burgas_ddc (
         .seg_closed          (seg_closed),
         .ch_state            (ch_state),
         .ch_used             (ch_used),
-        .ch_held             (chan_held),
+        .ch_held_next        (chan_held_next),
         .ch_drop             (ch_drop),
         .dir_head            (dir_head),
         .dir_count           (dir_count),

@@ -29,7 +29,7 @@ module capture_ctrl (
     output logic        ring_ready,
     output logic [1:0]  state,
     output logic [9:0]  used,
-    output logic        held,
+    output logic        held_next,
     output logic [11:0] drop
 );
 
@@ -162,7 +162,6 @@ module capture_ctrl (
     // slots closed and not yet released
     // the count goes on while the channel is disabled, and an apply refuses to enable the channel
     // until it is 0, so a channel always starts with no slot used
-    // held is a copy of used != 0 in a flop of its own, for the apply's refusal checks
     logic [9:0] used_next;
 
     always_comb begin
@@ -177,12 +176,13 @@ module capture_ctrl (
     always_ff @(posedge channel_clk or negedge rst_n) begin
         if (!rst_n) begin
             used <= 10'd0;
-            held <= 1'b0;
         end else begin
             used <= used_next;
-            held <= used_next != 10'd0;
         end
     end
+
+    // whether the channel will hold segments in the next cycle, for the apply's refusal checks
+    assign held_next = used_next != 10'd0;
 
     // write port toward the banks
     always_ff @(posedge channel_clk or negedge rst_n) begin

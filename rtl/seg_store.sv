@@ -25,7 +25,7 @@ module seg_store (
     output logic          seg_closed,
     output logic [7:0]    ch_state,
     output logic [39:0]   ch_used,
-    output logic [3:0]    ch_held,
+    output logic [3:0]    ch_held_next,
     output logic [47:0]   ch_drop,
     output logic [5:0]    dir_head,
     output logic [6:0]    dir_count,
@@ -176,7 +176,7 @@ module seg_store (
             .ring_ready     (ring_ready[k]),
             .state          (ch_state[2 * k +: 2]),
             .used           (ch_used[10 * k +: 10]),
-            .held           (ch_held[k]),
+            .held_next      (ch_held_next[k]),
             .drop           (ch_drop[12 * k +: 12])
         );
     end

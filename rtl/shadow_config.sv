@@ -22,7 +22,7 @@ module shadow_config (
     input  logic [127:0] stage_fcw,
     input  logic [15:0]  stage_bank_first,
     input  logic [15:0]  stage_bank_count,
-    input  logic [3:0]   chan_held,
+    input  logic [3:0]   chan_held_next,
 
     output logic [3:0]   cfg_chan_enable,
     output logic [3:0]   cfg_slot_log2,
@@ -60,13 +60,13 @@ module shadow_config (
     logic [5:0] enabled_overlap;
     logic [3:0] overlap_of;
     logic [3:0] needs_free;
-    logic [3:0] needs_free_q;
     logic       slot_differs;
     logic       slot_changed;
     logic       slot_invalid;
     logic       pre_too_long;
     logic       refuse_static;
     logic       refuse_static_q;
+    logic       refuse_held_q;
     logic       enable_differs_q;
     logic       refuse;
     logic       apply_accept;
@@ -117,21 +117,22 @@ module shadow_config (
     assign needs_free = range_changed | newly_enabled | overlap_of | {4{slot_differs}};
 
     // staging changes only on axi_clk edges and the shadow only on an apply, both at least one
-    // sample cycle before the apply acts, so these verdicts are registered a cycle early; whether
-    // a channel holds segments can change in any cycle and is taken from its own flop as it stands
+    // sample cycle before the apply acts, so the verdicts are registered a cycle early; whether a
+    // channel holds segments can change in any cycle, so that verdict is registered from the
+    // capture controllers' next used count, which keeps it exact and off the trigger's decision
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refuse_static_q <= 1'b0;
-            needs_free_q <= 4'd0;
+            refuse_held_q <= 1'b0;
             enable_differs_q <= 1'b0;
         end else begin
             refuse_static_q <= refuse_static;
-            needs_free_q <= needs_free;
+            refuse_held_q <= |(chan_held_next & needs_free);
             enable_differs_q <= stage_chan_enable != cfg_chan_enable;
         end
     end
 
-    assign refuse = refuse_static_q || |(chan_held & needs_free_q);
+    assign refuse = refuse_static_q || refuse_held_q;
     assign apply_accept = apply && !refuse;
     assign apply_refused = apply && refuse;
     assign chan_enable_next = apply_accept ? stage_chan_enable : cfg_chan_enable;
