@@ -88,8 +88,9 @@ set_false_path -hold -from $reset_ports
 
 # rd_clk has no phase relation to smp_clk. The only paths between them are the readout fifo's Gray pointers
 # into two-flop synchronizers, the fifo entries read on rd_clk once the synchronized write pointer shows them
-# written, and the fifo sides' resets into each other's reset synchronizers. Each is bounded to one sample
-# period, which keeps the skew between Gray bits under one write cycle, and its hold check is dropped.
+# written, the readout reset into the sample domain's reset synchronizer, and the fifo's reset request and its
+# answer, each into a two-flop synchronizer. Each is bounded to one sample period, which keeps the skew between
+# Gray bits under one write cycle, and its hold check is dropped.
 set_max_delay 8.333 -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
 set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]

@@ -90,9 +90,14 @@ reason = "Gray pointers of the readout fifo"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_reset_control.u_smp_rst_sync.synced"]
+from = ["u_seg_store.u_rd_reset.synced"]
 modes = ["func", "func_bol"]
-reason = "the synchronized sample reset also resets the fifo's read side, through that side's own reset synchronizer"
+reason = "the readout domain's synchronized reset enters the sample domain through a second reset synchronizer there, which starts the fifo's reset sequence"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_seg_store.hold_request", "u_seg_store.u_hold_sync.q"]
+reason = "the fifo's reset sequence: the sample side's request to hold and clear the read side, and the read side's answer, each a level held until the other side has seen it"
 
 [[crossing]]
 scheme = "qualified"
