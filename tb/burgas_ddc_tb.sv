@@ -3234,17 +3234,17 @@ module burgas_ddc_tb;
     longint count;
     int n_read;
 
-    // three channels with one bank of eight 64-word slots each
+    // channels 0, 1 and 3 with one bank of eight 64-word slots each
     stream_tone(0, 100, 0.0123);
     stream_level(1, -70);
     configure_channel(0, 0, 3, 5, 32'h0220_0000);
     configure_channel(1, 0, 3, 5, 32'h1357_9bdf, 1);
-    configure_channel(2, 0, 3, 6, 32'hf0f0_0f0f);
+    configure_channel(3, 0, 3, 6, 32'hf0f0_0f0f);
     set_banks(0, 0, 1);
     set_banks(1, 1, 1);
-    set_banks(2, 2, 1);
+    set_banks(3, 2, 1);
     reg_write(REG_SLOT_CFG, 32'h6 | (12 << 16));
-    reg_write(REG_CHAN_ENABLE, 32'h7);
+    reg_write(REG_CHAN_ENABLE, 32'hb);
     set_trigger(1, 1, MODE_RISING, 0, 30, 0, 0, 0);
     apply(0);
     rd_ready_mode = 1;
@@ -3317,21 +3317,29 @@ module burgas_ddc_tb;
     run_program(loops);
     check_quiet_state();
 
-    // one word of each of eight segments, all released at the end: busy clears only once DIR_STATE shows it
+    // one word of every segment held, all released at the end one per cycle: busy clears only once DIR_STATE
+    // shows every release
     count = dir_list.size() - dir_head;
     loops = new(0, 0);
-    loops.bound[4] = 7;
+    loops.bound[4] = int'(count) - 1;
     loops.stride[4] = slot_size;
     start_program(loops);
     value = 32'h1;
     for (int poll = 0; poll < 40 && value[0]; poll++)
       reg_read(REG_RD_STATUS, value);
     reg_read(REG_DIR_STATE, state);
-    if (value[1:0] != 2'b10 || state[14:8] != 7'(count - 8))
-      fail($sformatf("RD_STATUS %h then DIR_STATE %h: %0d entries held, 8 to be released before busy clears", value,
-                     state, count));
+    if (value[1:0] != 2'b10 || state[14:8] != 0)
+      fail($sformatf("RD_STATUS %h then DIR_STATE %h: %0d entries to be released before busy clears", value, state,
+                     count));
     finish_program();
     check_quiet_state();
+
+    // five more triggers for the early stops
+    for (int n = 0; n < 5; n++) begin
+      wait_armed();
+      pulse_trigger();
+    end
+    wait_all_closed();
 
     // rd_abort after reads in twelve segments releases all twelve
     rd_ready_mode = 2;
