@@ -46,3 +46,22 @@ architecture.
    S1, "Capture readiness judged by channel states alone stays true after a decision, because at R = 64 the mark spends up to 543 clocks in the filters while every channel is still in RING with its ring full. The trigger rearms at once and a second mark can enter a channel before the first has left. A channel that starts within four cycles of a decision never receives it, so a rule that waits for every enabled channel to close would never rearm.", serious, "A decision stays outstanding, and capture is not ready, until every channel that received it has closed its segment or been disabled.", "Bench runs ``workload`` (one entry per channel and trigger, rearm only after every channel closed) and ``r64`` (refused count while a mark is in flight)."
    S2, "Holdoff judged as n >= n_last + HO on the 48-bit timestamp either skips the holdoff or blocks the trigger for 13.6 days when the sum crosses the wrap. A decision within HO samples of the wrap, once every 13.6 days of running, is enough.", moderate, "The holdoff is counted in samples from the decision and never compared with the timestamp.", "Bench run ``trigger`` (holdoff cases). No run reaches the timestamp wrap, which stays unchecked by simulation."
    S3, "A channel disabled and enabled again starts in slot 0 with no slot used while the directory may still hold its earlier segments. Their slots are overwritten, and their later release lowers the new used count.", moderate, "An apply that enables a channel whose slots are not all released is refused with the apply error.", "Bench run ``chain``: the refused enable of a channel that still holds segments."
+
+Findings from the second review
+===============================
+
+A second review read the plan and the requirements again, after the RTL freeze, and worked six cases through
+them. Each case was then written as a test or a timing check and run on the design as it stood at commit 57d30e7
+before anything was changed. Five of them failed there and were fixed at their cause. The fifth case had already
+been settled by the specification and passed.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5, 30, 9, 30, 26
+
+   V1, "A channel's other two slots are full and a program reads one segment twice with an outer stride of 0. The read of offset S - 1 in the first pass releases the slot, capture writes into it, and the second pass returns new samples as old ones. A program with stride 8 never reads offset 511, so its segments are never released and the trigger cannot rearm. A program abandoned by ``rd_rst_n`` leaves its segments held in the same way.", serious, "The program names a release level (``RD_RELEASE``). At the end of each pass of that level's loop, every entry up to the highest one that the program has read is released, once its reads have left the banks. An abort, an index error, an abandon and the new discard command release what was read. An index into an entry that the same program has already released is an error, and ``busy`` clears only once the releases are in the directory.", "Bench run ``release`` (read twice at levels 0 and 1, stride 8 at level 4 then rearm, abort, index error, level 7, discard, ``busy`` against ``DIR_STATE``), and runs ``reset_rd``, ``ring`` and ``chain`` (release on abandon, abort and error). All failed on 57d30e7."
+   V2, "With no channel enabled the trigger stays armed. An apply enables four channels at R = 4 with 256 pre-trigger words, and a trigger 100 clocks later would close segments whose pre-trigger part is mostly old memory content.", serious, "The trigger already disarmed when an apply changed the set of enabled channels, and rearms only once every ring holds its pre-trigger words. The apply's own action cycle was still open: a forced trigger in the same write decided. The trigger now also disarms in that cycle.", "Bench run ``r64``: the edge 100 clocks after the apply is refused, and the four segments of a later trigger are compared word by word (passed on 57d30e7). A forced trigger written with the apply is refused (failed on 57d30e7)."
+   V3, "``axi_clk`` arrives 0.3 ns late against ``smp_clk``. A crossing closed at zero hold slack with aligned edges then fails by 0.25 ns, and no block timing shows it.", serious, "The integration notes fix a window of 0.3 ns either way between the two pins, and the constraints add it to the uncertainty of every path between the two clocks, for setup and hold.", "Sign-off timing of the routed top of run top-15 with the window: hold -0.169 ns at the fast corner on 437 crossing endpoints. The layouts from run top-17 on close it (runs/burgas_ddc-16.rst)."
+   V4, "``axi_rst_n`` falls 0.2 ns before the edge on which an apply copies the staging registers, which clear at times spread by the reset tree while the shadow flops sample them. ``smp_rst_n`` likewise drops ``rd_valid`` between edges of ``rd_clk``, which the bridge samples.", serious, "Every reset is synchronized in each domain that it reaches for assertion as well as release, so every flop's reset changes just after an edge of its own clock. The readout FIFO is reset by a sequence run from the sample side, so neither side sees the other's pointer step back.", "Reset check (scripts/reset_check.py) on the synthesized top: 8 synchronizer flops cleared by their pins and 6,582 flops behind them on 57d30e7, none now. Every bench run checks that each output changes only after an edge of its own clock (failed on 57d30e7), and the reset runs assert resets between clock edges, ``axi_rst_n`` around an apply included."
+   V5, "A 512-word slot with 100 pre-trigger and 100 post-trigger words holds 262 stale words when its trigger comes early, and the directory entry cannot tell where the trigger or the valid words are.", none, "No change. A segment is always one whole slot: P pre-trigger words, the mark word and S - P - 1 post-trigger words, and capture readiness requires P words in the ring before a decision, so the mark is always at offset P from the listed oldest word. V6 keeps P fixed while segments are held.", "Bench run ``release``: P = 100 with the trigger just after the ring holds P words, the whole segment compared (passed on 57d30e7 and now)."
+   V6, "Channel 0 holds two unread segments in banks 0 to 2. Channels 0 and 1 are disabled and an apply gives banks 0 to 5 to channel 1, which then writes over channel 0's segments while the directory still lists them. A change of ``slot_log2`` maps the old segments with the new slot size.", serious, "An apply is refused when a channel holding segments would change its bank range, when an enabled channel's range overlaps that of a channel holding segments, and when ``slot_log2`` or ``pre_len`` would change while any segment is held. The discard command drops unwanted segments.", "Bench run ``release``: the three refusals with the data read back intact, and the same apply accepted after a discard (failed on 57d30e7)."
