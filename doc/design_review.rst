@@ -52,8 +52,8 @@ Findings from the second review
 
 A second review read the plan and the requirements again, after the RTL freeze, and worked six cases through
 them. Each case was then written as a test or a timing check and run on the design as it stood at commit 57d30e7
-before anything was changed. Five of them failed there and were fixed at their cause. The fifth case had already
-been settled by the specification and passed.
+before anything was changed. Five of them failed there and were fixed at their cause. Case V5 had already been
+settled by the specification and passed.
 
 .. csv-table::
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"

@@ -11,7 +11,7 @@ partition = "build/ddc_channel/views"
 
 [files]
 synth = "$build/synth/burgas_ddc.v"
-def = "$build/route/burgas_ddc.def"
+def = "$build/eco/burgas_ddc.def"
 gds = "$build/final/burgas_ddc.gds"
 
 # the die is over 10 mm2, where the kit's extra rules take over an hour; they run at a release

@@ -4,7 +4,7 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 TOP_SDC := constraints/burgas_ddc.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_VIEWS ?= build/ddc_channel/views
-TOP_STAGES := synth floorplan macros scan pdn pins place cts route final picture
+TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco final picture
 
 $(TOP)/%: THREADS := 8
 burgas_ddc-%: THREADS := 8
@@ -12,7 +12,7 @@ burgas_ddc-%: THREADS := 8
 .PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff)
 burgas_ddc: burgas_ddc-final burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
-$(foreach stage,floorplan macros scan pdn pins place cts route,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
+$(foreach stage,floorplan macros scan pdn pins place cts route eco,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-final: $(TOP)/final/burgas_ddc.gds
 burgas_ddc-picture: $(TOP)/picture/burgas_ddc.png
 
@@ -71,22 +71,25 @@ $(eval $(call top_stage,cts,place,,slow fast))
 # routing, repaired at the slow and fast corners
 $(eval $(call top_stage,route,cts,,slow fast))
 
+# the last limit misses mended on the routed database, every net extracted
+$(eval $(call top_stage,eco,route,,slow fast))
+
 # GDS of the routed top, merged with the layouts of the kit's cells and memories and of the partition
 TOP_PARTITION_GDS ?= build/ddc_channel/final/ddc_channel.gds
 
-$(TOP)/final/inputs.sha: $(TOP)/route/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
-	@$(STAMP) $@ "$(FINAL_CMD)" $(TOP)/route/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
+$(TOP)/final/inputs.sha: $(TOP)/eco/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
+	@$(STAMP) $@ "$(FINAL_CMD)" $(TOP)/eco/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
 
 $(TOP)/final/burgas_ddc.gds: $(TOP)/final/inputs.sha
 	rm -f $@
-	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(TOP)/route/burgas_ddc.def \
+	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(TOP)/eco/burgas_ddc.def \
 	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
 	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
 
 # picture of the routed top
-$(TOP)/picture/burgas_ddc.png: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/picture.tcl
+$(TOP)/picture/burgas_ddc.png: $(TOP)/eco/burgas_ddc.odb flow/burgas_ddc/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/route/burgas_ddc.def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/eco/burgas_ddc.def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
 	$(PICTURE_CMD) flow/burgas_ddc/picture.tcl > $(@D)/picture.log 2>&1
 
 # constraints before routing, on the placed top

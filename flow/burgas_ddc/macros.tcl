@@ -46,7 +46,10 @@ if {$row_width > $core_ux - $core_lx} {
 set row_x [snap_x [expr {($core_lx + $core_ux - $row_width) / 2}]]
 
 # bank stack along the north edge, a routing and flop channel under each bank row
-set bank_gap 60.0
+# The channels also take the repeaters of the upper banks' nets, which cross the lower banks on the thick
+# metals and come down between the rows. At 60 um the channel under bank 7 held 1,430 cells, 840 of them
+# repair buffers, and the router could not land their vias beside the banks' Metal5 straps (run top-18).
+set bank_gap 80.0
 set bank_top [expr {$core_uy - 4.0}]
 set directory_gap 30.0
 set directory_y [snap_y [expr {$bank_top - 3 * $bank_height - 3 * $bank_gap - $directory_gap - $directory_height}]]

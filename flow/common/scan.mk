@@ -3,7 +3,7 @@ include tools/scan.mk
 SCAN := build/scan
 SCAN_CHAN_DB := build/ddc_channel/route/ddc_channel.odb
 SCAN_CHAN_NETLIST := build/ddc_channel/route/ddc_channel.v
-SCAN_TOP_DB ?= build/burgas_ddc/route/burgas_ddc.odb
+SCAN_TOP_DB ?= build/burgas_ddc/eco/burgas_ddc.odb
 SCAN_TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))")
 SCAN_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCAN_MEMORIES := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/verilog/$(macro).v)
