@@ -7,8 +7,10 @@ file mkdir $reports
 # of eight drove 2.6 mm of trunk to 0.41 ns against the clock slew limit of 0.35 ns (run top-10)
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2}
+# The builder's skew limit is set below the 0.7 ns target because the partitions' flops add their own spread
+# behind each clock entry: without it the tree left 0.717 ns between registers measured flat (run top-20).
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_size 8 -distance_between_buffers 800 -apply_ndr none
+    -sink_clustering_size 8 -distance_between_buffers 800 -apply_ndr none -max_skew 0.45
 
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'
