@@ -31,3 +31,9 @@ burgas_ddc,top-14-signoff,6b8593b,route,0.140,0.000,0.115,0,0,869112.1,54439
 burgas_ddc,top-15,f399928,route,0.706,0.000,0.130,0,0,873669.9,54951
 burgas_ddc,top-15-signoff,f399928,route,0.663,0.000,0.130,0,0,873669.9,54951
 burgas_ddc,top-15-signoff-full,256341f,route,0.663,0.000,0.130,0,0,873669.9,54951
+burgas_ddc,top-15-window,0fb6f6f,route,0.663,0.000,-0.169,0,0,873669.9,54951
+burgas_ddc,top-16,0fb6f6f,route,0.357,0.000,0.054,0,26,,
+burgas_ddc,top-17,3a5f9bd,route,0.426,0.000,0.132,0,0,,
+burgas_ddc,top-17-timing,3a5f9bd,route,0.406,0.000,0.114,0,0,,
+burgas_ddc,top-18,512afb8,route,,,,7,53,,
+burgas_ddc,top-19,512afb8,route,0.603,0.000,0.040,0,0,,

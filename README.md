@@ -91,7 +91,21 @@ The last changes before freeze, and their reasons:
 | 7162e2f | an apply that enables a channel with unreleased slots is refused | review of the specification (S3 in the design review): the new ring would overwrite listed segments |
 | 1738d26 | a readout start is ignored while busy, in the read side's reset or beside an abort | the interface's rule, seen broken in a scratch test |
 
-Synthesized areas and the outlines they give, with every flop counted as its scan twin:
+Changes after the freeze, each from the second review of the plan (V1 to V6 in the design review), whose cases
+were first run as tests on the frozen design:
+
+| commit | change | reason |
+|---|---|---|
+| e10d542 | release by a named loop level (`RD_RELEASE`), release on abort, error, abandon and the new discard command; every reset synchronized for assertion as well as release, and the readout FIFO reset by a sequence | V1: a segment read twice was overwritten between passes and a strided program never released its slots; V4: resets cleared flops between the edges at which another domain or the bridge sampled them |
+| b19f83a | apply refused for a range or slot change over held segments; trigger disarmed in the action cycle of an apply that changes the channel set | V6: another channel's ring overwrote listed segments; V2: a forced trigger written with the enabling apply decided |
+| b630ef7 | declarations ahead of their use | a synthesis warning on e10d542 |
+| a575609 | a channel's drop count cleared when it starts | bench run `release`: the count of an earlier enable still stood, against the register map |
+| 2a3c1fb | the held-segment refusal registered from the next used count | trial synthesis: the refusal had put the latest path through the trigger's holdoff count |
+
+The outline stays as fixed at the freeze (below), so these changes raise the top's starting utilization to the
+52.07% of the netlist at 2a3c1fb.
+
+Synthesized areas at the freeze and the outlines they give, with every flop counted as its scan twin:
 
 | level | synthesized cells | synthesized area | area with scan flops | target | core | die |
 |---|---|---|---|---|---|---|
