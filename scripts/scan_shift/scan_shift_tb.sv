@@ -113,6 +113,7 @@ module scan_shift_tb;
     int captured_unknown [CHAINS];
     int changed [CHAINS];
     int loaded = 0;
+    bit load_done = 1'b0;
 
     initial begin
         for (int chain = 0; chain < CHAINS; chain++) begin
@@ -146,6 +147,8 @@ module scan_shift_tb;
                 end
             end
         end
+
+        load_done = 1'b1;
 
         // one capture cycle
         scan_en = 1'b0;
@@ -205,9 +208,14 @@ endmodule
 `ifdef SCAN_TOP
 // The chains reach neither the memories' words nor their read registers, and the memories read while the
 // chains shift. Both start at zero rather than X, so that the read data flops capture a known value and an X
-// that the chains should have set is not hidden among theirs.
+// that the chains should have set is not hidden among theirs. They are set to zero again once every chain
+// holds its pattern, because in the first cycles of the load the chains still hold X and the memories then
+// take X addresses and data (run top-20: 58 unknown bits from bank 7's read data).
 module scan_memory_start;
     initial begin
+        SRAM_1P_behavioral_bm_bist.dr_r = '0;
+        foreach (SRAM_1P_behavioral_bm_bist.memory[word]) SRAM_1P_behavioral_bm_bist.memory[word] = '0;
+        wait (scan_shift_tb.load_done);
         SRAM_1P_behavioral_bm_bist.dr_r = '0;
         foreach (SRAM_1P_behavioral_bm_bist.memory[word]) SRAM_1P_behavioral_bm_bist.memory[word] = '0;
     end
