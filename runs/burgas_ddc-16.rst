@@ -94,3 +94,51 @@ Three repairs of top-19's routed database were tried in a scratch folder:
 
 The first detoured the rewired nets round the crowded thick metals, and was dropped. The third became the ECO
 stage (flow/burgas_ddc/eco.tcl), which sign-off, the project's checks and the picture now read.
+
+Top-20 and top-21
+-----------------
+
+Top-20 (bab0751) built the committed flow from scratch and gave the same layout as top-19 with the ECO stage, so
+the flow repeats exactly at its pinned thread counts. Its whole sign-off passed every check but two rows of
+signoff/pending that nothing failed under any more (the slew of top-15 and the seed-dependent r64 case), the
+record of figures, and the levels check, which waits for the partition's own verdict. The project's checks then
+failed three times on the same layout:
+
+::
+
+   flat: FAIL func slow setup -0.536 tns -0.536 ends 1 hold 0.287 ends 0
+   clock: FAIL smp_clk slow registers 20779 skew 0.717 insertion 3.419 nominal 2.375 to 3.092
+   trunks: FAIL trunk nets 406 wire 154468.8 um misses 11
+
+The skew came from the tree builder, which reported 505 ps of its own at the registers and left the partitions'
+flops, behind their clock entries, later still. Top-21 (8a536f6) gives the builder a skew limit of 0.45 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - top-20
+     - top-21
+   * - flat setup, func / func_bol, slow
+     - -0.536 / -0.014 ns, one endpoint each
+     - -0.643 / -0.109 ns, the same endpoint
+   * - smp_clk skew, slow / fast
+     - 0.717 / 0.275 ns
+     - 0.654 / 0.285 ns
+   * - insertion delay, slow
+     - 3.419 ns
+     - 3.242 ns
+   * - trunk pieces off double width
+     - 11, up to 21.6 um
+     - 3, each 2.09 um
+
+The flat miss is one path, from u_chan0's out_valid through the capture controller's next used count into
+u_shadow_config.refuse_held_q. That flop also takes the staging registers' bank ranges from axi_clk, whose
+registers are clocked at 1.60 to 1.78 ns against smp_clk's 2.28 to 2.93 ns at the slow corner, so hold repair put about 1.2 ns of delay
+cells at its D pin, on the long path as well. Sign-off's timing, which reads the partitions through their views,
+does not see the path fail. A fix needs the hold delay moved onto the staging side of that logic or the two trees
+brought closer; neither was tried.
+
+The scan shift check failed on both layouts with 58 unknown bits captured in chain 5, from bank 7's read data.
+In the first cycles of the load the chains still hold X, and the memories then take X addresses and data. The
+check now sets the memories to zero again once every chain holds its pattern (2356072), and passes on top-21.
