@@ -61,7 +61,7 @@ settled by the specification and passed.
 
    V1, "A channel's other two slots are full and a program reads one segment twice with an outer stride of 0. The read of offset S - 1 in the first pass releases the slot, capture writes into it, and the second pass returns new samples as old ones. A program with stride 8 never reads offset 511, so its segments are never released and the trigger cannot rearm. A program abandoned by ``rd_rst_n`` leaves its segments held in the same way.", serious, "The program names a release level (``RD_RELEASE``). At the end of each pass of that level's loop, every entry up to the highest one that the program has read is released, once its reads have left the banks. An abort, an index error, an abandon and the new discard command release what was read. An index into an entry that the same program has already released is an error, and ``busy`` clears only once the releases are in the directory.", "Bench run ``release`` (read twice at levels 0 and 1, stride 8 at level 4 then rearm, abort, index error, level 7, discard, ``busy`` against ``DIR_STATE``), and runs ``reset_rd``, ``ring`` and ``chain`` (release on abandon, abort and error). All failed on 57d30e7."
    V2, "With no channel enabled the trigger stays armed. An apply enables four channels at R = 4 with 256 pre-trigger words, and a trigger 100 clocks later would close segments whose pre-trigger part is mostly old memory content.", serious, "The trigger already disarmed when an apply changed the set of enabled channels, and rearms only once every ring holds its pre-trigger words. The apply's own action cycle was still open: a forced trigger in the same write decided. The trigger now also disarms in that cycle.", "Bench run ``r64``: the edge 100 clocks after the apply is refused, and the four segments of a later trigger are compared word by word (passed on 57d30e7). A forced trigger written with the apply is refused (failed on 57d30e7)."
-   V3, "``axi_clk`` arrives 0.3 ns late against ``smp_clk``. A crossing closed at zero hold slack with aligned edges then fails by 0.25 ns, and no block timing shows it.", serious, "The integration notes fix a window of 0.3 ns either way between the two pins, and the constraints add it to the uncertainty of every path between the two clocks, for setup and hold.", "Sign-off timing of the routed top of run top-15 with the window: hold -0.169 ns at the fast corner on 437 crossing endpoints. The layouts from run top-17 on close it (runs/burgas_ddc-16.rst)."
+   V3, "``axi_clk`` arrives 0.3 ns late against ``smp_clk``. A crossing closed at zero hold slack with aligned edges then fails by 0.25 ns, and no block timing shows it.", serious, "The integration notes fix a window of 0.3 ns either way between the two pins, and the constraints add it to the uncertainty of every path between the two clocks, for setup and hold.", "Sign-off timing of the routed top of run top-15 with the window: hold -0.169 ns at the fast corner on 437 crossing endpoints. Run top-21, laid out with it, passes sign-off's hold at +0.077 ns (runs/burgas_ddc-16.rst)."
    V4, "``axi_rst_n`` falls 0.2 ns before the edge on which an apply copies the staging registers, which clear at times spread by the reset tree while the shadow flops sample them. ``smp_rst_n`` likewise drops ``rd_valid`` between edges of ``rd_clk``, which the bridge samples.", serious, "Every reset is synchronized in each domain that it reaches for assertion as well as release, so every flop's reset changes just after an edge of its own clock. The readout FIFO is reset by a sequence run from the sample side, so neither side sees the other's pointer step back.", "Reset check (scripts/reset_check.py) on the synthesized top: 8 synchronizer flops cleared by their pins and 6,582 flops behind them on 57d30e7, none now. Every bench run checks that each output changes only after an edge of its own clock (failed on 57d30e7), and the reset runs assert resets between clock edges, ``axi_rst_n`` around an apply included."
    V5, "A 512-word slot with 100 pre-trigger and 100 post-trigger words holds 262 stale words when its trigger comes early, and the directory entry cannot tell where the trigger or the valid words are.", none, "No change. A segment is always one whole slot: P pre-trigger words, the mark word and S - P - 1 post-trigger words, and capture readiness requires P words in the ring before a decision, so the mark is always at offset P from the listed oldest word. V6 keeps P fixed while segments are held.", "Bench run ``release``: P = 100 with the trigger just after the ring holds P words, the whole segment compared (passed on 57d30e7 and now)."
    V6, "Channel 0 holds two unread segments in banks 0 to 2. Channels 0 and 1 are disabled and an apply gives banks 0 to 5 to channel 1, which then writes over channel 0's segments while the directory still lists them. A change of ``slot_log2`` maps the old segments with the new slot size.", serious, "An apply is refused when a channel holding segments would change its bank range, when an enabled channel's range overlaps that of a channel holding segments, and when ``slot_log2`` or ``pre_len`` would change while any segment is held. The discard command drops unwanted segments.", "Bench run ``release``: the three refusals with the data read back intact, and the same apply accepted after a discard (failed on 57d30e7)."

@@ -53,9 +53,9 @@ its pin. A positive d delays every ``axi_clk`` register against every ``smp_clk`
 Since d can take either sign, each crossing loses up to 0.3 ns of setup or hold slack in one direction or the
 other. The block's constraints therefore add 0.3 ns to the clock uncertainty of every path between the two
 clocks, in both directions and for setup and hold alike. Those paths are timed with 0.55 ns of setup and 0.35 ns
-of hold uncertainty, while paths inside one clock keep 0.25 and 0.05 ns. The routed top of run top-15 misses hold
-under these constraints by 0.169 ns at the fast corner on 437 crossing endpoints in ``func``, so the window is
-covered by sign-off only from a layout that meets them.
+of hold uncertainty, while paths inside one clock keep 0.25 and 0.05 ns. The routed top of run top-15 missed hold
+under these constraints by 0.169 ns at the fast corner on 437 crossing endpoints in ``func``. The routed top of run
+top-21, laid out with them, meets them: its sign-off gives a worst hold slack of +0.077 ns at the fast corner.
 
 Note that the divider's own clock-to-output delay counts in d. The divider must be balanced against the
 ``smp_clk`` branch that feeds the block, not only against its own input.

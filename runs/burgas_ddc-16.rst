@@ -41,7 +41,7 @@ Runs
      - RTL 2a3c1fb
      - (none)
      - detailed routing left 53 shorts on Metal5 and the thick metals beside bank 7, extraction stopped
-   * - top-19, 512afb8 with 80 um channels
+   * - top-19, bab0751 (route stage)
      - channels under the bank rows widened from 60 to 80 um
      - +0.603 / +0.040
      - clean route; 47 pins over 0.52 ns, 8 of them over 0.6 ns (worst 0.68 ns)
@@ -142,3 +142,18 @@ brought closer; neither was tried.
 The scan shift check failed on both layouts with 58 unknown bits captured in chain 5, from bank 7's read data.
 In the first cycles of the load the chains still hold X, and the memories then take X addresses and data. The
 check now sets the memories to zero again once every chain holds its pattern (2356072), and passes on top-21.
+
+Sign-off of top-21
+------------------
+
+The whole sign-off of top-21 (at 2356072, with ``--record``) passed 29 checks, DRC with the kit's main rules and
+LVS among them, and left only the check of the levels open, since the partition's own run is OPEN on its mutant
+bar::
+
+   figures: ... synth_cells=26421 ... power_mw=178.35 period_ns=8.333 setup_slack_ns=0.035357 hold_slack_ns=0.076665 ...
+   SIGNOFF OPEN burgas_ddc (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+
+Hold with the 0.3 ns window is +0.077 ns at the fast corner in ``func`` and +0.100 ns in ``func_bol``. An earlier
+whole run of the same layout gave an error in LVS because the partition's own run, started beside it, had emptied
+the folder that LVS reads the partition's verdict from; it was run again after the partition's run had ended.
+Not run: the kit's extra DRC rules at the top (sign-off leaves them out above 10,000 cells), density and fill.

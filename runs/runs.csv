@@ -36,4 +36,9 @@ burgas_ddc,top-16,0fb6f6f,route,0.357,0.000,0.054,0,26,,
 burgas_ddc,top-17,3a5f9bd,route,0.426,0.000,0.132,0,0,,
 burgas_ddc,top-17-timing,3a5f9bd,route,0.406,0.000,0.114,0,0,,
 burgas_ddc,top-18,512afb8,route,,,,7,53,,
-burgas_ddc,top-19,512afb8,route,0.603,0.000,0.040,0,0,,
+burgas_ddc,top-19,bab0751,route,0.603,0.000,0.040,0,0,,
+burgas_ddc,top-19-eco,bab0751,eco,0.166,0.000,0.105,0,0,,
+burgas_ddc,top-20,bab0751,eco,0.166,0.000,0.105,0,0,,
+burgas_ddc,top-20-signoff,4ab97b9,eco,0.027,0.000,0.092,0,0,938498.4,26421
+burgas_ddc,top-21,8a536f6,eco,0.115,0.000,0.102,0,0,,
+burgas_ddc,top-21-signoff,2356072,eco,0.035,0.000,0.077,0,0,926840.0,26421

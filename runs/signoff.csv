@@ -4,19 +4,19 @@ burgas_ddc,bench_dropped_words,0
 burgas_ddc,bench_idle_from_ns,2440
 burgas_ddc,bench_idle_to_ns,35775
 burgas_ddc,bench_readout_words_per_kcycle,1000
-burgas_ddc,cell_area_um2,873670
+burgas_ddc,cell_area_um2,926835
 burgas_ddc,core_area_um2,1.02816e+07
 burgas_ddc,die_area_um2,1.04368e+07
-burgas_ddc,excepted_endpoints,13794
+burgas_ddc,excepted_endpoints,14050
 burgas_ddc,exceptions,16
-burgas_ddc,hold_slack_ns,0.129814
+burgas_ddc,hold_slack_ns,0.076665
 burgas_ddc,max_delays_ns,33.333
 burgas_ddc,period_ns,8.333
-burgas_ddc,power_mw,177.18
-burgas_ddc,setup_slack_ns,0.662725
-burgas_ddc,synth_cells,25886
-burgas_ddc,timed_endpoints,63591
-burgas_ddc,wire_length_um,5.28714e+06
+burgas_ddc,power_mw,178.349
+burgas_ddc,setup_slack_ns,0.035357
+burgas_ddc,synth_cells,26421
+burgas_ddc,timed_endpoints,64134
+burgas_ddc,wire_length_um,5.94171e+06
 ddc_channel,bench_capture_words_per_kcycle,500
 ddc_channel,bench_dropped_words,0
 ddc_channel,bench_idle_from_ns,2440

@@ -16,41 +16,45 @@ that gave it; signoff/pending lists every open item with its figure.
 
 ## Targets and results
 
-Partition figures are from the whole sign-off run of the routed partition (run chan-2, layout of commit 67df593,
-checks at commit 718ad9f). Top figures are from the whole sign-off run of the routed top (run top-15, layout of
-commit f399928, checks at commit 256341f), which times the partitions by their views, and from the project's own
-checks on the same layouts (flat timing across the hierarchy, clock tree, trunks, power, utilization), which
-read both levels' netlists and parasitics. runs/runs.csv has every run.
+Partition figures are from its whole sign-off run with the bench of bee17b0 on the routed partition of run chan-2 (layout
+of commit 67df593), which the second review's changes leave alone. Top figures are from the whole sign-off run of
+the routed top of run top-21 (layout of commit 8a536f6, sign-off at 2356072), which times the partitions by their
+views, and from the project's own checks on the same layouts at 2356072 (flat timing across the hierarchy, clock
+tree, trunks, power, utilization, scan, reset structure), which read both levels' netlists and parasitics.
+runs/runs.csv has every run, and runs/burgas_ddc-16.rst the runs of the second review.
 
 | target | limit | `ddc_channel` | `burgas_ddc` | status |
 |---|---|---|---|---|
-| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns at 8.333 ns | +0.762 ns | +0.663 ns | met |
-| hold at the fast corner, func and func_bol | >= 0 ns | +0.049 ns | +0.130 ns | met |
-| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | setup +0.706 ns, hold +0.130 ns | met |
-| maximum transition, data / clock | 0.6 / 0.35 ns | met | one pin at 0.626 ns | open |
-| clock skew through the hierarchy | < 0.7 ns | 0.060 ns (alone) | 0.631 ns (slow), 0.254 ns (fast) | met |
-| clock insertion delay through the hierarchy | < 5.1 ns | 0.99 ns (alone) | 3.216 ns (slow) | met |
-| clock trunks on Metal4 or Metal5 at double width | every piece | | 11 pieces of pin access at single width (at most 2.69 um) | open |
-| starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.07% | met |
+| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns at 8.333 ns | +0.762 ns | +0.035 ns | met |
+| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.049 ns | +0.077 ns | met |
+| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | setup -0.643 ns at one endpoint (func, slow), hold +0.102 ns | open |
+| maximum transition, data / clock | 0.6 / 0.35 ns | met | met | met |
+| clock skew through the hierarchy | < 0.7 ns | 0.060 ns (alone) | 0.654 ns (slow), 0.285 ns (fast) | met |
+| clock insertion delay through the hierarchy | < 5.1 ns | 0.99 ns (alone) | 3.242 ns (slow) | met |
+| clock trunks on Metal4 or Metal5 at double width | every piece | | 3 pieces of 2.09 um at single width | open |
+| starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.14% | met |
 | static IR drop per rail, fed at every supply pin shape | 1.5% per level | 0.06% | 0.22% | met |
-| idle standard-cell power against sustained capture | <= 15% | | 5.1% (7.17 of 140.16 mW) | met |
-| flops behind clock gates | >= 90% | | 96.3% (20,615 of 21,406, both levels) | met |
+| idle standard-cell power against sustained capture | <= 15% | | 5.1% (7.29 of 142.15 mW) | met |
+| flops behind clock gates | >= 90% | | 96.1% (20,622 of 21,469, both levels) | met |
 | capture rate, four channels at R = 4 | >= 500 words per kcycle | 500 | 500 | met |
 | readout rate | >= 1000 words per kcycle of rd_clk | 1000 | 1000 | met |
 | dropped words | 0 | 0 | 0 | met |
 | DRC (kit deck, main rules) and LVS | clean | clean (extra rules too) | clean (main rules; sign-off leaves the extra rules out above 10,000 cells) | met |
-| bench on the synthesized and final netlists, three random starts and all ones | every run | | run r64 fails from random starts 2 and 3 | open |
-| lines and branches covered | >= 90% | 100% / 100% | 100% / 99.4% | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 23 / 18 | 26 / 18 | open at the partition |
-| synthesized cells | 20,000 / 14,000 estimated | 20,395 | 25,886 of its own | see below |
+| bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run | met |
+| lines and branches covered | >= 90% | 100% / 100% | 100% / 99.0% | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 23 / 18 | 26 / 19 | open at the partition |
+| scan shift through every chain, four-state reset, reset structure | pass | pass | pass | met |
+| synthesized cells | 20,000 / 14,000 estimated | 20,395 | 26,421 of its own | see below |
 
-Every sign-off check of the partition passed in its whole run except the mutant bar. The bench's enable-time
-segments, added to run r64 after that run, depend on the random seed: the top's gate-level simulation and the RTL
-with other seeds fail them, and the cause (bench or design) is not yet known. The top's cell count is 1.85 times the
+Every sign-off check of the partition passes in its whole run except the mutant bar, so its verdict is OPEN and
+the top's check of the levels cannot pass. The top's flat timing misses on one path, which sign-off's timing
+through the partition's views does not see: u_chan0's out_valid through the capture controller into the apply
+refusal's held-segment flop, whose D pin also carries about 1.2 ns of hold delay for the staging registers' paths
+from the earlier axi_clk tree (runs/burgas_ddc-16.rst). The top's cell count is 1.89 times the
 requirement's estimate of 14,000: the bank interface flops, the 16-entry readout FIFO, the staging and shadow
-copies of the configuration and the crossbar's multiplexers hold most of it (6,580 flops in all). The locked
-limits plan 40,000 cells for the partition and 28,000 for the top, twice the requirement's estimates, so
-sign-off's size check is looser than the requirement there.
+copies of the configuration and the crossbar's multiplexers hold most of it. The locked limits plan 40,000 cells
+for the partition and 28,000 for the top, twice the requirement's estimates, so sign-off's size check is looser
+than the requirement there.
 
 ## Documents
 
@@ -103,7 +107,7 @@ were first run as tests on the frozen design:
 | 2a3c1fb | the held-segment refusal registered from the next used count | trial synthesis: the refusal had put the latest path through the trigger's holdoff count |
 
 The outline stays as fixed at the freeze (below), so these changes raise the top's starting utilization to the
-52.07% of the netlist at 2a3c1fb.
+52.14% of the netlist at 2a3c1fb (utilization check on run top-21).
 
 Synthesized areas at the freeze and the outlines they give, with every flop counted as its scan twin:
 
