@@ -642,7 +642,8 @@ The top follows the data flow from west to east and from south to north.
   and capture control along its length, and the readout with its FIFO at its east end beside the ``rd_*`` pins.
 * The banks stand in three rows of four along the north edge, one column over each partition, so that channel k's
   default banks 3k to 3k + 2 sit above it. Their pins face south, and each bank's interface flops sit in the
-  channel below it. The directory sits under the east column, beside the readout.
+  80 um channel below it, which also takes the repeaters of the upper banks' nets where they come down between the
+  rows. The directory sits under the east column, beside the readout.
 * The gaps between bank columns carry the vertical buses, because the banks block Metal1 to Metal4.
 
 The ADC ports and ``smp_clk`` are on the west edge, where the deserializer is adjacent. The readout ports and
