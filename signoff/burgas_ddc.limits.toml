@@ -75,3 +75,7 @@ min = 1000
 [[goal]]
 figure = "bench_dropped_words"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10437000

@@ -28,3 +28,7 @@ load_ff = 10.0
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "Metal5"
+
+[[goal]]
+figure = "die_area_um2"
+max = 727500
