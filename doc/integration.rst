@@ -2,22 +2,55 @@
 BURGAS-DDC Integration Notes
 =================================
 
-BURGAS-DDC is delivered as a hard block for the acquisition ASIC, which carries two instances, one per ADC input
-pair. Each instance is a complete down-converter with its own configuration port, interrupt and readout stream,
-and the two share nothing inside the block. The chip connects each instance's ADC ports to its deserializer on the
-west, its readout stream to the host-link bridge on the east, and its AXI4-Lite port to the configuration
-interconnect on the south. The ports and registers are given in the BURGAS-DDC Interface.
+BURGAS-DDC is delivered as a hard block, ``burgas_ddc``, of 4,568.76 x 2,284.38 um. The acquisition ASIC carries
+two instances, one per ADC input pair. Each instance is a complete down-converter with its own configuration
+port, interrupt and readout stream, and the two share nothing inside the block. The chip connects each
+instance's ADC ports to its deserializer on the west, its readout stream to the host-link bridge on the east, and
+its AXI4-Lite port to the configuration interconnect on the south. The ports and registers are given in the
+BURGAS-DDC Interface, and the sizes and margins quoted here are derived in the BURGAS-DDC Specification, section
+Sizes and margins.
 
 Placement
 =========
 
-Each instance is placed unrotated, so that its ADC ports face the adjacent deserializer and its readout ports face
-the bridge. Rotating the block would turn its Metal4 and Metal5 clock trunks and straps across their preferred
-directions. The block uses every layer from Metal1 to TopMetal2 and has its supply pins on its TopMetal2 straps, so
-chip routing must go around it.
+Both instances are placed in orientation R0. Their ADC ports then face the deserializer and their readout ports
+face the bridge. Mirroring would move the ADC or the AXI4-Lite pins to the opposite edge. Rotation is not
+allowed, because the pins leave the west and east edges on Metal3 and the south edge on Metal4, the layers whose
+preferred direction crosses each edge.
 
-Each instance has a 4 KiB window in the chip's configuration map (12-bit byte address). Both return the same
-``ID`` value, so software tells them apart by their base addresses.
+The block routes on every layer from Metal1 to TopMetal2, so chip wiring must go around it. Each instance has a
+4 KiB window in the chip's configuration map (12-bit byte address). Both return the same ``ID`` value, so
+software tells them apart by their base addresses.
+
+Pins
+====
+
+The pins are placed by the top's pin stage (``flow/burgas_ddc/pins.tcl``): the ADC and readout pins within the
+band between the partitions and the banks, and the rest anywhere along the south edge. The positions below were
+read from the routed database of run top-21, rebuilt at commit 2cfcb4e with the same flow figures, and are
+measured from the block's lower-left corner to the pin's centre. Each pin is a 0.2 um wide shape reaching
+0.72 um into the block. The LEF abstract is the reference for each pin's exact shape.
+
+.. csv-table::
+   :header: "Edge", "Pins", "Layer", "Position along the edge"
+   :widths: 8, 50, 10, 32
+
+   "West", "``adc0_data[15:0]``, bit 15 lowest", "Metal3", "y = 944.58 to 969.78 um"
+   "West", "``adc1_data[15:0]``, bit 15 lowest", "Metal3", "y = 971.46 to 996.66 um"
+   "West", "``smp_rst_n``", "Metal3", "y = 1,077.30 um"
+   "West", "``smp_clk``", "Metal3", "y = 1,248.66 um"
+   "East", "``rd_rst_n``", "Metal3", "y = 1,236.90 um"
+   "East", "``rd_clk``, ``rd_ready``, ``rd_valid``, ``rd_last``", "Metal3", "y = 1,406.58 to 1,411.62 um"
+   "East", "``rd_data[63:0]``, bit 63 lowest", "Metal3", "y = 1,413.30 to 1,519.14 um"
+   "South", "``scan_in[3:0]``, below ``u_chan0``", "Metal4", "x = 1,032.48 to 1,086.24 um"
+   "South", "``s_axi_*``, ``axi_clk``, ``axi_rst_n``, ``irq``, ``test_mode``, ``scan_en``, ``scan_out[7:4]``", "Metal4", "x = 2,172.96 to 2,572.32 um"
+   "South", "``scan_out[3:0]``, below ``u_chan3``", "Metal4", "x = 4,361.76 to 4,415.52 um"
+   "South", "``scan_in[7:4]``", "Metal4", "x = 4,542.24 to 4,548.00 um"
+   "South", "``s_axi_araddr[1:0]`` (unread)", "Metal4", "x = 20.64 and 22.56 um"
+   "South", "``s_axi_awaddr[1:0]`` (unread)", "Metal4", "x = 4,538.40 and 4,540.32 um"
+
+Pins on one edge stand at least four tracks apart. Within the south group the pin stage places each AXI4-Lite pin
+near the logic that it connects to, so the bits do not stand in order.
 
 Clocks
 ======
@@ -28,9 +61,11 @@ Clocks
 
    ``smp_clk``, "120 MHz", "Sample clock of the ADC deserializer, on the west edge."
    ``axi_clk``, "60 MHz", "``smp_clk`` divided by 2 outside the block, rising edges aligned at the pins within the window below, duty cycle near 50%."
-   ``rd_clk``, "100 MHz", "Readout clock of the bridge side, with no phase relation to the other two."
+   ``rd_clk``, "100 MHz", "Readout clock of the bridge side, asynchronous to the other two."
 
 The two instances can share all three clocks. The phase window applies at the pins of each instance separately.
+Nothing crosses between ``rd_clk`` and the other two clocks except the readout FIFO's synchronized pointers and
+the reset handshake, so ``rd_clk`` needs no phase or frequency relation to them.
 
 The axi_clk and smp_clk phase window
 ------------------------------------
@@ -52,61 +87,126 @@ its pin. A positive d delays every ``axi_clk`` register against every ``smp_clk`
 
 Since d can take either sign, each crossing loses up to 0.3 ns of setup or hold slack in one direction or the
 other. The block's constraints therefore add 0.3 ns to the clock uncertainty of every path between the two
-clocks, in both directions and for setup and hold alike. Those paths are timed with 0.55 ns of setup and 0.35 ns
-of hold uncertainty, while paths inside one clock keep 0.25 and 0.05 ns. The routed top of run top-15 missed hold
-under these constraints by 0.169 ns at the fast corner on 437 crossing endpoints in ``func``. The routed top of run
-top-21, laid out with them, meets them: its sign-off gives a worst hold slack of +0.077 ns at the fast corner.
+clocks, in both directions and for setup and hold alike, so those paths are timed with 0.55 ns of setup and
+0.35 ns of hold uncertainty. With this window the routed top of run top-21 meets hold at the fast corner by
++0.077 ns in ``func`` and +0.100 ns in ``func_bol`` (sign-off of top-21). The same window on the earlier layout
+of run top-15 failed hold by 0.169 ns on 437 endpoints.
 
 Note that the divider's own clock-to-output delay counts in d. The divider must be balanced against the
 ``smp_clk`` branch that feeds the block, not only against its own input.
 
-Port timing
-===========
+Port budgets
+============
 
 .. csv-table::
    :header: "Ports", "Edge", "Clock", "Budget outside the block"
-   :widths: 30, 10, 14, 46
+   :widths: 30, 10, 20, 40
 
    "``adc0_data``, ``adc1_data``", west, ``smp_clk``, "3.3 ns input delay"
    "``rd_data``, ``rd_valid``, ``rd_last``", east, ``rd_clk``, "4.5 ns output delay"
    "``rd_ready``", east, ``rd_clk``, "4.5 ns input delay"
    "``s_axi_*`` inputs", south, ``axi_clk``, "7.5 ns input delay"
    "``s_axi_*`` outputs, ``irq``", south, ``axi_clk``, "7.5 ns output delay"
-   "``scan_in``, ``scan_out``", south, "every clock in shift", "10 ns in and out"
+   "``scan_in``, ``scan_out`` in ``shift``", south, "every clock at 25 MHz", "10 ns in and out"
+   "``scan_in``, ``scan_out`` in ``func`` and ``func_bol``", south, "chains 0 to 5 ``smp_clk``, 6 ``axi_clk``, 7 ``rd_clk``", "3.3 ns in and out"
+   "``smp_rst_n``, ``axi_rst_n``, ``rd_rst_n``", "west, south, east", "none", "None. Inside, the wire from each pin to its synchronizers is held to 5.0 ns."
 
 Every budget counts from the mean arrival of the clock at the block's port registers, and every minimum delay is
 0 ns. The chip must balance its own clock tree against the block's insertion delay, which the timing views carry,
 so that an upstream register and the block's port registers see the same edge. Each input is timed as driven by
 ``sg13g2_buf_4`` and each output with a 10 fF load. The readout outputs cross the die to the bridge, so the chip
-must buffer them next to the pins and keep the route within the 4.5 ns left to it. The reset ports are
-sampled by synchronizers inside the block and have no timing budget of their own.
+must buffer them next to the pins and keep the route within the 4.5 ns left to it. The scan ports keep a budget
+in the functional modes because the kit's scan flops check setup on their scan data pins whatever the scan
+enable holds.
 
 Resets
 ======
 
-Each reset pin is sampled inside the block by a two-flop synchronizer on the clock of each domain that it reaches,
-for assertion as well as release, so a reset takes effect only at edges of those clocks. Each clock must run while
-its reset pin is low, for at least 4 cycles of that clock. A pin held low for fewer cycles, or while its clock is
-stopped, may be missed. At power-up hold all three resets low until each clock has run for at least 4 cycles. They
-can then be released in any order. After ``smp_rst_n`` or ``rd_rst_n`` the readout FIFO is reset by a handshake
-between ``smp_clk`` and ``rd_clk``, so both clocks must run until ``STATUS.smp_in_reset`` and
-``STATUS.rd_in_reset`` read 0.
+Each reset pin is sampled inside the block by a two-flop synchronizer on the clock of each domain that it
+reaches, for assertion as well as release, so a reset takes effect only at edges of those clocks. The edge at
+which each domain enters and leaves reset, and the effect of each reset alone, are given in the BURGAS-DDC
+Interface, section Resets of one domain.
 
-* ``smp_rst_n`` sets the timestamp origin. The pair on the ADC pins at the third ``smp_clk`` edge after its
-  release has timestamp 0. Release it from a flop on ``smp_clk`` so that the edge count is exact. If the two
-  instances must share one timestamp origin, release both from one flop.
-* ``axi_rst_n`` should be released together with, or after, the configuration interconnect. The first AXI
-  access can be made in the first ``axi_clk`` cycle after the AXI domain leaves reset.
-* ``rd_rst_n`` can be asserted alone to flush the readout path. A running program is then abandoned and
-  reported, the segments that it has read from are released unless its release level is 5 to 7, and capture goes
-  on.
+Each clock must run while its reset pin is low, for at least 4 cycles of that clock. A pin held low for fewer
+cycles, or while its clock is stopped, may be missed. The readout FIFO is reset by a handshake between
+``smp_clk`` and ``rd_clk`` after ``smp_rst_n`` or ``rd_rst_n``, so both clocks must run until
+``STATUS.smp_in_reset`` and ``STATUS.rd_in_reset`` read 0.
 
-Before issuing commands, software should see ``STATUS.smp_in_reset`` at 0, because commands written while the
-sample domain is in reset are dropped. A reset of the sample domain alone clears the shadow configuration and the
-directory. The staging registers keep their values, so one apply restores the configuration.
+Power-up
+--------
 
-Tie-offs
+#. Start all three clocks, with the phase window between ``axi_clk`` and ``smp_clk`` in force.
+#. Hold ``smp_rst_n``, ``axi_rst_n`` and ``rd_rst_n`` low for at least 4 cycles of each clock.
+#. Release the resets in any order. Release ``smp_rst_n`` from a flop on ``smp_clk``, so that the timestamp origin
+   falls on a known edge. The pair on the ADC pins at the third ``smp_clk`` edge after the release has timestamp 0.
+   If the two instances must share one timestamp origin, release both from one flop.
+#. Release ``axi_rst_n`` together with, or after, the configuration interconnect. The first AXI access can be made
+   in the first ``axi_clk`` cycle after the AXI domain leaves reset.
+#. Wait until ``STATUS.smp_in_reset`` and ``STATUS.rd_in_reset`` read 0, then configure and apply. Commands
+   written while the sample domain is in reset are dropped.
+
+One domain alone
+----------------
+
+* ``axi_rst_n`` alone resets the AXI slave, the staging registers and the interrupt registers. Capture and
+  readout go on with the shadow configuration. The staging registers must be written again before the next apply.
+* ``smp_rst_n`` alone stops every channel, empties the directory, stops the readout and resets both sides of the
+  readout FIFO. The staging registers keep their values, so one apply restores the configuration once
+  ``STATUS.smp_in_reset`` reads 0.
+* ``rd_rst_n`` alone flushes the readout path. A running program is abandoned and reported, the segments that it
+  has read from are released unless its release level is 5 to 7, and capture goes on. ``rd_valid`` stays low
+  until ``STATUS.rd_in_reset`` reads 0 and a new program has written a word.
+
+Power
+=====
+
+The block has two supply nets, ``VDD`` and ``VSS``. The SRAMs' array supply is joined to ``VDD`` inside the block.
+The supply pins are the top grid's straps, each 5 um wide at a 60 um pitch, with ``VDD`` and ``VSS`` 30 um apart.
+The chip's grid joins the block on its TopMetal2 straps, which run east to west from x = 10.56 to 4,559.04 um.
+
+.. csv-table::
+   :header: "Net", "TopMetal2 straps, centre", "Count"
+   :widths: 20, 60, 20
+
+   ``VDD``, "y = 56.34 + 60n um, up to 2,216.34 um", "37"
+   ``VSS``, "y = 26.34 + 60n um, up to 2,246.34 um", "38"
+
+The TopMetal1 straps below them run south to north and are pins as well. The LEF abstract gives every TopMetal2
+strap of both nets as a pin.
+
+Of the 3% static IR drop allowed on each rail, 1.5% is the block's top level, measured from its supply pins, and
+1.5% each partition's, measured from the partition's pins. The figures are 0.22% at the top (sign-off of run
+top-21) and 0.06% in the partition (sign-off of run chan-2), both with every supply pin held at the supply.
+The drop of the chip's own grid up to the block's pins is outside these figures and must be budgeted by the chip.
+
+Idle operation, with every channel disabled and the trigger armed, closes the clock gates of the partitions, the
+banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.1% of the
+sustained-capture figure (7.29 of 142.15 mW at the typical corner, run top-21), against the limit of 15%.
+
+Fill and density
+================
+
+Every standard-cell row is filled with the kit's filler cells, without decap cells. No metal fill is inserted,
+and the kit's density rules were not run on either level. The block's timing, IR drop, DRC and LVS are signed
+off without metal fill. The chip adds fill over the block with the rest of the die and runs the density rules
+there.
+
+Memories
 ========
+
+The twelve ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks and the ``RM_IHPSG13_1P_64x64_c2_bm_bist`` directory are
+tied off inside the block. Their BIST pins (``A_BIST_*``) are tied to 0, ``A_DLY`` to 1 and every mask bit
+(``A_BM``) to 1, so the memories are tested through neither the BIST nor the scan chains.
+
+The kit's Liberty for these memories gives the read data pins (``A_DOUT``) a load limit of 6.4e-14 in a library
+whose unit is the picofarad, which no wire meets. The value is meant as 64 fF. The layout flow therefore reads
+copies of the memories' slow and fast Liberty, written by the Makefile at run time, with the limit as 0.064 pF,
+and sign-off excuses those pins' load check with the same reason. Without the correction, repair put a buffer
+on every ``A_DOUT`` pin, 0.29 ns on the bank read path, which has only about 0.5 ns to spare (run top-1). A chip
+flow that reads the kit's memory Liberty must make the same correction.
+
+Test
+====
 
 .. csv-table::
    :header: "Port", "Function", "Scan shift"
@@ -120,55 +220,44 @@ Tie-offs
 ``test_mode`` at 1 opens every clock gate and passes every reset straight from its pin to the flops, bypassing the
 synchronizers. It must never be 1 in function.
 
-Scan
-====
-
-The block has eight scan chains, each in one clock domain. Shift runs with ``test_mode`` and ``scan_en`` at 1
-and every clock at 25 MHz. For capture ``scan_en`` falls while ``test_mode`` stays at 1, so the gates stay open
-and the resets stay under the tester's control.
+The block has eight scan chains, each in one clock domain. Shift runs with ``test_mode`` and ``scan_en`` at 1 and
+every clock at 25 MHz. For capture ``scan_en`` falls while ``test_mode`` stays at 1, so the gates stay open and
+the resets stay under the tester's control.
 
 .. csv-table::
-   :header: "Chain", "Contents", "Estimated length"
-   :widths: 10, 60, 30
+   :header: "Chain", "Contents", "Clock", "Length"
+   :widths: 10, 54, 16, 20
 
-   "0 to 3", "Chain k of each partition, ``u_chan0`` to ``u_chan3`` in series", "about 4,000 flops each"
-   "4, 5", "Top flops on ``smp_clk``, bank interface and FIFO storage included", "about 2,300 flops each"
-   "6", "Top flops on ``axi_clk``", "about 600 flops"
-   "7", "Top flops on ``rd_clk``", "about 100 flops"
+   "0 to 2", "Chain k of each partition, ``u_chan0`` to ``u_chan3`` in series", ``smp_clk``, "3,704 flops each"
+   "3", "Chain 3 of each partition, in series", ``smp_clk``, "3,708 flops"
+   "4, 5", "Top flops on ``smp_clk``, bank interface and FIFO storage included, split by place", ``smp_clk``, "2,979 and 2,980 flops"
+   "6", "Top flops on ``axi_clk``", ``axi_clk``, "600 flops"
+   "7", "Top flops on ``rd_clk``", ``rd_clk``, "90 flops"
 
-The longest chain sets the shift time, about 160 us per load at 25 MHz. The lengths are estimates from the
-planned flop counts. The SRAM macros are not in any chain, and their BIST pins are tied off inside the block, so
-the memories themselves are not tested through the block's pins.
-
-Power
-=====
-
-Static IR drop within the block is held to 1.5% of the supply in each partition and 1.5% at the top level,
-measured from the block's supply pins. The chip's own grid must deliver the supply to those pins with its own
-drop budgeted outside the block's 3%. Two supply nets are used (``VDD`` and ``VSS``). The SRAMs' array supply is
-joined to ``VDD`` inside the block.
-
-Idle operation, with every channel disabled and the trigger armed, closes the clock gates of the partitions, the
-banks, the FIFO storage and the configuration registers. Idle standard-cell power is at most 15% of the
-sustained-capture figure.
+The lengths are those of the partition of run chan-2 and of the top of run top-21, rebuilt at commit 2cfcb4e. The
+longest chain sets the shift time, 148 us per load at 25 MHz. Every flop of both levels is on a chain. The
+memories are on no chain.
 
 Hand-off views
 ==============
 
-Each level is delivered with the views below, built by the Makefile from a clean checkout.
+``make views`` writes the views of each level from its routed database into the level's own folder,
+``build/ddc_channel/views`` and ``build/burgas_ddc/views``. Each timing model is written in a session of its own
+corner, from the level's constraints without their port drivers and derates, since the chip drives the ports
+from its own cells and applies its own derates.
 
 .. csv-table::
-   :header: "View", "Partition", "Top", "Content"
-   :widths: 14, 12, 12, 62
+   :header: "View", "File (LEVEL is ``ddc_channel`` or ``burgas_ddc``)", "Content", "Corners and modes"
+   :widths: 10, 26, 44, 20
 
-   "GDS", yes, yes, "Routed layout, the partitions and SRAMs merged into the top."
-   "LEF", yes, yes, "Abstract with pins, obstructions and supply pins."
-   "Liberty", yes, yes, "Timing models at the slow corner with and without the aging derate, and at the fast corner."
-   "Netlist", yes, yes, "Routed Verilog netlist with scan."
-   "SPEF", yes, yes, "Extracted parasitics at each corner."
-   "SDC", yes, yes, "Constraints for ``func``, ``func_bol`` and ``shift``."
+   "GDS", "``LEVEL.gds``", "Routed layout. The top's has the partitions, the memories and the kit's cells merged in.", ""
+   "LEF", "``LEVEL.lef``", "Abstract with pins, obstructions and supply pins.", ""
+   "Liberty", "``LEVEL_slow.lib``, ``LEVEL_fast.lib``", "Timing model. The partition's is also written at the typical corner, which the top's sign-off reads for power.", "slow, fast"
+   "Netlist", "``LEVEL.v``, ``LEVEL.pg.v``", "Routed Verilog netlist with scan, without and with supply pins. Filler cells stand only in the netlist with supply pins.", ""
+   "SPEF", "``LEVEL_slow.spef``, ``LEVEL_fast.spef``", "Parasitics extracted as sign-off extracts them, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one.", "slow, fast"
+   "SDC", "``LEVEL_func.sdc``, ``LEVEL_func_bol.sdc``, ``LEVEL_shift.sdc``", "The level's constraints for each mode, as sign-off reads them.", "``func``, ``func_bol``, ``shift``"
 
-Chip-level timing must use the ``func`` views for setup, and both the ``func`` and ``func_bol`` views for hold.
-
-The derated timing and idle-power reports are delivered with the views. Their figures are given in the run records
-with the run that made them.
+The Liberty models carry no derates. Chip-level timing applies its own as the block's ``func`` and ``func_bol``
+constraints do: 5% on-chip variation early and late, the late cell derate raised to 1.11 for aging in ``func``
+for setup and hold, and hold checked again without the aging derate as in ``func_bol``. The derated timing and
+idle-power figures are given in the run records, with the run that made each.

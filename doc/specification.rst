@@ -40,16 +40,22 @@ Levels and partitions
 =====================
 
 .. csv-table::
-   :header: "Level", "Module", "Instances", "Estimated cells", "Outline", "Starting utilization", "Layers"
+   :header: "Level", "Module", "Instances", "Planned cells", "Outline", "Starting utilization", "Layers"
    :widths: 10, 14, 18, 14, 9, 14, 21
 
    "Partition", ``ddc_channel``, "``u_chan0`` to ``u_chan3``", "20,000", "3:2", "58%", "Metal1 to Metal5"
-   "Top", ``burgas_ddc``, "one", "14,000 of its own", "2:1", "52%", "Metal1 to TopMetal2"
+   "Top", ``burgas_ddc``, "one", "about 26,000 of its own", "2:1", "52%", "Metal1 to TopMetal2"
 
 The channel partition is hardened once and placed four times, unmirrored. Because it takes no parameter override,
 its channel number arrives on the tied port ``chan_id``. Utilization is the area of every instance, partitions
 and SRAMs included, over the core area. The starting figure is taken on the netlist with its scan flops, before
 the clock tree and repair.
+
+The requirement first estimated 14,000 cells for the top. Synthesis at the RTL freeze gave 25,903, so the top is
+planned at about 26,000 cells of its own (see Cells of the top). The partition's count is set by ``HB_TAPS`` (see
+Half-band filter). The limits of this specification cap the synthesized count at 40,000 cells for the partition
+and 28,000 for the top, twice the requirement's estimates, because synthesis settings alone can move a count by
+half.
 
 Inside the top, the module ``seg_store`` holds the four capture controllers, the bank crossbar, the twelve banks,
 the directory and its controller, the readout loop generator and mapping, the read return path and the readout
@@ -71,6 +77,46 @@ SRAMs, clock gates and synchronizers sit behind wrappers, so no kit cell is name
 
 SRAM read data must go straight from ``A_DOUT`` into a flop, with no logic between (see Bank and directory read
 access).
+
+Cells of the top
+----------------
+
+The synthesized top of RTL 2a3c1fb has 26,421 cells of its own, the count that sign-off records for run top-21.
+Synthesis flattens the top and keeps a unit's path only in the names of its registers and clock gates. Every
+other gate is counted with the unit whose registers, memories or partition pins it feeds through other gates, so
+the register read multiplexer counts with the AXI4-Lite slave, whose read data flops it feeds. A gate that feeds
+several units (1,476 gates, most of them between the capture controllers, the crossbar and the shadow registers)
+is shared evenly among them. Buffers and inverters are counted in the same way. A gate that reaches only
+partition pins counts with the unit that drives it.
+
+.. csv-table::
+   :header: "Unit", "Instance", "Cells", "Flops"
+   :widths: 44, 32, 12, 12
+
+   "Crossbar and bank interface flops", ``u_seg_store.u_xbar``, "7,999", "2,061"
+   "Capture controllers, four", ``u_seg_store.g_capture``, "4,652", "964"
+   "Readout loop generator", ``u_seg_store.u_generator``, "2,841", "468"
+   "Readout mapping", ``u_seg_store.u_map``, "1,009", "163"
+   "Readout control", ``u_seg_store.u_control``, "293", "55"
+   "Readout FIFO and its reset sequence", "``u_seg_store.u_fifo`` and its synchronizers", "2,410", "1,165"
+   "Directory controller", ``u_seg_store.u_dir``, "1,234", "370"
+   "Trigger time latch, segment close, bank read enables", "rest of ``u_seg_store``", "338", "58"
+   "Segment store in all", ``u_seg_store``, "20,776", "5,304"
+   "Staging and status registers", ``u_config_regs``, "1,886", "493"
+   "Shadow configuration", ``u_shadow_config``, "871", "301"
+   "AXI4-Lite slave and register read multiplexer", ``u_axi_slave``, "1,414", "96"
+   "Trigger", ``u_trigger``, "1,031", "214"
+   "Timestamp", ``u_timestamp``, "106", "32"
+   "ADC input register", ``u_adc_input``, "32", "32"
+   "Channel enable and reset, four", "``u_chan_control0`` to ``u_chan_control3``", "213", "144"
+   "Command and event bridge", ``u_command_bridge``, "69", "26"
+   "Reset synchronizers, bank-row clock gate", "``u_reset_control``, ``u_bank_gate``", "12", "7"
+   "Tie cells and constant outputs", "", "11", "0"
+   "Top in all", "", "26,421", "6,649"
+
+The readout (generator, mapping, control and FIFO) takes 6,553 cells, and the registers (staging, shadow and the
+AXI4-Lite slave) 4,171. The crossbar is the largest unit because it steers four 64-bit write buses and the read
+path into twelve banks and registers every bank pin.
 
 
 Clocks, resets and modes
@@ -384,8 +430,9 @@ Trigger latency
 
 The ADC pins reach the registered decision in at most 5 clocks, so that all four channels close their segments on
 the same sample. The planned pipeline uses 4: the ADC input register, the compare, the qualification against armed
-and holdoff, and the decision register. The top delays the decision further so that each partition receives it
-with the four-cycle alignment above.
+and holdoff, and the decision register. The compare of an 8-bit sample with two 10-bit thresholds and the 32-bit
+holdoff count each fit one stage. The top delays the decision further so that each partition receives it with the
+four-cycle alignment above.
 
 
 Timestamp
@@ -656,24 +703,24 @@ Clock distribution
 ``smp_clk`` enters on the west edge. Its trunk runs on Metal5 at double width to the die centre and branches
 symmetrically to each partition's clock entry and up the gaps between bank columns, with Metal4 drops and Metal5
 runs along the bank rows, all at double width. Each partition branch and the bank-row branch has its own clock gate
-at the root. The skew must stay under 0.7 ns and the insertion delay under 5.1 ns, both measured through the
-hierarchy, and the routed database must show every trunk on Metal4 or Metal5 at double width.
+at the root. The routed database must show every trunk on Metal4 or Metal5 at double width. The limits on skew
+and insertion delay are given under Clock tree.
 
 Power grid and IR drop
 ----------------------
 
-The top grid has Metal5, TopMetal1 and TopMetal2 straps. It joins each partition's Metal5 supply pins from
-TopMetal1, and crosses the banks' Metal4 supply pins with Metal5. The static IR drop must stay within 3% of the
-supply on each rail. A cell in a partition sees the drop of the top grid down to the partition's pins plus the
-drop of the partition's own grid, so the limit is split evenly, with 1.5% in the partition and 1.5% at the top.
-That is about 18 mV each at the 1.2 V nominal supply.
+The top grid has Metal1 rails, TopMetal1 straps up the die and TopMetal2 straps across it, each 5 um wide at a
+60 um pitch. It joins each partition's Metal5 supply pins from TopMetal1, and crosses the banks' Metal4 supply
+pins with Metal5 straps that TopMetal1 picks up. The top's TopMetal1 and TopMetal2 straps are its supply pins.
+The static IR drop must stay within 3% of the supply on each rail, shared between the levels as derived under IR
+drop.
 
 
 Sizes and margins
 =================
 
-Figures marked as estimates rest on the planned cell counts or on assumed slews and loads. They are
-replaced by measured figures, with the run that made them, as the layout progresses.
+Each size and margin is derived once here. A measured figure names the run that made it, as listed in the run
+table. A figure that rests on Liberty alone or on planned counts is marked as an estimate.
 
 Capture and readout rates
 -------------------------
@@ -683,7 +730,7 @@ and a word holds two complex samples, so it writes 2 / 8 / 2 = 0.125 words per c
 words per clock, or 60 M words/s. Readout drains one word per ``rd_clk`` cycle, 100 M words/s, which is 0.833
 words per ``smp_clk`` cycle, so capture never outruns readout. The sustained bench run must show at least 500
 captured words per 1000 ``smp_clk`` cycles, at least 1000 words per 1000 ``rd_clk`` cycles while closed segments
-are pending and ``rd_ready`` is high, and no dropped word.
+are pending and ``rd_ready`` is high, and no dropped word. It shows 500, 1000 and 0 in the sign-off of run top-21.
 
 Bank service
 ------------
@@ -711,7 +758,8 @@ read has passed through the memory, and the write pointer has crossed back.
 
 At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are needed. Eight entries would fall short of
 100 M words/s whenever the loop is longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop,
-which also covers bank cycles lost to capture.
+which also covers bank cycles lost to capture. The sustained run reaches 1000 words per 1000 ``rd_clk`` cycles
+with 16 entries (sign-off of run top-21).
 
 Bank and directory read access
 ------------------------------
@@ -730,77 +778,121 @@ delay below for clock transitions up to the 0.35 ns limit and a load of 10 fF. T
 The setup of the kit's scan flop at the slow corner is about 0.3 ns for these slews. The table's largest entries
 (6.73 ns and 5.46 ns, at a 0.6 ns clock transition) would leave 0.61 and 2.02 ns before setup. With about 0.5 ns
 left, ``A_DOUT`` of a bank must go straight into a flop at the macro's pins, and the bank's clock must arrive
-with little skew to that flop. These figures are estimates until the banks are placed.
+with little skew to that flop. The table's figures are estimates from the Liberty.
 
-Trigger latency
----------------
-
-Four stages of about one clock each (input register, compare, qualification, decision) give 4 clocks against the
-limit of 5. The compare of an 8-bit sample with two 10-bit thresholds and the 32-bit holdoff count each fit one
-stage.
+Timed on the routed top of run top-21 at the slow corner in ``func``, with the flow's parasitics, the worst bank
+read path keeps 0.664 ns: 7.264 ns from the bank's clock to ``A_DOUT[61]``, 0.339 ns of setup at the pin flop
+``u_seg_store.u_xbar.pins[4][61]``, and 0.203 ns back from the clock path that the two share. The directory's
+worst read path keeps 1.328 ns. Sign-off's setup check of the same layout passes every path, these included.
 
 Clock tree
 ----------
 
+The limits are 0.7 ns of skew and 5.1 ns of insertion delay for ``smp_clk``, both measured flat through the
+hierarchy at every register clock pin. The clock check counts insertion as the latest arrival under the late
+derates of ``func``, aging included, and skew as the spread of the arrivals with the derates taken off, since
+on-chip variation is already charged to every path by the timing check. Memories and clock gates are not counted
+as registers.
+
 .. csv-table::
-   :header: "Segment", "Estimated insertion delay"
+   :header: "Segment", "Planned insertion delay"
    :widths: 70, 30
 
    "Root buffer and root clock gate", "0.3 ns"
    "Trunk, about 3.9 mm of double-width Metal5 from the west edge to the farthest partition entry, repeated", "1.3 ns"
-   "Tree inside a partition, about 4,000 sinks", "1.2 to 1.8 ns"
+   "Tree inside a partition, about 3,700 sinks", "1.2 to 1.8 ns"
    "Total, against 5.1 ns", "2.8 to 3.4 ns"
 
-The symmetric branches from the die centre keep the skew between partitions small, and the bank-row branch is
-balanced to them. These figures are estimates until the clock tree is built.
+.. csv-table::
+   :header: "Figure (run top-21)", "Slow corner", "Fast corner", "Limit"
+   :widths: 40, 20, 20, 20
+
+   "Insertion delay", "3.242 ns", "", "5.1 ns"
+   "Skew", "0.654 ns", "0.285 ns", "0.7 ns"
+
+The partitions' registers see the clock behind their own tree of about 1 ns (0.99 ns in the partition of run
+chan-2), so the top's tree must deliver the clock to the partitions' clock pins earlier than to its own registers.
+The tree builder's skew limit of 0.45 ns at the top brought the flat skew from 0.717 ns on run top-20 to
+0.654 ns on run top-21, which leaves 0.046 ns.
 
 Clock gating
 ------------
 
-At least 90% of the flops must sit behind clock gates. The counts below are estimates from the planned cell
-counts.
+At least 90% of the flops must sit behind clock gates. The counts below are those of the synthesized top of RTL
+2a3c1fb and the partition of run chan-2. A flop counts as gated when its clock comes from a clock gate's output.
 
 .. csv-table::
-   :header: "Flop group", "Flops", "Gate"
-   :widths: 50, 20, 30
+   :header: "Flop group", "Flops", "Gated", "Gate"
+   :widths: 42, 14, 14, 30
 
-   "Four partitions", "16,000", "Root gate per partition"
-   "Bank interface flops", "1,800", "Bank-row root gate"
-   "Readout FIFO storage, 16 x 65", "1,040", "Gates enabled by the writes"
-   "Staging and shadow configuration", "770", "Gates enabled by the writes and the apply"
-   "Top control: ADC input, trigger, timestamp, AXI slave, capture and readout control, synchronizers", "1,700", "None"
-   "Total", "21,300", "19,600 gated, about 92%"
+   "Four partitions", "14,820", "14,820", "Root gate per partition"
+   "Crossbar and bank interface", "2,061", "1,988", "Bank-row root gate"
+   "Capture controllers", "964", "964", "A gate in each controller"
+   "Readout FIFO", "1,157", "1,040", "A gate on each entry, enabled by its write"
+   "Staging and shadow configuration", "794", "784", "Gates enabled by the writes and the apply"
+   "Readout loop generator", "468", "466", "Program and step gates"
+   "Directory controller", "370", "320", "Read, write and window gates"
+   "Trigger", "214", "112", "Decision and refused-count gates"
+   "Channel controls", "144", "128", "Start-sample gates"
+   "ADC input, timestamp, AXI4-Lite slave, mapping, readout control, command bridge, synchronizers", "477", "0", "None"
+   "Total", "21,469", "20,622 (96.1%)", ""
 
-The root gates on the partitions and bank rows alone cover about 84% of this count, and the count of 19,887 flops
-in finding R12 of the BURGAS-DDC Design Review gave 89.6%, below the bar in both cases, which is why the FIFO storage and the configuration
-registers are gated too. The margin of about 2% is thin. If the measured figure is short, the readout program
-latch, ``CHk_START`` and the trigger timestamp latch (about 350 flops, all loaded by enables) are the next
-candidates. The gating check on the routed netlist gives the measured figure.
+The root gates on the partitions and the bank rows alone would cover 78% of the flops, which is why the FIFO
+storage, the configuration registers and the control units are gated too. The gating check of run top-21 counts
+the same 20,622 of 21,469 on the routed netlists.
 
 Idle power
 ----------
 
 Idle means every channel disabled and the trigger armed. The partition and bank-row gates are then closed, the
-FIFO and configuration gates stay closed, and only the top's control flops (about 8% of all flops) are clocked.
-Of those, only the ADC input register, the trigger compare and the timestamp switch every cycle. Idle
-standard-cell power must be at most 15% of the sustained-capture figure. The estimate is well below that, and the
-idle-power script measures it from the idle and workload bench runs.
+FIFO and configuration gates stay closed, and only the 847 flops of the top that sit behind no gate are
+clocked. Of those, only the ADC input register, the trigger compare and the timestamp switch every cycle. Idle
+standard-cell power must be at most 15% of the sustained-capture figure. The idle-power check of run top-21
+replays the bench's idle window and workload through the routed netlists at the typical corner and gives
+7.29 mW against 142.15 mW, 5.1%.
 
 Outlines
 --------
 
+The outlines were set from the synthesized areas at the RTL freeze and stay fixed, so later changes keep the die,
+the macro rows and the power grid as laid out. Every flop is counted at the area of its scan twin.
+
 .. csv-table::
-   :header: "Level", "Instance area", "Core area", "Outline"
-   :widths: 16, 44, 20, 20
+   :header: "Level", "Instance area with scan flops", "Target", "Core", "Die"
+   :widths: 12, 34, 10, 24, 20
 
-   "Partition", "20,000 cells with about 4,000 scan flops, 0.40 mm2", "0.40 / 0.58 = 0.69 mm2", "core 1,020 x 680 um, die about 1,050 x 700 um"
-   "Top", "4 partitions 2.94 mm2, 12 banks of 784.48 x 191.34 um 1.80 mm2, directory of 784.48 x 64.36 um 0.05 mm2, own cells 0.33 mm2, in all 5.12 mm2", "5.12 / 0.52 = 9.85 mm2", "about 4,440 x 2,220 um"
+   ``ddc_channel``, "399,105 um2 (20,395 cells, 345,236 um2 before scan)", "58%, 3:2", "1,022.88 x 672.84 um (688,235 um2, 57.99%)", "1,045.92 x 695.52 um"
+   ``burgas_ddc``, "5,353,780 um2 (25,903 cells of its own, 13 memories, four partition dies)", "52%, 2:1", "4,548.48 x 2,260.44 um (10,281,566 um2, 52.07%)", "4,568.76 x 2,284.38 um"
 
-With the given aspect ratios, a 3:2 core of 0.69 mm2 is 1,017 by 678 um, and a 2:1 core of 9.85 mm2 is
-4,438 by 2,219 um. Four bank columns of 784.48 um leave about 1,300 um of the top's width for the gaps between
-them, and the four partitions with three 40 um channels take 4,320 um. The three bank rows take 574 um of the
-height. These are estimates. The outlines are set again from the synthesized areas, and the figures that set
-them are recorded with the run that made them.
+The partition needs 399,105 / 0.58 = 688,112 um2 of core. A 3:2 die with margins of 11.52 um at the sides and
+11.34 um at the top and bottom gives a core of 1,021.5 x 673.7 um for that area. The core height is rounded to
+178 rows of 3.78 um, and its width then to the 2,131 sites of 0.48 um that hold the area.
+
+The top needs 5,353,780 / 0.52 = 10,295,731 um2 of core. A 2:1 die of H x 2H with a margin of 10.08 um gives
+H = 2,284.0 um, rounded up to whole rows (2,284.38 um). The rows and sites then snap to the placement grid from
+the core's corner at (10.56, 11.34) um, which leaves 9,476 sites by 598 rows, a core of 10,281,566 um2. The top's
+own cells took 0.50 mm2 before scan at the freeze, against the plan's 0.33 mm2, so its die is larger than the
+planned 4,440 x 2,220 um. The four bank columns of 784.48 um over the partitions leave about 300 um between
+columns, and the partition row with its three 40 um channels takes 4,303.68 um of the core's 4,548.48 um.
+
+The RTL changes after the freeze raised the top to 26,421 cells and its starting utilization on the fixed core
+to 52.14% (utilization check of run top-21). The partition is at 57.99% (run chan-2).
+
+IR drop
+-------
+
+A cell in a partition sees the drop of the top grid down to the partition's supply pins plus the drop of the
+partition's own grid, so the 3% per rail is split evenly between the levels, 1.5% each, about 18 mV at the
+1.2 V nominal supply. Each level is measured by sign-off from its own supply pins, all fed.
+
+.. csv-table::
+   :header: "Level", "Measured from", "Static IR drop", "Share", "Run"
+   :widths: 16, 34, 16, 14, 20
+
+   ``burgas_ddc``, "its TopMetal1 and TopMetal2 straps", "0.22%", "1.5%", "sign-off of top-21"
+   ``ddc_channel``, "its Metal5 straps", "0.06% (0.76 mV)", "1.5%", "sign-off of chan-2"
+
+The two add to 0.28% of the 3%. The chip's own grid up to the block's pins is not part of either figure.
 
 
 Verification

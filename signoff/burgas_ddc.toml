@@ -14,7 +14,8 @@ synth = "$build/synth/burgas_ddc.v"
 def = "$build/eco/burgas_ddc.def"
 gds = "$build/final/burgas_ddc.gds"
 
-# the die is over 10 mm2, where the kit's extra rules take over an hour; they run at a release
+# main rules only, as sign-off runs them at a release of over 10,000 cells. The extra rules would take over an
+# hour on this 10 mm2 die.
 [decks]
 extra_rules = false
 
