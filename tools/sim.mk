@@ -33,3 +33,35 @@ $(addprefix poppy-,$(SIM_RUNS)): poppy-%:
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_$*.log)
 
 poppy: $(addprefix poppy-,$(SIM_RUNS))
+
+# trigger latency bench, and the same bench held to 3 cycles, which must fail
+LATENCY_DIR := build/latency
+LATENCY_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
+	tb/trigger_latency_tb.sv
+LATENCY_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top trigger_latency_tb $(SIM_MODELS) $(LATENCY_SOURCES) $(SIM_PERIOD)
+LATENCY_LINES = grep -E '^(LATENCY|ERROR|FIGURE|BENCH)' $(1) | tail -20
+
+.PHONY: trigger-latency trigger-latency-cases trigger-latency-verilator
+
+trigger-latency:
+	mkdir -p $(LATENCY_DIR)
+	$(LATENCY_SIM) > $(LATENCY_DIR)/trigger_latency.log 2>&1 || { $(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency.log); false; }
+	$(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency.log)
+	$(call SIM_VERDICT,$(LATENCY_DIR)/trigger_latency.log)
+
+trigger-latency-cases:
+	mkdir -p $(LATENCY_DIR)
+	! $(LATENCY_SIM) +latency_limit=3 > $(LATENCY_DIR)/limit_3.log 2>&1
+	$(call LATENCY_LINES,$(LATENCY_DIR)/limit_3.log)
+	grep -q 'cycles, limit 3$$' $(LATENCY_DIR)/limit_3.log
+	grep -q '^BENCH FAIL' $(LATENCY_DIR)/limit_3.log
+
+$(LATENCY_DIR)/verilator/Vtrigger_latency_tb: $(LATENCY_SOURCES) $(SIM_MODELS) designs/burgas_ddc.json
+	mkdir -p $(LATENCY_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module trigger_latency_tb -Mdir $(LATENCY_DIR)/verilator $(SIM_MODELS) $(LATENCY_SOURCES) > $(LATENCY_DIR)/verilator_build.log 2>&1
+
+trigger-latency-verilator: $(LATENCY_DIR)/verilator/Vtrigger_latency_tb
+	$< $(SIM_PERIOD) > $(LATENCY_DIR)/trigger_latency_verilator.log 2>&1 || { $(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency_verilator.log); false; }
+	$(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency_verilator.log)
+	$(call SIM_VERDICT,$(LATENCY_DIR)/trigger_latency_verilator.log)
