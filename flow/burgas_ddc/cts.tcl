@@ -12,6 +12,66 @@ create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_size 8 -distance_between_buffers 800 -apply_ndr none -max_skew 0.45
 
+# axi_clk balanced to smp_clk
+# axi_clk is divided from smp_clk outside the block, and its tree is small and close to the south edge, so it
+# reached its registers about 0.3 ns (fast) earlier than smp_clk reached the registers that they exchange data
+# with. Hold repair then padded every crossing by that much as well as the phase window (1,367 delay cells of
+# 317 ns at the fast corner, run top-22). Buffers at the axi_clk pin delay its whole tree until the two clocks
+# meet on average at the registers of the crossings. Port budgets count from the built tree from here on.
+set ::clock_tree_built 1
+read_top_constraints
+estimate_parasitics -placement
+
+proc crossing_clock_pins {} {
+    set pins [dict create axi_clk {} smp_clk {}]
+    foreach {from to} {axi_clk smp_clk smp_clk axi_clk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            if {[string first / $start] < 0 || [string first / $end] < 0} continue
+            set end_clock [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $end]]]/CLK]
+            if {[llength $end_clock] == 0} continue
+            dict lappend pins $from $start
+            dict lappend pins $to [get_full_name $end_clock]
+        }
+    }
+    dict for {clock names} $pins {
+        if {[llength $names] == 0} { error "no crossing registers found on $clock" }
+        dict set pins $clock [lsort -unique $names]
+    }
+    return $pins
+}
+
+proc mean_arrival {names} {
+    set sum 0.0
+    foreach name $names { set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}] }
+    expr {$sum / [llength $names]}
+}
+
+set crossing_pins [crossing_clock_pins]
+set axi_pins [dict get $crossing_pins axi_clk]
+set smp_pins [dict get $crossing_pins smp_clk]
+set axi_port [[ord::get_db_block] findBTerm axi_clk]
+set axi_box [$axi_port getBBox]
+set dbu [[ord::get_db_block] getDefUnits]
+set balance_x [expr {([$axi_box xMin] + [$axi_box xMax]) / 2.0 / $dbu}]
+set balance_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu) + 4.0}]
+set gap [expr {[mean_arrival $smp_pins] - [mean_arrival $axi_pins]}]
+puts [format "cts: %d axi_clk and %d smp_clk registers at crossings, smp_clk %.3f ns later" \
+    [llength $axi_pins] [llength $smp_pins] $gap]
+set balance_buffers 0
+while {$gap > 0.04 && $balance_buffers < 24} {
+    set buffer [insert_buffer -net [[$axi_port getNet] getName] -buffer_cell sg13g2_buf_8 \
+        -location [list $balance_x [expr {$balance_y + 4.0 * $balance_buffers}]] \
+        -buffer_name axi_balance -net_name axi_balance]
+    set_dont_touch $buffer
+    incr balance_buffers
+    estimate_parasitics -placement
+    set gap [expr {[mean_arrival $smp_pins] - [mean_arrival $axi_pins]}]
+}
+puts [format "cts: axi_clk delayed by %d buffers, smp_clk now %.3f ns later" $balance_buffers $gap]
+
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'
 # own spacing: with double spacing as well the router narrowed some 60 trunk pieces to fit (run top-8).
@@ -30,9 +90,6 @@ foreach net [[ord::get_db_block] getNets] {
 hook trunks
 puts "cts: [llength $trunks] trunk nets on Metal4 and Metal5 at double width"
 
-# port budgets now count from the built tree
-set ::clock_tree_built 1
-read_top_constraints
 estimate_parasitics -placement
 report_clock_skew > $reports/skew_before_repair.rpt
 report_clock_latency > $reports/latency_before_repair.rpt
@@ -42,6 +99,33 @@ report_clock_latency > $reports/latency_before_repair.rpt
 repair_design -slew_margin 20 -max_wire_length 800
 hook repair
 repair_timing -setup
+
+# hold of the crossings at their launching registers
+# Paths from axi_clk still need hold delay for the phase window. At the output of the launching register it
+# delays only paths from that register, crossings and the read-back with a whole axi_clk period; at the
+# capturing register's input it would delay smp_clk's own paths as well (run top-21's flat miss).
+set launch_slack [dict create]
+foreach path [find_timing_paths -from [get_clocks axi_clk] -to [get_clocks smp_clk] -path_delay min \
+                  -group_path_count 100000 -endpoint_path_count 16 -unique_paths_to_endpoint -slack_max 0.15] {
+    set start_pin [get_full_name [get_property $path startpoint]]
+    if {[string first / $start_pin] < 0} continue
+    set start [get_full_name [get_cells -of_objects [get_pins $start_pin]]]
+    if {[llength [get_pins -quiet $start/Q]] == 0} continue
+    set slack [get_property $path slack]
+    if {![dict exists $launch_slack $start] || $slack < [dict get $launch_slack $start]} {
+        dict set launch_slack $start $slack
+    }
+}
+set launch_delays 0
+dict for {start slack} $launch_slack {
+    set need [expr {0.15 - $slack}]
+    set cell [expr {$need > 0.25 ? "sg13g2_dlygate4sd3_1" : $need > 0.12 ? "sg13g2_dlygate4sd2_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -net [get_full_name [get_nets -of_objects [get_pins $start/Q]]] -buffer_cell $cell \
+        -buffer_name launch_hold -net_name launch_hold
+    incr launch_delays
+}
+puts "cts: $launch_delays delay cells at the outputs of launching axi_clk registers"
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose

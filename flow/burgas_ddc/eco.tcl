@@ -14,7 +14,9 @@ read_top_constraints
 # The routing stage's own repair prices only the nets near a limit or the worst slack and left slews up to
 # 0.68 ns on the others (run top-19), so this round extracts all of them before it repairs and routes again.
 remove_fillers
+set balance_before [balance_cells]
 hook eco
+keep_balance_cells $balance_before eco
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_supplies

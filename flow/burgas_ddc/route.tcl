@@ -56,7 +56,9 @@ global_route -end_incremental
 
 # detailed routing, with the router's antenna cure, then fill without decap cells
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
+set balance_before [balance_cells]
 hook routed
+keep_balance_cells $balance_before route
 check_antennas -report_file $reports/antenna.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

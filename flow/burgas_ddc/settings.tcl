@@ -122,6 +122,22 @@ proc hook {name} {
     if {[info exists ::env(FLOW_HOOKS)]} { uplevel #0 [list source $::env(FLOW_HOOKS)/burgas_ddc_$name.tcl] }
 }
 
+# the clock balance buffers and the crossings' hold delay at their launching registers, which the repairs
+# after the tree must keep
+proc balance_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^(axi_balance|launch_hold)} [$inst getName]]} { incr count }
+    }
+    return $count
+}
+
+proc keep_balance_cells {before stage} {
+    set after [balance_cells]
+    puts "$stage: $after of $before clock balance and launch hold cells kept"
+    if {$after < $before} { error "$stage removed [expr {$before - $after}] clock balance or launch hold cells" }
+}
+
 proc save_stage {} {
     write_db $::env(FLOW_OUT)/$::design.odb
     write_def $::env(FLOW_OUT)/$::design.def

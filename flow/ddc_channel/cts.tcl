@@ -11,6 +11,20 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # the registers at the ports stay near the mean arrival that the budgets count from.
 clock_tree_synthesis -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 
+# clock entry
+# The tree's root stands near the middle of the partition, about 680 um from the clock pin. A buffer at the pin
+# drives that wire, so that the top's clock gate sees one cell input, as the timing view gives it. Without it
+# the gate drove the whole wire, which the view leaves out of the pin's load (runs top-22 and chan-3).
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set entry_box [[$block findBTerm smp_clk] getBBox]
+set entry_x [expr {([$entry_box xMin] + [$entry_box xMax]) / 2.0 / $dbu}]
+set entry_y [expr {[[$block getCoreArea] yMax] / double($dbu) - 4.0}]
+set entry [insert_buffer -net smp_clk -buffer_cell sg13g2_buf_8 -location [list $entry_x $entry_y] \
+    -buffer_name clock_entry -net_name clock_entry]
+set_dont_touch $entry
+puts "cts: clock entry buffer [get_full_name $entry] at $entry_x $entry_y"
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
