@@ -22,55 +22,7 @@ set ::clock_tree_built 1
 read_top_constraints
 estimate_parasitics -placement
 
-proc crossing_clock_pins {} {
-    set pins [dict create axi_clk {} smp_clk {}]
-    foreach {from to} {axi_clk smp_clk smp_clk axi_clk} {
-        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
-                          -group_path_count 100000 -endpoint_path_count 1] {
-            set start [get_full_name [get_property $path startpoint]]
-            set end [get_full_name [get_property $path endpoint]]
-            if {[string first / $start] < 0 || [string first / $end] < 0} continue
-            set end_clock [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $end]]]/CLK]
-            if {[llength $end_clock] == 0} continue
-            dict lappend pins $from $start
-            dict lappend pins $to [get_full_name $end_clock]
-        }
-    }
-    dict for {clock names} $pins {
-        if {[llength $names] == 0} { error "no crossing registers found on $clock" }
-        dict set pins $clock [lsort -unique $names]
-    }
-    return $pins
-}
-
-proc mean_arrival {names} {
-    set sum 0.0
-    foreach name $names { set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}] }
-    expr {$sum / [llength $names]}
-}
-
-set crossing_pins [crossing_clock_pins]
-set axi_pins [dict get $crossing_pins axi_clk]
-set smp_pins [dict get $crossing_pins smp_clk]
-set axi_port [[ord::get_db_block] findBTerm axi_clk]
-set axi_box [$axi_port getBBox]
-set dbu [[ord::get_db_block] getDefUnits]
-set balance_x [expr {([$axi_box xMin] + [$axi_box xMax]) / 2.0 / $dbu}]
-set balance_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu) + 4.0}]
-set gap [expr {[mean_arrival $smp_pins] - [mean_arrival $axi_pins]}]
-puts [format "cts: %d axi_clk and %d smp_clk registers at crossings, smp_clk %.3f ns later" \
-    [llength $axi_pins] [llength $smp_pins] $gap]
-set balance_buffers 0
-while {$gap > 0.04 && $balance_buffers < 24} {
-    set buffer [insert_buffer -net [[$axi_port getNet] getName] -buffer_cell sg13g2_buf_8 \
-        -location [list $balance_x [expr {$balance_y + 4.0 * $balance_buffers}]] \
-        -buffer_name axi_balance -net_name axi_balance]
-    set_dont_touch $buffer
-    incr balance_buffers
-    estimate_parasitics -placement
-    set gap [expr {[mean_arrival $smp_pins] - [mean_arrival $axi_pins]}]
-}
-puts [format "cts: axi_clk delayed by %d buffers, smp_clk now %.3f ns later" $balance_buffers $gap]
+balance_axi_clk cts
 
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'

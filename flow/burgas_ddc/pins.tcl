@@ -35,4 +35,16 @@ set south [get_ports {axi_clk axi_rst_n s_axi_* irq test_mode scan_en scan_in[*]
 set_io_pin_constraint -pin_names $south -region bottom:*
 
 place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 4 -min_distance_in_tracks -corner_avoidance 20
+
+# Clock pins stand on the trunks' layers at the trunks' width, so that each trunk leaves its pin at full width.
+# From a Metal3 pin the router drew 27.5 um of smp_clk's trunk at the least width (trunk check of run top-24).
+foreach {port layer size} {smp_clk Metal5 {0.8 0.4} rd_clk Metal5 {0.8 0.4} axi_clk Metal4 {0.4 0.8}} {
+    set box [[$block findBTerm $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+    set box [[$block findBTerm $port] getBBox]
+    puts [format "pins: %s on %s, %.2f x %.2f um" $port $layer \
+        [expr {double([$box dx]) / $dbu}] [expr {double([$box dy]) / $dbu}]]
+}
 save_stage

@@ -122,15 +122,71 @@ proc hook {name} {
     if {[info exists ::env(FLOW_HOOKS)]} { uplevel #0 [list source $::env(FLOW_HOOKS)/burgas_ddc_$name.tcl] }
 }
 
+# axi_clk delayed at its pin until it meets smp_clk on average at the registers of the crossings
+proc crossing_clock_pins {} {
+    set pins [dict create axi_clk {} smp_clk {}]
+    foreach {from to} {axi_clk smp_clk smp_clk axi_clk} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set start [get_full_name [get_property $path startpoint]]
+            set end [get_full_name [get_property $path endpoint]]
+            if {[string first / $start] < 0 || [string first / $end] < 0} continue
+            set end_clock [get_pins -quiet [get_full_name [get_cells -of_objects [get_pins $end]]]/CLK]
+            if {[llength $end_clock] == 0} continue
+            dict lappend pins $from $start
+            dict lappend pins $to [get_full_name $end_clock]
+        }
+    }
+    dict for {clock names} $pins {
+        if {[llength $names] == 0} { error "no crossing registers found on $clock" }
+        dict set pins $clock [lsort -unique $names]
+    }
+    return $pins
+}
+
+proc mean_arrival {names} {
+    set sum 0.0
+    foreach name $names { set sum [expr {$sum + [get_property [get_pins $name] arrival_max_rise]}] }
+    expr {$sum / [llength $names]}
+}
+
+proc balance_axi_clk {stage} {
+    set crossing_pins [crossing_clock_pins]
+    set axi_pins [dict get $crossing_pins axi_clk]
+    set smp_pins [dict get $crossing_pins smp_clk]
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set axi_port [$block findBTerm axi_clk]
+    set axi_box [$axi_port getBBox]
+    set x [expr {([$axi_box xMin] + [$axi_box xMax]) / 2.0 / $dbu}]
+    set y [expr {[[$block getCoreArea] yMin] / double($dbu) + 4.0}]
+    set count [balance_cells_named axi_balance]
+    set gap [expr {[mean_arrival $smp_pins] - [mean_arrival $axi_pins]}]
+    puts [format "%s: %d axi_clk and %d smp_clk registers at crossings, smp_clk %.3f ns later" \
+        $stage [llength $axi_pins] [llength $smp_pins] $gap]
+    set added 0
+    while {$gap > 0.04 && $added < 24} {
+        set buffer [insert_buffer -net [[$axi_port getNet] getName] -buffer_cell sg13g2_buf_8 \
+            -location [list $x [expr {$y + 4.0 * ($count + $added)}]] -buffer_name axi_balance -net_name axi_balance]
+        set_dont_touch $buffer
+        incr added
+        estimate_parasitics -placement
+        set gap [expr {[mean_arrival $smp_pins] - [mean_arrival $axi_pins]}]
+    }
+    puts [format "%s: axi_clk delayed by %d buffers, smp_clk now %.3f ns later" $stage $added $gap]
+}
+
 # the clock balance buffers and the crossings' hold delay at their launching registers, which the repairs
 # after the tree must keep
-proc balance_cells {} {
+proc balance_cells_named {pattern} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp {^(axi_balance|launch_hold)} [$inst getName]]} { incr count }
+        if {[regexp "^($pattern)" [$inst getName]]} { incr count }
     }
     return $count
 }
+
+proc balance_cells {} { balance_cells_named axi_balance|launch_hold }
 
 proc keep_balance_cells {before stage} {
     set after [balance_cells]

@@ -110,3 +110,24 @@ checks-reset-cases: scripts/reset_check.py
 checks-cases: checks-reset-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
 	$(CHECK_FLAT) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_START_DB=build/ddc_channel/scan/ddc_channel.odb CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) \
 	CHECK_POWER_RUNS="$(CHECK_POWER_RUNS)" WORK=$(CHECKS)/cases tests/cases/checks_misses.sh
+
+# reports for the run records, not checks: hold delay on the clock crossings, and the slack through every
+# partition pin timed through the partitions' views against flat
+.PHONY: reports-crossings reports-boundary
+reports-crossings: $(CHECK_LEVELS)
+	rm -rf $(CHECKS)/crossings
+	mkdir -p $(CHECKS)/crossings
+	$(foreach corner,slow fast, \
+	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=constraints/burgas_ddc.sdc \
+	$(CHECK_PNR_CMD) scripts/crossing_hold.tcl > $(CHECKS)/crossings/$(corner).log 2>&1;)
+	grep -h "^crossing:" $(CHECKS)/crossings/slow.log $(CHECKS)/crossings/fast.log
+
+reports-boundary: $(CHECK_LEVELS)
+	rm -rf $(CHECKS)/boundary
+	mkdir -p $(CHECKS)/boundary
+	$(foreach design,flat view,$(foreach kind,setup hold, \
+	$(CHECK_FLAT) CHECK_DESIGN=$(design)_design CHECK_KIND=$(kind) CHECK_MODE=func \
+	CHECK_CORNER=$(if $(filter setup,$(kind)),slow,fast) CHECK_SDC=constraints/burgas_ddc.sdc \
+	CHECK_PARTITION_VIEWS=build/ddc_channel/views CHECK_OUT=$(CHECKS)/boundary/$(design)_$(kind).txt \
+	$(CHECK_PNR_CMD) scripts/boundary_slack.tcl > $(CHECKS)/boundary/$(design)_$(kind).log 2>&1;))
+	python3 scripts/boundary_compare.py $(CHECKS)/boundary | tee $(CHECKS)/boundary/compare.txt

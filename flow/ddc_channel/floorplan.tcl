@@ -71,6 +71,13 @@ set south [ports_in_order {cfg_stream_sel cfg_fcw* cfg_decim* cfg_cic_shift* cfg
 place_edge $north $die_height
 place_edge $south 0
 
+# The clock pin stands on Metal4 at twice the least width, as the top's clock trunks are drawn, so that the
+# trunk meets it on its own layer and width. On Metal2 the trunk narrowed and left Metal4 just above the pin
+# (trunk check of run top-24).
+set clock_box [[[ord::get_db_block] findBTerm smp_clk] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2.0 / [[ord::get_db_block] getDefUnits]}]
+place_pin -pin_name smp_clk -layer Metal4 -location [list $clock_x $die_height] -pin_size {0.4 0.8} -force_to_die_boundary
+
 set placed [expr {[llength $north] + [llength $south]}]
 set ports [llength [get_ports *]]
 if {$placed != $ports} { error "$placed of $ports ports have an edge" }
