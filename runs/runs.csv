@@ -42,3 +42,12 @@ burgas_ddc,top-20,bab0751,eco,0.166,0.000,0.105,0,0,,
 burgas_ddc,top-20-signoff,4ab97b9,eco,0.027,0.000,0.092,0,0,938498.4,26421
 burgas_ddc,top-21,8a536f6,eco,0.115,0.000,0.102,0,0,,
 burgas_ddc,top-21-signoff,2356072,eco,0.035,0.000,0.077,0,0,926840.0,26421
+burgas_ddc,top-22,2cfcb4e,eco,0.115,0.000,0.102,0,0,,
+ddc_channel,chan-3,55b8011,route,0.550,0.000,0.039,,0,419289.7,22706
+burgas_ddc,top-23,55b8011,eco,0.265,0.000,0.144,0,0,,
+burgas_ddc,top-24,9d634ad,eco,0.133,0.000,0.102,0,0,,
+burgas_ddc,top-25,trial,route,0.452,0.000,0.102,,,,
+burgas_ddc,top-26,trial,eco,,,,,,,
+ddc_channel,chan-4,1232fbf,route,0.527,0.000,0.051,,0,419690.7,22761
+burgas_ddc,top-27,d339bab,eco,0.193,0.000,0.104,0,0,,
+burgas_ddc,top-27-signoff,d339bab,eco,0.072,0.000,0.092,,,,
