@@ -46,7 +46,7 @@ burgas_ddc,top-22,2cfcb4e,eco,0.115,0.000,0.102,0,0,,
 ddc_channel,chan-3,55b8011,route,0.550,0.000,0.039,,0,419289.7,22706
 burgas_ddc,top-23,55b8011,eco,0.265,0.000,0.144,0,0,,
 burgas_ddc,top-24,9d634ad,eco,0.133,0.000,0.102,0,0,,
-burgas_ddc,top-25,trial,route,0.452,0.000,0.102,,,,
+burgas_ddc,top-25,trial,route,,,,,,,
 burgas_ddc,top-26,trial,eco,,,,,,,
 ddc_channel,chan-4,1232fbf,route,0.527,0.000,0.051,,0,419690.7,22761
 burgas_ddc,top-27,d339bab,eco,0.193,0.000,0.104,0,0,,
