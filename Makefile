@@ -24,9 +24,13 @@ include flow/ddc_channel/level.mk
 -include flow/burgas_ddc/level.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
+include flow/common/views.mk
 
-.PHONY: all ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
-all: ddc_channel burgas_ddc
+.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
+all: ddc_channel burgas_ddc views
+
+# hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and each mode's constraints
+views: ddc_channel-views burgas_ddc-views
 
 # every level rebuilt and signed off, outside CI
 signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases

@@ -4,10 +4,15 @@ TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design
 TOP_SDC := constraints/burgas_ddc.sdc
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_VIEWS ?= build/ddc_channel/views
-TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco final picture
+TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco views final picture
+TOP_MODES := func func_bol shift
+TOP_EXTRACTED := $(TOP)/views/burgas_ddc.v $(TOP)/views/burgas_ddc.pg.v $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).spef)
+TOP_VIEWS := $(TOP)/views/burgas_ddc.lef $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).lib)
+TOP_HANDOFF := $(TOP_EXTRACTED) $(TOP_VIEWS) $(TOP)/views/burgas_ddc.gds $(foreach mode,$(TOP_MODES),$(TOP)/views/burgas_ddc_$(mode).sdc)
 
 $(TOP)/%: THREADS := 8
 burgas_ddc-%: THREADS := 8
+$(TOP)/views/%: THREADS := 4
 
 .PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff)
 burgas_ddc: burgas_ddc-final burgas_ddc-picture
@@ -15,6 +20,7 @@ burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
 $(foreach stage,floorplan macros scan pdn pins place cts route eco,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-final: $(TOP)/final/burgas_ddc.gds
 burgas_ddc-picture: $(TOP)/picture/burgas_ddc.png
+burgas_ddc-views: $(TOP_HANDOFF)
 
 # synthesis with the partition as a black box, so that it needs none of the partition's views
 $(TOP)/synth/inputs.sha: FORCE
@@ -73,6 +79,37 @@ $(eval $(call top_stage,route,cts,,slow fast))
 
 # the last limit misses mended on the routed database, every net extracted
 $(eval $(call top_stage,eco,route,,slow fast))
+
+# hand-off views of the routed top: netlists and parasitics as sign-off extracts them, then a timing model for each
+# corner and the abstract, each corner in a session of its own
+$(TOP)/views/extracted.sha: $(TOP)/eco/burgas_ddc.odb $(TOP_PARTITION_FILES) FORCE
+	@$(STAMP) $@ "$(OPENROAD)" $(TOP)/eco/burgas_ddc.def $(TOP_PARTITION_VIEWS)/ddc_channel.lef flow/common/handoff.tcl
+
+$(TOP_EXTRACTED) &: $(TOP)/views/extracted.sha
+	rm -f $(TOP_EXTRACTED)
+	VIEW_THREADS=$(THREADS) VIEW_DEF=$(TOP)/eco/burgas_ddc.def VIEW_OUT=$(@D) VIEW_CORNERS="slow fast" \
+	VIEW_LEFS="$(foreach lef,sg13g2_tech sg13g2_stdcell $(TOP_MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(lef).lef) \
+		$(TOP_PARTITION_VIEWS)/ddc_channel.lef" \
+	$(OPENROAD) flow/common/handoff.tcl > $(@D)/handoff.log 2>&1
+
+$(TOP)/views/inputs.sha: $(TOP)/eco/burgas_ddc.odb $(TOP_EXTRACTED) $(TOP_MACRO_LIBS) $(TOP_PARTITION_FILES) FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(filter %.spef,$(TOP_EXTRACTED)) flow/burgas_ddc/views.tcl \
+		flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_FILES) $(TOP_MACRO_LIBS)
+
+$(TOP_VIEWS) &: $(TOP)/views/inputs.sha
+	rm -f $(TOP_VIEWS)
+	for corner in fast slow; do \
+		FLOW_CORNER=$$corner FLOW_IN=$(TOP)/eco/burgas_ddc.odb FLOW_OUT=$(@D) $(TOP_FLOW_ENV) \
+		$(PNR_CMD) flow/burgas_ddc/views.tcl > $(@D)/views_$$corner.log 2>&1; \
+	done
+
+$(TOP)/views/burgas_ddc.gds: $(TOP)/final/burgas_ddc.gds
+	ln -f $< $@
+
+$(foreach mode,$(TOP_MODES),$(eval $(TOP)/views/burgas_ddc_$(mode).sdc: signoff/burgas_ddc.toml $(TOP_SDC) constraints/burgas_ddc_shift.sdc scripts/mode_sdc.py))
+$(foreach mode,$(TOP_MODES),$(TOP)/views/burgas_ddc_$(mode).sdc):
+	mkdir -p $(@D)
+	python3 scripts/mode_sdc.py signoff/burgas_ddc.toml $(patsubst burgas_ddc_%.sdc,%,$(@F)) $@
 
 # GDS of the routed top, merged with the layouts of the kit's cells and memories and of the partition
 TOP_PARTITION_GDS ?= build/ddc_channel/final/ddc_channel.gds

@@ -3,6 +3,10 @@ CHAN_REAL = $(realpath $(CHAN))
 CHAN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ddc_channel.json'))['files']))")
 CHAN_SDC := constraints/ddc_channel.sdc constraints/ddc_channel_aging.sdc
 CHAN_STAGES := synth floorplan pdn scan place cts route final views picture
+CHAN_MODES := func func_bol shift
+CHAN_EXTRACTED := $(CHAN)/views/ddc_channel.v $(CHAN)/views/ddc_channel.pg.v \
+	$(foreach corner,slow typ fast,$(CHAN)/views/ddc_channel_$(corner).spef)
+CHAN_HANDOFF := $(CHAN_EXTRACTED) $(CHAN)/views/ddc_channel.gds $(foreach mode,$(CHAN_MODES),$(CHAN)/views/ddc_channel_$(mode).sdc)
 
 $(CHAN)/%: THREADS := 6
 ddc_channel-%: THREADS := 6
@@ -17,7 +21,7 @@ ddc_channel-place: $(CHAN)/place/ddc_channel.odb
 ddc_channel-cts: $(CHAN)/cts/ddc_channel.odb
 ddc_channel-route: $(CHAN)/route/ddc_channel.odb
 ddc_channel-final: $(CHAN)/final/ddc_channel.gds
-ddc_channel-views: $(CHAN)/views/ddc_channel.lef
+ddc_channel-views: $(CHAN)/views/ddc_channel.lef $(CHAN_HANDOFF)
 ddc_channel-picture: $(CHAN)/picture/ddc_channel.png
 
 # synthesis
@@ -91,11 +95,22 @@ $(CHAN)/final/ddc_channel.gds: $(CHAN)/final/inputs.sha
 	rm -f $@
 	FLOW_IN=$(CHAN)/route/ddc_channel.odb FLOW_OUT=$(@D) $(PNR_CMD) flow/ddc_channel/final.tcl > $(@D)/final.log 2>&1
 
-# abstract and timing views for the top, from the routed partition, one corner a session
+# netlists and parasitics of the routed partition, extracted as sign-off extracts them
+$(CHAN)/views/extracted.sha: $(CHAN)/route/ddc_channel.odb FORCE
+	@$(STAMP) $@ "$(OPENROAD)" $(CHAN)/route/ddc_channel.def flow/common/handoff.tcl
+
+$(CHAN_EXTRACTED) &: $(CHAN)/views/extracted.sha
+	rm -f $(CHAN_EXTRACTED)
+	VIEW_THREADS=4 VIEW_DEF=$(CHAN)/route/ddc_channel.def VIEW_OUT=$(@D) VIEW_CORNERS="slow typ fast" \
+	VIEW_LEFS="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef" \
+	$(OPENROAD) flow/common/handoff.tcl > $(@D)/handoff.log 2>&1
+
+# abstract and timing views for the top, from the routed partition and its parasitics, one corner a session
 CHAN_VIEWS := $(CHAN)/views/ddc_channel.lef $(foreach corner,slow typ fast,$(CHAN)/views/ddc_channel_$(corner).lib)
 
-$(CHAN)/views/inputs.sha: $(CHAN)/route/ddc_channel.odb FORCE
-	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< constraints/ddc_channel.sdc flow/ddc_channel/views.tcl flow/common/platform.tcl
+$(CHAN)/views/inputs.sha: $(CHAN)/route/ddc_channel.odb $(CHAN_EXTRACTED) FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(filter %.spef,$(CHAN_EXTRACTED)) constraints/ddc_channel.sdc \
+		flow/ddc_channel/views.tcl flow/common/platform.tcl
 
 $(CHAN_VIEWS) &: $(CHAN)/views/inputs.sha
 	rm -f $(CHAN_VIEWS)
@@ -103,6 +118,16 @@ $(CHAN_VIEWS) &: $(CHAN)/views/inputs.sha
 		FLOW_CORNER=$$corner FLOW_IN=$(CHAN)/route/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC=constraints/ddc_channel.sdc \
 		$(PNR_CMD) flow/ddc_channel/views.tcl > $(@D)/views_$$corner.log 2>&1; \
 	done
+
+# the rest of the hand-off: the GDS and each mode's constraints
+$(CHAN)/views/ddc_channel.gds: $(CHAN)/final/ddc_channel.gds
+	mkdir -p $(@D)
+	ln -f $< $@
+
+$(foreach mode,$(CHAN_MODES),$(eval $(CHAN)/views/ddc_channel_$(mode).sdc: signoff/ddc_channel.toml $(CHAN_SDC) constraints/ddc_channel_shift.sdc scripts/mode_sdc.py))
+$(foreach mode,$(CHAN_MODES),$(CHAN)/views/ddc_channel_$(mode).sdc):
+	mkdir -p $(@D)
+	python3 scripts/mode_sdc.py signoff/ddc_channel.toml $(patsubst ddc_channel_%.sdc,%,$(@F)) $@
 
 # picture of the routed partition
 $(CHAN)/picture/ddc_channel.png: $(CHAN)/route/ddc_channel.odb flow/ddc_channel/picture.tcl

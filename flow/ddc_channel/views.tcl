@@ -14,10 +14,16 @@ foreach sdc $::env(FLOW_SDC) {
     close $in
 }
 close $out
+
+# wires of the corner, as sign-off extracts them
+# The timer sees no wires until parasitics are read, and a view without them leaves out part of the clock
+# insertion and every pin's wire load. They are read before the constraints, whose port budgets count from
+# the clock arrival, and again after them, since a load set once arrivals were asked for is not seen otherwise.
+set spef $::env(FLOW_OUT)/ddc_channel_$corner.spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $view_sdc
-source $orfs_platform/setRC.tcl
-extract_parasitics -ext_model_file $orfs_platform/IHP_rcx_patterns.rules
+read_spef $spef
 
 write_timing_model -library_name ddc_channel_$corner $::env(FLOW_OUT)/ddc_channel_$corner.lib
 if {$corner eq "slow"} {
