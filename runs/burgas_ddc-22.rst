@@ -58,11 +58,17 @@ The launch clock reaches the partition's pin at the same time in both, and the d
 difference arises at the top's clock gate ``u_chan_control0.u_root_gate``, which drives the partition's clock pin.
 In the view that pin has 0.0087 pF, the input of the partition's root buffer. In the layout the root buffer stands
 near the partition's middle, 678 um of wire from the pin, and flat timing sees the gate drive that wire as well:
-0.073 pF, a 0.465 ns slew (over the 0.35 ns clock limit), and 0.79 ns more delay up to ``out_valid``. The view
-was wrong, since its pin capacitance leaves out the wire behind the pin. The writer of the timing model counts
-only the pin loads of a port's net, so the fix was made in the partition, not in the model: a buffer now stands
-at the partition's clock pin (``clock_entry`` in the partition's clock tree stage) and drives the wire to the root.
-The pin then carries one cell input, as the view says, and the view's clock tree path grew from 0.55 to 0.64 ns.
+0.073 pF, a 0.465 ns slew (over the 0.35 ns clock limit), and 0.79 ns more delay up to ``out_valid``.
+
+The views were wrong. The partition's view script extracted the wires, but in the layout tool extraction reaches
+the timer only through a SPEF file, which the script never wrote or read, so every view was written without
+wires: the clock pin at 8.7 fF for 79.4 fF, and 0.25 ns of clock insertion and 0.32 ns of clock-to-``out_valid``
+left out (checked on the partition of chan-2, runs/views-1.rst). The views now read the corner's SPEF, as the
+hand-off views do. The layout was changed as well, because no view can make right a clock gate that drives
+678 um of wire at 0.465 ns of slew: a buffer now stands at the partition's clock pin (``clock_entry`` in the
+partition's clock tree stage) and drives the wire to the root, so the top's gate sees one cell input. The
+view's clock tree path, with wires, is 0.64 ns at the slow corner. Both fixes are in chan-4 and top-27; chan-3,
+top-23 and top-24 had the buffer with the old views.
 
 With the fix, the worst slack through every partition pin was compared, through the views and flat, on top-27
 (``make reports-boundary``; 588 pins, all timed in both)::
