@@ -261,3 +261,12 @@ The Liberty models carry no derates. Chip-level timing applies its own as the bl
 constraints do: 5% on-chip variation early and late, the late cell derate raised to 1.11 for aging in ``func``
 for setup and hold, and hold checked again without the aging derate as in ``func_bol``. The derated timing and
 idle-power figures are given in the run records, with the run that made each.
+
+The top's timing model cannot hold the bound on its reset pins. The block's constraints bound the wire from
+``smp_rst_n``, ``axi_rst_n`` and ``rd_rst_n`` to their synchronizers by ``set_max_delay 5.0 -ignore_clock_latency``
+and drop the hold check. The model keeps only a setup check of about 0.1 ns against the clock, which is 4.2 ns
+more optimistic than the netlist at the slow corner (runs/views-1.rst). Chip-level timing of the reset pins
+must therefore use the top's netlist and SPEF, or apply the same bound from the block's SDC. The mode SDCs source
+the sign-off command's helper file ``sdc.tcl`` (``/opt/signoff/sdc.tcl`` here), which counts the port budgets
+from the mean clock arrival at the registers. A flow without that command must replace those lines by its own
+port delays, counted from the insertion delay that the timing models give.
