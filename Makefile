@@ -32,8 +32,9 @@ all: ddc_channel burgas_ddc views
 # hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and each mode's constraints
 views: ddc_channel-views burgas_ddc-views
 
-# every level rebuilt and signed off, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases
+# every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
+signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases views-check views-check-cases \
+	trigger-latency trigger-latency-cases reports
 
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
