@@ -17,6 +17,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 PICTURE_CMD := $(OPENROAD)
 FINAL_CMD := klayout -zz -r
 THREADS ?= 4
+# options of the whole sign-off runs, such as --record, which renews runs/signoff.csv from the run
+SIGNOFF_ARGS ?=
 
 include tools/tools.mk
 -include tools/sim.mk

@@ -136,4 +136,4 @@ burgas_ddc-early: $(TOP)/place/burgas_ddc.odb
 # the whole sign-off of the routed top, after the partition's own, which its check of the levels reads
 burgas_ddc-signoff: THREADS := 8
 burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
-	signoff run signoff/burgas_ddc.toml -j $(THREADS) --out $(TOP)/signoff
+	signoff run signoff/burgas_ddc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff

@@ -189,4 +189,4 @@ ddc_channel-early: $(CHAN)/place/ddc_channel.odb
 # the whole sign-off of the routed partition, in the folder where the top's levels check reads it
 .PHONY: ddc_channel-signoff
 ddc_channel-signoff: $(CHAN)/final/ddc_channel.gds $(CHAN)/synth/ddc_channel.v
-	signoff run signoff/ddc_channel.toml -j $(THREADS) --out build/signoff/ddc_channel
+	signoff run signoff/ddc_channel.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/ddc_channel
