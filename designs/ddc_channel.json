@@ -26,54 +26,28 @@
     "sync": false
   },
   "bench": {
-    "top": "burgas_ddc_tb",
+    "top": "ddc_channel_tb",
     "files": [
-      "rtl/adc_input.sv",
-      "rtl/axi_slave.sv",
-      "rtl/bank_xbar.sv",
-      "rtl/burgas_ddc.sv",
-      "rtl/capture_ctrl.sv",
-      "rtl/channel_control.sv",
-      "rtl/clk_gate.sv",
-      "rtl/command_bridge.sv",
-      "rtl/config_regs.sv",
-      "rtl/dir_ctrl.sv",
-      "rtl/dir_ram.sv",
-      "rtl/rd_control.sv",
-      "rtl/rd_fifo.sv",
-      "rtl/rd_loop_gen.sv",
-      "rtl/rd_map.sv",
-      "rtl/reset_control.sv",
-      "rtl/rst_sync.sv",
-      "rtl/seg_bank.sv",
-      "rtl/seg_store.sv",
-      "rtl/shadow_config.sv",
-      "rtl/staging_register.sv",
-      "rtl/sync_2ff.sv",
-      "rtl/timestamp_counter.sv",
-      "rtl/trigger_unit.sv",
       "tb/model/channel_model_pkg.sv",
-      "tb/model/capture_model_pkg.sv",
-      "tb/burgas_ddc_tb.sv"
+      "tb/model/channel_cycle_model_pkg.sv",
+      "tb/ddc_channel_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_chan0",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
-      "+test=regs",
-      "+test=trigger",
-      "+test=reset_smp",
-      "+test=reset_axi",
-      "+test=reset_rd",
-      "+test=ring",
-      "+test=r64",
-      "+test=wait",
-      "+test=chain",
-      "+test=release"
+      "+test=decim",
+      "+test=shift",
+      "+test=clamp",
+      "+test=marks",
+      "+test=stream",
+      "+test=pattern",
+      "+test=reenable",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

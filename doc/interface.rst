@@ -126,6 +126,11 @@ Once the pipeline is full, ``out_valid`` pulses once every 2R cycles, so two str
 closer than 8 cycles. ``out_data``, ``out_mark`` and ``out_mark_pos`` are valid in the cycle of ``out_valid``.
 With ``cfg_pattern`` at 1 the word cadence, ``out_mark`` and ``out_mark_pos`` are unchanged.
 
+Between strobes ``out_data``, ``out_mark`` and ``out_mark_pos`` hold the values of the last strobe, and
+``out_mark_pos`` is 0 on a word without a mark. ``rst_n`` acts at once, whether ``smp_clk`` runs or not. While it
+is low every output is 0, and the outputs stay 0 until the first strobe after its release. Every output therefore
+changes only just after a rising edge of ``smp_clk`` or when ``rst_n`` falls.
+
 
 Timing reference points
 =======================

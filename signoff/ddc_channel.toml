@@ -54,9 +54,3 @@ name = ["scan_out*", "out_*"]
 modes = ["shift"]
 output_ns = [0.0, 10.0]
 
-# the partition is tested where it stands, in the top's bench, whose memories need their models here too
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
