@@ -23,7 +23,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/verilator/Vburgas_ddc_tb
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/sim_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/sim_$*.log)
 
-sim: $(addprefix sim-,$(SIM_RUNS))
+sim: $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-chan-,$(CHAN_RUNS))
 
 $(addprefix poppy-,$(SIM_RUNS)): poppy-%:
 	mkdir -p $(SIM_DIR)
@@ -32,7 +32,31 @@ $(addprefix poppy-,$(SIM_RUNS)): poppy-%:
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_$*.log)
 
-poppy: $(addprefix poppy-,$(SIM_RUNS))
+poppy: $(addprefix poppy-,$(SIM_RUNS)) $(addprefix poppy-chan-,$(CHAN_RUNS))
+
+# partition bench; a run named test.N passes +seed=N
+CHAN_RUNS := workload decim shift clamp marks stream pattern reenable reset random.1 random.2
+CHAN_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/ddc_channel.json')); print(' '.join(d['files'] + d['bench']['files']))")
+CHAN_PLUSARGS = +test=$(word 1,$(subst ., ,$(1))) $(addprefix +seed=,$(word 2,$(subst ., ,$(1)))) $(SIM_PERIOD)
+
+.PHONY: $(addprefix sim-chan-,$(CHAN_RUNS)) $(addprefix poppy-chan-,$(CHAN_RUNS))
+
+$(SIM_DIR)/verilator_chan/Vddc_channel_tb: $(CHAN_SOURCES) designs/ddc_channel.json
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module ddc_channel_tb -Mdir $(SIM_DIR)/verilator_chan $(CHAN_SOURCES) > $(SIM_DIR)/verilator_chan_build.log 2>&1
+
+$(addprefix sim-chan-,$(CHAN_RUNS)): sim-chan-%: $(SIM_DIR)/verilator_chan/Vddc_channel_tb
+	$< $(call CHAN_PLUSARGS,$*) > $(SIM_DIR)/sim_chan_$*.log 2>&1 || true
+	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/sim_chan_$*.log | tail -8
+	$(call SIM_VERDICT,$(SIM_DIR)/sim_chan_$*.log)
+
+$(addprefix poppy-chan-,$(CHAN_RUNS)): poppy-chan-%:
+	mkdir -p $(SIM_DIR)
+	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top ddc_channel_tb $(CHAN_SOURCES) \
+		$(call CHAN_PLUSARGS,$*) > $(SIM_DIR)/poppy_chan_$*.log 2>&1 || true
+	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_chan_$*.log | tail -8
+	$(call SIM_VERDICT,$(SIM_DIR)/poppy_chan_$*.log)
 
 # trigger latency bench, and the same bench held to 3 cycles, which must fail
 LATENCY_DIR := build/latency
