@@ -13,53 +13,55 @@ The picture is drawn by the top's picture stage from the routed database.
 
 ## Status
 
-**The design is not signed off.** Every target in the table below is met except three, which stand in
+**Both levels are signed off: the sign-off command gives SIGNOFF PASS at `ddc_channel` and at `burgas_ddc`.**
+The design as a whole is not closed, because two of the project's own checks fail. Both stand in
 signoff/pending with their figures:
 
-- The partition's benches catch 23 of 30 mutants, where 26 are needed. The partition's sign-off is therefore
-  OPEN, and the top's check of the levels cannot pass.
-- Flat timing across the hierarchy misses setup by 0.643 ns on one endpoint, which sign-off's timing through the
-  partition's views does not see.
-- Three clock trunk pieces of 2.09 um are at single width.
+- Clock trunks: 6 pieces of 3.1 to 4.8 um at single width, on the nets from three channels' root clock gates to
+  their partitions' clock pins, which the router narrows near the pins (runs/burgas_ddc-22.rst).
+- Hand-off views: the top's timing model cannot hold the bound on its three reset pins and is 4.2 ns optimistic
+  there. The integration notes give the bound that chip-level timing must apply. Every other port group of both
+  models is within 0.044 ns of the netlist.
 
-The kit's extra DRC rules were not run at the top, because sign-off leaves them out above 10,000 cells. The
-kit's density rules were run at neither level, since neither has metal fill.
+DRC ran the kit's main and extra rules at the partition and the main rules only at the top, because the sign-off
+command leaves the extra rules out above 10,000 cells. The kit's density rules were run at neither level, since
+the block has no metal fill. Fill is left to the chip.
 
 ## Targets and results
 
-Each figure comes from one of the runs below. runs/runs.csv lists every run, and runs/ keeps a record of each run
-that decided something.
+Every figure is from release run release-1: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 569ebeb with an empty build folder (runs/release-1.rst). runs/runs.csv lists every run, and runs/ keeps a
+record of each run that decided something.
 
-| run | level | layout commit | figures from |
-|---|---|---|---|
-| chan-2 | `ddc_channel` | 67df593 | whole sign-off with the bench of bee17b0 |
-| top-21 | `burgas_ddc` | 8a536f6 | whole sign-off at 2356072, and the project's own checks at 2356072 on both levels' routed databases |
-
-| target | limit | `ddc_channel` (chan-2) | `burgas_ddc` (top-21) | measured by | status |
+| target | limit | `ddc_channel` | `burgas_ddc` | measured by | status |
 |---|---|---|---|---|---|
-| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns at 8.333 ns | +0.762 ns | +0.035 ns | sign-off | met |
-| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.049 ns | +0.077 ns | sign-off | met |
-| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | setup -0.643 ns at one endpoint (func, slow), hold +0.102 ns | flat timing check | open |
+| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns at 8.333 ns | +0.790 ns | +0.072 ns | sign-off | met |
+| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.060 ns | +0.092 ns | sign-off | met |
+| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | setup +0.193 ns, hold +0.104 ns | flat timing check | met |
 | maximum transition, data / clock | 0.6 / 0.35 ns | met | met | sign-off | met |
-| clock skew through the hierarchy | < 0.7 ns | 0.060 ns (alone) | 0.654 ns (slow), 0.285 ns (fast) | clock check | met |
-| clock insertion delay through the hierarchy | < 5.1 ns | 0.99 ns (alone) | 3.242 ns (slow) | clock check | met |
-| clock trunks on Metal4 or Metal5 at double width | every piece | | 3 pieces of 2.09 um at single width | trunk check | open |
+| clock skew through the hierarchy | < 0.7 ns | | 0.537 ns (slow), 0.285 ns (fast) | clock check | met |
+| clock insertion delay through the hierarchy | < 5.1 ns | | 3.488 ns (slow) | clock check | met |
+| clock trunks on Metal4 or Metal5 at double width | every piece | | 6 pieces at single width | trunk check | open |
 | starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.14% | utilization check | met |
-| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.06% | 0.22% | sign-off | met |
-| idle standard-cell power against sustained capture | <= 15% | | 5.1% (7.29 of 142.15 mW) | power check | met |
+| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.070% | 0.242% | sign-off | met |
+| idle standard-cell power against sustained capture | <= 15% | | 5.3% (7.59 of 143.15 mW) | power check | met |
 | flops behind clock gates | >= 90% | | 96.1% (20,622 of 21,469, both levels) | power check | met |
-| capture rate, four channels at R = 4 | >= 500 words per kcycle | 500 | 500 | bench in sign-off | met |
-| readout rate | >= 1000 words per kcycle of rd_clk | 1000 | 1000 | bench in sign-off | met |
-| dropped words | 0 | 0 | 0 | bench in sign-off | met |
-| DRC and LVS, kit deck | clean | clean (main and extra rules) | clean (main rules only) | sign-off | met |
+| trigger latency, ADC pins to the registered decision | <= 5 cycles | | 4 cycles | trigger latency bench | met |
+| capture rate, four channels at R = 4 | >= 500 words per kcycle | | 500 | bench in sign-off | met |
+| readout rate | >= 1000 words per kcycle of rd_clk | | 1000 | bench in sign-off | met |
+| dropped words | 0 | | 0 | bench in sign-off | met |
+| DRC and LVS, kit deck | clean | clean (main and extra rules) | clean (main rules) | sign-off | met |
 | bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run | sign-off | met |
 | lines and branches covered | >= 90% | 100% / 100% | 100% / 99.0% | sign-off | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 23 / 18 | 26 / 19 | sign-off | open at the partition |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 26 / 19 | sign-off | met |
 | scan shift through every chain, four-state reset, reset structure | pass | pass | pass | scan, reset checks | met |
+| hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | met | reset pins 4.2 ns optimistic | views check | open |
 | synthesized cells | at most 40,000 / 28,000 | 20,395 (plan 20,000) | 26,421 of its own (plan 26,000) | sign-off | met |
 
-DRC at the partition ran the kit's main and extra rules. At the top it ran the main rules only, because the
-sign-off command leaves the extra rules out of a release above 10,000 cells.
+The partition is timed alone, and the top with the partitions as their timing models; flat timing reads both
+levels' netlists and parasitics. Power in sign-off is 38.71 mW for a partition and 191.25 mW for the top with its
+four partitions, on the benches' workload runs at the typical corner. The memories' power and the partitions'
+power as seen by the top rest on abstract models and are estimates.
 
 The top's synthesized count is near its plan of about 26,000 cells. The requirement's first estimate for the top
 was 14,000, and the crossbar with the bank interface flops, the readout with its 16-entry FIFO, the capture
@@ -67,19 +69,16 @@ controllers and the staging and shadow copies of the configuration hold most of 
 Specification, section Cells of the top).
 
 Placed cells of the whole hierarchy, after the clock tree and repair, against the requirement's estimate of about
-94,000 (filler cells left out, antenna diodes counted):
+94,000 (filler cells left out, antenna diodes counted, from sign-off's placement check):
 
-| level | instances | placed cells | run |
-|---|---|---|---|
-| `ddc_channel` | 4 | 22,693 each | chan-2 |
-| `burgas_ddc` | 1 | 59,903 of its own | top-21 |
-| hierarchy | | 150,675, 1.60 times the estimate | |
+| level | instances | placed cells |
+|---|---|---|
+| `ddc_channel` | 4 | 22,761 each |
+| `burgas_ddc` | 1 | 59,750 of its own |
+| hierarchy | | 150,794, 1.60 times the estimate |
 
-The top's count was taken from its routed database rebuilt at 2cfcb4e, whose flow figures (WNS +0.115 ns, hold
-+0.102 ns) repeat those of run top-21. The partition grows by 11% from synthesis to routing. The top grows from
-26,421 to 59,903 cells, mostly by buffering across its 10.4 mm2 die: 19,462 setup repair buffers, 6,426 buffers
-for wire length, slew and fanout, 5,127 hold buffers and delay cells, 1,365 clock tree buffers, 442 antenna diodes
-and 122 port buffers.
+The partition grows by 12% from synthesis to routing. The top grows from 26,421 to 59,750 cells, mostly by
+buffering across its 10.4 mm2 die and by hold delay on the crossings between `axi_clk` and `smp_clk`.
 
 ## Clock trunks
 
@@ -115,4 +114,5 @@ folder outside the checkout.
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) |
 | `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, and the reset check on the top's synthesized netlist with its bad inputs |
 | `make sim` | every testbench run in Verilator (tools/sim.mk also runs them in the four-state simulator) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks: flat timing, clock tree and trunks, idle power and gating, utilization, scan shift and the four-state reset simulation |
+| `make signoff` | every level rebuilt and signed off, with the project's own checks (flat timing, clock tree and trunks, idle power and gating, utilization, scan shift, the four-state reset simulation and the reset structure), the views and their checks, the trigger latency, and the derated timing and idle-power reports in build/reports; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
+| `make reports-crossings reports-boundary` | the hold delay on the clock crossings, and the slack through every partition pin through the views against flat |
