@@ -174,14 +174,14 @@ The chip's grid joins the block on its TopMetal2 straps, which run east to west 
 The TopMetal1 straps below them run south to north and are pins as well. The LEF abstract gives every TopMetal2
 strap of both nets as a pin.
 
-Of the 3% static IR drop allowed on each rail, 1.5% is the block's top level, measured from its supply pins, and
-1.5% each partition's, measured from the partition's pins. The figures are 0.22% at the top (sign-off of run
-top-21) and 0.06% in the partition (sign-off of run chan-2), both with every supply pin held at the supply.
-The drop of the chip's own grid up to the block's pins is outside these figures and must be budgeted by the chip.
+Of the 3% static IR drop allowed on each rail, 1.5% is the block's and 1.5% is left to the chip's grid up to the
+block's TopMetal2 straps. Inside the block the drops of the top's grid and of a partition's grid add. Sign-off
+holds each level to 1.5% from its own supply pins, and the two together come to 0.31%: 0.242% at the top and
+0.070% in a partition (sign-off of run release-1), with every supply pin held at the supply.
 
 Idle operation, with every channel disabled and the trigger armed, closes the clock gates of the partitions, the
-banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.1% of the
-sustained-capture figure (7.29 of 142.15 mW at the typical corner, run top-21), against the limit of 15%.
+banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.3% of the
+sustained-capture figure (7.59 of 143.15 mW at the typical corner, run release-1), against the limit of 15%.
 
 Fill and density
 ================

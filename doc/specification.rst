@@ -730,7 +730,7 @@ and a word holds two complex samples, so it writes 2 / 8 / 2 = 0.125 words per c
 words per clock, or 60 M words/s. Readout drains one word per ``rd_clk`` cycle, 100 M words/s, which is 0.833
 words per ``smp_clk`` cycle, so capture never outruns readout. The sustained bench run must show at least 500
 captured words per 1000 ``smp_clk`` cycles, at least 1000 words per 1000 ``rd_clk`` cycles while closed segments
-are pending and ``rd_ready`` is high, and no dropped word. It shows 500, 1000 and 0 in the sign-off of run top-21.
+are pending and ``rd_ready`` is high, and no dropped word. It shows 500, 1000 and 0 in the sign-off of run release-1.
 
 Bank service
 ------------
@@ -759,7 +759,7 @@ read has passed through the memory, and the write pointer has crossed back.
 At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are needed. Eight entries would fall short of
 100 M words/s whenever the loop is longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop,
 which also covers bank cycles lost to capture. The sustained run reaches 1000 words per 1000 ``rd_clk`` cycles
-with 16 entries (sign-off of run top-21).
+with 16 entries (sign-off of run release-1).
 
 Bank and directory read access
 ------------------------------
@@ -804,16 +804,18 @@ as registers.
    "Total, against 5.1 ns", "2.8 to 3.4 ns"
 
 .. csv-table::
-   :header: "Figure (run top-21)", "Slow corner", "Fast corner", "Limit"
+   :header: "Figure (run release-1)", "Slow corner", "Fast corner", "Limit"
    :widths: 40, 20, 20, 20
 
-   "Insertion delay", "3.242 ns", "", "5.1 ns"
-   "Skew", "0.654 ns", "0.285 ns", "0.7 ns"
+   "Insertion delay", "3.488 ns", "", "5.1 ns"
+   "Skew", "0.537 ns", "0.285 ns", "0.7 ns"
 
 The partitions' registers see the clock behind their own tree of about 1 ns (0.99 ns in the partition of run
 chan-2), so the top's tree must deliver the clock to the partitions' clock pins earlier than to its own registers.
 The tree builder's skew limit of 0.45 ns at the top brought the flat skew from 0.717 ns on run top-20 to
-0.654 ns on run top-21, which leaves 0.046 ns.
+0.654 ns on run top-21. A buffer at each partition's clock pin, which drives the 680 um of wire to the
+partition's root, brought it to 0.537 ns (run release-1), which leaves 0.163 ns. ``axi_clk`` is delayed at its
+pin until its mean arrival at the registers of the crossings meets that of ``smp_clk``.
 
 Clock gating
 ------------
@@ -838,8 +840,8 @@ At least 90% of the flops must sit behind clock gates. The counts below are thos
    "Total", "21,469", "20,622 (96.1%)", ""
 
 The root gates on the partitions and the bank rows alone would cover 78% of the flops, which is why the FIFO
-storage, the configuration registers and the control units are gated too. The gating check of run top-21 counts
-the same 20,622 of 21,469 on the routed netlists.
+storage, the configuration registers and the control units are gated too. The gating check of run release-1
+counts the same 20,622 of 21,469 on the routed netlists.
 
 Idle power
 ----------
@@ -847,9 +849,9 @@ Idle power
 Idle means every channel disabled and the trigger armed. The partition and bank-row gates are then closed, the
 FIFO and configuration gates stay closed, and only the 847 flops of the top that sit behind no gate are
 clocked. Of those, only the ADC input register, the trigger compare and the timestamp switch every cycle. Idle
-standard-cell power must be at most 15% of the sustained-capture figure. The idle-power check of run top-21
+standard-cell power must be at most 15% of the sustained-capture figure. The idle-power check of run release-1
 replays the bench's idle window and workload through the routed netlists at the typical corner and gives
-7.29 mW against 142.15 mW, 5.1%.
+7.59 mW against 143.15 mW, 5.3%.
 
 Outlines
 --------
@@ -882,18 +884,18 @@ IR drop
 -------
 
 A cell in a partition sees the drop of the top grid down to the partition's supply pins plus the drop of the
-partition's own grid, so the 3% per rail is split evenly between the levels, 1.5% each, about 18 mV at the
-1.2 V nominal supply. Each level is measured by sign-off from its own supply pins, all fed.
+partition's own grid. Of the 3% per rail, 1.5% (about 18 mV at the 1.2 V nominal supply) is the block's and the
+rest is the chip's grid up to the block's straps. Sign-off holds each level to 1.5% from its own supply pins,
+all fed, and the two levels together must stay within the block's 1.5%.
 
 .. csv-table::
-   :header: "Level", "Measured from", "Static IR drop", "Share", "Run"
-   :widths: 16, 34, 16, 14, 20
+   :header: "Level", "Measured from", "Static IR drop", "Run"
+   :widths: 16, 40, 24, 20
 
-   ``burgas_ddc``, "its TopMetal1 and TopMetal2 straps", "0.22%", "1.5%", "sign-off of top-21"
-   ``ddc_channel``, "its Metal5 straps", "0.06% (0.76 mV)", "1.5%", "sign-off of chan-2"
+   ``burgas_ddc``, "its TopMetal1 and TopMetal2 straps", "0.242%", "sign-off of release-1"
+   ``ddc_channel``, "its Metal5 straps", "0.070% (0.84 mV)", "sign-off of release-1"
 
-The two add to 0.28% of the 3%. The chip's own grid up to the block's pins is not part of either figure.
-
+The two add to 0.31%, within the block's 1.5%.
 
 Verification
 ============
