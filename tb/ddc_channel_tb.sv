@@ -520,7 +520,6 @@ module ddc_channel_tb;
 
   // runs
   task automatic test_workload();
-    longint start_edge;
     longint start_words;
     longint cycles;
     stream_tone(0, 0, 127, 0.0419);
@@ -529,7 +528,6 @@ module ddc_channel_tb;
     enable_channel(2);
     trigger_percent = 2;
     run_words(2);
-    start_edge = partition_edges;
     start_words = model.words_out;
     cycles = 6000;
     run(cycles);
@@ -597,7 +595,7 @@ module ddc_channel_tb;
     end
 
     // constant inputs at fcw 0 give a constant CIC output of 423 at these settings, which leaves the half-band
-    // sum 58 below a rounding step of the packer, so a small error in any product shows in the word
+    // sum 58 below a rounding step of the packer, so a small positive error in that sum changes the word
     for (int round = 0; round < 2; round++) begin
       stream_level(round, round == 0 ? 3 : 83);
       stream_full(1 - round, 0);
@@ -610,6 +608,7 @@ module ddc_channel_tb;
 
   task automatic test_clamp();
     int rate;
+
     // packer and CIC saturation, both signs
     for (int round = 0; round < 8; round++) begin
       rate = round < 4 ? 4 : 5 + round;

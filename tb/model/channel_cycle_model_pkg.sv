@@ -139,13 +139,6 @@ package channel_cycle_model_pkg;
     function bit mark_in_flight();
       return mark_pending;
     endfunction
-
-    // edge at which the word holding the pending mark is due
-    function longint mark_due_edge();
-      if (!mark_pending || !delay_known())
-        return -1;
-      return strobe_edge(mark_word);
-    endfunction
   endclass
 
 endpackage
