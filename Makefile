@@ -28,20 +28,25 @@ include flow/common/scan.mk
 include flow/common/checks.mk
 include flow/common/views.mk
 
-.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
+.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early ci-burgas_ddc_eco1-lock signoff FORCE
 all: ddc_channel burgas_ddc views
 
 # hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and each mode's constraints
 views: ddc_channel-views burgas_ddc-views
 
 # every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff scan xcheck checks checks-cases views-check views-check-cases \
-	trigger-latency trigger-latency-cases reports
+signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_ddc-eco1-cases scan xcheck checks \
+	checks-cases views-check views-check-cases trigger-latency trigger-latency-cases reports
+
+# one whole sign-off of the top at a time: each takes much of the machine's memory
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+burgas_ddc_eco1-signoff: | burgas_ddc-signoff
+endif
 
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
-	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases ci-burgas_ddc_eco1-lock
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list
@@ -53,6 +58,10 @@ ci-list:
 ci-burgas_ddc-design: THREADS := 4
 ci-burgas_ddc-design:
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
+
+# the ECO's configuration includes the top's locked limits; its other checks need the routed top
+ci-burgas_ddc_eco1-lock:
+	signoff run signoff/burgas_ddc_eco1.toml --only lock --out build/burgas_ddc/signoff-eco1-lock
 
 ci-burgas_ddc-early: THREADS := 4
 ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v

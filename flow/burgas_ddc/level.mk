@@ -8,14 +8,17 @@ TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco views fin
 TOP_MODES := func func_bol shift
 TOP_EXTRACTED := $(TOP)/views/burgas_ddc.v $(TOP)/views/burgas_ddc.pg.v $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).spef)
 TOP_VIEWS := $(TOP)/views/burgas_ddc.lef $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).lib)
+# the routed top that is handed off, pictured and checked: release 1.1's ECO on release 1.0's database
+TOP_ROUTED = $(TOP)/eco1/burgas_ddc
+TOP_ROUTED_GDS = $(TOP)/eco1_final/burgas_ddc.gds
 TOP_HANDOFF := $(TOP_EXTRACTED) $(TOP_VIEWS) $(TOP)/views/burgas_ddc.gds $(foreach mode,$(TOP_MODES),$(TOP)/views/burgas_ddc_$(mode).sdc)
 
 $(TOP)/%: THREADS := 8
 burgas_ddc-%: THREADS := 8
 $(TOP)/views/%: THREADS := 4
 
-.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff)
-burgas_ddc: burgas_ddc-final burgas_ddc-picture
+.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff eco1 eco1-cases eco1-pictures) burgas_ddc_eco1-signoff
+burgas_ddc: burgas_ddc-final burgas_ddc-eco1 burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
 $(foreach stage,floorplan macros scan pdn pins place cts route eco,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-final: $(TOP)/final/burgas_ddc.gds
@@ -82,28 +85,28 @@ $(eval $(call top_stage,eco,route,,slow fast))
 
 # hand-off views of the routed top: netlists and parasitics as sign-off extracts them, then a timing model for each
 # corner and the abstract, each corner in a session of its own
-$(TOP)/views/extracted.sha: $(TOP)/eco/burgas_ddc.odb $(TOP_PARTITION_FILES) FORCE
-	@$(STAMP) $@ "$(OPENROAD)" $(TOP)/eco/burgas_ddc.def $(TOP_PARTITION_VIEWS)/ddc_channel.lef flow/common/handoff.tcl
+$(TOP)/views/extracted.sha: $(TOP_ROUTED).odb $(TOP_PARTITION_FILES) FORCE
+	@$(STAMP) $@ "$(OPENROAD)" $(TOP_ROUTED).def $(TOP_PARTITION_VIEWS)/ddc_channel.lef flow/common/handoff.tcl
 
 $(TOP_EXTRACTED) &: $(TOP)/views/extracted.sha
 	rm -f $(TOP_EXTRACTED)
-	VIEW_THREADS=$(THREADS) VIEW_DEF=$(TOP)/eco/burgas_ddc.def VIEW_OUT=$(@D) VIEW_CORNERS="slow fast" \
+	VIEW_THREADS=$(THREADS) VIEW_DEF=$(TOP_ROUTED).def VIEW_OUT=$(@D) VIEW_CORNERS="slow fast" \
 	VIEW_LEFS="$(foreach lef,sg13g2_tech sg13g2_stdcell $(TOP_MACROS),$(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(lef).lef) \
 		$(TOP_PARTITION_VIEWS)/ddc_channel.lef" \
 	$(OPENROAD) flow/common/handoff.tcl > $(@D)/handoff.log 2>&1
 
-$(TOP)/views/inputs.sha: $(TOP)/eco/burgas_ddc.odb $(TOP_EXTRACTED) $(TOP_MACRO_LIBS) $(TOP_PARTITION_FILES) FORCE
+$(TOP)/views/inputs.sha: $(TOP_ROUTED).odb $(TOP_EXTRACTED) $(TOP_MACRO_LIBS) $(TOP_PARTITION_FILES) FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(filter %.spef,$(TOP_EXTRACTED)) flow/burgas_ddc/views.tcl \
 		flow/burgas_ddc/settings.tcl flow/common/checks.tcl $(TOP_SDC) $(TOP_PARTITION_FILES) $(TOP_MACRO_LIBS)
 
 $(TOP_VIEWS) &: $(TOP)/views/inputs.sha
 	rm -f $(TOP_VIEWS)
 	for corner in fast slow; do \
-		FLOW_CORNER=$$corner FLOW_IN=$(TOP)/eco/burgas_ddc.odb FLOW_OUT=$(@D) $(TOP_FLOW_ENV) \
+		FLOW_CORNER=$$corner FLOW_IN=$(TOP_ROUTED).odb FLOW_OUT=$(@D) $(TOP_FLOW_ENV) \
 		$(PNR_CMD) flow/burgas_ddc/views.tcl > $(@D)/views_$$corner.log 2>&1; \
 	done
 
-$(TOP)/views/burgas_ddc.gds: $(TOP)/final/burgas_ddc.gds
+$(TOP)/views/burgas_ddc.gds: $(TOP_ROUTED_GDS)
 	ln -f $< $@
 
 $(foreach mode,$(TOP_MODES),$(eval $(TOP)/views/burgas_ddc_$(mode).sdc: signoff/burgas_ddc.toml $(TOP_SDC) constraints/burgas_ddc_shift.sdc scripts/mode_sdc.py))
@@ -124,9 +127,9 @@ $(TOP)/final/burgas_ddc.gds: $(TOP)/final/inputs.sha
 	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
 
 # picture of the routed top
-$(TOP)/picture/burgas_ddc.png: $(TOP)/eco/burgas_ddc.odb flow/burgas_ddc/picture.tcl
+$(TOP)/picture/burgas_ddc.png: $(TOP_ROUTED).odb flow/burgas_ddc/picture.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/eco/burgas_ddc.def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_ROUTED).def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
 	$(PICTURE_CMD) flow/burgas_ddc/picture.tcl > $(@D)/picture.log 2>&1
 
 # constraints before routing, on the placed top
@@ -137,3 +140,41 @@ burgas_ddc-early: $(TOP)/place/burgas_ddc.odb
 burgas_ddc-signoff: THREADS := 8
 burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff
+
+# Release 1.1: the clock trunks that the router drew narrow near the partitions' clock pins are drawn again at
+# the trunk width on release 1.0's routed top, a metal-only change with its own sign-off configuration. The
+# hand-off views, the picture and the project's checks read this database.
+$(eval $(call top_stage,eco1,eco,flow/burgas_ddc/trunk_wires.tcl,slow fast))
+burgas_ddc-eco1: $(TOP)/eco1/burgas_ddc.odb $(TOP)/eco1_final/burgas_ddc.gds
+
+$(TOP)/eco1_final/inputs.sha: $(TOP)/eco1/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
+	@$(STAMP) $@ "$(FINAL_CMD)" $(TOP)/eco1/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
+
+$(TOP)/eco1_final/burgas_ddc.gds: $(TOP)/eco1_final/inputs.sha
+	rm -f $@
+	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(TOP)/eco1/burgas_ddc.def \
+	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
+	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
+
+# the ECO stage's rule check must reject the narrow pieces widened where they lay
+burgas_ddc-eco1-cases: $(TOP)/eco/burgas_ddc.odb flow/burgas_ddc/trunk_wires.tcl
+	rm -rf $(TOP)/eco1_cases
+	mkdir -p $(TOP)/eco1_cases
+	CASE_IN=$< CASE_OUT=$(TOP)/eco1_cases $(PNR_CMD) tests/cases/trunk_widened_in_place.tcl > $(TOP)/eco1_cases/case.log 2>&1 \
+		|| { grep "^case:" $(TOP)/eco1_cases/case.log; tail -3 $(TOP)/eco1_cases/case.log; exit 1; }
+	grep "^case:" $(TOP)/eco1_cases/case.log
+
+# the whole sign-off of the ECO's top, under the top's limits and its own [frozen] table and goals
+burgas_ddc_eco1-signoff: THREADS := 8
+burgas_ddc_eco1-signoff: ddc_channel-signoff $(TOP)/eco1_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
+	signoff run signoff/burgas_ddc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco1
+
+# close views of each redrawn trunk before and after the ECO, for the run record
+burgas_ddc-eco1-pictures: $(TOP)/eco1/burgas_ddc.odb flow/burgas_ddc/trunk_pictures.tcl
+	rm -rf $(TOP)/eco1_pictures
+	mkdir -p $(TOP)/eco1_pictures
+	$(foreach side,before:eco after:eco1, \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/$(lastword $(subst :, ,$(side)))/burgas_ddc.def PICTURE_NETS=$(TOP)/eco1/redrawn.txt \
+	PICTURE_DIR=$(TOP)/eco1_pictures PICTURE_NAME=$(firstword $(subst :, ,$(side))) $(TOP_FLOW_ENV) \
+	$(PICTURE_CMD) flow/burgas_ddc/trunk_pictures.tcl > $(TOP)/eco1_pictures/$(firstword $(subst :, ,$(side))).log 2>&1;)
+	ls $(TOP)/eco1_pictures/*.png

@@ -1,7 +1,7 @@
 # flat timing, clock tree, clock trunks, idle power and clock gating across the hierarchy
 CHECKS := build/checks
 CHECK_THREADS := 4
-CHECK_TOP_DB ?= build/burgas_ddc/eco/burgas_ddc.odb
+CHECK_TOP_DB ?= build/burgas_ddc/eco1/burgas_ddc.odb
 CHECK_PARTITION_DB ?= build/ddc_channel/route/ddc_channel.odb
 CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
 

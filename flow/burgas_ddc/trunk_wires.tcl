@@ -1,0 +1,196 @@
+proc um {value} { format %.3f [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
+
+# trunk nets, as the clock tree stage gave them the trunk rule: clock nets that reach no flop
+proc trunk_nets {} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set trunk 1
+        foreach iterm [$net getITerms] {
+            if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} { set trunk 0 }
+        }
+        if {$trunk} { lappend trunks $net }
+    }
+    return $trunks
+}
+
+proc terminal_boxes {net} {
+    set boxes {}
+    foreach iterm [$net getITerms] { lappend boxes [$iterm getBBox] }
+    foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+    return $boxes
+}
+
+proc near_terminal {shape boxes} {
+    set pin_reach [expr {2 * [[ord::get_db_block] getDefUnits]}]
+    foreach box $boxes {
+        if {[$shape xMin] >= [$box xMin] - $pin_reach && [$shape xMax] <= [$box xMax] + $pin_reach
+            && [$shape yMin] >= [$box yMin] - $pin_reach && [$shape yMax] <= [$box yMax] + $pin_reach} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# pieces on Metal4 and Metal5 below twice the layer's width and beyond the pins' access
+proc narrow_pieces {net} {
+    set boxes [terminal_boxes $net]
+    set pieces {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [$iterator isPatch]} continue
+        set layer [$shape getTechLayer]
+        if {[$layer getName] ni {Metal4 Metal5}} continue
+        if {[near_terminal $shape $boxes]} continue
+        if {min([$shape getDX], [$shape getDY]) >= 2 * [$layer getWidth]} continue
+        lappend pieces [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $pieces
+}
+
+# the wire as paths: layer, rule, then points, vias and rectangles in order
+proc decode_paths {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set paths {}
+    set path {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+            if {[llength $path]} { lappend paths $path }
+            set path [dict create layer [$decoder getLayer] rule NULL items {}]
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            dict set path rule [$decoder getRule]
+        } elseif {$op == $odb::dbWireDecoder_POINT} {
+            dict lappend path items [list point {*}[$decoder getPoint]]
+        } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
+            dict lappend path items [list point_ext {*}[$decoder getPoint_ext]]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            dict lappend path items [list via [$decoder getTechVia]]
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            dict lappend path items [list rect {*}[$decoder getRect]]
+        } elseif {$op == $odb::dbWireDecoder_ITERM || $op == $odb::dbWireDecoder_BTERM} {
+        } else {
+            error "[[$wire getNet] getName]: wire operation $op is not handled"
+        }
+    }
+    if {[llength $path]} { lappend paths $path }
+    return $paths
+}
+
+proc encode_path {encoder path} {
+    set rule [dict get $path rule]
+    if {$rule eq "NULL"} {
+        $encoder newPath [dict get $path layer] ROUTED
+    } else {
+        $encoder newPath [dict get $path layer] ROUTED $rule
+    }
+    foreach item [dict get $path items] {
+        switch [lindex $item 0] {
+            point { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+            point_ext { $encoder addPoint [lindex $item 1] [lindex $item 2] [lindex $item 3] }
+            via { $encoder addTechVia [lindex $item 1] }
+            rect { $encoder addRect {*}[lrange $item 1 4] }
+        }
+    }
+}
+
+# Metal4 shapes of every other net, of the supply nets and of the cells and blocks in a window. A via counts
+# by its whole outline, which holds its Metal4 enclosure.
+proc metal4_obstacles {own window} {
+    lassign $window x0 y0 x1 y1
+    set obstacles {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {$net eq $own} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            $iterator begin $wire
+            while {[$iterator next $shape]} {
+                if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} continue
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {[[$via getTopLayer] getName] ne "Metal4" && [[$via getBottomLayer] getName] ne "Metal4"} continue
+                } elseif {[[$shape getTechLayer] getName] ne "Metal4"} continue
+                lappend obstacles [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$net getName]]
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL" || $via eq ""} { set via [[$box getBlockVia] getTechVia] }
+                    if {$via eq "NULL" || $via eq ""} {
+                        set layers [list [[[$box getBlockVia] getTopLayer] getName] [[[$box getBlockVia] getBottomLayer] getName]]
+                    } else {
+                        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+                    }
+                    if {"Metal4" ni $layers} continue
+                } elseif {[[$box getTechLayer] getName] ne "Metal4"} continue
+                lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$net getName]]
+            }
+        }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set outline [$inst getBBox]
+        if {[$outline xMax] < $x0 || [$outline xMin] > $x1 || [$outline yMax] < $y0 || [$outline yMin] > $y1} continue
+        set transform [$inst getTransform]
+        set master [$inst getMaster]
+        foreach obstruction [$master getObstructions] {
+            if {[$obstruction getTechLayer] eq "NULL" || [[$obstruction getTechLayer] getName] ne "Metal4"} continue
+            set rect [odb::Rect [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+            $transform apply $rect
+            lappend obstacles [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$inst getName]]
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $own} continue
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal4"} continue
+                    set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                    $transform apply $rect
+                    lappend obstacles [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+    }
+    return $obstacles
+}
+
+# a piece of the new wire keeps the layer's wide spacing to every obstacle but those of the owner given,
+# which is the block whose pin the last piece enters
+proc piece_clear {piece obstacles spacing {ignored {}}} {
+    lassign $piece x0 y0 x1 y1
+    foreach obstacle $obstacles {
+        lassign $obstacle ox0 oy0 ox1 oy1 owner
+        if {$owner eq $ignored} continue
+        if {$x0 < $ox1 + $spacing && $x1 > $ox0 - $spacing && $y0 < $oy1 + $spacing && $y1 > $oy0 - $spacing} { return 0 }
+    }
+    return 1
+}
+
+# the outline of a wire between two points at the given width, with half a width past each end
+proc piece_of {from to width} {
+    set half [expr {$width / 2}]
+    lassign $from xa ya
+    lassign $to xb yb
+    list [expr {min($xa, $xb) - $half}] [expr {min($ya, $yb) - $half}] [expr {max($xa, $xb) + $half}] [expr {max($ya, $yb) + $half}]
+}
+
+# violations that the router's checker finds in a window, or on the whole die
+proc rule_violations {report {window {}}} {
+    if {[llength $window]} {
+        drt::check_drc -output_file $report -box $window
+    } else {
+        drt::check_drc -output_file $report
+    }
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
