@@ -242,7 +242,11 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of each level from its routed database into the level's own folder,
-``build/ddc_channel/views`` and ``build/burgas_ddc/views``. Each timing model is written in a session of its own
+``build/ddc_channel/views`` and ``build/burgas_ddc/views``. The partition's views come from the partition's routed
+database (stage ``route``). The top's views come from the database of the trunk ECO (stage ``eco1``), which is
+release 1.0's routed top (stage ``eco``) with three clock trunk nets drawn again on Metal4 at double width and
+nothing else changed. The top's GDS is that database merged with the partition's, the memories' and the kit's
+cell layouts. Each timing model is written in a session of its own
 corner, from the level's constraints without their port drivers and derates, since the chip drives the ports
 from its own cells and applies its own derates.
 

@@ -706,6 +706,12 @@ runs along the bank rows, all at double width. Each partition branch and the ban
 at the root. The routed database must show every trunk on Metal4 or Metal5 at double width. The limits on skew
 and insertion delay are given under Clock tree.
 
+The short trunk from each partition's root clock gate to the partition's clock pin runs on Metal4 alone. It drops
+from the gate's via stack, crosses to the pin's column and enters the 0.4 um pin along its middle, all at
+double width. Metal5 above the partition row is taken by signal wires on most tracks, and a double-width wire
+there would break spacing to them. Release 1.0 left six pieces of these trunks at single width, and release 1.1
+redraws them this way on the released layout.
+
 Power grid and IR drop
 ----------------------
 
