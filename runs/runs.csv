@@ -57,3 +57,9 @@ burgas_ddc,release-1,569ebeb,eco,0.193,0.000,0.104,0,0,,
 burgas_ddc,release-1-signoff,569ebeb,eco,0.072,0.000,0.092,,0,938001.0,26421
 burgas_ddc,eco1-1,18e305f,eco1,0.193,0.000,0.104,,0,,
 burgas_ddc,eco1-1-signoff,18e305f,eco1,0.072,0.000,0.092,,0,938001.0,26421
+ddc_channel,release-2,f20ef68,route,0.527,0.000,0.051,,0,419690.7,22761
+ddc_channel,release-2-signoff,f20ef68,route,0.790,0.000,0.060,,0,419690.7,20395
+burgas_ddc,release-2,f20ef68,eco,0.193,0.000,0.104,0,0,,
+burgas_ddc,release-2-signoff,f20ef68,eco,0.072,0.000,0.092,,0,938001.0,26421
+burgas_ddc,release-2,f20ef68,eco1,0.193,0.000,0.104,,0,,
+burgas_ddc,release-2-eco1-signoff,f20ef68,eco1,0.072,0.000,0.092,,0,938001.0,26421

@@ -17,6 +17,24 @@ burgas_ddc,setup_slack_ns,0.072334
 burgas_ddc,synth_cells,26421
 burgas_ddc,timed_endpoints,64135
 burgas_ddc,wire_length_um,5.9631e+06
+burgas_ddc_eco1,bench_capture_words_per_kcycle,500
+burgas_ddc_eco1,bench_dropped_words,0
+burgas_ddc_eco1,bench_idle_from_ns,2440
+burgas_ddc_eco1,bench_idle_to_ns,35775
+burgas_ddc_eco1,bench_readout_words_per_kcycle,1000
+burgas_ddc_eco1,cell_area_um2,938001
+burgas_ddc_eco1,core_area_um2,1.02816e+07
+burgas_ddc_eco1,die_area_um2,1.04368e+07
+burgas_ddc_eco1,excepted_endpoints,14052
+burgas_ddc_eco1,exceptions,16
+burgas_ddc_eco1,hold_slack_ns,0.091784
+burgas_ddc_eco1,max_delays_ns,33.333
+burgas_ddc_eco1,period_ns,8.333
+burgas_ddc_eco1,power_mw,191.247
+burgas_ddc_eco1,setup_slack_ns,0.072334
+burgas_ddc_eco1,synth_cells,26421
+burgas_ddc_eco1,timed_endpoints,64135
+burgas_ddc_eco1,wire_length_um,5.9631e+06
 ddc_channel,bench_cycles,6000
 ddc_channel,cell_area_um2,419691
 ddc_channel,core_area_um2,688235

@@ -9,16 +9,19 @@ readout toward acquisition DRAM on its own clock, and a 32-bit AXI4-Lite registe
 
 ![Routed top: four partitions in a row, the twelve banks in three rows along the north edge](doc/images/burgas_ddc.png)
 
-The picture is drawn by the top's picture stage from the routed database.
+The picture is drawn by the top's picture stage from the routed database that is handed off, the trunk ECO's.
 
 ## Status
 
-**Both levels are signed off: the sign-off command gives SIGNOFF PASS at `ddc_channel` and at `burgas_ddc`.**
-The design as a whole is not closed, because two of the project's own checks fail. Both stand in
-signoff/pending with their figures:
+**Release 1.1 is signed off: the sign-off command gives SIGNOFF PASS at `ddc_channel`, at `burgas_ddc` and at the
+trunk ECO's top, `burgas_ddc_eco1`.** Release 1.1 is release 1.0 with a metal-only ECO on the top: the three clock
+trunks from the root clock gates of `u_chan0`, `u_chan2` and `u_chan3` to their partitions' clock pins, which the
+router had left at single width in six pieces of 0.6 to 4.8 um near the pins, are drawn again on Metal4 at double
+width. No cell, pin or other net changed, and the hand-off views come from this database.
 
-- Clock trunks: 6 pieces of 3.1 to 4.8 um at single width, on the nets from three channels' root clock gates to
-  their partitions' clock pins, which the router narrows near the pins (runs/burgas_ddc-22.rst).
+The design as a whole is not closed, because one of the project's own checks fails. It stands in signoff/pending
+with its figures:
+
 - Hand-off views: the top's timing model cannot hold the bound on its three reset pins and is 4.2 ns optimistic
   there. The integration notes give the bound that chip-level timing must apply. Every other port group of both
   models is within 0.044 ns of the netlist.
@@ -29,9 +32,12 @@ the block has no metal fill. Fill is left to the chip.
 
 ## Targets and results
 
-Every figure is from release run release-1: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit 569ebeb with an empty build folder (runs/release-1.rst). runs/runs.csv lists every run, and runs/ keeps a
-record of each run that decided something.
+Every figure is from release run release-2: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit f20ef68 with an empty build folder (runs/release-2.rst). The top's column is the trunk ECO's database,
+which is handed off. The same run signed off the release 1.0 database too, with the same sign-off figures; the
+trunk and clock checks gave 6 pieces at single width and a skew of 0.537 and 0.285 ns there (run release-1, and
+runs/burgas_ddc_eco1-1.rst for the ECO). runs/runs.csv lists every run, and runs/ keeps a record of each run that
+decided something.
 
 | target | limit | `ddc_channel` | `burgas_ddc` | measured by | status |
 |---|---|---|---|---|---|
@@ -39,9 +45,9 @@ record of each run that decided something.
 | hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.060 ns | +0.092 ns | sign-off | met |
 | flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | setup +0.193 ns, hold +0.104 ns | flat timing check | met |
 | maximum transition, data / clock | 0.6 / 0.35 ns | met | met | sign-off | met |
-| clock skew through the hierarchy | < 0.7 ns | | 0.537 ns (slow), 0.285 ns (fast) | clock check | met |
+| clock skew through the hierarchy | < 0.7 ns | | 0.540 ns (slow), 0.286 ns (fast) | clock check | met |
 | clock insertion delay through the hierarchy | < 5.1 ns | | 3.488 ns (slow) | clock check | met |
-| clock trunks on Metal4 or Metal5 at double width | every piece | | 6 pieces at single width | trunk check | open |
+| clock trunks on Metal4 or Metal5 at double width | every piece | | every piece (478 nets, 162,166 um) | trunk check | met |
 | starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.14% | utilization check | met |
 | static IR drop per rail, fed at every supply pin | 1.5% per level | 0.070% | 0.242% | sign-off | met |
 | idle standard-cell power against sustained capture | <= 15% | | 5.3% (7.59 of 143.15 mW) | power check | met |
@@ -51,6 +57,7 @@ record of each run that decided something.
 | readout rate | >= 1000 words per kcycle of rd_clk | | 1000 | bench in sign-off | met |
 | dropped words | 0 | | 0 | bench in sign-off | met |
 | DRC and LVS, kit deck | clean | clean (main and extra rules) | clean (main rules) | sign-off | met |
+| metal-only ECO: cells added, removed, resized or moved / nets rerouted | 0 / the trunk nets | | 0 / 3 | sign-off's frozen check | met |
 | bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run | sign-off | met |
 | lines and branches covered | >= 90% | 100% / 100% | 100% / 99.0% | sign-off | met |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 26 / 19 | sign-off | met |
@@ -82,13 +89,14 @@ buffering across its 10.4 mm2 die and by hold delay on the crossings between `ax
 
 ## Clock trunks
 
-The trunk check reads the top's routed database. It takes as trunk every clock net that reaches no flop, which is
-every net of the top's clock trees but the leaf nets. These carry each clock from its pin through the root gates
-and the tree's buffers to each partition's clock pin, to each memory's clock pin along the bank rows and to the
-leaf buffers. Every routed wire of a trunk net must lie on Metal4 or Metal5 at twice the layer's minimum width.
-The only wire excused is one that lies wholly within 2 um of one of the net's pins, at a sink or at the driver,
-which is taken as that pin's access. Vias are not judged, and the router's small patches of metal count as wide.
-The check fails unless the trunks found reach every partition's and every memory's clock pin.
+The trunk check reads the top's routed database, since release 1.1 the trunk ECO's. It takes as trunk every clock
+net that reaches no flop, which is every net of the top's clock trees but the leaf nets. These carry each clock
+from its pin through the root gates and the tree's buffers to each partition's clock pin, to each memory's clock
+pin along the bank rows and to the leaf buffers. Every routed wire of a trunk net must lie on Metal4 or Metal5 at
+twice the layer's minimum width. The only wire excused is one that lies wholly within 2 um of one of the net's
+pins, at a sink or at the driver, which is taken as that pin's access. Vias are not judged, and the router's small
+patches of metal count as wide. The check fails unless the trunks found reach every partition's and every memory's
+clock pin.
 
 ## Documents
 
@@ -110,9 +118,10 @@ folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `make` | both levels from RTL to GDS and views |
+| `make` | both levels from RTL to GDS, the trunk ECO and the views |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) |
-| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, and the reset check on the top's synthesized netlist with its bad inputs |
+| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, the lock of the trunk ECO's configuration, and the reset check on the top's synthesized netlist with its bad inputs |
 | `make sim` | every testbench run in Verilator (tools/sim.mk also runs them in the four-state simulator) |
-| `make signoff` | every level rebuilt and signed off, with the project's own checks (flat timing, clock tree and trunks, idle power and gating, utilization, scan shift, the four-state reset simulation and the reset structure), the views and their checks, the trigger latency, and the derated timing and idle-power reports in build/reports; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
+| `make burgas_ddc-eco1` | the trunk ECO on the top's routed database of release 1.0, with its DEF and GDS; `make burgas_ddc-eco1-cases` runs its rule check's failing case and `make burgas_ddc-eco1-pictures` draws each redrawn trunk before and after |
+| `make signoff` | every level rebuilt and signed off, the trunk ECO's top under its own configuration after the top's, with the project's own checks (flat timing, clock tree and trunks, idle power and gating, utilization, scan shift, the four-state reset simulation and the reset structure), the views and their checks, the trigger latency, and the derated timing and idle-power reports in build/reports; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
 | `make reports-crossings reports-boundary` | the hold delay on the clock crossings, and the slack through every partition pin through the views against flat |
