@@ -28,19 +28,20 @@ include flow/common/scan.mk
 include flow/common/checks.mk
 include flow/common/views.mk
 
-.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early ci-burgas_ddc_eco1-lock signoff FORCE
+.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early ci-burgas_ddc_eco1-lock ci-burgas_ddc_eco2 signoff FORCE
 all: ddc_channel burgas_ddc views
 
 # hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and each mode's constraints
 views: ddc_channel-views burgas_ddc-views
 
 # every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_ddc-eco1-cases scan xcheck checks \
-	checks-cases views-check views-check-cases trigger-latency trigger-latency-cases reports
+signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_ddc_eco2-signoff burgas_ddc-eco1-cases \
+	burgas_ddc-eco2-report scan xcheck checks checks-cases views-check views-check-cases trigger-latency \
+	trigger-latency-cases reports
 
-# one whole sign-off of the top at a time: each takes much of the machine's memory
+# at most two whole sign-offs of the top at a time, each with much of the machine's memory
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-burgas_ddc_eco1-signoff: | burgas_ddc-signoff
+burgas_ddc_eco2-signoff: | burgas_ddc-signoff
 endif
 
 # checks on every landing: the stages that several checks share come first

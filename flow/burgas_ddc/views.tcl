@@ -1,4 +1,5 @@
 source flow/burgas_ddc/settings.tcl
+if {[info exists ::env(FLOW_SDC)]} { set sdc_files $::env(FLOW_SDC) }
 set corner $::env(FLOW_CORNER)
 set corners [list $corner]
 set out $::env(FLOW_OUT)

@@ -1,7 +1,7 @@
 # flat timing, clock tree, clock trunks, idle power and clock gating across the hierarchy
 CHECKS := build/checks
 CHECK_THREADS := 4
-CHECK_TOP_DB ?= build/burgas_ddc/eco1/burgas_ddc.odb
+CHECK_TOP_DB ?= $(TOP_ROUTED).odb
 CHECK_PARTITION_DB ?= build/ddc_channel/route/ddc_channel.odb
 CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
 
@@ -27,10 +27,10 @@ $(CHECKS)/parasitics/burgas_ddc.v $(CHECKS)/parasitics/burgas_ddc.spef &: $(CHEC
 CHECK_FLAT = CHECK_THREADS=$(CHECK_THREADS) \
 	CHECK_TOP_NETLIST=$(CHECKS)/parasitics/burgas_ddc.v CHECK_TOP_SPEF=$(CHECKS)/parasitics/burgas_ddc.spef \
 	CHECK_PARTITION_NETLIST=$(CHECKS)/parasitics/ddc_channel.v CHECK_PARTITION_SPEF=$(CHECKS)/parasitics/ddc_channel.spef
-check_sdc = $(if $(filter shift,$(1)),constraints/burgas_ddc_shift.sdc,constraints/burgas_ddc.sdc)
+check_sdc = $(if $(filter shift,$(1)),constraints/burgas_ddc_shift.sdc,$(TOP_ROUTED_SDC))
 
 # flat setup and hold in every mode at the slow and fast corners; every session runs before the verdict
-checks-flat-timing: $(CHECK_LEVELS)
+checks-flat-timing: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
 	rm -rf $(CHECKS)/flat
 	mkdir -p $(CHECKS)/flat
 	status=0; \
@@ -41,7 +41,7 @@ checks-flat-timing: $(CHECK_LEVELS)
 	exit $$status
 
 # skew and insertion delay through the hierarchy at both corners, and the trunks of the routed top
-checks-clock: $(CHECK_LEVELS)
+checks-clock: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
 	rm -rf $(CHECKS)/clock
 	mkdir -p $(CHECKS)/clock
 	status=0; \
@@ -65,7 +65,7 @@ CHECK_POWER_RUNS = idle $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/idle_benc
 	workload $(CHECKS)/power/workload_ports.vcd $(CHECKS)/power/workload_bench.log
 
 # idle against sustained power at the typical corner, as sign-off's power, and the gated share of flops
-checks-power: $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
+checks-power: $(CHECK_LEVELS) $(TOP_ROUTED_SDC) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
 	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=$(call check_sdc,func) CHECK_REPORTS=$(CHECKS)/power \
 	CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$(CHECK_POWER_RUNS)" \
 	$(CHECK_PNR_CMD) scripts/power_check.tcl > $(CHECKS)/power/power.log 2>&1 || { cat $(CHECKS)/power/power_summary.txt; exit 1; }
@@ -114,20 +114,20 @@ checks-cases: checks-reset-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd 
 # reports for the run records, not checks: hold delay on the clock crossings, and the slack through every
 # partition pin timed through the partitions' views against flat
 .PHONY: reports-crossings reports-boundary
-reports-crossings: $(CHECK_LEVELS)
+reports-crossings: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
 	rm -rf $(CHECKS)/crossings
 	mkdir -p $(CHECKS)/crossings
 	$(foreach corner,slow fast, \
-	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=constraints/burgas_ddc.sdc \
+	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=$(TOP_ROUTED_SDC) \
 	$(CHECK_PNR_CMD) scripts/crossing_hold.tcl > $(CHECKS)/crossings/$(corner).log 2>&1;)
 	grep -h "^crossing:" $(CHECKS)/crossings/slow.log $(CHECKS)/crossings/fast.log
 
-reports-boundary: $(CHECK_LEVELS)
+reports-boundary: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
 	rm -rf $(CHECKS)/boundary
 	mkdir -p $(CHECKS)/boundary
 	$(foreach design,flat view,$(foreach kind,setup hold, \
 	$(CHECK_FLAT) CHECK_DESIGN=$(design)_design CHECK_KIND=$(kind) CHECK_MODE=func \
-	CHECK_CORNER=$(if $(filter setup,$(kind)),slow,fast) CHECK_SDC=constraints/burgas_ddc.sdc \
+	CHECK_CORNER=$(if $(filter setup,$(kind)),slow,fast) CHECK_SDC=$(TOP_ROUTED_SDC) \
 	CHECK_PARTITION_VIEWS=build/ddc_channel/views CHECK_OUT=$(CHECKS)/boundary/$(design)_$(kind).txt \
 	$(CHECK_PNR_CMD) scripts/boundary_slack.tcl > $(CHECKS)/boundary/$(design)_$(kind).log 2>&1;))
 	python3 scripts/boundary_compare.py $(CHECKS)/boundary | tee $(CHECKS)/boundary/compare.txt

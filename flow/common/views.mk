@@ -47,15 +47,18 @@ views-check-cases: views
 REPORTS := build/reports
 REPORT_CASES := func/slow/setup func/fast/hold func_bol/fast/hold shift/slow/setup shift/fast/hold
 report_views_burgas_ddc = build/ddc_channel/views/ddc_channel.lef build/ddc_channel/views/ddc_channel_$(1).lib
+# the configuration whose port budgets each level's reports count against
+report_config_ddc_channel := signoff/ddc_channel.toml
+report_config_burgas_ddc := $(TOP_ROUTED_CONFIG)
 
 # $(call timing_report,LEVEL,MODE,CORNER,SIDE)
 define timing_report
 $(REPORTS)/timing/$(1)_$(2)_$(3)_$(4).rpt: build/$(1)/views/$(1).v build/$(1)/views/$(1)_$(3).spef build/$(1)/views/$(1)_$(2).sdc \
-		$(call report_views_$(1),$(3)) scripts/timing_report.tcl scripts/level_design.tcl scripts/port_budgets.py signoff/$(1).toml
+		$(call report_views_$(1),$(3)) scripts/timing_report.tcl scripts/level_design.tcl scripts/port_budgets.py $(report_config_$(1))
 	mkdir -p $$(@D)
 	VIEW_DESIGN=$(1) VIEW_CORNER=$(3) VIEW_DIR=build/$(1)/views VIEW_THREADS=4 VIEW_MACROS="$(VIEW_MACROS_$(1))" \
 	VIEW_PARTITIONS="$(VIEW_PARTITIONS_$(1))" REPORT_MODE=$(2) REPORT_SIDE=$(4) REPORT_DIR=$$(@D) \
-	REPORT_SDC=build/$(1)/views/$(1)_$(2).sdc REPORT_BUDGETS="$$$$(python3 scripts/port_budgets.py signoff/$(1).toml $(2))" \
+	REPORT_SDC=build/$(1)/views/$(1)_$(2).sdc REPORT_BUDGETS="$$$$(python3 scripts/port_budgets.py $(report_config_$(1)) $(2))" \
 	$(OPENROAD) scripts/timing_report.tcl > $$(@D)/$(1)_$(2)_$(3)_$(4).log 2>&1
 endef
 REPORT_TIMING := $(foreach level,ddc_channel burgas_ddc,$(foreach case,$(REPORT_CASES),$(REPORTS)/timing/$(level)_$(subst /,_,$(case)).rpt))
