@@ -65,3 +65,22 @@ settled by the specification and passed.
    V4, "``axi_rst_n`` falls 0.2 ns before the edge on which an apply copies the staging registers, which clear at times spread by the reset tree while the shadow flops sample them. ``smp_rst_n`` likewise drops ``rd_valid`` between edges of ``rd_clk``, which the bridge samples.", serious, "Every reset is synchronized in each domain that it reaches for assertion as well as release, so every flop's reset changes just after an edge of its own clock. The readout FIFO is reset by a sequence run from the sample side, so neither side sees the other's pointer step back.", "Reset check (scripts/reset_check.py) on the synthesized top: 8 synchronizer flops cleared by their pins and 6,582 flops behind them on 57d30e7, none now. Every bench run checks that each output changes only after an edge of its own clock (failed on 57d30e7), and the reset runs assert resets between clock edges, ``axi_rst_n`` around an apply included."
    V5, "A 512-word slot with 100 pre-trigger and 100 post-trigger words holds 262 stale words when its trigger comes early, and the directory entry cannot tell where the trigger or the valid words are.", none, "No change. A segment is always one whole slot: P pre-trigger words, the mark word and S - P - 1 post-trigger words, and capture readiness requires P words in the ring before a decision, so the mark is always at offset P from the listed oldest word. V6 keeps P fixed while segments are held.", "Bench run ``release``: P = 100 with the trigger just after the ring holds P words, the whole segment compared (passed on 57d30e7 and now)."
    V6, "Channel 0 holds two unread segments in banks 0 to 2. Channels 0 and 1 are disabled and an apply gives banks 0 to 5 to channel 1, which then writes over channel 0's segments while the directory still lists them. A change of ``slot_log2`` maps the old segments with the new slot size.", serious, "An apply is refused when a channel holding segments would change its bank range, when an enabled channel's range overlaps that of a channel holding segments, and when ``slot_log2`` or ``pre_len`` would change while any segment is held. The discard command drops unwanted segments.", "Bench run ``release``: the three refusals with the data read back intact, and the same apply accepted after a discard (failed on 57d30e7)."
+
+Findings on the reset pins' timing (release 1.2)
+================================================
+
+Release 1.2 times each reset pin's release on its own clock. The change was reviewed by reading, against the
+requirements, the top's constraints and limits, the reset RTL and the interface and integration notes on resets,
+before it was made. A claim that the new port entries of the change's sign-off configuration bind nothing, because
+the locked ``"*"`` entry matches first, was not taken: entries bind key by key, and the locked ``"*"`` entry holds
+only a driver and a load. The run record of the change shows each reset pin's budget as sign-off read it.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5, 30, 9, 30, 26
+
+   C1, "The reset pins were bounded by ``set_max_delay 5.0 -ignore_clock_latency`` with hold dropped, a bound tied neither to the period nor to the clock's arrival of about 3.5 ns. A pin wire grown to 5.0 ns still passes, and with 3.3 ns spent outside the block the release is taken one edge late, so no check sets the timestamp origin that the integration notes promise.", serious, "Each pin's release is an input on its own clock with the budget of its edge (3.3, 4.5 and 7.5 ns), setup and hold checked. The top's timing model then holds the pins' arcs.", "Sign-off of the change's top (``burgas_ddc_eco2``) with the two added port entries, and the views check, whose reset group now agrees with the netlist within 0.001 ns."
+   C2, "A release driven on the clock pin's edge in a timed netlist simulation races the first synchronizer flop, whose path delay about equals the clock's insertion.", moderate, "For timing, the known edge is the clock's mean arrival at the registers, which the budgets count from, as the interface states. The bench drives each pin from a flop on its own clock in zero-delay simulation.", "Reset bench runs ``smp_edges``, ``axi_edges`` and ``timestamp_origin``."
+   C3, "The readout domain leaves reset at the end of a handshake between asynchronous clocks, so it has a window and not one edge.", minor, "The interface gives the window, edge R + 5 to R + 8 of ``rd_clk`` after a release at edge R, and the clearing of ``STATUS.rd_in_reset`` after it.", "Reset bench run ``rd_window``, at ten phases of ``rd_clk`` against ``smp_clk``."
+   C4, "Moving a first synchronizer flop to its pin shortens a path that already meets setup, fails hold with a 0 ns minimum counted from the mean arrival, and stretches a leaf of the frozen clock tree.", moderate, "The database is timed as it stands, and only a failing path is changed, at its cause. Only ``axi_rst_n`` missed hold, and it got a delay cell at its flop's input. No flop moved.", "The change's reports of the reset paths in every mode at both corners, before and after."
+   C5, "A reset released from another clock (one flop driving all three pins) can no longer be described once the caveat on a release away from an edge is dropped, and in scan shift the pins drive every flop's reset through the bypass.", moderate, "The caveat stays for such a release, and a timed release is needed only for a known edge. The budgets hold with ``test_mode`` at 0, and shift keeps its own bound of 20 ns with hold dropped.", "The interface's sections on the ports and on resets, and sign-off's timing of ``shift`` with the unchanged shift constraints."

@@ -109,7 +109,9 @@ Port budgets
    "``s_axi_*`` outputs, ``irq``", south, ``axi_clk``, "7.5 ns output delay"
    "``scan_in``, ``scan_out`` in ``shift``", south, "every clock at 25 MHz", "10 ns in and out"
    "``scan_in``, ``scan_out`` in ``func`` and ``func_bol``", south, "chains 0 to 5 ``smp_clk``, 6 ``axi_clk``, 7 ``rd_clk``", "3.3 ns in and out"
-   "``smp_rst_n``, ``axi_rst_n``, ``rd_rst_n``", "west, south, east", "none", "None. Inside, the wire from each pin to its synchronizers is held to 5.0 ns."
+   "``smp_rst_n``", west, ``smp_clk``, "3.3 ns input delay"
+   "``rd_rst_n``", east, ``rd_clk``, "4.5 ns input delay"
+   "``axi_rst_n``", south, ``axi_clk``, "7.5 ns input delay"
 
 Every budget counts from the mean arrival of the clock at the block's port registers, and every minimum delay is
 0 ns. The chip must balance its own clock tree against the block's insertion delay, which the timing views carry,
@@ -117,7 +119,8 @@ so that an upstream register and the block's port registers see the same edge. E
 ``sg13g2_buf_4`` and each output with a 10 fF load. The readout outputs cross the die to the bridge, so the chip
 must buffer them next to the pins and keep the route within the 4.5 ns left to it. The scan ports keep a budget
 in the functional modes because the kit's scan flops check setup on their scan data pins whatever the scan
-enable holds.
+enable holds. The reset pins' budgets hold with ``test_mode`` at 0. In scan shift each pin reaches every flop's
+reset through the synchronizers' bypass, and the shift constraints bound that path to 20 ns instead.
 
 Resets
 ======
@@ -126,6 +129,12 @@ Each reset pin is sampled inside the block by a two-flop synchronizer on the clo
 reaches, for assertion as well as release, so a reset takes effect only at edges of those clocks. The edge at
 which each domain enters and leaves reset, and the effect of each reset alone, are given in the BURGAS-DDC
 Interface, section Resets of one domain.
+
+A reset pin may be asserted at any time. Its release is a synchronous input on the pin's own clock, timed for
+setup and hold with the budget given under Port budgets. A release driven by a flop on that clock, within the
+budget, is taken at a known edge, which sets the timestamp origin and lets two instances share one. A release
+from another clock is allowed, for example all three pins driven by one reset flop, and is then taken up to one
+edge later.
 
 Each clock must run while its reset pin is low, for at least 4 cycles of that clock. A pin held low for fewer
 cycles, or while its clock is stopped, may be missed. The readout FIFO is reset by a handshake between
@@ -137,8 +146,8 @@ Power-up
 
 #. Start all three clocks, with the phase window between ``axi_clk`` and ``smp_clk`` in force.
 #. Hold ``smp_rst_n``, ``axi_rst_n`` and ``rd_rst_n`` low for at least 4 cycles of each clock.
-#. Release the resets in any order. Release ``smp_rst_n`` from a flop on ``smp_clk``, so that the timestamp origin
-   falls on a known edge. The pair on the ADC pins at the third ``smp_clk`` edge after the release has timestamp 0.
+#. Release the resets in any order. Release ``smp_rst_n`` from a flop on ``smp_clk``, within its 3.3 ns budget,
+   so that the timestamp origin falls on a known edge. The pair on the ADC pins at the third ``smp_clk`` edge after the release has timestamp 0.
    If the two instances must share one timestamp origin, release both from one flop.
 #. Release ``axi_rst_n`` together with, or after, the configuration interconnect. The first AXI access can be made
    in the first ``axi_clk`` cycle after the AXI domain leaves reset.
@@ -243,10 +252,12 @@ Hand-off views
 
 ``make views`` writes the views of each level from its routed database into the level's own folder,
 ``build/ddc_channel/views`` and ``build/burgas_ddc/views``. The partition's views come from the partition's routed
-database (stage ``route``). The top's views come from the database of the trunk ECO (stage ``eco1``), which is
-release 1.0's routed top (stage ``eco``) with three clock trunk nets drawn again on Metal4 at double width and
-nothing else changed. The top's GDS is that database merged with the partition's, the memories' and the kit's
-cell layouts. Each timing model is written in a session of its own
+database (stage ``route``). The top's views come from the database of release 1.2's change (stage ``eco2``).
+That is release 1.1's top (stage ``eco1``, release 1.0's routed top with three clock trunk nets drawn again on
+Metal4 at double width) with one delay cell at the first synchronizer flop of ``axi_rst_n`` and its two nets
+routed again. The top's timing models and mode SDCs are written from release 1.2's constraints, in which each reset
+pin's release is timed on its own clock. The top's GDS is that database merged with the partition's, the
+memories' and the kit's cell layouts. Each timing model is written in a session of its own
 corner, from the level's constraints without their port drivers and derates, since the chip drives the ports
 from its own cells and applies its own derates.
 
@@ -266,11 +277,8 @@ constraints do: 5% on-chip variation early and late, the late cell derate raised
 for setup and hold, and hold checked again without the aging derate as in ``func_bol``. The derated timing and
 idle-power figures are given in the run records, with the run that made each.
 
-The top's timing model cannot hold the bound on its reset pins. The block's constraints bound the wire from
-``smp_rst_n``, ``axi_rst_n`` and ``rd_rst_n`` to their synchronizers by ``set_max_delay 5.0 -ignore_clock_latency``
-and drop the hold check. The model keeps only a setup check of about 0.1 ns against the clock, which is 4.2 ns
-more optimistic than the netlist at the slow corner (runs/views-1.rst). Chip-level timing of the reset pins
-must therefore use the top's netlist and SPEF, or apply the same bound from the block's SDC. The mode SDCs source
+The top's timing model gives each reset pin a setup and a hold check against its own clock, as for every other
+input, so chip-level timing of the reset releases can use the model. The mode SDCs source
 the sign-off command's helper file ``sdc.tcl`` (``/opt/signoff/sdc.tcl`` here), which counts the port budgets
 from the mean clock arrival at the registers. A flow without that command must replace those lines by its own
 port delays, counted from the insertion delay that the timing models give.

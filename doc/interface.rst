@@ -21,17 +21,17 @@ Top-level ports
    :widths: 16, 5, 6, 6, 10, 57
 
    ``smp_clk``, in, 1, west, , "Sample clock, 120 MHz."
-   ``smp_rst_n``, in, 1, west, async, "Sample-domain reset."
+   ``smp_rst_n``, in, 1, west, ``smp_clk``, "Sample-domain reset. Asserted at any time, released on ``smp_clk``."
    ``adc0_data``, in, 16, west, ``smp_clk``, "Stream 0, two 8-bit two's complement samples per cycle. Bits 7:0 hold the earlier sample."
    ``adc1_data``, in, 16, west, ``smp_clk``, "Stream 1, same format."
    ``rd_clk``, in, 1, east, , "Readout clock, 100 MHz, asynchronous to the other two."
-   ``rd_rst_n``, in, 1, east, async, "Readout-domain reset."
+   ``rd_rst_n``, in, 1, east, ``rd_clk``, "Readout-domain reset. Asserted at any time, released on ``rd_clk``."
    ``rd_data``, out, 64, east, ``rd_clk``, "Readout word."
    ``rd_valid``, out, 1, east, ``rd_clk``, "``rd_data`` and ``rd_last`` are valid."
    ``rd_last``, out, 1, east, ``rd_clk``, "Last word of a completed readout program."
    ``rd_ready``, in, 1, east, ``rd_clk``, "The receiver takes the word in this cycle."
    ``axi_clk``, in, 1, south, , "AXI4-Lite clock, 60 MHz, ``smp_clk`` divided by 2 with rising edges aligned."
-   ``axi_rst_n``, in, 1, south, async, "AXI-domain reset."
+   ``axi_rst_n``, in, 1, south, ``axi_clk``, "AXI-domain reset. Asserted at any time, released on ``axi_clk``."
    ``s_axi_awaddr``, in, 12, south, ``axi_clk``, "Write address (byte address, bits 1:0 ignored)."
    ``s_axi_awvalid``, in, 1, south, ``axi_clk``, ""
    ``s_axi_awready``, out, 1, south, ``axi_clk``, ""
@@ -58,6 +58,9 @@ Top-level ports
 The AXI4-Lite port has no ``AxPROT`` signals. The port budgets are the specification's: 3.3 ns of input delay
 on the ADC ports against ``smp_clk``, 4.5 ns in and out on the readout ports against ``rd_clk``, 7.5 ns in and
 out on the AXI4-Lite ports and ``irq`` against ``axi_clk``, and 10 ns in and out on the scan ports in shift mode.
+Each reset pin has the input budget of its edge against its own clock while ``test_mode`` is 0: 3.3 ns on
+``smp_rst_n``, 4.5 ns on ``rd_rst_n`` and 7.5 ns on ``axi_rst_n``. Every budget counts from the clock's mean
+arrival at the block's registers, and every minimum delay is 0 ns.
 
 Every functional output changes only just after a rising edge of its own clock, in reset as in operation. The
 AXI4-Lite outputs and ``irq`` change after ``axi_clk`` edges, and ``rd_data``, ``rd_valid`` and ``rd_last`` after
@@ -140,8 +143,9 @@ Sample numbering and the timestamp
 
 Each reset pin is sampled by a two-flop synchronizer in its own domain, for assertion as well as release (see
 Resets of one domain). After ``smp_rst_n`` rises, the first two ``smp_clk`` edges at which it is high shift the
-release through the synchronizer, and the sample domain runs from the third. Note that ``smp_rst_n`` should be
-released away from an ``smp_clk`` edge, or the edge count can be one more.
+release through the synchronizer, and the sample domain runs from the third. A release that a flop of the chip
+launches on ``smp_clk`` edge *E* within the pin's budget is first high at edge *E* + 1, so the sample domain runs
+from edge *E* + 3. A release from another clock can be taken one edge later.
 
 The ADC input register takes the pins at every edge. The pair that it takes at the third edge carries timestamp 0
 for its earlier sample and 1 for its later sample, and each following pair adds 2. The timestamp is 48 bits wide
@@ -297,8 +301,12 @@ Control and status
    ``IRQ_STATUS``, 4, ``rd_abandoned``, "A readout-domain reset abandoned a program."
    ``IRQ_ENABLE``, 4:0, "", "Enables for the ``IRQ_STATUS`` bits of the same position."
 
-``STATUS`` bits 0 to 3 are sample-domain flops and read 0 while the sample domain is in reset. Bit 5 reads 1
-during that reset and until the readout FIFO's reset sequence has ended (see Resets of one domain).
+``STATUS`` bits 0 to 3 are sample-domain flops and read 0 while the sample domain is in reset. Bit 5 is a
+sample-domain flop too. After ``smp_rst_n`` it reads 1 from the edge after the one at which the sample domain
+enters reset until the readout FIFO's reset sequence has ended (see Resets of one domain). Bit 4 comes from the
+sample domain through a two-flop synchronizer on ``axi_clk``. It sets at the 2nd ``axi_clk`` edge after the
+``smp_clk`` edge at which the sample domain enters reset, and clears at the 2nd ``axi_clk`` edge after the
+``smp_clk`` edge that follows step 6 of the sequence.
 ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. ``irq`` is the OR of ``IRQ_STATUS`` and
 ``IRQ_ENABLE`` bit by bit, registered on ``axi_clk``, so it follows a change one cycle later.
 
@@ -455,8 +463,16 @@ Resets of one domain
 Each reset pin is sampled for assertion as well as release by a two-flop synchronizer on the clock of every
 domain that it reaches. A domain enters reset just after an edge of its own clock and leaves it just after a later
 edge, and its flops run again from the edge after that. The counts below hold with ``test_mode`` at 0 and are
-rising edges of the named clock. Where a step crosses between ``rd_clk`` and ``smp_clk``, the count can be one
-edge more when edges of the two clocks nearly coincide.
+rising edges of the named clock, counted from the edge on which the pin changes.
+
+A pin changes on a known edge when a flop of the chip on the pin's own clock drives it within the pin's budget
+(see Top-level ports). If that flop is clocked at edge *E*, the pin changes just after *E*, and the 2nd edge
+after the change is *E* + 2. For timing, edge *E* is the clock's mean arrival at the block's registers, which is
+what the budgets count from. A pin can also be asserted at any time, and released from another clock (for
+example, all three pins driven by one reset flop). The count can then be one edge more, so a release timed on the
+pin's own clock is needed only where a known edge is wanted: the timestamp origin, or two instances that share
+one. Where a step crosses between ``rd_clk`` and ``smp_clk``, the count can be one edge more when edges of the
+two clocks nearly coincide.
 
 .. csv-table:: Reset entry and exit
    :header: "Pin", "Logic", "Enters reset", "Leaves reset"
@@ -496,6 +512,13 @@ A side's pointer is thus cleared only while the other side is held, and a side l
 side's pointer is cleared. ``rd_valid`` stays low until both sides are out of reset and a new program has written
 a word.
 
+After ``rd_rst_n`` alone, held low for at least 10 ``rd_clk`` cycles so that step 3 has passed, and released at
+``rd_clk`` edge *R* while the sample domain runs, step 4 is the 3rd ``smp_clk`` edge after edge *R* + 2, and the
+read side leaves reset at the 2nd ``rd_clk`` edge after that. Its exit is therefore a window rather than one edge.
+With ``rd_clk`` at 100 MHz and ``smp_clk`` at 120 MHz it is edge *R* + 5 or *R* + 6, and up to *R* + 8 where the
+two crossings each take one edge more. ``STATUS.rd_in_reset`` clears at step 6, between 16.7 and 33.3 ns after
+that.
+
 .. csv-table:: Effect of each reset alone
    :header: "Reset", "Clears", "Continues", "Ports"
    :widths: 12, 34, 30, 24
@@ -509,8 +532,8 @@ configuration, so the staging registers must be written again before the next ap
 all of a configuration or none of it, as given under Requests that meet.
 
 After ``smp_rst_n`` the staging registers still hold what was last written, so one apply restores the
-configuration. The AXI side sees the sample domain's status and events either from before the entry edge or from
-after it. Events held in the sample domain and not yet taken by the AXI side are lost, and the reset raises no
+configuration. The AXI side sees the sample domain's events and ``STATUS`` bits 0 to 3 either from before the
+entry edge or from after it, while bits 4 and 5 follow later, as given under ``STATUS``. Events held in the sample domain and not yet taken by the AXI side are lost, and the reset raises no
 interrupt of its own. ``RD_STATUS`` reads 0 afterwards.
 
 When ``rd_rst_n`` abandons a program, words in the FIFO and reads in flight are discarded. Unless the program's

@@ -166,6 +166,17 @@ between two edges could change a bit inside such a sampling window. With ``test_
 bypassed and each reset passes straight from its pin. No port accepts a transfer while the logic behind it is in
 reset.
 
+A reset pin may be asserted at any time, but its release is a synchronous input on its own domain's clock. Each
+pin takes the budget of the edge and source that it shares: ``smp_rst_n`` comes from the west edge with the ADC
+data and gets their 3.3 ns, ``rd_rst_n`` from the east edge with the readout port and gets 4.5 ns, and
+``axi_rst_n`` from the south edge with the AXI4-Lite port and gets 7.5 ns. Each counts from the clock's mean
+arrival at the registers with a minimum of 0 ns, and setup and hold are checked into the first flop of the
+domain's synchronizer. A release that a flop of the chip launches on that clock within the budget is therefore
+taken at a known edge, which sets the timestamp origin. A release from another clock is still taken, up to one
+edge later. The budgets hold with ``test_mode`` at 0. In scan shift the pins drive every flop's reset through the
+synchronizers' bypass, and the tester holds them released while it shifts, so the shift constraints bound that
+path to half a shift cycle (20 ns) and check no hold on it.
+
 * ``axi_rst_n`` alone resets the AXI slave, the staging registers and the interrupt registers. The shadow
   configuration, capture and readout go on. The staging registers, the AXI command flops and the event handshake
   enter reset at one ``axi_clk`` edge, which is also an action edge, so an apply copies all of a configuration or
