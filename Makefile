@@ -47,7 +47,8 @@ endif
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
-	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases ci-burgas_ddc_eco1-lock
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases ci-burgas_ddc_eco1-lock \
+	ci-burgas_ddc_eco2
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list
@@ -63,6 +64,11 @@ ci-burgas_ddc-design:
 # the ECO's configuration includes the top's locked limits; its other checks need the routed top
 ci-burgas_ddc_eco1-lock:
 	signoff run signoff/burgas_ddc_eco1.toml --only lock --out build/burgas_ddc/signoff-eco1-lock
+
+# the reset-timing ECO's configuration includes the top's locked limits; its reset bench, which sign-off runs
+# only with coverage and mutants, runs here in the simulator with its failing cases
+ci-burgas_ddc_eco2: $(ECO2_SDC) $(ECO2_BENCH) poppy-reset poppy-reset-cases
+	signoff run signoff/burgas_ddc_eco2.toml --only lock --out build/burgas_ddc/signoff-eco2-lock
 
 ci-burgas_ddc-early: THREADS := 4
 ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v

@@ -131,6 +131,13 @@ from = ["u_seg_store.u_fifo.g_entry[*].entry_q"]
 to = ["u_seg_store.u_fifo.rd_data", "u_seg_store.u_fifo.rd_last"]
 reason = "fifo words, read on rd_clk only once the synchronized write pointer shows them written"
 
+# the change's reset bench, a patch that make applies to a copy: the edges at which each domain enters and leaves
+# reset after its pin changes on an edge of its own clock, the timestamp origin, and the readout domain's window
+[[extra_bench]]
+top = "burgas_ddc_reset_tb"
+files = ["build/burgas_ddc/eco2_src/tb/burgas_ddc_reset_tb.sv"]
+plusargs = ["+test=smp_edges", "+test=axi_edges", "+test=rd_window", "+test=timestamp_origin"]
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]

@@ -2,9 +2,10 @@ TOP := build/burgas_ddc
 TOP_REAL = $(realpath $(TOP))
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))" 2>/dev/null)
 TOP_SDC := constraints/burgas_ddc.sdc
-# release 1.2's constraints, a patched copy of the frozen ones
+# release 1.2's constraints and reset bench, patches on a copy of the frozen files
 ECO2_SRC := $(TOP)/eco2_src
 ECO2_SDC := $(ECO2_SRC)/constraints/burgas_ddc.sdc
+ECO2_BENCH := $(ECO2_SRC)/tb/burgas_ddc_reset_tb.sv
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_VIEWS ?= build/ddc_channel/views
 TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco views final picture
@@ -186,14 +187,15 @@ burgas_ddc-eco1-pictures: $(TOP)/eco1/burgas_ddc.odb flow/burgas_ddc/trunk_pictu
 	$(PICTURE_CMD) flow/burgas_ddc/trunk_pictures.tcl > $(TOP)/eco1_pictures/$(firstword $(subst :, ,$(side))).log 2>&1;)
 	ls $(TOP)/eco1_pictures/*.png
 
-# Release 1.2: each reset pin's release timed on its own clock. The new constraints are a patch on a copy of
-# the frozen ones, and the stage times release 1.1's top under them and mends what misses, with its own
-# sign-off configuration.
-$(ECO2_SDC): constraints/burgas_ddc.sdc eco/eco2/constraints.patch
-	rm -rf $(ECO2_SRC)/constraints
+# Release 1.2: each reset pin's release timed on its own clock. The new constraints and the reset bench are
+# patches on a copy of the frozen files, and the stage times release 1.1's top under the constraints and mends
+# what misses, with its own sign-off configuration.
+$(ECO2_SDC) $(ECO2_BENCH) &: constraints/burgas_ddc.sdc eco/eco2/constraints.patch eco/eco2/reset_bench.patch
+	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)/constraints
 	cp constraints/burgas_ddc.sdc $(ECO2_SRC)/constraints/
 	patch -s -p1 -d $(ECO2_SRC) < eco/eco2/constraints.patch
+	patch -s -p1 -d $(ECO2_SRC) < eco/eco2/reset_bench.patch
 
 $(TOP)/eco2/inputs.sha: $(TOP)/eco1/burgas_ddc.odb $(ECO2_SDC) FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS) slow fast" $< $(TOP)/eco1/burgas_ddc.spef flow/burgas_ddc/eco2.tcl \
@@ -218,7 +220,7 @@ $(TOP)/eco2_final/burgas_ddc.gds: $(TOP)/eco2_final/inputs.sha
 # the whole sign-off of the change's top, under the top's limits with the reset pins' budgets, its own
 # [frozen] table and goals
 burgas_ddc_eco2-signoff: THREADS := 8
-burgas_ddc_eco2-signoff: ddc_channel-signoff $(TOP)/eco2_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v $(ECO2_SDC)
+burgas_ddc_eco2-signoff: ddc_channel-signoff $(TOP)/eco2_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v $(ECO2_SDC) $(ECO2_BENCH)
 	signoff run signoff/burgas_ddc_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco2
 
 # the reset paths of release 1.1's top and of the change's top under the change's constraints, each mode at
