@@ -39,7 +39,8 @@ signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_d
 	burgas_ddc-eco2-report scan xcheck checks checks-cases views-check views-check-cases trigger-latency \
 	trigger-latency-cases reports
 
-# at most two whole sign-offs of the top at a time, each with much of the machine's memory
+# at most two whole sign-offs of the top at a time, each with much of the machine's memory; the ECOs' take six
+# threads, so that two of them and one other job keep to the machine's cores
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 burgas_ddc_eco2-signoff: | burgas_ddc-signoff
 endif

@@ -13,7 +13,7 @@ clone into runs/signoff.csv. The layout picture was drawn afterwards in the same
 burgas_ddc-picture``. CI (``.ci/run`` with an empty HOME, in another clean clone of 569ebeb) gave 13 passed and
 0 failed in 861 s.
 
-Release 1.0 is commit 569ebeb, tagged ``v1.0``. The commits after it add this run's records, the README's
+Release 1.0 is commit 569ebeb. The commits after it add this run's records, the README's
 table and picture, documents, and a clean-up of the partition's bench that changes no stimulus or check.
 
 The layouts repeat those of runs chan-4 and top-27 exactly: the same flow figures (top ECO stage WNS +0.193 ns,

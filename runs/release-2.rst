@@ -16,7 +16,7 @@ recorded figures were copied from the clone into runs/signoff.csv, and the layou
 burgas_ddc-picture``. CI (``.ci/run`` with an empty HOME, in another clean clone of ec08d8e, which differs from
 f20ef68 only in run records) gave 14 passed and 0 failed in 673 s.
 
-Release 1.1 is commit f20ef68, tagged ``v1.1``. The commits after it add this run's records, the README's table,
+Release 1.1 is commit f20ef68. The commits after it add this run's records, the README's table,
 the layout picture and the run table's rows.
 
 The layouts repeat those of release-1 and eco1-1 exactly: the routed DEFs of the partition, of release 1.0's top

@@ -173,7 +173,7 @@ burgas_ddc-eco1-cases: $(TOP)/eco/burgas_ddc.odb flow/burgas_ddc/trunk_wires.tcl
 	grep "^case:" $(TOP)/eco1_cases/case.log
 
 # the whole sign-off of the ECO's top, under the top's limits and its own [frozen] table and goals
-burgas_ddc_eco1-signoff: THREADS := 8
+burgas_ddc_eco1-signoff: THREADS := 6
 burgas_ddc_eco1-signoff: ddc_channel-signoff $(TOP)/eco1_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco1
 
@@ -219,7 +219,7 @@ $(TOP)/eco2_final/burgas_ddc.gds: $(TOP)/eco2_final/inputs.sha
 
 # the whole sign-off of the change's top, under the top's limits with the reset pins' budgets, its own
 # [frozen] table and goals
-burgas_ddc_eco2-signoff: THREADS := 8
+burgas_ddc_eco2-signoff: THREADS := 6
 burgas_ddc_eco2-signoff: ddc_channel-signoff $(TOP)/eco2_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v $(ECO2_SDC) $(ECO2_BENCH)
 	signoff run signoff/burgas_ddc_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco2
 

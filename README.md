@@ -118,10 +118,11 @@ folder outside the checkout.
 
 | command | what it does |
 |---|---|
-| `make` | both levels from RTL to GDS, the trunk ECO and the views |
+| `make` | both levels from RTL to GDS, the trunk ECO, the reset-timing ECO and the views |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) |
-| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, the lock of the trunk ECO's configuration, and the reset check on the top's synthesized netlist with its bad inputs |
+| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, the locks of both ECOs' configurations, the reset bench of release 1.2 with its failing cases, and the reset check on the top's synthesized netlist with its bad inputs |
 | `make sim` | every testbench run in Verilator (tools/sim.mk also runs them in the four-state simulator) |
 | `make burgas_ddc-eco1` | the trunk ECO on the top's routed database of release 1.0, with its DEF and GDS; `make burgas_ddc-eco1-cases` runs its rule check's failing case and `make burgas_ddc-eco1-pictures` draws each redrawn trunk before and after |
-| `make signoff` | every level rebuilt and signed off, the trunk ECO's top under its own configuration after the top's, with the project's own checks (flat timing, clock tree and trunks, idle power and gating, utilization, scan shift, the four-state reset simulation and the reset structure), the views and their checks, the trigger latency, and the derated timing and idle-power reports in build/reports; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
+| `make burgas_ddc-eco2` | the reset-timing ECO on release 1.1's routed top, from its patched constraints, with its DEF and GDS; `make burgas_ddc-eco2-report` times the reset paths of release 1.1's and 1.2's tops in every mode at both corners, and `make poppy-reset poppy-reset-cases` runs the reset bench and its failing cases |
+| `make signoff` | every level rebuilt and signed off, the two ECOs' tops each under its own configuration beside the top's, with the project's own checks (flat timing, clock tree and trunks, idle power and gating, utilization, scan shift, the four-state reset simulation and the reset structure), the views and their checks, the trigger latency, and the derated timing and idle-power reports in build/reports; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
 | `make reports-crossings reports-boundary` | the hold delay on the clock crossings, and the slack through every partition pin through the views against flat |
