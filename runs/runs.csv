@@ -65,3 +65,5 @@ burgas_ddc,release-2,f20ef68,eco1,0.193,0.000,0.104,,0,,
 burgas_ddc,release-2-eco1-signoff,f20ef68,eco1,0.072,0.000,0.092,,0,938001.0,26421
 burgas_ddc,eco2-1,ae002c0,eco2,0.193,0.000,0.104,,0,,
 burgas_ddc,eco2-1-signoff,ae002c0,eco2,0.072,0.000,0.092,,0,938017.6,26421
+burgas_ddc,release-3,14d0c69,eco2,0.193,0.000,0.104,,0,,
+burgas_ddc,release-3-eco2-signoff,14d0c69,eco2,0.072,0.000,0.092,,0,938017.6,26421

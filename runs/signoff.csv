@@ -35,6 +35,24 @@ burgas_ddc_eco1,setup_slack_ns,0.072334
 burgas_ddc_eco1,synth_cells,26421
 burgas_ddc_eco1,timed_endpoints,64135
 burgas_ddc_eco1,wire_length_um,5.9631e+06
+burgas_ddc_eco2,bench_capture_words_per_kcycle,500
+burgas_ddc_eco2,bench_dropped_words,0
+burgas_ddc_eco2,bench_idle_from_ns,2440
+burgas_ddc_eco2,bench_idle_to_ns,35775
+burgas_ddc_eco2,bench_readout_words_per_kcycle,1000
+burgas_ddc_eco2,cell_area_um2,938018
+burgas_ddc_eco2,core_area_um2,1.02816e+07
+burgas_ddc_eco2,die_area_um2,1.04368e+07
+burgas_ddc_eco2,excepted_endpoints,14000
+burgas_ddc_eco2,exceptions,14
+burgas_ddc_eco2,hold_slack_ns,0.091784
+burgas_ddc_eco2,max_delays_ns,28.333
+burgas_ddc_eco2,period_ns,8.333
+burgas_ddc_eco2,power_mw,191.247
+burgas_ddc_eco2,setup_slack_ns,0.072334
+burgas_ddc_eco2,synth_cells,26421
+burgas_ddc_eco2,timed_endpoints,64115
+burgas_ddc_eco2,wire_length_um,5.96313e+06
 ddc_channel,bench_cycles,6000
 ddc_channel,cell_area_um2,419691
 ddc_channel,core_area_um2,688235

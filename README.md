@@ -9,35 +9,45 @@ readout toward acquisition DRAM on its own clock, and a 32-bit AXI4-Lite registe
 
 ![Routed top: four partitions in a row, the twelve banks in three rows along the north edge](doc/images/burgas_ddc.png)
 
-The picture is drawn by the top's picture stage from the routed database that is handed off, the trunk ECO's.
+The picture is drawn by the top's picture stage from the routed database that is handed off, release 1.2's.
 
 ## Status
 
-**Release 1.1 is signed off: the sign-off command gives SIGNOFF PASS at `ddc_channel`, at `burgas_ddc` and at the
-trunk ECO's top, `burgas_ddc_eco1`.** Release 1.1 is release 1.0 with a metal-only ECO on the top: the three clock
-trunks from the root clock gates of `u_chan0`, `u_chan2` and `u_chan3` to their partitions' clock pins, which the
-router had left at single width in six pieces of 0.6 to 4.8 um near the pins, are drawn again on Metal4 at double
-width. No cell, pin or other net changed, and the hand-off views come from this database.
+**Release 1.2 is signed off, and the design is closed: the sign-off command gives SIGNOFF PASS at `ddc_channel`
+and at each of the three top databases, `burgas_ddc` (release 1.0), `burgas_ddc_eco1` (release 1.1) and
+`burgas_ddc_eco2` (release 1.2), and every one of the project's own checks passes.** signoff/pending is empty.
 
-The design as a whole is not closed, because one of the project's own checks fails. It stands in signoff/pending
-with its figures:
-
-- Hand-off views: the top's timing model cannot hold the bound on its three reset pins and is 4.2 ns optimistic
-  there. The integration notes give the bound that chip-level timing must apply. Every other port group of both
-  models is within 0.044 ns of the netlist.
+Release 1.2 times each reset pin's release as an input on its own clock, with the budget of its edge (3.3 ns on
+`smp_rst_n`, 4.5 ns on `rd_rst_n`, 7.5 ns on `axi_rst_n`), in place of a bound on the wire that the top's timing
+model could not hold. On release 1.1's top only `axi_rst_n` then missed hold, by 0.127 ns, and one delay cell at
+its first synchronizer flop mends it; no other cell, net or wire changed. The timing models now agree with the
+netlist at the reset pins, so the views check passes at every port group, and the interface gives the edge at
+which each domain enters and leaves reset after a release timed on its clock.
 
 DRC ran the kit's main and extra rules at the partition and the main rules only at the top, because the sign-off
 command leaves the extra rules out above 10,000 cells. The kit's density rules were run at neither level, since
 the block has no metal fill. Fill is left to the chip.
 
+## Releases
+
+Each release is a commit of this repository, and each stays buildable: `make` rebuilds its databases and `make
+signoff` signs every one of them off.
+
+| release | commit | run | what changed |
+|---|---|---|---|
+| 1.0 | 569ebeb | release-1 | both levels from RTL to GDS, signed off |
+| 1.1 | f20ef68 | release-2 | metal-only ECO on the top: three clock trunks drawn again on Metal4 at double width near the partitions' clock pins |
+| 1.2 | 14d0c69 | release-3 | ECO on the top: each reset pin's release timed on its own clock, one delay cell at `axi_rst_n`'s first synchronizer flop, and the reset bench |
+
 ## Targets and results
 
-Every figure is from release run release-2: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit f20ef68 with an empty build folder (runs/release-2.rst). The top's column is the trunk ECO's database,
-which is handed off. The same run signed off the release 1.0 database too, with the same sign-off figures; the
-trunk and clock checks gave 6 pieces at single width and a skew of 0.537 and 0.285 ns there (run release-1, and
-runs/burgas_ddc_eco1-1.rst for the ECO). runs/runs.csv lists every run, and runs/ keeps a record of each run that
-decided something.
+Every figure is from release run release-3: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit 14d0c69 with an empty build folder (runs/release-3.rst). The top's column is release 1.2's database, which
+is handed off. The same run signed off the release 1.0 and 1.1 databases too, with the same sign-off figures; the
+trunk and clock checks gave 6 pieces at single width and a skew of 0.537 and 0.285 ns on release 1.0's (run
+release-1), and release 1.1's models were 4.23 ns optimistic at the reset pins (run release-2). runs/runs.csv
+lists every run, and runs/ keeps a record of each run that decided something, among them the reset-timing ECO's
+(runs/burgas_ddc_eco2-1.rst).
 
 | target | limit | `ddc_channel` | `burgas_ddc` | measured by | status |
 |---|---|---|---|---|---|
@@ -57,12 +67,14 @@ decided something.
 | readout rate | >= 1000 words per kcycle of rd_clk | | 1000 | bench in sign-off | met |
 | dropped words | 0 | | 0 | bench in sign-off | met |
 | DRC and LVS, kit deck | clean | clean (main and extra rules) | clean (main rules) | sign-off | met |
-| metal-only ECO: cells added, removed, resized or moved / nets rerouted | 0 / the trunk nets | | 0 / 3 | sign-off's frozen check | met |
+| reset release on each pin's own clock (budget 3.3 / 4.5 / 7.5 ns), setup / hold, func and func_bol, slow and fast | >= 0 ns | | +1.301 / +0.185 ns | sign-off, reset path reports | met |
+| release 1.1 ECO, metal only: cells added, removed, resized or moved / nets rerouted | 0 / the trunk nets | | 0 / 3 | sign-off's frozen check | met |
+| release 1.2 ECO: cells added / removed, resized or moved / nets rerouted | the planned 1 / 0 / 2 | | 1 / 0 / 2 | sign-off's frozen check | met |
 | bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run | sign-off | met |
 | lines and branches covered | >= 90% | 100% / 100% | 100% / 99.0% | sign-off | met |
 | mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 26 / 19 | sign-off | met |
 | scan shift through every chain, four-state reset, reset structure | pass | pass | pass | scan, reset checks | met |
-| hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | met | reset pins 4.2 ns optimistic | views check | open |
+| hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | met (0.044 ns) | met (0.035 ns; reset pins 0.001 ns) | views check | met |
 | synthesized cells | at most 40,000 / 28,000 | 20,395 (plan 20,000) | 26,421 of its own (plan 26,000) | sign-off | met |
 
 The partition is timed alone, and the top with the partitions as their timing models; flat timing reads both
@@ -89,7 +101,7 @@ buffering across its 10.4 mm2 die and by hold delay on the crossings between `ax
 
 ## Clock trunks
 
-The trunk check reads the top's routed database, since release 1.1 the trunk ECO's. It takes as trunk every clock
+The trunk check reads the top's routed database that is handed off, release 1.2's. It takes as trunk every clock
 net that reaches no flop, which is every net of the top's clock trees but the leaf nets. These carry each clock
 from its pin through the root gates and the tree's buffers to each partition's clock pin, to each memory's clock
 pin along the bank rows and to the leaf buffers. Every routed wire of a trunk net must lie on Metal4 or Metal5 at
