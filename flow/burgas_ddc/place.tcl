@@ -51,26 +51,16 @@ with_output_to_variable log {
 puts -nonewline $log
 if {[string trim $log] ne ""} { error "the constraints leave paths untimed" }
 
-# The first flop of each reset synchronizer samples its reset pin as data. The timer lists that D pin as
-# unconstrained because the pin has no clock, though set_max_delay bounds the path, so such an endpoint is
-# accepted only where a reset port starts its path and set_max_delay gives the required time.
+# every endpoint is timed, the reset synchronizers' first flops too, since each reset pin is an input on its
+# own clock; only the enables, held by case analysis, may lack an input delay
 with_output_to_variable log { check_setup -verbose -unconstrained_endpoints }
 puts -nonewline $log
-foreach line [split [string trim $log] "\n"] {
-    set name [string trim $line]
-    if {[regexp {^Warning:} $name] || $name eq ""} continue
-    with_output_to_variable path { report_checks -to [get_pins [string map {[ \\[ ] \\]} $name]] -path_delay max -format full }
-    if {![regexp {Startpoint: (smp_rst_n|axi_rst_n|rd_rst_n) \(input port\)} $path] || ![regexp {\mmax_delay\M} $path]} {
-        error "$name is not bounded from a reset port"
-    }
-}
-
-# only the reset ports, bounded by set_max_delay, and the enables, held by case analysis, may lack an input delay
+if {[string trim $log] ne ""} { error "the constraints leave endpoints untimed" }
 with_output_to_variable log { check_setup -verbose -no_input_delay }
 puts -nonewline $log
 set undelayed [lsearch -all -inline -not -regexp [split [string trim $log] "\n"] {^Warning:}]
 foreach port $undelayed {
-    if {[string trim $port] ni {smp_rst_n axi_rst_n rd_rst_n test_mode scan_en}} { error "input [string trim $port] has no delay" }
+    if {[string trim $port] ni {test_mode scan_en}} { error "input [string trim $port] has no delay" }
 }
 global_connect
 check_supplies
