@@ -35,7 +35,7 @@ all: ddc_channel burgas_ddc views
 views: ddc_channel-views burgas_ddc-views
 
 # every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_ddc_eco2-signoff burgas_ddc-eco1-cases \
+signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_ddc_eco2-signoff burgas_ddc-trunk-cases \
 	burgas_ddc-eco2-report scan xcheck checks checks-cases views-check views-check-cases trigger-latency \
 	trigger-latency-cases reports
 

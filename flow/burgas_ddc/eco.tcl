@@ -1,4 +1,5 @@
 source flow/burgas_ddc/settings.tcl
+source flow/burgas_ddc/trunk_wires.tcl
 load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
@@ -38,3 +39,6 @@ puts $summary "hold [format %.3f [worst_slack -min]]"
 puts $summary "limit_violations [regexp -all -line {VIOLATED} [read [open $reports/rules.rpt]]]"
 close $summary
 puts [read [open $reports/summary.txt]]
+
+# the repair's routing must leave every trunk at double width
+check_trunks eco

@@ -24,7 +24,7 @@ $(TOP)/%: THREADS := 8
 burgas_ddc-%: THREADS := 8
 $(TOP)/views/%: THREADS := 4
 
-.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff eco1 eco1-cases eco1-pictures eco2) burgas_ddc_eco1-signoff \
+.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff trunk-cases eco1 eco1-pictures eco2) burgas_ddc_eco1-signoff \
 	burgas_ddc_eco2-signoff
 burgas_ddc: burgas_ddc-final burgas_ddc-eco1 burgas_ddc-eco2 burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
@@ -85,11 +85,11 @@ $(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl))
 # clock tree and its repair at the slow and fast corners
 $(eval $(call top_stage,cts,place,,slow fast))
 
-# routing, repaired at the slow and fast corners
-$(eval $(call top_stage,route,cts,,slow fast))
+# routing, repaired at the slow and fast corners, with the clock trunks drawn again where the router narrowed them
+$(eval $(call top_stage,route,cts,flow/burgas_ddc/trunk_wires.tcl,slow fast))
 
 # the last limit misses mended on the routed database, every net extracted
-$(eval $(call top_stage,eco,route,,slow fast))
+$(eval $(call top_stage,eco,route,flow/burgas_ddc/trunk_wires.tcl,slow fast))
 
 # hand-off views of the routed top: netlists and parasitics as sign-off extracts them, then a timing model for each
 # corner and the abstract, each corner in a session of its own
@@ -164,13 +164,15 @@ $(TOP)/eco1_final/burgas_ddc.gds: $(TOP)/eco1_final/inputs.sha
 	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
 	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
 
-# the ECO stage's rule check must reject the narrow pieces widened where they lay
-burgas_ddc-eco1-cases: $(TOP)/eco/burgas_ddc.odb flow/burgas_ddc/trunk_wires.tcl
-	rm -rf $(TOP)/eco1_cases
-	mkdir -p $(TOP)/eco1_cases
-	CASE_IN=$< CASE_OUT=$(TOP)/eco1_cases $(PNR_CMD) tests/cases/trunk_widened_in_place.tcl > $(TOP)/eco1_cases/case.log 2>&1 \
-		|| { grep "^case:" $(TOP)/eco1_cases/case.log; tail -3 $(TOP)/eco1_cases/case.log; exit 1; }
-	grep "^case:" $(TOP)/eco1_cases/case.log
+# the route stage's rule check must reject the narrow trunk pieces widened where the router left them
+burgas_ddc-trunk-cases: THREADS := 4
+burgas_ddc-trunk-cases: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/trunk_wires.tcl
+	rm -rf $(TOP)/trunk_cases
+	mkdir -p $(TOP)/trunk_cases
+	CASE_IN=$(TOP)/route/burgas_ddc_narrow.odb CASE_OUT=$(TOP)/trunk_cases \
+	$(PNR_CMD) tests/cases/trunk_widened_in_place.tcl > $(TOP)/trunk_cases/case.log 2>&1 \
+		|| { grep "^case:" $(TOP)/trunk_cases/case.log; tail -3 $(TOP)/trunk_cases/case.log; exit 1; }
+	grep "^case:" $(TOP)/trunk_cases/case.log
 
 # the whole sign-off of the ECO's top, under the top's limits and its own [frozen] table and goals
 burgas_ddc_eco1-signoff: THREADS := 6

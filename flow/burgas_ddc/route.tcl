@@ -1,4 +1,5 @@
 source flow/burgas_ddc/settings.tcl
+source flow/burgas_ddc/trunk_wires.tcl
 load_stage
 
 # port budgets against the built tree; the first timing update warns of the partitions' tied chan_id pins,
@@ -59,6 +60,14 @@ detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64
 set balance_before [balance_cells]
 hook routed
 keep_balance_cells $balance_before route
+
+# The router narrows the clock trunks near the partitions' clock pins, so those trunks are drawn again at the trunk
+# width and the whole die is checked. The database as the router left it is kept for the trunk case.
+write_db $::env(FLOW_OUT)/${design}_narrow.odb
+redraw_trunks route
+check_trunks route
+check_rules route $reports/trunk_drc.rpt
+
 check_antennas -report_file $reports/antenna.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

@@ -194,3 +194,138 @@ proc rule_violations {report {window {}}} {
     close $file
     return $count
 }
+
+# Each narrow net runs from a cell's via stack to a partition's Metal4 clock pin. Its Metal4 and Metal5 wire is
+# drawn again on Metal4 alone at the trunk width, by the first route of three bends or fewer that keeps the wide
+# spacing to every other Metal4 shape. Widened where the router left them, the Metal5 pieces would break spacing
+# to the signal wires on the next tracks, and the last Metal4 piece, off the pin's middle, would short to the
+# partition's blockage.
+proc redraw_trunk {net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set metal4 [[ord::get_db_tech] findLayer Metal4]
+    set spacing [expr {round(0.24 * $dbu)}]
+    set step [expr {round(0.06 * $dbu)}]
+    set reach [expr {round(5.0 * $dbu)}]
+    set width [expr {2 * [$metal4 getWidth]}]
+    set name [$net getName]
+
+    # the block's pin and the top of the cell's via stack
+    set pin_iterm {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend pin_iterm $iterm }
+    }
+    if {[llength $pin_iterm] != 1 || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        error "$name: not a net from one cell to one block pin"
+    }
+    set pin_box [$pin_iterm getBBox]
+    set block_name [[$pin_iterm getInst] getName]
+    set target [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+    if {[$pin_box xMax] - [$pin_box xMin] < $width} { error "$name: the block's pin is narrower than the trunk" }
+    set kept {}
+    set landings {}
+    foreach path [decode_paths [$net getWire]] {
+        set layer_name [[dict get $path layer] getName]
+        if {$layer_name in {Metal4 Metal5}} continue
+        lappend kept $path
+        set point {}
+        foreach item [dict get $path items] {
+            if {[lindex $item 0] in {point point_ext}} { set point [lrange $item 1 2] }
+            if {[lindex $item 0] eq "via" && [[[lindex $item 1] getTopLayer] getName] eq "Metal4"} { lappend landings $point }
+        }
+    }
+    if {[llength $landings] != 1} { error "$name: [llength $landings] vias reach Metal4, one expected" }
+    set start [lindex $landings 0]
+    lassign $start start_x start_y
+    lassign $target target_x target_y
+    if {$start_y <= [$pin_box yMax]} { error "$name: the pin is not below the via stack" }
+
+    # the route: across from the via, down, across to the pin's middle and down into the pin
+    set window [list [expr {min($start_x, $target_x) - 2 * $reach}] [expr {$target_y - $reach}] \
+                    [expr {max($start_x, $target_x) + 2 * $reach}] [expr {$start_y + $reach}]]
+    set obstacles [metal4_obstacles $net $window]
+    set columns {}
+    for {set offset 0} {$offset <= $reach} {incr offset $step} {
+        foreach column [lsort -unique [list [expr {$start_x - $offset}] [expr {$start_x + $offset}]]] {
+            set detour [expr {abs($column - $start_x) + abs($column - $target_x) - abs($start_x - $target_x)}]
+            lappend columns [list $detour $offset $column]
+        }
+    }
+    set columns [lsort -integer -index 1 $columns]
+    set columns [lsort -integer -index 0 $columns]
+    set lowest [expr {[$pin_box yMax] + $spacing + $width / 2}]
+    set route {}
+    foreach entry $columns {
+        set column [lindex $entry 2]
+        set first [piece_of $start [list $column $start_y] $width]
+        if {![piece_clear $first $obstacles $spacing]} continue
+        for {set row [expr {$start_y - $step}]} {$row >= $lowest} {incr row -$step} {
+            set down [piece_of [list $column $start_y] [list $column $row] $width]
+            set across [piece_of [list $column $row] [list $target_x $row] $width]
+            set last [piece_of [list $target_x $row] $target $width]
+            if {[piece_clear $down $obstacles $spacing] && [piece_clear $across $obstacles $spacing]
+                && [piece_clear $last $obstacles $spacing $block_name]} {
+                set route [list $start [list $column $start_y] [list $column $row] [list $target_x $row] $target]
+                break
+            }
+        }
+        if {[llength $route]} break
+    }
+    if {[llength $route] == 0} { error "$name: no clear route at the trunk width from the via stack to the pin" }
+
+    # the net's wire written again: the cell's via stack as it was, then the new Metal4 route under the rule
+    set points {}
+    foreach point $route {
+        if {[llength $points] == 0 || $point ne [lindex $points end]} { lappend points $point }
+    }
+    set rule [[$net getNonDefaultRule] getLayerRule $metal4]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $kept { encode_path $encoder $path }
+    $encoder newPath $metal4 ROUTED $rule
+    foreach point $points { $encoder addPoint {*}$point }
+    $encoder end
+    return [list [um $width] [lmap point $points { format "(%s %s)" [um [lindex $point 0]] [um [lindex $point 1]] }]]
+}
+
+# every trunk net with a narrow piece drawn again
+proc redraw_trunks {stage} {
+    set trunks [trunk_nets]
+    puts "$stage: [llength $trunks] trunk nets"
+    set redrawn {}
+    foreach net $trunks {
+        set pieces [narrow_pieces $net]
+        if {[llength $pieces] == 0} continue
+        foreach piece $pieces {
+            lassign $piece layer x0 y0 x1 y1
+            puts [format "%s: %s narrow %s %s %s to %s %s" $stage [$net getName] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+        }
+        lassign [redraw_trunk $net] width points
+        puts "$stage: [$net getName] drawn on Metal4 at $width um through [join $points { }]"
+        lappend redrawn [$net getName]
+    }
+    puts "$stage: [llength $redrawn] trunk nets drawn again ([join $redrawn {, }])"
+    return $redrawn
+}
+
+proc check_trunks {stage} {
+    set trunks [trunk_nets]
+    if {[llength $trunks] == 0} { error "no trunk nets found" }
+    set left 0
+    foreach net $trunks {
+        foreach piece [narrow_pieces $net] {
+            lassign $piece layer x0 y0 x1 y1
+            puts [format "%s: still narrow %s %s %s %s to %s %s" $stage [$net getName] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
+            incr left
+        }
+    }
+    puts "$stage: $left narrow pieces on [llength $trunks] trunk nets"
+    if {$left} { error "$left narrow trunk pieces are left" }
+}
+
+# the router's rule check on the whole die
+proc check_rules {stage report} {
+    set violations [rule_violations $report]
+    puts "$stage: $violations rule violations"
+    if {$violations} { error "$violations rule violations on the routed die" }
+}

@@ -1,8 +1,15 @@
-# copy of release 1.0's routed top with the narrow trunk pieces widened where the router drew them, which the
-# rule check of the trunk ECO must reject on every net
+# The route stage's database as the router left it, before its trunks were drawn again. The narrow-piece check
+# must reject it, and with the narrow pieces widened where they lie the rule check must reject every net.
 source flow/burgas_ddc/trunk_wires.tcl
 read_db $::env(CASE_IN)
 set block [ord::get_db_block]
+
+if {![catch {check_trunks case} message]} {
+    puts "case: the narrow-piece check passed the database as routed"
+    exit 1
+}
+puts "case: narrow-piece check rejected the database as routed ($message)"
+
 set rejected 0
 set widened 0
 foreach net [trunk_nets] {
