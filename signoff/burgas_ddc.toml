@@ -56,6 +56,18 @@ modes = ["shift"]
 input_ns = [0.0, 7.5]
 output_ns = [0.0, 7.5]
 
+# each reset pin's release against its own clock, with the budget of its edge; rd_rst_n takes the readout
+# ports' budget from the locked rd_* entry, and every reset pin the locked driver and load
+[[timing.port]]
+name = ["smp_rst_n"]
+modes = ["func", "func_bol"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = ["axi_rst_n"]
+modes = ["func", "func_bol"]
+input_ns = [0.0, 7.5]
+
 [[timing.macro_pin]]
 name = ["u_seg_store.g_bank[*].u_bank.u_macro/A_DOUT*", "u_seg_store.u_dir.u_ram.u_macro/A_DOUT*"]
 reason = "the kit's memory views give the read data pins a load limit of 6.4e-14 in picofarads, which no wire meets; it is meant as 64 fF"
@@ -82,7 +94,7 @@ reason = "the top's own flops become scan flops after the floorplan and chains 4
 scheme = "reset"
 from = ["smp_rst_n", "axi_rst_n", "rd_rst_n"]
 modes = ["func", "func_bol"]
-reason = "outside pins, asserted at any time and released through a reset synchronizer in each domain"
+reason = "outside pins, asserted at any time and released on their own clocks, each into the reset synchronizer of its own domain alone; the release is timed for setup and hold against that clock, and a release from another clock is taken one edge later at most"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -115,3 +127,20 @@ reason = "every write and read response is OKAY, as the register map gives it"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the registers are word aligned, so the byte offset within a word selects nothing"
+
+# the edges at which each domain enters and leaves reset after its pin changes on an edge of its own clock, the
+# timestamp origin, and the readout domain's window
+[[extra_bench]]
+top = "burgas_ddc_reset_tb"
+files = ["tb/burgas_ddc_reset_tb.sv"]
+plusargs = ["+test=smp_edges", "+test=axi_edges", "+test=rd_window", "+test=timestamp_origin"]
+
+# about 15% below release 1.2's 938,018 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 800000
+
+# release 1.2's power
+[[goal]]
+figure = "power_mw"
+max = 191.25
