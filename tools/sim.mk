@@ -90,16 +90,16 @@ trigger-latency-verilator: $(LATENCY_DIR)/verilator/Vtrigger_latency_tb
 	$(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency_verilator.log)
 	$(call SIM_VERDICT,$(LATENCY_DIR)/trigger_latency_verilator.log)
 
-# reset bench of release 1.2, from the copy that its patch makes; each run must also fail with every expected
-# edge moved one edge later
+# reset bench; each run must also fail with every expected edge moved one edge later
 RESET_RUNS := smp_edges axi_edges rd_window timestamp_origin
-RESET_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") $(ECO2_BENCH)
+RESET_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
+	tb/burgas_ddc_reset_tb.sv
 RESET_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_reset_tb $(SIM_MODELS) $(RESET_SOURCES) \
 	$(SIM_PERIOD)
 
 .PHONY: poppy-reset poppy-reset-cases $(addprefix poppy-reset-,$(RESET_RUNS))
 
-$(addprefix poppy-reset-,$(RESET_RUNS)): poppy-reset-%: $(ECO2_BENCH)
+$(addprefix poppy-reset-,$(RESET_RUNS)): poppy-reset-%:
 	mkdir -p $(SIM_DIR)
 	$(RESET_SIM) +test=$* > $(SIM_DIR)/poppy_reset_$*.log 2>&1 || true
 	grep -E '^BENCH' $(SIM_DIR)/poppy_reset_$*.log | tail -4
@@ -107,7 +107,7 @@ $(addprefix poppy-reset-,$(RESET_RUNS)): poppy-reset-%: $(ECO2_BENCH)
 
 poppy-reset: $(addprefix poppy-reset-,$(RESET_RUNS))
 
-poppy-reset-cases: $(ECO2_BENCH)
+poppy-reset-cases:
 	mkdir -p $(SIM_DIR)
 	$(foreach run,$(RESET_RUNS), \
 	$(RESET_SIM) +test=$(run) +expect_offset=1 > $(SIM_DIR)/poppy_reset_$(run)_late.log 2>&1 || true; \
