@@ -28,28 +28,20 @@ include flow/common/scan.mk
 include flow/common/checks.mk
 include flow/common/views.mk
 
-.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early ci-burgas_ddc_eco1-lock ci-burgas_ddc_eco2 signoff FORCE
+.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
 all: ddc_channel burgas_ddc views
 
 # hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and each mode's constraints
 views: ddc_channel-views burgas_ddc-views
 
 # every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc_eco1-signoff burgas_ddc_eco2-signoff burgas_ddc-trunk-cases \
-	burgas_ddc-eco2-report scan xcheck checks checks-cases views-check views-check-cases trigger-latency \
-	trigger-latency-cases reports
-
-# at most two whole sign-offs of the top at a time, each with much of the machine's memory; the ECOs' take six
-# threads, so that two of them and one other job keep to the machine's cores
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-burgas_ddc_eco2-signoff: | burgas_ddc-signoff
-endif
+signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc-trunk-cases scan xcheck checks checks-cases views-check \
+	views-check-cases trigger-latency trigger-latency-cases reports
 
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
-	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases ci-burgas_ddc_eco1-lock \
-	ci-burgas_ddc_eco2
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases poppy-reset poppy-reset-cases
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list
@@ -61,15 +53,6 @@ ci-list:
 ci-burgas_ddc-design: THREADS := 4
 ci-burgas_ddc-design:
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
-
-# the ECO's configuration includes the top's locked limits; its other checks need the routed top
-ci-burgas_ddc_eco1-lock:
-	signoff run signoff/burgas_ddc_eco1.toml --only lock --out build/burgas_ddc/signoff-eco1-lock
-
-# the reset-timing ECO's configuration includes the top's locked limits; its reset bench, which sign-off runs
-# only with coverage and mutants, runs here in the simulator with its failing cases
-ci-burgas_ddc_eco2: $(ECO2_SDC) $(ECO2_BENCH) poppy-reset poppy-reset-cases
-	signoff run signoff/burgas_ddc_eco2.toml --only lock --out build/burgas_ddc/signoff-eco2-lock
 
 ci-burgas_ddc-early: THREADS := 4
 ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v

@@ -2,31 +2,25 @@ TOP := build/burgas_ddc
 TOP_REAL = $(realpath $(TOP))
 TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))" 2>/dev/null)
 TOP_SDC := constraints/burgas_ddc.sdc
-# release 1.2's constraints and reset bench, patches on a copy of the frozen files
-ECO2_SRC := $(TOP)/eco2_src
-ECO2_SDC := $(ECO2_SRC)/constraints/burgas_ddc.sdc
-ECO2_BENCH := $(ECO2_SRC)/tb/burgas_ddc_reset_tb.sv
 TOP_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 TOP_PARTITION_VIEWS ?= build/ddc_channel/views
 TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco views final picture
 TOP_MODES := func func_bol shift
 TOP_EXTRACTED := $(TOP)/views/burgas_ddc.v $(TOP)/views/burgas_ddc.pg.v $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).spef)
 TOP_VIEWS := $(TOP)/views/burgas_ddc.lef $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).lib)
-# the routed top that is handed off, pictured and checked, with its constraints and configuration: release
-# 1.2's change on release 1.1's database
-TOP_ROUTED = $(TOP)/eco2/burgas_ddc
-TOP_ROUTED_GDS = $(TOP)/eco2_final/burgas_ddc.gds
-TOP_ROUTED_SDC = $(ECO2_SDC)
-TOP_ROUTED_CONFIG = signoff/burgas_ddc_eco2.toml
+# the routed top that is handed off, pictured and checked, with its constraints and configuration
+TOP_ROUTED = $(TOP)/eco/burgas_ddc
+TOP_ROUTED_GDS = $(TOP)/final/burgas_ddc.gds
+TOP_ROUTED_SDC = $(TOP_SDC)
+TOP_ROUTED_CONFIG = signoff/burgas_ddc.toml
 TOP_HANDOFF := $(TOP_EXTRACTED) $(TOP_VIEWS) $(TOP)/views/burgas_ddc.gds $(foreach mode,$(TOP_MODES),$(TOP)/views/burgas_ddc_$(mode).sdc)
 
 $(TOP)/%: THREADS := 8
 burgas_ddc-%: THREADS := 8
 $(TOP)/views/%: THREADS := 4
 
-.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff trunk-cases eco1 eco1-pictures eco2) burgas_ddc_eco1-signoff \
-	burgas_ddc_eco2-signoff
-burgas_ddc: burgas_ddc-final burgas_ddc-eco1 burgas_ddc-eco2 burgas_ddc-picture
+.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff trunk-cases)
+burgas_ddc: burgas_ddc-final burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
 $(foreach stage,floorplan macros scan pdn pins place cts route eco,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-final: $(TOP)/final/burgas_ddc.gds
@@ -149,21 +143,6 @@ burgas_ddc-signoff: THREADS := 8
 burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff
 
-# Release 1.1: the clock trunks that the router drew narrow near the partitions' clock pins are drawn again at
-# the trunk width on release 1.0's routed top, a metal-only change with its own sign-off configuration. The
-# hand-off views, the picture and the project's checks read this database.
-$(eval $(call top_stage,eco1,eco,flow/burgas_ddc/trunk_wires.tcl,slow fast))
-burgas_ddc-eco1: $(TOP)/eco1/burgas_ddc.odb $(TOP)/eco1_final/burgas_ddc.gds
-
-$(TOP)/eco1_final/inputs.sha: $(TOP)/eco1/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
-	@$(STAMP) $@ "$(FINAL_CMD)" $(TOP)/eco1/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
-
-$(TOP)/eco1_final/burgas_ddc.gds: $(TOP)/eco1_final/inputs.sha
-	rm -f $@
-	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(TOP)/eco1/burgas_ddc.def \
-	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
-	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
-
 # the route stage's rule check must reject the narrow trunk pieces widened where the router left them
 burgas_ddc-trunk-cases: THREADS := 4
 burgas_ddc-trunk-cases: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/trunk_wires.tcl
@@ -173,76 +152,3 @@ burgas_ddc-trunk-cases: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/trunk_wires.
 	$(PNR_CMD) tests/cases/trunk_widened_in_place.tcl > $(TOP)/trunk_cases/case.log 2>&1 \
 		|| { grep "^case:" $(TOP)/trunk_cases/case.log; tail -3 $(TOP)/trunk_cases/case.log; exit 1; }
 	grep "^case:" $(TOP)/trunk_cases/case.log
-
-# the whole sign-off of the ECO's top, under the top's limits and its own [frozen] table and goals
-burgas_ddc_eco1-signoff: THREADS := 6
-burgas_ddc_eco1-signoff: ddc_channel-signoff $(TOP)/eco1_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
-	signoff run signoff/burgas_ddc_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco1
-
-# close views of each redrawn trunk before and after the ECO, for the run record
-burgas_ddc-eco1-pictures: $(TOP)/eco1/burgas_ddc.odb flow/burgas_ddc/trunk_pictures.tcl
-	rm -rf $(TOP)/eco1_pictures
-	mkdir -p $(TOP)/eco1_pictures
-	$(foreach side,before:eco after:eco1, \
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP)/$(lastword $(subst :, ,$(side)))/burgas_ddc.def PICTURE_NETS=$(TOP)/eco1/redrawn.txt \
-	PICTURE_DIR=$(TOP)/eco1_pictures PICTURE_NAME=$(firstword $(subst :, ,$(side))) $(TOP_FLOW_ENV) \
-	$(PICTURE_CMD) flow/burgas_ddc/trunk_pictures.tcl > $(TOP)/eco1_pictures/$(firstword $(subst :, ,$(side))).log 2>&1;)
-	ls $(TOP)/eco1_pictures/*.png
-
-# Release 1.2: each reset pin's release timed on its own clock. The new constraints and the reset bench are
-# patches on a copy of the frozen files, and the stage times release 1.1's top under the constraints and mends
-# what misses, with its own sign-off configuration.
-$(ECO2_SDC) $(ECO2_BENCH) &: constraints/burgas_ddc.sdc eco/eco2/constraints.patch eco/eco2/reset_bench.patch
-	rm -rf $(ECO2_SRC)
-	mkdir -p $(ECO2_SRC)/constraints
-	cp constraints/burgas_ddc.sdc $(ECO2_SRC)/constraints/
-	patch -s -p1 -d $(ECO2_SRC) < eco/eco2/constraints.patch
-	patch -s -p1 -d $(ECO2_SRC) < eco/eco2/reset_bench.patch
-
-$(TOP)/eco2/inputs.sha: $(TOP)/eco1/burgas_ddc.odb $(ECO2_SDC) FORCE
-	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS) slow fast" $< $(TOP)/eco1/burgas_ddc.spef flow/burgas_ddc/eco2.tcl \
-		$(ECO2_SDC) $(TOP_FLOW_INPUTS)
-
-$(TOP)/eco2/burgas_ddc.odb: $(TOP)/eco2/inputs.sha
-	rm -f $@
-	FLOW_IN=$(TOP)/eco1/burgas_ddc.odb FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" FLOW_SDC=$(ECO2_SDC) \
-	FLOW_SPEF=$(TOP)/eco1/burgas_ddc.spef $(TOP_FLOW_ENV) \
-	$(PNR_CMD) flow/burgas_ddc/eco2.tcl > $(@D)/eco2.log 2>&1
-burgas_ddc-eco2: $(TOP)/eco2/burgas_ddc.odb $(TOP)/eco2_final/burgas_ddc.gds
-
-$(TOP)/eco2_final/inputs.sha: $(TOP)/eco2/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
-	@$(STAMP) $@ "$(FINAL_CMD)" $(TOP)/eco2/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
-
-$(TOP)/eco2_final/burgas_ddc.gds: $(TOP)/eco2_final/inputs.sha
-	rm -f $@
-	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(TOP)/eco2/burgas_ddc.def \
-	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
-	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
-
-# the whole sign-off of the change's top, under the top's limits with the reset pins' budgets, its own
-# [frozen] table and goals
-burgas_ddc_eco2-signoff: THREADS := 6
-burgas_ddc_eco2-signoff: ddc_channel-signoff $(TOP)/eco2_final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v $(ECO2_SDC) $(ECO2_BENCH)
-	signoff run signoff/burgas_ddc_eco2.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco2
-
-# the reset paths of release 1.1's top and of the change's top under the change's constraints, each mode at
-# each corner in a session of its own
-ECO2_REPORTS := $(TOP)/eco2_reports
-ECO2_REPORT_FILES := $(foreach stage,eco1 eco2,$(foreach mode,func func_bol shift,$(foreach corner,slow fast,\
-	$(ECO2_REPORTS)/$(stage)_$(mode)_$(corner).txt)))
-
-# $(call reset_report,STAGE,MODE,CORNER)
-define reset_report
-$(ECO2_REPORTS)/$(1)_$(2)_$(3).txt: $(TOP)/$(1)/burgas_ddc.odb $(ECO2_SDC) flow/burgas_ddc/reset_report.tcl
-	mkdir -p $$(@D)
-	FLOW_CORNER=$(3) REPORT_MODE=$(2) FLOW_IN=$(TOP)/$(1)/burgas_ddc.odb FLOW_SPEF=$(TOP)/$(1)/burgas_ddc.spef \
-	FLOW_SDC=$(if $(filter shift,$(2)),constraints/burgas_ddc_shift.sdc,$(ECO2_SDC)) REPORT_OUT=$$@ $$(TOP_FLOW_ENV) \
-	$$(PNR_CMD) flow/burgas_ddc/reset_report.tcl > $$(@:.txt=.log) 2>&1
-endef
-$(foreach stage,eco1 eco2,$(foreach mode,func func_bol shift,$(foreach corner,slow fast,\
-	$(eval $(call reset_report,$(stage),$(mode),$(corner))))))
-$(ECO2_REPORTS)/%: THREADS := 2
-
-.PHONY: burgas_ddc-eco2-report
-burgas_ddc-eco2-report: $(ECO2_REPORT_FILES)
-	cat $(ECO2_REPORT_FILES)
