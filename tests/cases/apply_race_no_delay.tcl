@@ -1,0 +1,25 @@
+# Each shadow flop's D pin is moved to the output of the staging flop that feeds it, past the delay cells and
+# buffers of the crossing, and the wires are estimated from placement. Only the reset tree then stands between
+# the staging flops' clear and the shadow flops' hold, as on a top without hold delay on that crossing.
+source flow/burgas_ddc/settings.tcl
+set corners [list $::env(FLOW_CORNER)]
+set_thread_count $::env(FLOW_THREADS)
+read_libraries
+read_db $::env(FLOW_IN)
+
+set block [ord::get_db_block]
+set moved 0
+foreach shadow_data [get_pins -of_objects [get_cells u_shadow_config.cfg_*] -filter "name == D"] {
+    set staging_flop [get_cells -of_objects [get_fanin -to $shadow_data -startpoints_only -flat]]
+    if {[llength $staging_flop] != 1} { error "case: [get_full_name $shadow_data] is fed by [llength $staging_flop] flops" }
+    set staging_net [[$block findITerm [get_full_name $staging_flop]/Q] getNet]
+    set iterm [$block findITerm [get_full_name $shadow_data]]
+    $iterm disconnect
+    $iterm connect $staging_net
+    incr moved
+}
+puts "case: $moved shadow flops wired to their staging flops' outputs"
+
+source $::platform/setRC.tcl
+estimate_parasitics -placement -spef_file $::env(CASE_OUT)/burgas_ddc.spef
+write_db $::env(CASE_OUT)/burgas_ddc.odb
