@@ -104,3 +104,17 @@ set_max_delay 8.333 -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_c
 set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
+
+# staging registers that an apply copies, and the shadow copy
+set staging_flops [get_cells {u_config_regs.u_chan_enable.* u_config_regs.u_slot_cfg.* u_config_regs.u_trig_cfg.*
+    u_config_regs.u_trig_level.* u_config_regs.u_trig_holdoff.* u_config_regs.gen_chan*.u_cfg.*
+    u_config_regs.gen_chan*.u_fcw.* u_config_regs.gen_chan*.u_banks.*}]
+set shadow_flops [get_cells u_shadow_config.cfg_*]
+
+# the hold check from these staging flops into the shadow flops is dropped, because the shadow flops take them
+# only at an apply's action edge and no staging write lands at that edge (formal proof of the apply and the
+# staging writes, make proof-apply). Setup stays. The command strobe, toggle and refusal verdict flops sample
+# their crossings at every edge and keep their hold checks. The clear of the staging flops by axi_rst_n starts at
+# the reset synchronizer, so this exception leaves it out, and the apply race report times it.
+set_false_path -hold -from [get_pins -of_objects $staging_flops -filter "name == CLK"] \
+    -to [get_pins -of_objects $shadow_flops -filter "name == D"]
