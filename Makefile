@@ -27,6 +27,8 @@ include flow/ddc_channel/level.mk
 include flow/common/scan.mk
 include flow/common/checks.mk
 include flow/common/views.mk
+include flow/common/apply.mk
+include flow/common/causes.mk
 
 .PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
 all: ddc_channel burgas_ddc views
@@ -41,7 +43,8 @@ signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc-trunk-cases scan xche
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
-	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases poppy-reset poppy-reset-cases
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases poppy-reset poppy-reset-cases \
+	proof-apply proof-apply-cases
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list
