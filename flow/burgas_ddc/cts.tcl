@@ -23,6 +23,7 @@ read_top_constraints
 estimate_parasitics -placement
 
 balance_axi_clk cts
+source flow/burgas_ddc/restitch.tcl
 
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'
@@ -48,7 +49,7 @@ report_clock_latency > $reports/latency_before_repair.rpt
 
 # repair at both corners, hold with a margin: the kit's memories took a tenth of a nanosecond more
 # from sign-off's extraction than from the flow's
-repair_design -slew_margin 20 -max_wire_length 800
+repair_design -slew_margin 20 -max_wire_length $long_wire
 hook repair
 repair_timing -setup
 

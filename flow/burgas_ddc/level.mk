@@ -74,10 +74,10 @@ $(eval $(call top_stage,macros,floorplan))
 $(eval $(call top_stage,scan,macros))
 $(eval $(call top_stage,pdn,scan))
 $(eval $(call top_stage,pins,pdn))
-$(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl))
+$(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl flow/burgas_ddc/fanout_trees.tcl))
 
 # clock tree and its repair at the slow and fast corners
-$(eval $(call top_stage,cts,place,,slow fast))
+$(eval $(call top_stage,cts,place,flow/burgas_ddc/restitch.tcl,slow fast))
 
 # routing, repaired at the slow and fast corners, with the clock trunks drawn again where the router narrowed them
 $(eval $(call top_stage,route,cts,flow/burgas_ddc/trunk_wires.tcl,slow fast))
@@ -143,12 +143,13 @@ burgas_ddc-signoff: THREADS := 8
 burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff
 
-# the route stage's rule check must reject the narrow trunk pieces widened where the router left them
+# the route stage's checks must reject a partition's trunk at the layer's own width and a drop into its clock pin
+# off the pin's middle
 burgas_ddc-trunk-cases: THREADS := 4
 burgas_ddc-trunk-cases: $(TOP)/route/burgas_ddc.odb flow/burgas_ddc/trunk_wires.tcl
 	rm -rf $(TOP)/trunk_cases
 	mkdir -p $(TOP)/trunk_cases
-	CASE_IN=$(TOP)/route/burgas_ddc_narrow.odb CASE_OUT=$(TOP)/trunk_cases \
+	CASE_IN=$(TOP)/route/burgas_ddc.odb CASE_OUT=$(TOP)/trunk_cases \
 	$(PNR_CMD) tests/cases/trunk_widened_in_place.tcl > $(TOP)/trunk_cases/case.log 2>&1 \
 		|| { grep "^case:" $(TOP)/trunk_cases/case.log; tail -3 $(TOP)/trunk_cases/case.log; exit 1; }
 	grep "^case:" $(TOP)/trunk_cases/case.log

@@ -1,22 +1,16 @@
 source flow/burgas_ddc/settings.tcl
+source flow/burgas_ddc/fanout_trees.tcl
 load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# a buffer at every switching port, kept through repair, which took rd_ready's out on run top-11, then global
-# placement and the scan chains by location; the scan outputs' buffers, placed at the chains' ends, stay free
+# A buffer at every switching port, then global placement and the scan chains by location. The placement's own
+# repair is left out: made on the spread of its early iterations it kept about 26,000 buffers on release 1.2's
+# top (396,500 um2 at its first pass), of which repair after placement would have needed a fraction.
 buffer_ports -inputs -outputs
 set_routing_layers -signal Metal2-TopMetal2
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 source flow/burgas_ddc/stitch.tcl
-set port_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [string match scan_out* [$bterm getName]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
-    }
-}
-set_dont_touch [get_cells $port_buffers]
 
 # Constant nets lose the buffers that synthesis put behind their tie cells, and the repair gives each load a
 # tie of its own. Timing sees no slew on a constant net, so a tree behind a tie would never be repaired.
@@ -32,9 +26,30 @@ while {[llength $followers]} {
     set followers $left
 }
 
+# the resets and the scan enable as trees of nearby groups of eight, the kit's fanout limit, in place of the
+# chains that repair strings along the die (49 buffers from the sample reset's synchronizer to a crossbar
+# register on release 1.2, its least setup slack)
+foreach net [fanout_tree_nets] {
+    build_fanout_tree $net 8 [regsub -all {[^A-Za-z0-9]} $net _]
+}
+delay_reset_tree u_reset_control.u_axi_rst_sync.synced* 2
+detailed_placement
+
 # electrical repair, long wires cut, then timing repair on what the placement left
 estimate_parasitics -placement
-repair_design -max_wire_length 800
+repair_design -max_wire_length $long_wire
+share_ties 8
+
+# port buffers kept through timing repair, which took rd_ready's out on run top-11; the scan outputs' buffers,
+# placed at the chains' ends, stay free
+set port_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL" || [string match scan_out* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { lappend port_buffers [[$iterm getInst] getName] }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
 report_worst_slack -max > $reports/before_repair.rpt
 report_tns >> $reports/before_repair.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $reports/before_repair.rpt

@@ -69,7 +69,16 @@ proc load_stage {} {
     foreach {via ohms} {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         set_layer_rc -via $via -resistance [expr {$ohms / 1000}]
     }
+
+    # Signal wires are estimated on Metal4 and Metal5, which carry over nine tenths of the length of the nets
+    # longer than 1 mm on release 1.2's routed top (with TopMetal1 and TopMetal2, which are faster still). The
+    # platform's average of the layers (2.07 ohm/um against 0.66) put about 12,000 more buffers on the top.
+    set_wire_rc -signal -layers {Metal4 Metal5}
 }
+
+# The longest unbuffered wire: sg13g2_buf_8 on Metal4 and Metal5 gives the least delay per length with a
+# repeater every 2.0 mm, where its slew stays near 0.42 ns (BURGAS-DDC Specification, section Long wires).
+set long_wire 2000
 
 # The test and scan enables are held at the pins of the cells that they control rather than at the ports.
 # Held at the ports, the whole buffer tree behind them is constant, so timing sees no slew on it and no repair
@@ -186,7 +195,7 @@ proc balance_cells_named {pattern} {
     return $count
 }
 
-proc balance_cells {} { balance_cells_named axi_balance|launch_hold }
+proc balance_cells {} { balance_cells_named axi_balance|launch_hold|axi_reset_delay }
 
 proc keep_balance_cells {before stage} {
     set after [balance_cells]

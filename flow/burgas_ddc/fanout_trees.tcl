@@ -1,0 +1,198 @@
+# buffer trees for the resets and the scan enable, built by place
+
+proc is_buffer {inst} {
+    regexp {^sg13g2_(buf|dlygate)_} [[$inst getMaster] getName]
+}
+
+# an input port's own buffer, which stays as the root of the port's tree
+proc port_buffer {inst} {
+    set net [[$inst findITerm A] getNet]
+    expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}
+}
+
+# the loads behind a net and the buffers between, through buffers of any kind
+proc tree_loads {net} {
+    set loads {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] && ![$inst isDoNotTouch] && ![port_buffer $inst]} {
+            lappend buffers [$inst getName]
+            lassign [tree_loads [[$inst findITerm X] getNet]] more_loads more_buffers
+            lappend loads {*}$more_loads
+            lappend buffers {*}$more_buffers
+        } else {
+            lappend loads $iterm
+        }
+    }
+    list $loads $buffers
+}
+
+# nets whose loads are mostly asynchronous reset or scan enable pins, with more than a few dozen of them
+proc fanout_tree_nets {} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne "" && [is_buffer $driver] && ![port_buffer $driver]} continue
+        set loads [lindex [tree_loads $net] 0]
+        if {[llength $loads] <= 64} continue
+        set control 0
+        foreach iterm $loads {
+            if {[[$iterm getMTerm] getName] in {RESET_B SCE SE}} { incr control }
+        }
+        if {$control >= 0.9 * [llength $loads]} { lappend found [$net getName] }
+    }
+    return $found
+}
+
+proc iterm_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# groups of at most $size loads, split at the median along the longer side until each fits
+proc split_loads {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lmap point $points { lindex $point 1 }]
+    set ys [lmap point $points { lindex $point 2 }]
+    set across [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set up [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$across >= $up ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+
+    # halves in whole groups, so that no group is left with a few loads
+    set groups [expr {int(ceil(double([llength $points]) / $size))}]
+    set half [expr {int(ceil($groups / 2.0)) * $size}]
+    concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]
+}
+
+# A tree of at most $fanout loads per buffer, level by level from the loads up: each group of nearby loads
+# gets a buffer at its centre, and the buffers of one level are grouped in turn, until one buffer drives the
+# rest from the net's driver. Every load and every new buffer's input waits on the net until its group takes it.
+proc build_fanout_tree {net_name fanout tag} {
+    set block [ord::get_db_block]
+    set net [$block findNet $net_name]
+    lassign [tree_loads $net] loads buffers
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+    set net [$block findNet $net_name]
+    foreach iterm $loads {
+        if {[$iterm getNet] ne $net} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+
+    set pins $loads
+    set level 0
+    set added 0
+    while {1} {
+        set points [lmap iterm $pins { list $iterm {*}[iterm_location $iterm] }]
+        set groups [split_loads $points $fanout]
+        set cell [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {[llength $groups] == 1 ? 3 : min($level, 3)}]]
+        set master [[ord::get_db] findMaster $cell]
+        set next {}
+        set index 0
+        foreach group $groups {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+            set name ${tag}_tree_${level}_$index
+            set buffer [odb::dbInst_create $block $master $name]
+            set branch [odb::dbNet_create $block $name]
+            foreach point $group {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            [$buffer findITerm X] connect $branch
+            [$buffer findITerm A] connect $net
+            $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $buffer setPlacementStatus PLACED
+            lappend next [$buffer findITerm A]
+            incr index
+            incr added
+        }
+        set pins $next
+        incr level
+        if {[llength $groups] == 1} break
+    }
+    puts "fanout tree: $net_name [llength $loads] loads, [llength $buffers] buffers removed, $added buffers in $level levels"
+}
+
+# Tie cells shared by up to $fanout nearby loads. Repair gives every constant load a tie of its own, about
+# 2,700 on release 1.2's top, most of them at the memories' test pins.
+proc share_ties {fanout} {
+    set block [ord::get_db_block]
+    set loads [dict create]
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_tie* [$master getName]]} continue
+        set output [lsearch -inline -not [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : ""} }] ""]
+        if {$output eq ""} continue
+        set net [$output getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $output} continue
+            dict lappend loads [$master getName] [list $iterm [[$output getMTerm] getName]]
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set added 0
+    set shared {}
+    dict for {name entries} $loads {
+        set master [[ord::get_db] findMaster $name]
+        set pin [lindex $entries 0 1]
+        set points [lmap entry $entries { set iterm [lindex $entry 0]; list $iterm {*}[iterm_location $iterm] }]
+        foreach group [split_loads $points $fanout] {
+            set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+            set tie [odb::dbInst_create $block $master shared_tie_$added]
+            set net [odb::dbNet_create $block shared_tie_$added]
+            [$tie findITerm $pin] connect $net
+            foreach point $group { [lindex $point 0] connect $net }
+            $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+            $tie setPlacementStatus PLACED
+            lappend shared shared_tie_$added
+            incr added
+        }
+    }
+
+    # held whole, since the repairs would give each load its own tie again
+    if {[llength $shared]} { set_dont_touch [get_nets $shared] }
+    puts "ties: $removed tie cells replaced by $added, each shared by at most $fanout loads"
+}
+
+# Delay cells between a reset synchronizer's output and its tree. axi_rst_n's synchronized reset can clear the
+# staging registers at the very edge at which an apply copies them into the shadow copy, and the copy takes
+# the values from before the reset only if the clear arrives after the shadow flops' hold window. Timing
+# repair leaves the clear's arcs out, so the margin is set here and measured by the apply race report.
+proc delay_reset_tree {flop count} {
+    set block [ord::get_db_block]
+    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $flop]
+    if {[llength $found] != 1} { error "[llength $found] flops match $flop, one expected" }
+    set inst [$block findInst [lindex $found 0]]
+    set root {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $inst} continue
+        if {[regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} continue
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} { lappend root [$output getNet] }
+        }
+    }
+    if {[llength $root] != 1} { error "$flop: [llength $root] nets after the synchronizer, one expected" }
+    set cells {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend cells [insert_buffer -net [[lindex $root 0] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
+                           -buffer_name axi_reset_delay -net_name axi_reset_delay]
+    }
+    set_dont_touch $cells
+    puts "reset delay: $count delay cells after $flop"
+}
