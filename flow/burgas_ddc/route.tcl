@@ -27,7 +27,12 @@ foreach inst [$block getInsts] {
         if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
         set pin [$iterm getBBox]
         set diode [odb::dbInst_create $block $diode_master "partition_diode_$diodes"]
-        [$diode findITerm A] connect [$iterm getNet]
+        # shared tie nets are held whole against the repairs, but take their diode
+        set net [$iterm getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        [$diode findITerm A] connect $net
+        $net setDoNotTouch $held
         if {[$pin yMin] > $middle} {
             set y [expr {[$outline yMax] + 3000}]
         } else {
@@ -61,8 +66,9 @@ set balance_before [balance_cells]
 hook routed
 keep_balance_cells $balance_before route
 
-# The router narrows the clock trunks near the partitions' clock pins, so those trunks are drawn again at the trunk
-# width and the whole die is checked. The database as the router left it is kept for the trunk case.
+# The router narrows the clock trunks near the partitions' and memories' clock pins, so those trunks are drawn
+# again at the trunk width and the whole die is checked. The database as the router left it is kept, so that a
+# trunk the redraw cannot mend can be looked at.
 write_db $::env(FLOW_OUT)/${design}_narrow.odb
 redraw_trunks route
 check_trunks route

@@ -200,6 +200,50 @@ proc rule_violations {report {window {}}} {
 # spacing to every other Metal4 shape. Widened where the router left them, the Metal5 pieces would break spacing
 # to the signal wires on the next tracks, and the last Metal4 piece, off the pin's middle, would short to the
 # partition's blockage.
+# the first route at the trunk width from a start above the pin: across, down, across to the pin's middle and
+# down into the pin, clear of every other Metal4 shape by the wide spacing
+proc trunk_route {net start target pin_box block_name} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set spacing [expr {round(0.24 * $dbu)}]
+    set step [expr {round(0.06 * $dbu)}]
+    set reach [expr {round(5.0 * $dbu)}]
+    set width [expr {2 * [[[ord::get_db_tech] findLayer Metal4] getWidth]}]
+    lassign $start start_x start_y
+    lassign $target target_x target_y
+    set window [list [expr {min($start_x, $target_x) - 2 * $reach}] [expr {$target_y - $reach}] \
+                    [expr {max($start_x, $target_x) + 2 * $reach}] [expr {$start_y + $reach}]]
+    set obstacles [metal4_obstacles $net $window]
+    set columns {}
+    for {set offset 0} {$offset <= $reach} {incr offset $step} {
+        foreach column [lsort -unique [list [expr {$start_x - $offset}] [expr {$start_x + $offset}]]] {
+            set detour [expr {abs($column - $start_x) + abs($column - $target_x) - abs($start_x - $target_x)}]
+            lappend columns [list $detour $offset $column]
+        }
+    }
+    set columns [lsort -integer -index 1 $columns]
+    set columns [lsort -integer -index 0 $columns]
+    set lowest [expr {[$pin_box yMax] + $spacing + $width / 2}]
+    set route {}
+    foreach entry $columns {
+        set column [lindex $entry 2]
+        set first [piece_of $start [list $column $start_y] $width]
+        if {![piece_clear $first $obstacles $spacing]} continue
+        for {set row [expr {$start_y - $step}]} {$row >= $lowest} {incr row -$step} {
+            set down [piece_of [list $column $start_y] [list $column $row] $width]
+            set across [piece_of [list $column $row] [list $target_x $row] $width]
+            set last [piece_of [list $target_x $row] $target $width]
+            if {[piece_clear $down $obstacles $spacing] && [piece_clear $across $obstacles $spacing]
+                && [piece_clear $last $obstacles $spacing $block_name]} {
+                set route [list $start [list $column $start_y] [list $column $row] [list $target_x $row] $target]
+                break
+            }
+        }
+        if {[llength $route]} break
+    }
+    return $route
+
+}
+
 proc redraw_trunk {net} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -240,38 +284,44 @@ proc redraw_trunk {net} {
     lassign $target target_x target_y
     if {$start_y <= [$pin_box yMax]} { error "$name: the pin is not below the via stack" }
 
-    # the route: across from the via, down, across to the pin's middle and down into the pin
-    set window [list [expr {min($start_x, $target_x) - 2 * $reach}] [expr {$target_y - $reach}] \
-                    [expr {max($start_x, $target_x) + 2 * $reach}] [expr {$start_y + $reach}]]
-    set obstacles [metal4_obstacles $net $window]
-    set columns {}
-    for {set offset 0} {$offset <= $reach} {incr offset $step} {
-        foreach column [lsort -unique [list [expr {$start_x - $offset}] [expr {$start_x + $offset}]]] {
-            set detour [expr {abs($column - $start_x) + abs($column - $target_x) - abs($start_x - $target_x)}]
-            lappend columns [list $detour $offset $column]
+    # the route: across from the via, down, across to the pin's middle and down into the pin. Where the via's
+    # own Metal4 has no room for the trunk's width, the router's wide run is kept and the route starts where it
+    # ends, with the narrow pieces at the cell's pin left as its access.
+    set route [trunk_route $net $start $target $pin_box $block_name]
+    if {[llength $route] == 0} {
+        set driver_box {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $pin_iterm} { set driver_box [$iterm getBBox] }
         }
-    }
-    set columns [lsort -integer -index 1 $columns]
-    set columns [lsort -integer -index 0 $columns]
-    set lowest [expr {[$pin_box yMax] + $spacing + $width / 2}]
-    set route {}
-    foreach entry $columns {
-        set column [lindex $entry 2]
-        set first [piece_of $start [list $column $start_y] $width]
-        if {![piece_clear $first $obstacles $spacing]} continue
-        for {set row [expr {$start_y - $step}]} {$row >= $lowest} {incr row -$step} {
-            set down [piece_of [list $column $start_y] [list $column $row] $width]
-            set across [piece_of [list $column $row] [list $target_x $row] $width]
-            set last [piece_of [list $target_x $row] $target $width]
-            if {[piece_clear $down $obstacles $spacing] && [piece_clear $across $obstacles $spacing]
-                && [piece_clear $last $obstacles $spacing $block_name]} {
-                set route [list $start [list $column $start_y] [list $column $row] [list $target_x $row] $target]
-                break
+        set pin_reach [expr {2 * $dbu}]
+        set kept {}
+        set lowest_point {}
+        foreach path [decode_paths [$net getWire]] {
+            set points {}
+            foreach item [dict get $path items] {
+                if {[lindex $item 0] in {point point_ext}} { lappend points [lrange $item 1 2] }
+            }
+            set wide [expr {[dict get $path rule] ne "NULL"}]
+            set at_driver 1
+            foreach point $points {
+                lassign $point x y
+                if {$x < [$driver_box xMin] - $pin_reach || $x > [$driver_box xMax] + $pin_reach
+                    || $y < [$driver_box yMin] - $pin_reach || $y > [$driver_box yMax] + $pin_reach} { set at_driver 0 }
+            }
+            set layer_name [[dict get $path layer] getName]
+            if {$layer_name ni {Metal4 Metal5} || $wide || $at_driver} { lappend kept $path }
+            if {$layer_name eq "Metal4" && $wide} {
+                foreach point $points {
+                    if {[llength $lowest_point] == 0 || [lindex $point 1] < [lindex $lowest_point 1]} { set lowest_point $point }
+                }
             }
         }
-        if {[llength $route]} break
+        if {[llength $lowest_point]} {
+            set start $lowest_point
+            set route [trunk_route $net $start $target $pin_box $block_name]
+        }
     }
-    if {[llength $route] == 0} { error "$name: no clear route at the trunk width from the via stack to the pin" }
+    if {[llength $route] == 0} { error "$name: no clear route at the trunk width to the pin" }
 
     # the net's wire written again: the cell's via stack as it was, then the new Metal4 route under the rule
     set points {}
@@ -289,6 +339,84 @@ proc redraw_trunk {net} {
 }
 
 # every trunk net with a narrow piece drawn again
+# A memory's clock pin is narrower than the trunk and lies inside the macro, so the router reaches it from
+# the trunk by a via stack and leaves the last Metal4 or Metal5 run at the layer's own width, a little over the
+# 2 um that the pin's access may take. That run is drawn again at the trunk width where it lies; the rule
+# check on the whole die that follows decides whether it keeps its spacing.
+proc widen_into_pin {net} {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} { error "[$net getName]: no trunk rule" }
+    set paths [decode_paths [$net getWire]]
+    set boxes [terminal_boxes $net]
+    set pin_reach [expr {2 * [[ord::get_db_block] getDefUnits]}]
+    set widened 0
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [$net getWire]
+    foreach path $paths {
+        set layer [dict get $path layer]
+
+        # a run wholly within a pin's access stays as the router drew it
+        set access 0
+        foreach box $boxes {
+            set inside 1
+            foreach item [dict get $path items] {
+                if {[lindex $item 0] ni {point point_ext}} continue
+                lassign [lrange $item 1 2] x y
+                if {$x < [$box xMin] - $pin_reach || $x > [$box xMax] + $pin_reach
+                    || $y < [$box yMin] - $pin_reach || $y > [$box yMax] + $pin_reach} { set inside 0 }
+            }
+            if {$inside} { set access 1 }
+        }
+        if {[$layer getName] ni {Metal4 Metal5} || [dict get $path rule] ne "NULL" || $access} {
+            encode_path $encoder $path
+            continue
+        }
+
+        # a straight run that ends inside a pin's access is widened only up to the access, so that its end
+        # keeps the room that the router gave it beside the via
+        set items [dict get $path items]
+        set split {}
+        if {[llength $items] >= 2 && [lindex $items 0 0] eq "point" && [lindex $items 1 0] eq "point"} {
+            lassign [lrange [lindex $items 0] 1 2] xa ya
+            lassign [lrange [lindex $items 1] 1 2] xb yb
+            foreach box $boxes {
+                set x0 [expr {[$box xMin] - $pin_reach}]
+                set x1 [expr {[$box xMax] + $pin_reach}]
+                set y0 [expr {[$box yMin] - $pin_reach}]
+                set y1 [expr {[$box yMax] + $pin_reach}]
+                if {!($xb >= $x0 && $xb <= $x1 && $yb >= $y0 && $yb <= $y1)} continue
+                set half [expr {[$layer getWidth] / 2}]
+                if {$xa == $xb && $ya < $y0} { set split [list $xa [expr {$y0 + $half}]] }
+                if {$xa == $xb && $ya > $y1} { set split [list $xa [expr {$y1 - $half}]] }
+                if {$ya == $yb && $xa < $x0} { set split [list [expr {$x0 + $half}] $ya] }
+                if {$ya == $yb && $xa > $x1} { set split [list [expr {$x1 - $half}] $ya] }
+            }
+        }
+        if {[llength $split]} {
+            encode_path $encoder [dict create layer $layer rule [$rule getLayerRule $layer] \
+                                      items [list [lindex $items 0] [list point {*}$split]]]
+            encode_path $encoder [dict create layer $layer rule NULL items [concat [list [list point {*}$split]] [lrange $items 1 end]]]
+        } else {
+            dict set path rule [$rule getLayerRule $layer]
+            encode_path $encoder $path
+        }
+        incr widened
+    }
+    $encoder end
+    return $widened
+}
+
+# whether a net ends at one block pin narrower than the trunk
+proc narrow_block_pin {net} {
+    set width [expr {2 * [[[ord::get_db_tech] findLayer Metal4] getWidth]}]
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} continue
+        set box [$iterm getBBox]
+        if {min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) < $width} { return 1 }
+    }
+    return 0
+}
+
 proc redraw_trunks {stage} {
     set trunks [trunk_nets]
     puts "$stage: [llength $trunks] trunk nets"
@@ -300,8 +428,12 @@ proc redraw_trunks {stage} {
             lassign $piece layer x0 y0 x1 y1
             puts [format "%s: %s narrow %s %s %s to %s %s" $stage [$net getName] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
         }
-        lassign [redraw_trunk $net] width points
-        puts "$stage: [$net getName] drawn on Metal4 at $width um through [join $points { }]"
+        if {[narrow_block_pin $net]} {
+            puts "$stage: [$net getName] widened where it lies on [widen_into_pin $net] paths into a narrow block pin"
+        } else {
+            lassign [redraw_trunk $net] width points
+            puts "$stage: [$net getName] drawn on Metal4 at $width um through [join $points { }]"
+        }
         lappend redrawn [$net getName]
     }
     puts "$stage: [llength $redrawn] trunk nets drawn again ([join $redrawn {, }])"
