@@ -37,7 +37,8 @@ all: ddc_channel burgas_ddc views
 views: ddc_channel-views burgas_ddc-views
 
 # every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc-trunk-cases scan xcheck checks checks-cases views-check \
+signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc-trunk-cases reports-apply-race reports-apply-race-cases scan xcheck \
+	checks checks-cases views-check \
 	views-check-cases trigger-latency trigger-latency-cases reports
 
 # checks on every landing: the stages that several checks share come first

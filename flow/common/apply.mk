@@ -54,7 +54,7 @@ apply_race = FLOW_CORNER=$(4) SIGNOFF_MODE=$(3) FLOW_IN=$(1) FLOW_SPEF=$(2) FLOW
 	$(APPLY_FLOW_ENV) $(PNR_CMD) scripts/apply_race.tcl
 
 reports-apply-race: THREADS := 4
-reports-apply-race: scripts/apply_race.tcl
+reports-apply-race: scripts/apply_race.tcl $(APPLY_DB)
 	rm -rf $(APPLY_RACE)
 	mkdir -p $(APPLY_RACE)
 	status=0; \
@@ -78,7 +78,7 @@ apply_race_case = if $(call apply_race,$(2),$(3),func,fast,$(APPLY)/race_cases/$
 	fi
 
 reports-apply-race-cases: THREADS := 4
-reports-apply-race-cases: scripts/apply_race.tcl tests/cases/apply_race_no_delay.tcl
+reports-apply-race-cases: scripts/apply_race.tcl tests/cases/apply_race_no_delay.tcl $(APPLY_DB)
 	rm -rf $(APPLY)/race_cases
 	mkdir -p $(addprefix $(APPLY)/race_cases/,no_delay no_parasitics no_spef)
 	FLOW_CORNER=fast FLOW_IN=$(APPLY_DB) CASE_OUT=$(APPLY)/race_cases/no_delay $(APPLY_FLOW_ENV) \

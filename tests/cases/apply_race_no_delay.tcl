@@ -1,6 +1,7 @@
 # Each shadow flop's D pin is moved to the output of the staging flop that feeds it, past the delay cells and
-# buffers of the crossing, and the wires are estimated from placement. Only the reset tree then stands between
-# the staging flops' clear and the shadow flops' hold, as on a top without hold delay on that crossing.
+# buffers of the crossing, the delay after the axi_clk reset synchronizer is bypassed, and the wires are
+# estimated from placement. Only the reset tree's buffers then stand between the staging flops' clear and the
+# shadow flops' hold, as on a top without hold delay on that crossing or that reset.
 source flow/burgas_ddc/settings.tcl
 set corners [list $::env(FLOW_CORNER)]
 set_thread_count $::env(FLOW_THREADS)
@@ -19,6 +20,20 @@ foreach shadow_data [get_pins -of_objects [get_cells u_shadow_config.cfg_*] -fil
     incr moved
 }
 puts "case: $moved shadow flops wired to their staging flops' outputs"
+
+# the delay cells behind the axi_clk reset synchronizer bypassed as well
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match axi_reset_delay* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        $load disconnect
+        $load connect $input
+    }
+    incr bypassed
+}
+puts "case: $bypassed delay cells after the axi_clk reset synchronizer bypassed"
 
 source $::platform/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(CASE_OUT)/burgas_ddc.spef
