@@ -341,8 +341,9 @@ proc redraw_trunk {net} {
 # every trunk net with a narrow piece drawn again
 # A memory's clock pin is narrower than the trunk and lies inside the macro, so the router reaches it from
 # the trunk by a via stack and leaves the last Metal4 or Metal5 run at the layer's own width, a little over the
-# 2 um that the pin's access may take. That run is drawn again at the trunk width where it lies; the rule
-# check on the whole die that follows decides whether it keeps its spacing.
+# 2 um that the pin's access may take. The router also narrows runs of the trunks along the bank rows where the
+# channel is crowded. Such runs are drawn again at the trunk width where they lie; the rule check on the whole
+# die that follows decides whether they keep their spacing.
 proc widen_into_pin {net} {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL"} { error "[$net getName]: no trunk rule" }
@@ -406,6 +407,15 @@ proc widen_into_pin {net} {
     return $widened
 }
 
+# whether a net runs from one cell to one block pin and nothing else
+proc single_block_pin {net} {
+    set blocks 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { incr blocks }
+    }
+    expr {$blocks == 1 && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0}
+}
+
 # whether a net ends at one block pin narrower than the trunk
 proc narrow_block_pin {net} {
     set width [expr {2 * [[[ord::get_db_tech] findLayer Metal4] getWidth]}]
@@ -428,8 +438,8 @@ proc redraw_trunks {stage} {
             lassign $piece layer x0 y0 x1 y1
             puts [format "%s: %s narrow %s %s %s to %s %s" $stage [$net getName] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
         }
-        if {[narrow_block_pin $net]} {
-            puts "$stage: [$net getName] widened where it lies on [widen_into_pin $net] paths into a narrow block pin"
+        if {[narrow_block_pin $net] || ![single_block_pin $net]} {
+            puts "$stage: [$net getName] widened where it lies on [widen_into_pin $net] paths"
         } else {
             lassign [redraw_trunk $net] width points
             puts "$stage: [$net getName] drawn on Metal4 at $width um through [join $points { }]"
