@@ -196,3 +196,70 @@ proc delay_reset_tree {flop count} {
     set_dont_touch $cells
     puts "reset delay: $count delay cells after $flop"
 }
+
+# the registers behind a clock net, through the buffers and inverters of the tree
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { lappend sinks {*}[clock_sinks [$output getNet]] }
+            }
+        } elseif {[$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+            lappend sinks $inst
+        }
+    }
+    return $sinks
+}
+
+# registers of a clock gate's branch that stand across the partition row from most of the branch, moved beside
+# the rest of it where they are under a quarter of it; the gate goes with the majority
+proc one_side_branches {} {
+    set block [ord::get_db_block]
+    set bottom [[$block getCoreArea] yMax]
+    set top [[$block getCoreArea] yMin]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::partition_master} continue
+        set bottom [expr {min($bottom, [[$inst getBBox] yMin])}]
+        set top [expr {max($top, [[$inst getBBox] yMax])}]
+    }
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$gate getMaster] getName]]} continue
+        set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+        set north {}
+        set south {}
+        foreach sink $sinks {
+            if {[lindex [$sink getLocation] 1] >= $top} { lappend north $sink } else { lappend south $sink }
+        }
+        # A branch split more evenly keeps its registers where they are, since moving a quarter of it or more
+        # stretched its data paths into repair that cost more than the clock gained (87 shadow registers moved
+        # south took 78,000 um2 of upsizing on the placed top). A copy of its gate beside the northern part moved
+        # the crossing into the root tree instead (run top-38).
+        if {[llength $north] == 0 || [llength $south] == 0} continue
+        if {min([llength $north], [llength $south]) > 0.25 * [llength $sinks]} continue
+        if {[llength $north] >= [llength $south]} {
+            set stay $north
+            set go $south
+        } else {
+            set stay $south
+            set go $north
+        }
+        set index 0
+        foreach sink $go {
+            lassign [[lindex $stay [expr {$index % [llength $stay]}]] getLocation] x y
+            $sink setLocation $x $y
+            incr index
+            incr moved
+        }
+        set gate_y [lindex [$gate getLocation] 1]
+        if {($gate_y >= $top) != ([lindex [[lindex $stay 0] getLocation] 1] >= $top)} {
+            $gate setLocation {*}[[lindex $stay 0] getLocation]
+        }
+        puts [format "place: %s has %d registers north of the partition row and %d south, %d moved" \
+            [$gate getName] [llength $north] [llength $south] [llength $go]]
+    }
+    return $moved
+}

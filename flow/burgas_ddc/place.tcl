@@ -12,6 +12,17 @@ set_routing_layers -signal Metal2-TopMetal2
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 source flow/burgas_ddc/stitch.tcl
 
+# Each gated clock branch on one side of the partition row. A clock wire keeps to Metal4 and Metal5 and crosses
+# the row only through the 40 um channels, which data crossing the row fills too. Placement pulled a few
+# staging registers up beside the shadow copy, and their gated branches then crossed the row with 3.3 mm of wire
+# for 0.8 mm of distance, 0.40 ns of slew against 0.35 (run top-32). Holding all of axi_clk's registers, or only
+# the staging registers, below the row by a region moved the placement as a whole, and global routing then
+# overflowed in the channels (runs top-33 and top-34). The few registers of a branch on the other side of the
+# row from most of it are therefore moved across to the rest, and only data crosses.
+set moved [one_side_branches]
+detailed_placement
+puts "place: $moved registers moved across the partition row to the rest of their gated branch"
+
 # Constant nets lose the buffers that synthesis put behind their tie cells, and the repair gives each load a
 # tie of its own. Timing sees no slew on a constant net, so a tree behind a tie would never be repaired.
 set followers [tie_followers]
