@@ -1,5 +1,6 @@
 source flow/burgas_ddc/settings.tcl
 source flow/burgas_ddc/trunk_wires.tcl
+source flow/burgas_ddc/channels.tcl
 load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
@@ -17,6 +18,8 @@ read_top_constraints
 remove_fillers
 set balance_before [balance_cells]
 hook eco
+hold_channels
+route_limit_misses eco 2
 keep_balance_cells $balance_before eco
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

@@ -80,10 +80,10 @@ $(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl flow/burgas_ddc/fa
 $(eval $(call top_stage,cts,place,flow/burgas_ddc/restitch.tcl,slow fast))
 
 # routing, repaired at the slow and fast corners, with the clock trunks drawn again where the router narrowed them
-$(eval $(call top_stage,route,cts,flow/burgas_ddc/trunk_wires.tcl,slow fast))
+$(eval $(call top_stage,route,cts,flow/burgas_ddc/trunk_wires.tcl flow/burgas_ddc/channels.tcl,slow fast))
 
 # the last limit misses mended on the routed database, every net extracted
-$(eval $(call top_stage,eco,route,flow/burgas_ddc/trunk_wires.tcl,slow fast))
+$(eval $(call top_stage,eco,route,flow/burgas_ddc/trunk_wires.tcl flow/burgas_ddc/channels.tcl,slow fast))
 
 # hand-off views of the routed top: netlists and parasitics as sign-off extracts them, then a timing model for each
 # corner and the abstract, each corner in a session of its own

@@ -1,5 +1,6 @@
 source flow/burgas_ddc/settings.tcl
 source flow/burgas_ddc/trunk_wires.tcl
+source flow/burgas_ddc/channels.tcl
 load_stage
 
 # port budgets against the built tree; the first timing update warns of the partitions' tied chan_id pins,
@@ -50,6 +51,8 @@ puts "route: $diodes diodes beside the partitions' inputs"
 # global routing, then repair on its wires
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
+
+hold_channels
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 repair_design -slew_margin 30
@@ -70,9 +73,7 @@ keep_balance_cells $balance_before route
 # again at the trunk width and the whole die is checked. The database as the router left it is kept, so that a
 # trunk the redraw cannot mend can be looked at.
 write_db $::env(FLOW_OUT)/${design}_narrow.odb
-redraw_trunks route
-check_trunks route
-check_rules route $reports/trunk_drc.rpt
+mend_trunks route $reports/trunk_drc.rpt 3
 
 check_antennas -report_file $reports/antenna.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

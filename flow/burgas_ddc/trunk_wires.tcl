@@ -471,3 +471,57 @@ proc check_rules {stage report} {
     puts "$stage: $violations rule violations"
     if {$violations} { error "$violations rule violations on the routed die" }
 }
+
+# the nets that each violation of a rule report names
+proc violation_nets {report} {
+    set violations {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set nets {}
+        foreach source [split [string trim $sources]] {
+            if {[regexp {^net:(.+)$} $source -> name]} { lappend nets $name }
+        }
+        lappend violations $nets
+    }
+    close $file
+    return $violations
+}
+
+# Trunks drawn again at their width, then the rule check on the whole die. Where a widened run breaks spacing to
+# a signal wire, the signal net is routed again around it; where it breaks spacing to a supply or another
+# trunk, the trunk itself is routed again and drawn again. A few rounds, then the stage stops on what is left.
+proc mend_trunks {stage report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        redraw_trunks $stage
+        check_trunks $stage
+        set violations [rule_violations $report]
+        puts "$stage: round $round, $violations rule violations"
+        if {$violations == 0} return
+        set trunks [lmap net [trunk_nets] { $net getName }]
+        set again {}
+        foreach nets [violation_nets $report] {
+            set signals {}
+            set own {}
+            foreach name $nets {
+                if {$name in {VDD VSS}} continue
+                if {$name in $trunks} { lappend own $name } else { lappend signals $name }
+            }
+            lappend again {*}[expr {[llength $signals] ? $signals : $own}]
+        }
+        set again [lsort -unique $again]
+        if {[llength $again] == 0} { error "$stage: $violations rule violations name no net to route again" }
+        puts "$stage: routing again [llength $again] nets: [join $again {, }]"
+        global_route -start_incremental
+        foreach name $again {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental
+        detailed_route -droute_end_iter 64
+    }
+    redraw_trunks $stage
+    check_trunks $stage
+    check_rules $stage $report
+}
