@@ -84,3 +84,20 @@ only a driver and a load. The run record of the change shows each reset pin's bu
    C3, "The readout domain leaves reset at the end of a handshake between asynchronous clocks, so it has a window and not one edge.", minor, "The interface gives the window, edge R + 5 to R + 8 of ``rd_clk`` after a release at edge R, and the clearing of ``STATUS.rd_in_reset`` after it.", "Reset bench run ``rd_window``, at ten phases of ``rd_clk`` against ``smp_clk``."
    C4, "Moving a first synchronizer flop to its pin shortens a path that already meets setup, fails hold with a 0 ns minimum counted from the mean arrival, and stretches a leaf of the frozen clock tree.", moderate, "The database is timed as it stands, and only a failing path is changed, at its cause. Only ``axi_rst_n`` missed hold, and it got a delay cell at its flop's input. No flop moved.", "The change's reports of the reset paths in every mode at both corners, before and after."
    C5, "A reset released from another clock (one flop driving all three pins) can no longer be described once the caveat on a release away from an edge is dropped, and in scan shift the pins drive every flop's reset through the bypass.", moderate, "The caveat stays for such a release, and a timed release is needed only for a known edge. The budgets hold with ``test_mode`` at 0, and shift keeps its own bound of 20 ns with hold dropped.", "The interface's sections on the ports and on resets, and sign-off's timing of ``shift`` with the unchanged shift constraints."
+
+Findings on the area and power recovery of the top (release 1.3)
+=================================================================
+
+Release 1.3 implements the top again to take back the buffers and delay cells that release 1.2 spent. The plan was
+reviewed by reading, against the requirements, the top's constraints, flow and run records, and the RTL of the
+configuration and command crossings and of the resets, before it was carried out.
+
+.. csv-table::
+   :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
+   :widths: 5, 30, 9, 30, 26
+
+   A1, "A hold exception on the staging-to-shadow crossing drops the one protection that an apply has against ``axi_rst_n``. When the AXI domain's synchronized reset falls at the action edge at which an apply copies the staging registers, the staging flops clear just after that edge, and the clear reaches the shadow flops' D pins through the flops' clear-to-output arcs, which static timing leaves out by default. Only the reset tree's delay and the delay cells at the staging outputs covered it.", serious, "The exception covers only the paths from the staging flops' clock pins to the shadow flops' D pins, with a proof that no staging write lands at an apply's edge. Two delay cells follow the ``axi_clk`` reset synchronizer, and a report times the clear with those arcs on and fails below 0 ns. The command flops and the refusal verdicts keep their hold checks, and the apply keeps its edge.", "The formal proof ``make proof-apply`` with its failing case, and ``make reports-apply-race`` with its failing cases on release 1.2's top and on release 1.3's."
+   A2, "Dropping the trunk ECO assumes a flow that draws the trunks, but the route stage only gave them the trunk rule, and the router narrows the root-gate-to-partition nets near the partitions' pins. Widening them in place breaks Metal5 spacing.", serious, "The trunk ECO's redraw is part of the route stage, followed by the narrow-piece check and the rule check on the whole die. The stage also widens the runs that the router leaves narrow near the memories' clock pins and along the bank rows, and stops if a rule breaks.", "The route stage's checks on every layout of the new top, the trunk check of sign-off's run, and ``make burgas_ddc-trunk-cases``."
+   A3, "Placing units by the blocks that they serve repeats run top-1's regions (register file south, ADC input and trigger west, FIFO and mapping east), which were dropped because they stretched paths that free placement keeps short. More cells in the channels also crowd the double-width trunks.", moderate, "A region is used only where the cause table shows what it shortens. The buffer count of release 1.2 came from the placement's estimates and settings, not from where the units stand, so no unit region was brought back.", "The cause table (run record causes-1) and the placement runs of the new top beside release 1.2's (run record of top-28 to top-33)."
+   A4, "The reset bench and the budgets of ``smp_rst_n`` and ``axi_rst_n`` lived only in the reset-timing ECO's configuration and patch, so retiring the ECO would drop two targets and a bench.", serious, "The reset bench is in tb/ as release 1.2 wrote it. Its runs join the top's configuration as an extra bench, the two port budgets join the top's configuration, and its simulator targets and failing cases join the Makefile and CI.", "``signoff lock``, the top's sign-off lines for each reset pin's budget, and ``make poppy-reset poppy-reset-cases`` in CI."
+   A5, "A separate reset synchronizer per region lets one region leave reset an edge before another after an assertion at any time or a release from another clock, so a status read could mix state from before and after the reset.", serious, "One synchronizer per pin, as before. The synchronized reset is buffered as a tree of nearby groups of eight, built by the placement stage, in place of the chains that repair strung along the die.", "The reset structure check and the reset bench."

@@ -778,6 +778,46 @@ At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are neede
 which also covers bank cycles lost to capture. The sustained run reaches 1000 words per 1000 ``rd_clk`` cycles
 with 16 entries (sign-off of run release-1).
 
+Long wires
+----------
+
+The nets of the top that are longer than 1 mm run on Metal5, TopMetal1 and TopMetal2 for three quarters of their
+length and on Metal4 for most of the rest (release 1.2's routed top, run record causes-1). Repair before routing
+therefore prices every signal wire at the mean of Metal4 and Metal5 in the PDK's layer values, 0.658 ohm/um and
+0.126 fF/um, where the platform's average of all layers would be 2.07 ohm/um and 0.173 fF/um. The thick metals
+are faster still, so the estimate errs on the safe side for the longest nets.
+
+The repeater is ``sg13g2_buf_8``: at the slow corner it drives with about 0.545 kohm, loads its input with 8.0 fF,
+and has 0.161 ns of delay of its own at an input transition of 0.174 ns. A line of such repeaters spaced L apart
+has the least delay per length where 0.38 r c L^2 equals the repeater's own delay with its input load
+(0.165 ns), so L = (0.165 ns / (0.38 x 0.658 ohm/um x 0.126 fF/um))^(1/2) = 2.3 mm. At 2.0 mm the transition at
+the far end stays near 0.42 ns, within the flow's 0.52 ns and the limit's 0.6 ns, so the repair cuts no wire
+shorter than 2.0 mm for its length alone. Release 1.2 cut every wire at 800 um and priced it at the platform's
+average, which put about 12,000 more buffers on the placed top.
+
+Buffer trees for resets and scan enable
+---------------------------------------
+
+Each reset pin has one synchronizer, whose second flop drives every flop of its domain, and ``scan_en`` reaches
+every scan flop. The placement stage buffers each of these nets as a tree: the loads are split at the median of
+their longer extent into groups of at most eight, the PDK's fanout limit, each group gets a buffer at its centre,
+and the buffers are grouped in the same way until one buffer drives the rest. The sample reset's 4,188 loads take
+602 buffers in five levels and ``scan_en``'s 6,653 loads take 952. Release 1.2's repair strung the sample reset
+along the die as a chain of up to 49 buffers, 1,733 in all, which set its least setup slack of 0.072 ns on a
+recovery check. The domain still enters and leaves reset at one edge, since one first stage and one second stage
+drive the tree.
+
+Two delay cells follow the ``axi_clk`` reset synchronizer. When ``axi_rst_n``'s synchronized reset falls at the
+action edge at which an apply copies the staging registers, the staging flops clear just after that edge, and the
+apply copies the configuration from before the reset only if the clear reaches the shadow flops after their hold
+window (BURGAS-DDC Interface, section Requests that meet). The hold exception on the staging-to-shadow paths
+(BURGAS-DDC Integration Notes) leaves that margin to the reset tree, which the delay cells lengthen by about
+0.6 ns at the fast corner. The apply race report times the clear with the clear-to-output arcs on and fails
+below 0 ns.
+
+Tie cells are shared by up to eight nearby loads, which leaves 344 of them in place of 2,708, most of them at the
+memories' test pins.
+
 Bank and directory read access
 ------------------------------
 
