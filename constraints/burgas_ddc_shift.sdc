@@ -61,6 +61,17 @@ set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_c
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
 
+# The staging registers' outputs into the shadow copy carry no scan data either: the shadow flops take their scan
+# inputs while scan_en is high, and in the functional modes they take the staging registers only at an apply, at
+# whose edge no staging write lands (the functional constraints drop the same hold check). Their hold check is
+# dropped here too, since it would ask again for the delay cells that the functional modes do without.
+set staging_flops [get_cells {u_config_regs.u_chan_enable.* u_config_regs.u_slot_cfg.* u_config_regs.u_trig_cfg.*
+    u_config_regs.u_trig_level.* u_config_regs.u_trig_holdoff.* u_config_regs.gen_chan*.u_cfg.*
+    u_config_regs.gen_chan*.u_fcw.* u_config_regs.gen_chan*.u_banks.*}]
+set shadow_flops [get_cells u_shadow_config.cfg_*]
+set_false_path -hold -from [get_pins -of_objects $staging_flops -filter "name == CLK"] \
+    -to [get_pins -of_objects $shadow_flops -filter "name == D"]
+
 # reset ports reach every flop through the synchronizers' test bypass; the tester holds them released
 # while shifting, so only a bound of half a shift cycle is kept and the hold check is dropped
 set reset_ports [get_ports {smp_rst_n axi_rst_n rd_rst_n}]

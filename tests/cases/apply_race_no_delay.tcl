@@ -22,9 +22,15 @@ foreach shadow_data [get_pins -of_objects [get_cells u_shadow_config.cfg_*] -fil
 puts "case: $moved shadow flops wired to their staging flops' outputs"
 
 # the delay cells behind the axi_clk reset synchronizer bypassed as well
-set bypassed 0
+set delays {}
 foreach inst [$block getInsts] {
-    if {![string match axi_reset_delay* [$inst getName]]} continue
+    if {[string match axi_reset_delay* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        lappend delays $inst
+    }
+}
+set bypassed 0
+foreach inst $delays {
     set input [[$inst findITerm A] getNet]
     foreach load [[[$inst findITerm X] getNet] getITerms] {
         if {![$load isInputSignal]} continue
