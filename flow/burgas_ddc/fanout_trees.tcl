@@ -100,9 +100,10 @@ proc build_fanout_tree {net_name fanout tag} {
         foreach group $groups {
             set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
+            # a net may not share its name with a cell in the written netlist
             set name ${tag}_tree_${level}_$index
             set buffer [odb::dbInst_create $block $master $name]
-            set branch [odb::dbNet_create $block $name]
+            set branch [odb::dbNet_create $block ${name}_net]
             foreach point $group {
                 set iterm [lindex $point 0]
                 $iterm disconnect
@@ -155,12 +156,12 @@ proc share_ties {fanout} {
             set x [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap point $group { lindex $point 2 }]] / double([llength $group]))}]
             set tie [odb::dbInst_create $block $master shared_tie_$added]
-            set net [odb::dbNet_create $block shared_tie_$added]
+            set net [odb::dbNet_create $block shared_tie_net_$added]
             [$tie findITerm $pin] connect $net
             foreach point $group { [lindex $point 0] connect $net }
             $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
             $tie setPlacementStatus PLACED
-            lappend shared shared_tie_$added
+            lappend shared shared_tie_net_$added
             incr added
         }
     }
