@@ -260,7 +260,8 @@ def main():
     tie_numbers = collections.defaultdict(list)
     for row in cells:
         match = re.search(r"_(\d+)$", row["name"])
-        if row["stage"] != "synthesis" and row["master"].startswith("sg13g2_tie") and match:
+        if row["stage"] != "synthesis" and row["master"].startswith("sg13g2_tie") and match \
+                and not row["name"].startswith("shared_tie"):
             tie_numbers[row["stage"]].append(int(match.group(1)))
     first_repair = {stage: min(values + tie_numbers.get(stage, [])) for stage, values in numbers.items()}
 
@@ -284,9 +285,13 @@ def main():
             return ("clock trees", clock_class(name) + (", balance at the pin" if name.startswith("axi_balance") else ""))
         if prefix in HOLD:
             return ("hold repair", hold_class(name))
+        if name.startswith("axi_reset_delay"):
+            return ("hold repair", "axi_clk reset tree, for the reset-clear race at an apply")
         if name not in members and not tree_of_driver.get(name):
             sys.exit(f"causes: {name} ({master}) is in no tree")
         key = members[name]["tree"] if name in members else tree_of_driver[name]
+        if re.match(r"^.+_tree_\d+_\d+$", name):
+            return ("reset and scan_en trees", class_label(key))
         if prefix in ELECTRICAL:
             return ("electrical repair", class_label(key))
         if prefix == "rebuffer":
@@ -354,7 +359,8 @@ def main():
         sys.exit(f"causes: {len(unlisted)} cells have power but are not in the database, such as {unlisted[0]}")
 
     order = ["synthesis", "synthesized cells removed", "synthesized cells resized", "port buffers and tie cells",
-             "electrical repair", "setup repair", "clock trees", "hold repair", "antenna diodes", "unexplained"]
+             "reset and scan_en trees", "electrical repair", "setup repair", "clock trees", "hold repair", "antenna diodes",
+             "unexplained"]
     ordered = sorted(rows.items(), key=lambda item: (order.index(item[0][0]), -item[1][1]))
     with open(folder / "causes.csv", "w", newline="") as file:
         writer = csv.writer(file)
