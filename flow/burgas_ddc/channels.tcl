@@ -50,3 +50,50 @@ proc route_limit_misses {stage rounds} {
         detailed_route -droute_end_iter 64
     }
 }
+
+# Leaf buffers whose registers see more than 0.17 ns of clock slew at the slow corner are made one size larger.
+# Sign-off holds register clock pins to 150 ps at the typical corner, and three pins of the crossbar's read return
+# registers read 162 ps there behind a leaf buffer whose own slow-corner figure was 0.198 ns (run release-6).
+# Every other cell is locked while the placer finds the larger cells a place, and the nets on both sides of each
+# are routed again; the trunks into them are drawn again and checked as after routing.
+proc strengthen_clock_leaves {stage limit report} {
+    set block [ord::get_db_block]
+    set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    set leaves {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+        if {[get_property $pin slew_max_rise] <= $limit && [get_property $pin slew_max_fall] <= $limit} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set cell [get_cells -of_objects $driver]
+        if {[dict exists $larger [get_property $cell ref_name]]} { dict set leaves [get_full_name $cell] [get_property $cell ref_name] }
+    }
+    puts "$stage: [dict size $leaves] clock leaf buffers above $limit ns of slew at their registers"
+    if {[dict size $leaves] == 0} return
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    }
+    dict for {name master} $leaves {
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getNet] getName] }
+        }
+        puts "$stage: $name from $master to [dict get $larger $master]"
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    global_route -start_incremental
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64
+    mend_trunks $stage $report 3
+}

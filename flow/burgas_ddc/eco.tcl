@@ -17,8 +17,14 @@ read_top_constraints
 # 0.68 ns on the others (run top-19), so this round extracts all of them before it repairs and routes again.
 remove_fillers
 set balance_before [balance_cells]
+
+# The memories' read data pins held to 57 fF on the flow's extraction, since sign-off scales the extracted
+# capacitance by 1.12 at the slow corner against its 64 fF, where the directory's A_DOUT[45] read 66.5 fF
+# (run release-6).
+set_max_capacitance 0.057 [get_pins -of_objects [get_cells -filter "is_memory == true" *] -filter "direction == output"]
 hook eco
 hold_channels
+strengthen_clock_leaves eco 0.17 $reports/trunk_drc.rpt
 route_limit_misses eco 2
 keep_balance_cells $balance_before eco
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
