@@ -97,7 +97,7 @@ configuration and command crossings and of the resets, before it was carried out
    :widths: 5, 30, 9, 30, 26
 
    A1, "A hold exception on the staging-to-shadow crossing drops the one protection that an apply has against ``axi_rst_n``. When the AXI domain's synchronized reset falls at the action edge at which an apply copies the staging registers, the staging flops clear just after that edge, and the clear reaches the shadow flops' D pins through the flops' clear-to-output arcs, which static timing leaves out by default. Only the reset tree's delay and the delay cells at the staging outputs covered it.", serious, "The exception covers only the paths from the staging flops' clock pins to the shadow flops' D pins, with a proof that no staging write lands at an apply's edge. Two delay cells follow the ``axi_clk`` reset synchronizer, and a report times the clear with those arcs on and fails below 0 ns. The command flops and the refusal verdicts keep their hold checks, and the apply keeps its edge.", "The formal proof ``make proof-apply`` with its failing case, and ``make reports-apply-race`` with its failing cases on release 1.2's top and on release 1.3's."
-   A2, "Dropping the trunk ECO assumes a flow that draws the trunks, but the route stage only gave them the trunk rule, and the router narrows the root-gate-to-partition nets near the partitions' pins. Widening them in place breaks Metal5 spacing.", serious, "The trunk ECO's redraw is part of the route stage, followed by the narrow-piece check and the rule check on the whole die. The stage also widens the runs that the router leaves narrow near the memories' clock pins and along the bank rows, and stops if a rule breaks.", "The route stage's checks on every layout of the new top, the trunk check of sign-off's run, and ``make burgas_ddc-trunk-cases``."
-   A3, "Placing units by the blocks that they serve repeats run top-1's regions (register file south, ADC input and trigger west, FIFO and mapping east), which were dropped because they stretched paths that free placement keeps short. More cells in the channels also crowd the double-width trunks.", moderate, "A region is used only where the cause table shows what it shortens. The buffer count of release 1.2 came from the placement's estimates and settings, not from where the units stand, so no unit region was brought back.", "The cause table (run record causes-1) and the placement runs of the new top beside release 1.2's (run record of top-28 to top-33)."
+   A2, "Dropping the trunk ECO assumes a flow that draws the trunks, but the route stage only gave them the trunk rule, and the router narrows the root-gate-to-partition nets near the partitions' pins. Widening them in place breaks Metal5 spacing.", serious, "The trunk ECO's redraw is part of the route stage, followed by the narrow-piece check and the rule check on the whole die. The stage also widens the runs that the router leaves narrow near the memories' clock pins and along the bank rows. Where a widened run breaks spacing, the neighbour, or the trunk itself beside a supply, is routed again, and the stage stops if a rule is still broken.", "The route stage's checks on every layout of the new top, the trunk check of sign-off's run, and ``make burgas_ddc-trunk-cases``."
+   A3, "Placing units by the blocks that they serve repeats run top-1's regions (register file south, ADC input and trigger west, FIFO and mapping east), which were dropped because they stretched paths that free placement keeps short. More cells in the channels also crowd the double-width trunks.", moderate, "A region is used only where the cause table shows what it shortens. The buffer count of release 1.2 came from the placement's estimates and settings, not from where the units stand, so no unit region was brought back. Only the few registers of a gated clock branch that stand across the partition row from the rest of it are moved beside the rest.", "The cause table (run record causes-1) and the placement runs of the new top beside release 1.2's (run record of top-28 to top-40). Regions for the ``axi_clk`` registers and for the staging registers overflowed global routing there (runs top-33 and top-34).."
    A4, "The reset bench and the budgets of ``smp_rst_n`` and ``axi_rst_n`` lived only in the reset-timing ECO's configuration and patch, so retiring the ECO would drop two targets and a bench.", serious, "The reset bench is in tb/ as release 1.2 wrote it. Its runs join the top's configuration as an extra bench, the two port budgets join the top's configuration, and its simulator targets and failing cases join the Makefile and CI.", "``signoff lock``, the top's sign-off lines for each reset pin's budget, and ``make poppy-reset poppy-reset-cases`` in CI."
    A5, "A separate reset synchronizer per region lets one region leave reset an edge before another after an assertion at any time or a release from another clock, so a status read could mix state from before and after the reset.", serious, "One synchronizer per pin, as before. The synchronized reset is buffered as a tree of nearby groups of eight, built by the placement stage, in place of the chains that repair strung along the die.", "The reset structure check and the reset bench."

@@ -718,10 +718,17 @@ at the root. The routed database must show every trunk on Metal4 or Metal5 at do
 and insertion delay are given under Clock tree.
 
 The short trunk from each partition's root clock gate to the partition's clock pin runs on Metal4 alone. It drops
-from the gate's via stack, crosses to the pin's column and enters the 0.4 um pin along its middle, all at
-double width. Metal5 above the partition row is taken by signal wires on most tracks, and a double-width wire
-there would break spacing to them. Release 1.0 left six pieces of these trunks at single width, and release 1.1
-redraws them this way on the released layout.
+from the gate's via stack, or from the end of the router's wide run where the via has no room, crosses to the
+pin's column and enters the 0.4 um pin along its middle, all at double width. Metal5 above the partition row is
+taken by signal wires on most tracks, and a double-width wire there would break spacing to them. A memory's clock
+pin is narrower than the trunk and lies inside the macro, so its trunk is widened where the router left it, up to
+the 2 um of the pin's access. The route stage draws these trunks, and any other run that the router left at
+single width, after detailed routing. Where a widened run breaks spacing, the neighbour, or the trunk itself next
+to a supply, is routed again, and the stage stops if a rule is still broken or a piece is still narrow.
+
+A clock wire crosses the partition row only through the channels between the partitions. The placement stage
+keeps each gated branch on one side of the row where only a few of its registers stood on the other, and global
+routing holds half of Metal2 to Metal5 in the channels back from data, which can cross the row on TopMetal1.
 
 Power grid and IR drop
 ----------------------
@@ -861,18 +868,19 @@ as registers.
    "Total, against 5.1 ns", "2.8 to 3.4 ns"
 
 .. csv-table::
-   :header: "Figure (run release-1)", "Slow corner", "Fast corner", "Limit"
+   :header: "Figure (run release-7)", "Slow corner", "Fast corner", "Limit"
    :widths: 40, 20, 20, 20
 
-   "Insertion delay", "3.488 ns", "", "5.1 ns"
-   "Skew", "0.537 ns", "0.285 ns", "0.7 ns"
+   "Insertion delay", "3.395 ns", "1.577 ns", "5.1 ns"
+   "Skew", "0.611 ns", "0.337 ns", "0.7 ns"
 
 The partitions' registers see the clock behind their own tree of about 1 ns (0.99 ns in the partition of run
 chan-2), so the top's tree must deliver the clock to the partitions' clock pins earlier than to its own registers.
 The tree builder's skew limit of 0.45 ns at the top brought the flat skew from 0.717 ns on run top-20 to
 0.654 ns on run top-21. A buffer at each partition's clock pin, which drives the 680 um of wire to the
-partition's root, brought it to 0.537 ns (run release-1), which leaves 0.163 ns. ``axi_clk`` is delayed at its
-pin until its mean arrival at the registers of the crossings meets that of ``smp_clk``.
+partition's root, brought it to 0.537 ns (run release-1). Release 1.3's top, whose placement and tree are new,
+gives 0.611 ns (run release-7), which leaves 0.089 ns. ``axi_clk`` is delayed at its pin until its mean arrival at
+the registers of the crossings meets that of ``smp_clk``.
 
 Clock gating
 ------------
@@ -906,9 +914,9 @@ Idle power
 Idle means every channel disabled and the trigger armed. The partition and bank-row gates are then closed, the
 FIFO and configuration gates stay closed, and only the 847 flops of the top that sit behind no gate are
 clocked. Of those, only the ADC input register, the trigger compare and the timestamp switch every cycle. Idle
-standard-cell power must be at most 15% of the sustained-capture figure. The idle-power check of run release-1
+standard-cell power must be at most 15% of the sustained-capture figure. The idle-power check of run release-7
 replays the bench's idle window and workload through the routed netlists at the typical corner and gives
-7.59 mW against 143.15 mW, 5.3%.
+7.32 mW against 142.15 mW, 5.1% (release 1.2: 7.59 mW against 143.15 mW).
 
 Outlines
 --------
@@ -935,7 +943,9 @@ planned 4,440 x 2,220 um. The four bank columns of 784.48 um over the partitions
 columns, and the partition row with its three 40 um channels takes 4,303.68 um of the core's 4,548.48 um.
 
 The RTL changes after the freeze raised the top to 26,421 cells and its starting utilization on the fixed core
-to 52.14% (utilization check of run top-21). The partition is at 57.99% (run chan-2).
+to 52.14% (utilization check of run top-21). Release 1.3 changes no RTL, but synthesis under its constraints, in
+which each reset pin is timed on its own clock and the staging-to-shadow paths have no hold check, gives 26,455
+cells and 52.15% (run release-7). The partition is at 57.99% (run chan-2).
 
 IR drop
 -------

@@ -67,3 +67,21 @@ burgas_ddc,eco2-1,ae002c0,eco2,0.193,0.000,0.104,,0,,
 burgas_ddc,eco2-1-signoff,ae002c0,eco2,0.072,0.000,0.092,,0,938017.6,26421
 burgas_ddc,release-3,14d0c69,eco2,0.193,0.000,0.104,,0,,
 burgas_ddc,release-3-eco2-signoff,14d0c69,eco2,0.072,0.000,0.092,,0,938017.6,26421
+burgas_ddc,top-28-x0,trial,place,0.314,0.000,,,,951616.5,57463
+burgas_ddc,top-28-x1,trial,place,0.453,0.000,,,,822066.5,45079
+burgas_ddc,top-28-x3,trial,place,0.608,0.000,,,,692545.6,37626
+burgas_ddc,top-28-x5,trial,place,-0.322,-7.603,,,,928831.3,55829
+burgas_ddc,top-29,trial,route,,,,,,,
+burgas_ddc,top-30,trial,route,,,,,,,
+burgas_ddc,top-31,trial,route,,,,,,,
+burgas_ddc,top-32,trial,place,0.607,0.000,,,,683294.0,35338
+burgas_ddc,top-32,trial,eco,0.182,0.000,0.101,0,0,798663,44652
+burgas_ddc,top-33,trial,route,,,,overflow,,,
+burgas_ddc,top-34,trial,place,0.565,0.000,,,,707986.1,37074
+burgas_ddc,top-34,trial,route,,,,overflow,,,
+burgas_ddc,top-35,trial,place,0.606,0.000,,,,771250.6,37814
+burgas_ddc,top-36,trial,place,0.607,0.000,,,,684716.5,35467
+burgas_ddc,top-37,trial,eco,0.187,0.000,0.144,0,0,791697,43829
+burgas_ddc,top-38,trial,eco,0.584,0.000,0.105,0,0,793238,44297
+burgas_ddc,top-39,trial,eco,0.347,0.000,0.145,0,0,793216,44074
+burgas_ddc,top-40,trial,eco,0.347,0.000,0.145,0,0,,
