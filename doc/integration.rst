@@ -88,9 +88,18 @@ its pin. A positive d delays every ``axi_clk`` register against every ``smp_clk`
 Since d can take either sign, each crossing loses up to 0.3 ns of setup or hold slack in one direction or the
 other. The block's constraints therefore add 0.3 ns to the clock uncertainty of every path between the two
 clocks, in both directions and for setup and hold alike, so those paths are timed with 0.55 ns of setup and
-0.35 ns of hold uncertainty. With this window the routed top of run top-21 meets hold at the fast corner by
-+0.077 ns in ``func`` and +0.100 ns in ``func_bol`` (sign-off of top-21). The same window on the earlier layout
-of run top-15 failed hold by 0.169 ns on 437 endpoints.
+0.35 ns of hold uncertainty. With this window the routed top of release 1.3 meets hold at the fast corner by
++0.120 ns in ``func`` and +0.139 ns in ``func_bol`` (sign-off of run release-7). The same window on an
+early layout of run top-15 failed hold by 0.169 ns on 437 endpoints.
+
+The shadow copy takes the staging registers only at an apply's action edge, and no staging write lands at that
+edge, which a formal proof of the AXI4-Lite slave, the staging registers, the command bridge and the shadow copy
+shows (``make proof-apply``). The hold check of the paths from the staging registers' clock pins to the shadow
+registers' data pins is therefore dropped, and these paths keep their setup check. The command and refusal flops
+sample their crossings at every ``smp_clk`` edge and keep their hold checks with the window. A reset of
+``axi_rst_n`` at an apply's edge clears the staging registers just after it, and that clear keeps a timed margin
+of its own against the shadow registers' hold, which the apply race report measures with the registers'
+clear-to-output arcs.
 
 Note that the divider's own clock-to-output delay counts in d. The divider must be balanced against the
 ``smp_clk`` branch that feeds the block, not only against its own input.
@@ -185,12 +194,12 @@ strap of both nets as a pin.
 
 Of the 3% static IR drop allowed on each rail, 1.5% is the block's and 1.5% is left to the chip's grid up to the
 block's TopMetal2 straps. Inside the block the drops of the top's grid and of a partition's grid add. Sign-off
-holds each level to 1.5% from its own supply pins, and the two together come to 0.31%: 0.242% at the top and
-0.070% in a partition (sign-off of run release-1), with every supply pin held at the supply.
+holds each level to 1.5% from its own supply pins, and the two together come to 0.31%: 0.242% at the top (sign-off
+of run release-7) and 0.070% in a partition (sign-off of run release-1), with every supply pin held at the supply.
 
 Idle operation, with every channel disabled and the trigger armed, closes the clock gates of the partitions, the
-banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.3% of the
-sustained-capture figure (7.59 of 143.15 mW at the typical corner, run release-1), against the limit of 15%.
+banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.1% of the
+sustained-capture figure (7.32 of 142.15 mW at the typical corner, run release-7), against the limit of 15%.
 
 Fill and density
 ================
@@ -252,12 +261,10 @@ Hand-off views
 
 ``make views`` writes the views of each level from its routed database into the level's own folder,
 ``build/ddc_channel/views`` and ``build/burgas_ddc/views``. The partition's views come from the partition's routed
-database (stage ``route``). The top's views come from the database of release 1.2's change (stage ``eco2``).
-That is release 1.1's top (stage ``eco1``, release 1.0's routed top with three clock trunk nets drawn again on
-Metal4 at double width) with one delay cell at the first synchronizer flop of ``axi_rst_n`` and its two nets
-routed again. The top's timing models and mode SDCs are written from release 1.2's constraints, in which each reset
-pin's release is timed on its own clock. The top's GDS is that database merged with the partition's, the
-memories' and the kit's cell layouts. Each timing model is written in a session of its own
+database (stage ``route``). The top's views come from the top's routed database after its routed repair (stage
+``eco``), and its timing models and mode SDCs from the top's constraints, in which each reset pin's release is
+timed on its own clock. The top's GDS is that database merged with the partition's, the memories' and the kit's
+cell layouts. Each timing model is written in a session of its own
 corner, from the level's constraints without their port drivers and derates, since the chip drives the ports
 from its own cells and applies its own derates.
 

@@ -85,3 +85,10 @@ burgas_ddc,top-37,trial,eco,0.187,0.000,0.144,0,0,791697,43829
 burgas_ddc,top-38,trial,eco,0.584,0.000,0.105,0,0,793238,44297
 burgas_ddc,top-39,trial,eco,0.347,0.000,0.145,0,0,793216,44074
 burgas_ddc,top-40,trial,eco,0.347,0.000,0.145,0,0,,
+burgas_ddc,release-4,0050ae9,eco,0.347,0.000,0.145,0,0,,
+burgas_ddc,release-5,8b89cc5,eco,0.347,0.000,0.145,0,0,,
+burgas_ddc,release-6,5aececc,eco,0.347,0.000,0.145,0,0,,
+burgas_ddc,release-6-signoff,5aececc,eco,0.202,0.000,0.120,,0,793215.8,26438
+burgas_ddc,release-7,c36403d,eco,0.347,0.000,0.145,0,0,,
+burgas_ddc,release-7-signoff,c36403d,eco,0.202,0.000,0.120,,0,793282.9,26438
+ddc_channel,release-7-signoff,c36403d,route,0.790,0.000,0.060,,0,419690.7,20395

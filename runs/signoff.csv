@@ -4,19 +4,19 @@ burgas_ddc,bench_dropped_words,0
 burgas_ddc,bench_idle_from_ns,2440
 burgas_ddc,bench_idle_to_ns,35775
 burgas_ddc,bench_readout_words_per_kcycle,1000
-burgas_ddc,cell_area_um2,938001
+burgas_ddc,cell_area_um2,793283
 burgas_ddc,core_area_um2,1.02816e+07
 burgas_ddc,die_area_um2,1.04368e+07
-burgas_ddc,excepted_endpoints,14052
+burgas_ddc,excepted_endpoints,14895
 burgas_ddc,exceptions,16
-burgas_ddc,hold_slack_ns,0.091784
-burgas_ddc,max_delays_ns,33.333
+burgas_ddc,hold_slack_ns,0.11959
+burgas_ddc,max_delays_ns,28.333
 burgas_ddc,period_ns,8.333
-burgas_ddc,power_mw,191.247
-burgas_ddc,setup_slack_ns,0.072334
-burgas_ddc,synth_cells,26421
-burgas_ddc,timed_endpoints,64135
-burgas_ddc,wire_length_um,5.9631e+06
+burgas_ddc,power_mw,189.648
+burgas_ddc,setup_slack_ns,0.202251
+burgas_ddc,synth_cells,26438
+burgas_ddc,timed_endpoints,64117
+burgas_ddc,wire_length_um,5.92454e+06
 burgas_ddc_eco1,bench_capture_words_per_kcycle,500
 burgas_ddc_eco1,bench_dropped_words,0
 burgas_ddc_eco1,bench_idle_from_ns,2440
