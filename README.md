@@ -19,10 +19,10 @@ and `burgas_ddc`, and every one of the project's own checks passes.** signoff/pe
 Release 1.3 implements the top again to take back the buffers and delay cells that release 1.2 spent: the top's
 own cells fall from 938,018 to 793,283 um2 and from 59,750 to 44,076 cells, with the RTL and the partition
 unchanged. Placement prices wires on the layers that the long nets take and keeps none of its own early
-buffering; the resets and `scan_en` are trees of nearby groups of eight; ties are shared; scan chains are stitched
-again after the clock tree; the staging-to-shadow paths keep no hold check, which a formal proof allows, and the
-reset-clear race at an apply keeps a timed margin of its own; the route stage draws every clock trunk at double
-width itself. The two ECO stages of releases 1.1 and 1.2 have left the tree.
+buffering. The resets and `scan_en` are buffered as trees of nearby groups of eight, tie cells are shared, and the
+scan chains are stitched again after the clock tree. The staging-to-shadow paths keep no hold check, which a formal
+proof allows, and the reset-clear race at an apply keeps a timed margin of its own. The route stage draws every
+clock trunk at double width itself, so the two ECO stages of releases 1.1 and 1.2 have left the tree.
 
 DRC ran the kit's main and extra rules at the partition and the main rules only at the top, because the sign-off
 command leaves the extra rules out above 10,000 cells. The kit's density rules were run at neither level, since
