@@ -80,6 +80,7 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "ddc_channel"
+report = "build/signoff/ddc_channel/report.json"
 lef = "$partition/ddc_channel.lef"
 lib = { slow = "$partition/ddc_channel_slow.lib", typical = "$partition/ddc_channel_typ.lib", fast = "$partition/ddc_channel_fast.lib" }
 gds = "build/ddc_channel/final/ddc_channel.gds"
