@@ -2,9 +2,18 @@
 set mode func
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
-# clocks
-create_clock -name smp_clk -period 8.333 [get_ports smp_clk]
-create_clock -name axi_clk -period 16.666 [get_ports axi_clk]
+# speed grade: the layout is built at the faster grade's 7.5 ns sample period, and SMP_PERIOD_NS (a Tcl
+# variable from sign-off's mode, or the environment) names the grade being timed, 7.5 or 8.333 ns
+set smp_period 7.5
+if {[info exists ::SMP_PERIOD_NS]} {
+    set smp_period $::SMP_PERIOD_NS
+} elseif {[info exists ::env(SMP_PERIOD_NS)]} {
+    set smp_period $::env(SMP_PERIOD_NS)
+}
+
+# clocks: axi_clk is smp_clk divided by two
+create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
+create_clock -name axi_clk -period [expr {2 * $smp_period}] [get_ports axi_clk]
 create_clock -name rd_clk -period 10.0 [get_ports rd_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -98,10 +107,10 @@ set_input_delay {*}$rd_ports -min 0.0 [get_ports rd_rst_n]
 # rd_clk has no phase relation to smp_clk. The only paths between them are the readout fifo's Gray pointers
 # into two-flop synchronizers, the fifo entries read on rd_clk once the synchronized write pointer shows them
 # written, the readout reset into the sample domain's reset synchronizer, and the fifo's reset request and its
-# answer, each into a two-flop synchronizer. Each is bounded to one sample period, which keeps the skew between
-# Gray bits under one write cycle, and its hold check is dropped.
-set_max_delay 8.333 -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
-set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
+# answer, each into a two-flop synchronizer. Each is bounded to one sample period of the grade, which keeps the
+# skew between Gray bits under one write cycle, and its hold check is dropped.
+set_max_delay $smp_period -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
+set_max_delay $smp_period -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
 

@@ -53,11 +53,21 @@ set_input_delay {*}$axi_ports -min 0.0 $axi_inputs
 set_output_delay {*}$axi_ports -max 7.5 $axi_outputs
 set_output_delay {*}$axi_ports -min 0.0 $axi_outputs
 
+# speed grade: the layout is built at the faster grade's 7.5 ns sample period, and SMP_PERIOD_NS (a Tcl
+# variable from sign-off's mode, or the environment) names the grade being timed, 7.5 or 8.333 ns
+set smp_period 7.5
+if {[info exists ::SMP_PERIOD_NS]} {
+    set smp_period $::SMP_PERIOD_NS
+} elseif {[info exists ::env(SMP_PERIOD_NS)]} {
+    set smp_period $::env(SMP_PERIOD_NS)
+}
+
 # rd_clk and smp_clk share the tester while shifting, but their crossings in the readout fifo carry no scan
-# data: every flop takes its scan input while scan_en is high, so the fifo's pointers and words are bounded
-# as in the functional modes and their hold checks, which the trees' different insertion would fail, dropped
-set_max_delay 8.333 -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
-set_max_delay 8.333 -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
+# data: every flop takes its scan input while scan_en is high, so the fifo's pointers and words are bounded to
+# one sample period of the grade as in the functional modes, and their hold checks, which the trees' different
+# insertion would fail, are dropped
+set_max_delay $smp_period -from [get_clocks smp_clk] -to [get_clocks rd_clk] -ignore_clock_latency
+set_max_delay $smp_period -from [get_clocks rd_clk] -to [get_clocks smp_clk] -ignore_clock_latency
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks rd_clk]
 set_false_path -hold -from [get_clocks rd_clk] -to [get_clocks smp_clk]
 

@@ -1,7 +1,16 @@
 source /opt/signoff/sdc.tcl
 
+# speed grade: the layout is built at the faster grade's 7.5 ns sample period, and SMP_PERIOD_NS (a Tcl
+# variable from sign-off's mode, or the environment) names the grade being timed, 7.5 or 8.333 ns
+set smp_period 7.5
+if {[info exists ::SMP_PERIOD_NS]} {
+    set smp_period $::SMP_PERIOD_NS
+} elseif {[info exists ::env(SMP_PERIOD_NS)]} {
+    set smp_period $::env(SMP_PERIOD_NS)
+}
+
 # sample clock
-create_clock -name smp_clk -period 8.333 [get_ports smp_clk]
+create_clock -name smp_clk -period $smp_period [get_ports smp_clk]
 set_clock_uncertainty -setup 0.25 [get_clocks smp_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks smp_clk]
 
@@ -22,8 +31,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets
-# Every data port meets a flop at the pin, so 6.0 ns of each 8.333 ns cycle is left
-# to the top for the wires between its registers and this partition. The reset gets
+# Every data port meets a flop at the pin, so 6.0 ns of each cycle (8.333 or 7.5 ns) is
+# left to the top for the wires between its registers and this partition. The reset gets
 # 5.0 ns because it spreads over every flop of the partition.
 set outside [at_mean_arrival smp_clk]
 set data_inputs [get_ports {adc0_data* adc1_data* trig_valid trig_pos chan_id* cfg_*}]

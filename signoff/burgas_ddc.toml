@@ -22,14 +22,17 @@ extra_rules = false
 [[mode]]
 name = "func"
 sdc = ["constraints/burgas_ddc.sdc"]
+vars = { SMP_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "func_bol"
 sdc = ["constraints/burgas_ddc.sdc"]
+vars = { SMP_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/burgas_ddc_shift.sdc"]
+vars = { SMP_PERIOD_NS = "8.333" }
 
 # the scan ports keep a budget in the functional modes, where scan flops still check their scan data pins,
 # and the functional ports keep theirs while shifting

@@ -9,14 +9,17 @@ gds = "build/ddc_channel/final/ddc_channel.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ddc_channel.sdc", "constraints/ddc_channel_aging.sdc"]
+vars = { SMP_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "func_bol"
 sdc = ["constraints/ddc_channel.sdc"]
+vars = { SMP_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ddc_channel_shift.sdc"]
+vars = { SMP_PERIOD_NS = "8.333" }
 
 [[inserted]]
 hold = { scan_en = 0 }
