@@ -31,22 +31,26 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # port budgets
-# Every data port meets a flop at the pin, so 6.0 ns of each cycle (8.333 or 7.5 ns) is
-# left to the top for the wires between its registers and this partition. The reset gets
-# 5.0 ns because it spreads over every flop of the partition.
+# Every data port meets a flop at the pin, so the top is given all of each cycle but
+# 2.3 ns for the wires between its registers and this partition (6.033 ns at 8.333 ns,
+# 5.2 ns at 7.5 ns). The reset gets 1.0 ns less because it spreads over every flop of
+# the partition. The partition's own share stays the same at both grades, which keeps
+# room for hold delay on the port paths.
+set top_share [format %.3f [expr {$smp_period - 2.3}]]
+set reset_share [format %.3f [expr {$smp_period - 3.3}]]
 set outside [at_mean_arrival smp_clk]
 set data_inputs [get_ports {adc0_data* adc1_data* trig_valid trig_pos chan_id* cfg_*}]
-set_input_delay {*}$outside -max 6.0 $data_inputs
+set_input_delay {*}$outside -max $top_share $data_inputs
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_input_delay {*}$outside -max 5.0 [get_ports rst_n]
+set_input_delay {*}$outside -max $reset_share [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
-set_output_delay {*}$outside -max 6.0 [get_ports out_*]
+set_output_delay {*}$outside -max $top_share [get_ports out_*]
 set_output_delay {*}$outside -min 0.0 [get_ports out_*]
 
 # scan ports in functional mode
 # The kit's scan flops check setup on their scan data pins whatever scan enable
 # holds, so the chains' ends keep the data budget here too.
-set_input_delay {*}$outside -max 6.0 [get_ports scan_in*]
+set_input_delay {*}$outside -max $top_share [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 6.0 [get_ports scan_out*]
+set_output_delay {*}$outside -max $top_share [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]

@@ -32,20 +32,21 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the partition holds no clock gate or reset synchronizer to bypass, and the port stays in its fixed port list"
 
+# the top's share of each 7.5 ns cycle: all but the partition's 2.3 ns, as at the long-life grade
 [[timing.port]]
 name = ["adc*", "trig_*", "chan_id*", "cfg_*", "scan_in*"]
 modes = ["func", "func_bol"]
-input_ns = [0.0, 6.0]
+input_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "func_bol"]
-input_ns = [0.0, 5.0]
+input_ns = [0.0, 4.2]
 
 [[timing.port]]
 name = ["out_*", "scan_out*"]
 modes = ["func", "func_bol"]
-output_ns = [0.0, 6.0]
+output_ns = [0.0, 5.2]
 
 [[timing.port]]
 name = ["scan_in*", "rst_n", "adc*", "trig_*", "chan_id*", "cfg_*"]

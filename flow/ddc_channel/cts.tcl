@@ -32,7 +32,9 @@ read_constraints $::env(FLOW_SDC)
 # repair
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+# At 0.05 ns the routed partition of the faster grade kept +0.045 ns of hold in sign-off at its input ports
+# (run chan-10), below release 1.3's +0.060 ns, so the margin is wider.
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 check_placement -verbose
 
