@@ -20,6 +20,13 @@ THREADS ?= 4
 # options of the whole sign-off runs, such as --record, which renews runs/signoff.csv from the run
 SIGNOFF_ARGS ?=
 
+# Speed grades: the one layout of each level is signed off and checked at two. The long-life grade's
+# configurations and outputs carry no suffix, the faster grade's carry _133mhz (-133mhz in target names).
+# $(call grade_period,SUFFIX) is the sample period that every mode of the grade's configurations gives the
+# constraints, which take it from SMP_PERIOD_NS.
+grade_period = $(or $(shell python3 scripts/grade_period.py signoff/ddc_channel$(1).toml signoff/burgas_ddc$(1).toml),\
+	$(error no single sample period in the configurations of the grade '$(1)'))
+
 include tools/tools.mk
 -include tools/sim.mk
 include flow/ddc_channel/level.mk
@@ -32,20 +39,28 @@ include flow/common/causes.mk
 include flow/common/grade_table.mk
 include flow/common/pictures.mk
 
-.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-early signoff FORCE
+.PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-lock ci-burgas_ddc-early signoff FORCE
 all: ddc_channel burgas_ddc views
 
 # hand-off views of both levels: GDS, abstract, timing models, netlists, parasitics and each mode's constraints
-views: ddc_channel-views burgas_ddc-views
+# at each grade
+views: ddc_channel-views burgas_ddc-views $(VIEW_SDC_133MHZ)
 
-# every level rebuilt and signed off, with the project's own checks, the views, their checks and the reports, outside CI
-signoff: ddc_channel-signoff burgas_ddc-signoff burgas_ddc-trunk-cases reports-apply-race reports-apply-race-cases scan xcheck \
-	checks checks-cases views-check \
-	views-check-cases trigger-latency trigger-latency-cases reports
+# every level rebuilt and signed off at both grades, with the project's own checks, the views, their checks and the
+# reports, outside CI
+signoff: signoff-runs burgas_ddc-trunk-cases reports-apply-race reports-apply-race-133mhz reports-apply-race-cases \
+	scan xcheck checks checks-133mhz checks-cases views-check views-check-133mhz views-check-cases \
+	trigger-latency trigger-latency-133mhz trigger-latency-cases reports reports-133mhz
+
+# The four sign-off runs go one at a time, the long-life grade's first and each top after its own grade's
+# partition, since a run takes 6 or 8 threads and a top's run most of the memory.
+.PHONY: signoff-runs
+signoff-runs: ddc_channel-signoff .WAIT burgas_ddc-signoff .WAIT ddc_channel-signoff-133mhz .WAIT burgas_ddc-signoff-133mhz
 
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
-CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
+CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-signoff-lock ci-burgas_ddc-lock \
+	ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
 	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases poppy-reset poppy-reset-cases \
 	proof-apply proof-apply-cases
 ci: $(CI_STAGES) $(CI_CHECKS)
@@ -55,11 +70,16 @@ ci-list:
 	@echo $(CI_STAGES)
 	@echo $(CI_CHECKS)
 
-# the top is judged on its synthesized netlist, which CI does not place
+# The top is judged on its synthesized netlist, which CI does not place. Its benches, coverage, mutants and early
+# run take the faster grade's configuration, whose benches run at the shorter sample period, and the long-life
+# grade's configuration is held to its locked limits.
 ci-burgas_ddc-design: THREADS := 4
 ci-burgas_ddc-design:
-	signoff run signoff/burgas_ddc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
+	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
+
+ci-burgas_ddc-lock:
+	signoff run signoff/burgas_ddc.toml --only lock --out build/burgas_ddc/signoff-lock
 
 ci-burgas_ddc-early: THREADS := 4
 ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v
-	signoff run signoff/burgas_ddc.toml -j $(THREADS) --early $< --out build/burgas_ddc/signoff-early
+	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) --early $< --out build/burgas_ddc/signoff-early

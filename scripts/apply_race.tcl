@@ -17,6 +17,8 @@ set ::clock_tree_built 1
 read_spef $::env(FLOW_SPEF)
 foreach sdc $::env(FLOW_SDC) { read_sdc $sdc }
 read_spef $::env(FLOW_SPEF)
+source scripts/grade_period.tcl
+check_grade_period "apply race" $mode
 
 # nets without parasitics would be timed as ideal wires, so none may lie on a path that is reported
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

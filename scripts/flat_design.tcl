@@ -42,6 +42,8 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+source scripts/grade_period.tcl
+check_grade_period flat $mode
 
 # parasitics: the top's own, then the partition's under each instance
 read_spef $top_spef

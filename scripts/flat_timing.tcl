@@ -15,7 +15,9 @@ set tns [total_negative_slack -max]
 set verdict [expr {$setup < 0 || $hold < 0 ? "FAIL" : "pass"}]
 set setup_ends [sta::endpoint_violation_count max]
 set hold_ends [sta::endpoint_violation_count min]
-set line [format "%s %s %s setup %.3f tns %.3f ends %d hold %.3f ends %d" $verdict $mode $corner $setup $tns $setup_ends $hold $hold_ends]
+set period [get_property [get_clocks smp_clk] period]
+set line [format "%s %s %s setup %.3f tns %.3f ends %d hold %.3f ends %d smp_clk %.3f" $verdict $mode $corner $setup $tns \
+    $setup_ends $hold $hold_ends $period]
 puts "flat: $line"
 set summary [open $reports/summary_$name.txt w]
 puts $summary $line

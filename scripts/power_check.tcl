@@ -195,6 +195,29 @@ proc cut_dump {vcd time copy} {
     close $output
 }
 
+# sample period of a bench run from its dump: the mean time between smp_clk's first 21 rising edges
+proc dump_period {vcd} {
+    set input [open $vcd]
+    set scale ""
+    set code ""
+    set now 0
+    set rises {}
+    while {[llength $rises] < 21 && [gets $input line] >= 0} {
+        if {$scale eq "" && [regexp {\$timescale\s+(\d+)\s*(s|ms|us|ns|ps|fs)} $line -> number unit]} {
+            set scale [expr {$number * [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]}]
+        } elseif {$code eq "" && [regexp {^\$var\s+\S+\s+1\s+(\S+)\s+smp_clk\s} $line -> found]} {
+            set code $found
+        } elseif {[regexp {^#(\d+)} $line -> now]} {
+            continue
+        } elseif {$code ne "" && $line eq "1$code"} {
+            lappend rises $now
+        }
+    }
+    close $input
+    if {$scale eq "" || [llength $rises] < 21} { error "$vcd has no timescale or fewer than 21 rising edges of smp_clk" }
+    expr {([lindex $rises end] - [lindex $rises 0]) * $scale / 20.0}
+}
+
 # mean standard-cell power of one replay, with its activity checked
 proc replay_power {run vcd} {
     global failed
@@ -233,6 +256,18 @@ foreach {run vcd log} $::env(CHECK_RUNS) {
         record "FAIL $run run did not pass its bench, so its activity is not that of the specified behaviour"
         set failed 1
     }
+
+    # The bench takes its sample period from the command line, and a run at another grade's period gives
+    # another activity. Within 1%, as sign-off holds its benches to the design's periods.
+    set dumped [dump_period $vcd]
+    set timed [get_property [get_clocks smp_clk] period]
+    if {abs($dumped - $timed) > 0.01 * $timed} {
+        record [format "FAIL %s run dumped at an smp_clk period of %.3f ns, not the constraints' %.3f ns" $run $dumped $timed]
+        set failed 1
+    } else {
+        record [format "pass %s run dumped at an smp_clk period of %.3f ns, the constraints' %.3f ns" $run $dumped $timed]
+    }
+
     if {[regexp -line "^FIGURE ${run}_from_ns (\\d+)" $text -> from] && [regexp -line "^FIGURE ${run}_to_ns (\\d+)" $text -> to]} {
         cut_dump $vcd $from $reports/${run}_start.vcd
         cut_dump $vcd $to $reports/${run}_end.vcd

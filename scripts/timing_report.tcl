@@ -10,6 +10,8 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
+source scripts/grade_period.tcl
+check_grade_period report $mode
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1

@@ -27,4 +27,6 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 foreach sdc $sdc_files { read_sdc $sdc }
 set_propagated_clock [all_clocks]
+source scripts/grade_period.tcl
+check_grade_period view $mode
 read_spef $top_spef

@@ -73,6 +73,8 @@ if {$role eq "netlist"} { read_spef $spef }
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 if {$role eq "netlist"} { read_spef $spef }
+source scripts/grade_period.tcl
+check_grade_period view func
 
 # the reference register of each clock, for the model's wrapper
 if {$role eq "netlist"} {

@@ -134,14 +134,19 @@ $(TOP)/picture/burgas_ddc.png: $(TOP_ROUTED).odb flow/burgas_ddc/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_ROUTED).def PICTURE_PNG=$@ $(TOP_FLOW_ENV) \
 	$(PICTURE_CMD) flow/burgas_ddc/picture.tcl > $(@D)/picture.log 2>&1
 
-# constraints before routing, on the placed top
+# constraints before routing, on the placed top, at the faster grade
 burgas_ddc-early: $(TOP)/place/burgas_ddc.odb
-	signoff run signoff/burgas_ddc.toml -j $(THREADS) --early $(TOP)/place/burgas_ddc.def --out $(TOP)/signoff-placed-early
+	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) --early $(TOP)/place/burgas_ddc.def --out $(TOP)/signoff-placed-early
 
-# the whole sign-off of the routed top, after the partition's own, which its check of the levels reads
-burgas_ddc-signoff: THREADS := 8
+# the whole sign-off of the routed top at each grade, after its own grade's partition run, which its check of the
+# levels reads
+.PHONY: burgas_ddc-signoff-133mhz
+burgas_ddc-signoff burgas_ddc-signoff-133mhz: THREADS := 8
 burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff
+
+burgas_ddc-signoff-133mhz: ddc_channel-signoff-133mhz $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
+	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_133mhz
 
 # the route stage's checks must reject a partition's trunk at the layer's own width and a drop into its clock pin
 # off the pin's middle

@@ -49,17 +49,22 @@ APPLY_MODES ?= func func_bol
 APPLY_RACE ?= $(APPLY)/race_$(APPLY_STAGE)
 APPLY_FLOW_ENV = FLOW_PARTITION_VIEWS=$(APPLY_BUILD)/ddc_channel/views FLOW_MACRO_VIEWS=$(APPLY_BUILD)/burgas_ddc/views
 
+# The race at each grade, its report in a folder of its own and the grade's sample period given to the
+# constraints; the failing cases run at the long-life grade.
 # $(call apply_race,DB,SPEF,MODE,CORNER,REPORT)
+APPLY_GRADE :=
 apply_race = FLOW_CORNER=$(4) SIGNOFF_MODE=$(3) FLOW_IN=$(1) FLOW_SPEF=$(2) FLOW_SDC="$(APPLY_SDC)" REPORT_OUT=$(5) \
-	$(APPLY_FLOW_ENV) $(PNR_CMD) scripts/apply_race.tcl
+	SMP_PERIOD_NS=$(call grade_period,$(APPLY_GRADE)) $(APPLY_FLOW_ENV) $(PNR_CMD) scripts/apply_race.tcl
 
-reports-apply-race: THREADS := 4
-reports-apply-race: scripts/apply_race.tcl $(APPLY_DB)
-	rm -rf $(APPLY_RACE)
-	mkdir -p $(APPLY_RACE)
+.PHONY: reports-apply-race-133mhz
+reports-apply-race reports-apply-race-133mhz: THREADS := 4
+reports-apply-race-133mhz: APPLY_GRADE := _133mhz
+reports-apply-race reports-apply-race-133mhz: scripts/apply_race.tcl $(APPLY_DB)
+	rm -rf $(APPLY_RACE)$(APPLY_GRADE)
+	mkdir -p $(APPLY_RACE)$(APPLY_GRADE)
 	status=0; \
 	for mode in $(APPLY_MODES); do for corner in $(APPLY_CORNERS); do \
-		report=$(APPLY_RACE)/$${mode}_$$corner; \
+		report=$(APPLY_RACE)$(APPLY_GRADE)/$${mode}_$$corner; \
 		$(call apply_race,$(APPLY_DB),$(APPLY_SPEF),$$mode,$$corner,$$report.txt) > $$report.log 2>&1 || status=1; \
 		grep -h "apply race:" $$report.log || echo "$$report.log: no report"; \
 	done; done; \

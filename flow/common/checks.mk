@@ -8,8 +8,18 @@ CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs
 include tools/checks.mk
 
 .PHONY: checks checks-flat-timing checks-clock checks-power checks-utilization checks-reset checks-reset-cases checks-cases
+.PHONY: checks-133mhz checks-flat-timing-133mhz checks-clock-133mhz checks-power-133mhz
 
+# the checks at the long-life grade with those that no period enters, and the checks at the faster grade
 checks: checks-flat-timing checks-clock checks-power checks-utilization checks-reset
+checks-133mhz: checks-flat-timing-133mhz checks-clock-133mhz checks-power-133mhz
+
+# Each grade's checks write to a folder of their own and pass the grade's sample period to the constraints,
+# which would otherwise take the layout's 7.5 ns.
+CHECK_GRADE :=
+checks-flat-timing-133mhz checks-clock-133mhz checks-power-133mhz: CHECK_GRADE := _133mhz
+CHECK_OUT = $(CHECKS)$(CHECK_GRADE)
+CHECK_PERIOD = SMP_PERIOD_NS=$(call grade_period,$(CHECK_GRADE))
 
 # each level's routed netlist and extracted parasitics
 CHECK_LEVELS := $(foreach level,ddc_channel burgas_ddc,$(CHECKS)/parasitics/$(level).v $(CHECKS)/parasitics/$(level).spef)
@@ -30,46 +40,56 @@ CHECK_FLAT = CHECK_THREADS=$(CHECK_THREADS) \
 check_sdc = $(if $(filter shift,$(1)),constraints/burgas_ddc_shift.sdc,$(TOP_ROUTED_SDC))
 
 # flat setup and hold in every mode at the slow and fast corners; every session runs before the verdict
-checks-flat-timing: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
-	rm -rf $(CHECKS)/flat
-	mkdir -p $(CHECKS)/flat
+checks-flat-timing checks-flat-timing-133mhz: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
+	rm -rf $(CHECK_OUT)/flat
+	mkdir -p $(CHECK_OUT)/flat
 	status=0; \
 	$(foreach mode,func func_bol shift,$(foreach corner,slow fast, \
-	$(CHECK_FLAT) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(call check_sdc,$(mode)) CHECK_REPORTS=$(CHECKS)/flat \
-	$(CHECK_PNR_CMD) scripts/flat_timing.tcl > $(CHECKS)/flat/$(mode)_$(corner).log 2>&1 || status=1; \
-	grep "^flat: [a-zA-Z]* $(mode) " $(CHECKS)/flat/$(mode)_$(corner).log || { echo "flat: FAIL $(mode) $(corner) did not finish"; status=1; };)) \
+	$(CHECK_FLAT) $(CHECK_PERIOD) CHECK_MODE=$(mode) CHECK_CORNER=$(corner) CHECK_SDC=$(call check_sdc,$(mode)) \
+	CHECK_REPORTS=$(CHECK_OUT)/flat $(CHECK_PNR_CMD) scripts/flat_timing.tcl > $(CHECK_OUT)/flat/$(mode)_$(corner).log 2>&1 || status=1; \
+	grep "^flat: [a-zA-Z]* $(mode) " $(CHECK_OUT)/flat/$(mode)_$(corner).log || { echo "flat: FAIL $(mode) $(corner) did not finish"; status=1; };)) \
 	exit $$status
 
 # skew and insertion delay through the hierarchy at both corners, and the trunks of the routed top
-checks-clock: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
-	rm -rf $(CHECKS)/clock
-	mkdir -p $(CHECKS)/clock
+checks-clock checks-clock-133mhz: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
+	rm -rf $(CHECK_OUT)/clock
+	mkdir -p $(CHECK_OUT)/clock
 	status=0; \
 	$(foreach corner,slow fast, \
-	$(CHECK_FLAT) CHECK_STEP=tree CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=$(call check_sdc,func) CHECK_REPORTS=$(CHECKS)/clock \
-	$(CHECK_PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock/tree_$(corner).log 2>&1 || status=1; \
-	grep "^clock: [a-zA-Z]* smp_clk $(corner) " $(CHECKS)/clock/tree_$(corner).log || { echo "clock: FAIL $(corner) did not finish"; status=1; }; \
-	grep "^clock: info" $(CHECKS)/clock/tree_$(corner).log || true;) \
-	CHECK_THREADS=$(CHECK_THREADS) CHECK_STEP=trunks CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_REPORTS=$(CHECKS)/clock \
-	$(CHECK_PNR_CMD) scripts/clock_check.tcl > $(CHECKS)/clock/trunks.log 2>&1 || status=1; \
-	grep "^trunks: [a-zA-Z]* trunk" $(CHECKS)/clock/trunks.log || { echo "trunks: FAIL did not finish"; status=1; }; \
+	$(CHECK_FLAT) $(CHECK_PERIOD) CHECK_STEP=tree CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=$(call check_sdc,func) \
+	CHECK_REPORTS=$(CHECK_OUT)/clock $(CHECK_PNR_CMD) scripts/clock_check.tcl > $(CHECK_OUT)/clock/tree_$(corner).log 2>&1 || status=1; \
+	grep "^clock: [a-zA-Z]* smp_clk $(corner) " $(CHECK_OUT)/clock/tree_$(corner).log || { echo "clock: FAIL $(corner) did not finish"; status=1; }; \
+	grep "^clock: info" $(CHECK_OUT)/clock/tree_$(corner).log || true;) \
+	CHECK_THREADS=$(CHECK_THREADS) CHECK_STEP=trunks CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_REPORTS=$(CHECK_OUT)/clock \
+	$(CHECK_PNR_CMD) scripts/clock_check.tcl > $(CHECK_OUT)/clock/trunks.log 2>&1 || status=1; \
+	grep "^trunks: [a-zA-Z]* trunk" $(CHECK_OUT)/clock/trunks.log || { echo "trunks: FAIL did not finish"; status=1; }; \
 	exit $$status
 
-# port dumps of the bench's idle and sustained runs; the power check reads each run's verdict from its log
+# port dumps of the bench's idle and sustained runs at each grade's sample period; the power check reads each
+# run's verdict from its log
 $(CHECKS)/power/%_ports.vcd: $(CHECK_BENCH_FILES) scripts/power_ports.sv
 	mkdir -p $(@D)
 	rm -f $@
-	$(call check_bench_dump,$*,$@) > $(@D)/$*_bench.log 2>&1 || true
+	$(call check_bench_dump,$*,$@,$(call grade_period,)) > $(@D)/$*_bench.log 2>&1 || true
 
-CHECK_POWER_RUNS = idle $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/idle_bench.log \
-	workload $(CHECKS)/power/workload_ports.vcd $(CHECKS)/power/workload_bench.log
+$(CHECKS)_133mhz/power/%_ports.vcd: $(CHECK_BENCH_FILES) scripts/power_ports.sv
+	mkdir -p $(@D)
+	rm -f $@
+	$(call check_bench_dump,$*,$@,$(call grade_period,_133mhz)) > $(@D)/$*_bench.log 2>&1 || true
+
+# $(call check_power_runs,GRADE)
+check_power_runs = idle $(CHECKS)$(1)/power/idle_ports.vcd $(CHECKS)$(1)/power/idle_bench.log \
+	workload $(CHECKS)$(1)/power/workload_ports.vcd $(CHECKS)$(1)/power/workload_bench.log
+CHECK_POWER_RUNS = $(call check_power_runs,)
 
 # idle against sustained power at the typical corner, as sign-off's power, and the gated share of flops
-checks-power: $(CHECK_LEVELS) $(TOP_ROUTED_SDC) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
-	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=$(call check_sdc,func) CHECK_REPORTS=$(CHECKS)/power \
-	CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$(CHECK_POWER_RUNS)" \
-	$(CHECK_PNR_CMD) scripts/power_check.tcl > $(CHECKS)/power/power.log 2>&1 || { cat $(CHECKS)/power/power_summary.txt; exit 1; }
-	cat $(CHECKS)/power/power_summary.txt
+checks-power: $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
+checks-power-133mhz: $(CHECKS)_133mhz/power/idle_ports.vcd $(CHECKS)_133mhz/power/workload_ports.vcd
+checks-power checks-power-133mhz: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
+	$(CHECK_FLAT) $(CHECK_PERIOD) CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=$(call check_sdc,func) CHECK_REPORTS=$(CHECK_OUT)/power \
+	CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$(call check_power_runs,$(CHECK_GRADE))" \
+	$(CHECK_PNR_CMD) scripts/power_check.tcl > $(CHECK_OUT)/power/power.log 2>&1 || { cat $(CHECK_OUT)/power/power_summary.txt; exit 1; }
+	cat $(CHECK_OUT)/power/power_summary.txt
 
 # starting utilization of each level on its netlist with scan flops, and the routed figure beside it
 CHECK_START_DBS := build/ddc_channel/scan/ddc_channel.odb build/burgas_ddc/scan/burgas_ddc.odb
@@ -106,19 +126,22 @@ checks-reset: $(CHECK_RESET_NETLIST) scripts/reset_check.py
 checks-reset-cases: scripts/reset_check.py
 	tests/cases/reset_check/run_cases.sh $(RESET_CHECK)/cases $(CHECK_RESET_CMD)
 
-# each check must reject a bad input
-checks-cases: checks-reset-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd
-	$(CHECK_FLAT) CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_START_DB=build/ddc_channel/scan/ddc_channel.odb CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) \
-	CHECK_POWER_RUNS="$(CHECK_POWER_RUNS)" WORK=$(CHECKS)/cases tests/cases/checks_misses.sh
+# each check must reject a bad input; the cases run at the long-life grade, and two of them check the grade
+checks-cases: checks-reset-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd \
+		$(TOP)/views/burgas_ddc_func.sdc
+	$(CHECK_FLAT) SMP_PERIOD_NS=$(call grade_period,) CHECK_OTHER_PERIOD=$(call grade_period,_133mhz) \
+	CHECK_OTHER_SDC=$(TOP)/views/burgas_ddc_func.sdc CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_START_DB=build/ddc_channel/scan/ddc_channel.odb \
+	CHECK_PNR_CMD="$(CHECK_PNR_CMD)" CHECK_ACTIVITY_HOOK=$(CHECK_ACTIVITY_HOOK) CHECK_POWER_RUNS="$(CHECK_POWER_RUNS)" \
+	WORK=$(CHECKS)/cases tests/cases/checks_misses.sh
 
-# reports for the run records, not checks: hold delay on the clock crossings, and the slack through every
-# partition pin timed through the partitions' views against flat
+# reports for the run records, not checks, at the long-life grade: hold delay on the clock crossings, and the
+# slack through every partition pin timed through the partitions' views against flat
 .PHONY: reports-crossings reports-boundary
 reports-crossings: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
 	rm -rf $(CHECKS)/crossings
 	mkdir -p $(CHECKS)/crossings
 	$(foreach corner,slow fast, \
-	$(CHECK_FLAT) CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=$(TOP_ROUTED_SDC) \
+	$(CHECK_FLAT) $(CHECK_PERIOD) CHECK_MODE=func CHECK_CORNER=$(corner) CHECK_SDC=$(TOP_ROUTED_SDC) \
 	$(CHECK_PNR_CMD) scripts/crossing_hold.tcl > $(CHECKS)/crossings/$(corner).log 2>&1;)
 	grep -h "^crossing:" $(CHECKS)/crossings/slow.log $(CHECKS)/crossings/fast.log
 
@@ -126,7 +149,7 @@ reports-boundary: $(CHECK_LEVELS) $(TOP_ROUTED_SDC)
 	rm -rf $(CHECKS)/boundary
 	mkdir -p $(CHECKS)/boundary
 	$(foreach design,flat view,$(foreach kind,setup hold, \
-	$(CHECK_FLAT) CHECK_DESIGN=$(design)_design CHECK_KIND=$(kind) CHECK_MODE=func \
+	$(CHECK_FLAT) $(CHECK_PERIOD) CHECK_DESIGN=$(design)_design CHECK_KIND=$(kind) CHECK_MODE=func \
 	CHECK_CORNER=$(if $(filter setup,$(kind)),slow,fast) CHECK_SDC=$(TOP_ROUTED_SDC) \
 	CHECK_PARTITION_VIEWS=build/ddc_channel/views CHECK_OUT=$(CHECKS)/boundary/$(design)_$(kind).txt \
 	$(CHECK_PNR_CMD) scripts/boundary_slack.tcl > $(CHECKS)/boundary/$(design)_$(kind).log 2>&1;))

@@ -179,14 +179,21 @@ ddc_channel-flow-cases: $(CHAN)/place/ddc_channel.odb
 	$(PNR_CMD) tests/cases/flow_checks.tcl > $(CHAN)/check/flow_cases.log 2>&1
 	grep "stopped" $(CHAN)/check/flow_cases.log
 
-# sign-off configuration, design and bench, and constraints before routing
+# The faster grade's configuration judges design, bench, coverage and mutants, whose benches run at its shorter
+# sample period, and the constraints before routing; the long-life grade's is held to its locked limits.
+.PHONY: ddc_channel-signoff-lock ddc_channel-signoff ddc_channel-signoff-133mhz
 ddc_channel-signoff-design:
-	signoff run signoff/ddc_channel.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ddc_channel/signoff-design
+	signoff run signoff/ddc_channel_133mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ddc_channel/signoff-design
+
+ddc_channel-signoff-lock:
+	signoff run signoff/ddc_channel.toml --only lock --out build/ddc_channel/signoff-lock
 
 ddc_channel-early: $(CHAN)/place/ddc_channel.odb
-	signoff run signoff/ddc_channel.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early
+	signoff run signoff/ddc_channel_133mhz.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early
 
-# the whole sign-off of the routed partition, in the folder where the top's levels check reads it
-.PHONY: ddc_channel-signoff
+# the whole sign-off of the routed partition at each grade, in the folder where that grade's top reads it
 ddc_channel-signoff: $(CHAN)/final/ddc_channel.gds $(CHAN)/synth/ddc_channel.v
 	signoff run signoff/ddc_channel.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/ddc_channel
+
+ddc_channel-signoff-133mhz: $(CHAN)/final/ddc_channel.gds $(CHAN)/synth/ddc_channel.v
+	signoff run signoff/ddc_channel_133mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/ddc_channel_133mhz

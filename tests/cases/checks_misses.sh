@@ -86,6 +86,15 @@ SCRIPT=scripts/power_check.tcl expect power_no_activity "no activity for the idl
     CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=constraints/burgas_ddc.sdc \
     CHECK_REPORTS="$WORK/power_no_activity" CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$runs"
 
+# the long-life grade's written constraints, which set their own sample period, in a check at the faster grade
+SCRIPT=scripts/flat_timing.tcl expect flat_other_grade "not the grade's" \
+    SMP_PERIOD_NS="$CHECK_OTHER_PERIOD" CHECK_SDC="$CHECK_OTHER_SDC" CHECK_MODE=func CHECK_CORNER=slow CHECK_REPORTS="$WORK/flat_other_grade"
+
+# the long-life grade's bench runs replayed against the faster grade's constraints
+SCRIPT=scripts/power_check.tcl expect power_other_period "FAIL idle run dumped at an smp_clk period" \
+    SMP_PERIOD_NS="$CHECK_OTHER_PERIOD" CHECK_MODE=func CHECK_CORNER=typ CHECK_SDC=constraints/burgas_ddc.sdc \
+    CHECK_REPORTS="$WORK/power_other_period" CHECK_VCD_SCOPE=burgas_ddc_tb/dut CHECK_RUNS="$CHECK_POWER_RUNS"
+
 # the partition's core cut by a tenth of its height in a copy of its scan-stage database
 CASE_IN="$CHECK_START_DB" CASE_OUT="$WORK/short_core.odb" $CHECK_PNR_CMD tests/cases/utilization_core.tcl > "$WORK/short_core_copy.log" 2>&1 \
     || { echo "short_core: the copy was not made"; status=1; }

@@ -62,4 +62,10 @@ expect no_arc "FAIL slow adc adc0_data\[3\] setup path only in the netlist" \
     VIEW_REPORTS="$WORK/no_arc/reports" VIEW_THREADS=4 VIEW_SDC=$views/burgas_ddc_slow.sdc VIEW_GROUPS="$VIEW_GROUPS" \
     $VIEW_PNR_CMD scripts/view_timing.tcl
 
+# the partition's netlist timed at the faster grade with the long-life grade's written constraints
+expect other_grade "not the grade's" \
+    env VIEW_ROLE=netlist VIEW_DESIGN=ddc_channel VIEW_CORNER=slow VIEW_DIR=build/ddc_channel/views \
+    VIEW_REPORTS="$WORK/other_grade" VIEW_THREADS=4 VIEW_SDC=build/ddc_channel/views/ddc_channel_func.sdc VIEW_MACROS= \
+    VIEW_PARTITIONS= SMP_PERIOD_NS="$VIEW_OTHER_PERIOD" $VIEW_PNR_CMD scripts/view_timing.tcl
+
 exit $status
