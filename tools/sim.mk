@@ -58,24 +58,27 @@ $(addprefix poppy-chan-,$(CHAN_RUNS)): poppy-chan-%:
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_chan_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_chan_$*.log)
 
-# trigger latency bench, and the same bench held to 3 cycles, which must fail
+# trigger latency bench at each grade's sample period, and the same bench held to 3 cycles, which must fail
 LATENCY_DIR := build/latency
 LATENCY_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
 	tb/trigger_latency_tb.sv
-LATENCY_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top trigger_latency_tb $(SIM_MODELS) $(LATENCY_SOURCES) $(SIM_PERIOD)
+LATENCY_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top trigger_latency_tb $(SIM_MODELS) $(LATENCY_SOURCES)
 LATENCY_LINES = grep -E '^(LATENCY|ERROR|FIGURE|BENCH)' $(1) | tail -20
 
-.PHONY: trigger-latency trigger-latency-cases trigger-latency-verilator
+.PHONY: trigger-latency trigger-latency-133mhz trigger-latency-cases trigger-latency-verilator
 
-trigger-latency:
+trigger-latency: LATENCY_GRADE :=
+trigger-latency-133mhz: LATENCY_GRADE := _133mhz
+trigger-latency trigger-latency-133mhz: LATENCY_LOG = $(LATENCY_DIR)/trigger_latency$(LATENCY_GRADE).log
+trigger-latency trigger-latency-133mhz:
 	mkdir -p $(LATENCY_DIR)
-	$(LATENCY_SIM) > $(LATENCY_DIR)/trigger_latency.log 2>&1 || { $(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency.log); false; }
-	$(call LATENCY_LINES,$(LATENCY_DIR)/trigger_latency.log)
-	$(call SIM_VERDICT,$(LATENCY_DIR)/trigger_latency.log)
+	$(LATENCY_SIM) +period_ns=$(call grade_period,$(LATENCY_GRADE)) > $(LATENCY_LOG) 2>&1 || { $(call LATENCY_LINES,$(LATENCY_LOG)); false; }
+	$(call LATENCY_LINES,$(LATENCY_LOG))
+	$(call SIM_VERDICT,$(LATENCY_LOG))
 
 trigger-latency-cases:
 	mkdir -p $(LATENCY_DIR)
-	! $(LATENCY_SIM) +latency_limit=3 > $(LATENCY_DIR)/limit_3.log 2>&1
+	! $(LATENCY_SIM) $(SIM_PERIOD) +latency_limit=3 > $(LATENCY_DIR)/limit_3.log 2>&1
 	$(call LATENCY_LINES,$(LATENCY_DIR)/limit_3.log)
 	grep -q 'cycles, limit 3$$' $(LATENCY_DIR)/limit_3.log
 	grep -q '^BENCH FAIL' $(LATENCY_DIR)/limit_3.log
