@@ -38,6 +38,7 @@ include flow/common/apply.mk
 include flow/common/causes.mk
 include flow/common/grade_table.mk
 include flow/common/pictures.mk
+include flow/common/bank_lead.mk
 
 .PHONY: all views ci ci-list ci-burgas_ddc-design ci-burgas_ddc-lock ci-burgas_ddc-early signoff FORCE
 all: ddc_channel burgas_ddc views
