@@ -53,10 +53,10 @@ signoff: signoff-runs burgas_ddc-trunk-cases reports-apply-race reports-apply-ra
 	scan xcheck checks checks-133mhz checks-cases views-check views-check-133mhz views-check-cases \
 	trigger-latency trigger-latency-133mhz trigger-latency-cases reports reports-133mhz
 
-# The four sign-off runs go one at a time, the long-life grade's first and each top after its own grade's
-# partition, since a run takes 6 or 8 threads and a top's run most of the memory.
+# The sign-off runs go two at a time, both grades of the partition and then both grades of the top, each top
+# after its own grade's partition, at 6 threads each.
 .PHONY: signoff-runs
-signoff-runs: ddc_channel-signoff .WAIT burgas_ddc-signoff .WAIT ddc_channel-signoff-133mhz .WAIT burgas_ddc-signoff-133mhz
+signoff-runs: ddc_channel-signoff ddc_channel-signoff-133mhz .WAIT burgas_ddc-signoff burgas_ddc-signoff-133mhz
 
 # checks on every landing: the stages that several checks share come first
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
@@ -79,7 +79,7 @@ ci-burgas_ddc-design:
 	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
 
 ci-burgas_ddc-lock:
-	signoff run signoff/burgas_ddc.toml --only lock --out build/burgas_ddc/signoff-lock
+	signoff run signoff/burgas_ddc.toml --only lock,design --out build/burgas_ddc/signoff-lock
 
 ci-burgas_ddc-early: THREADS := 4
 ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v

@@ -141,7 +141,7 @@ burgas_ddc-early: $(TOP)/place/burgas_ddc.odb
 # the whole sign-off of the routed top at each grade, after its own grade's partition run, which its check of the
 # levels reads
 .PHONY: burgas_ddc-signoff-133mhz
-burgas_ddc-signoff burgas_ddc-signoff-133mhz: THREADS := 8
+burgas_ddc-signoff burgas_ddc-signoff-133mhz: THREADS := 6
 burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff
 

@@ -186,7 +186,7 @@ ddc_channel-signoff-design:
 	signoff run signoff/ddc_channel_133mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/ddc_channel/signoff-design
 
 ddc_channel-signoff-lock:
-	signoff run signoff/ddc_channel.toml --only lock --out build/ddc_channel/signoff-lock
+	signoff run signoff/ddc_channel.toml --only lock,design --out build/ddc_channel/signoff-lock
 
 ddc_channel-early: $(CHAN)/place/ddc_channel.odb
 	signoff run signoff/ddc_channel_133mhz.toml -j $(THREADS) --early $(CHAN)/place/ddc_channel.def --out build/ddc_channel/signoff-early
