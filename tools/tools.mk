@@ -47,3 +47,6 @@ tools-installed:
 
 # layout hooks of the top: repair effort, clock trunk layers, repair on routed wires
 TOP_HOOKS := tools/hooks
+
+# layout hooks of the partition: repair of slews and limits, the scan enable's case-held port included
+CHAN_HOOKS := tools/hooks

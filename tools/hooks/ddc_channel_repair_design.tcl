@@ -1,0 +1,1 @@
+repair_design -case_ports -slew_margin 30
