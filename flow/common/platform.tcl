@@ -19,3 +19,9 @@ foreach corner $corners {
 
 # cells kept out of repair
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# tool settings that are not OpenROAD's stand with the tools, as hooks that the make include names
+proc hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} { error "FLOW_HOOKS is not set, so the hook $name cannot run" }
+    uplevel #0 [list source $::env(FLOW_HOOKS)/ddc_channel_$name.tcl]
+}

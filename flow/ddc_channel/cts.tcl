@@ -33,8 +33,10 @@ read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing -setup
 # At 0.05 ns the routed partition of the faster grade kept +0.045 ns of hold in sign-off at its input ports
-# (run chan-10), below release 1.3's +0.060 ns, so the margin is wider.
-repair_timing -hold -hold_margin 0.08
+# (run chan-10), below release 1.3's +0.060 ns, and at 0.08 ns it kept +0.061 and +0.058 ns (runs chan-12 and
+# chan-13), so the margin is wider.
+repair_timing -hold -hold_margin 0.1
+hook repair_design
 detailed_placement
 check_placement -verbose
 

@@ -2,6 +2,7 @@ CHAN := build/ddc_channel
 CHAN_REAL = $(realpath $(CHAN))
 CHAN_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/ddc_channel.json'))['files']))")
 CHAN_SDC := constraints/ddc_channel.sdc constraints/ddc_channel_aging.sdc
+CHAN_HOOK_FILES = $(wildcard $(CHAN_HOOKS)/ddc_channel_*.tcl)
 CHAN_STAGES := synth floorplan pdn scan place cts route final views picture
 CHAN_MODES := func func_bol shift
 CHAN_EXTRACTED := $(CHAN)/views/ddc_channel.v $(CHAN)/views/ddc_channel.pg.v \
@@ -61,32 +62,32 @@ $(CHAN)/scan/ddc_channel.odb: $(CHAN)/scan/inputs.sha
 	$(PNR_CMD) flow/ddc_channel/scan.tcl > $(@D)/scan.log 2>&1
 
 $(CHAN)/place/inputs.sha: $(CHAN)/scan/ddc_channel.odb FORCE
-	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/place.tcl \
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/place.tcl $(CHAN_HOOK_FILES) \
 		flow/common/scan.tcl flow/common/checks.tcl flow/common/platform.tcl
 
 $(CHAN)/place/ddc_channel.odb: $(CHAN)/place/inputs.sha
 	rm -f $@
 	FLOW_IN=$(CHAN)/scan/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" \
-	$(PNR_CMD) flow/ddc_channel/place.tcl > $(@D)/place.log 2>&1
+	FLOW_HOOKS=$(CHAN_HOOKS) $(PNR_CMD) flow/ddc_channel/place.tcl > $(@D)/place.log 2>&1
 
 # clock tree and routing, repaired and timed at the slow and fast corners
 $(CHAN)/cts/inputs.sha: $(CHAN)/place/ddc_channel.odb FORCE
-	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/cts.tcl \
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/cts.tcl $(CHAN_HOOK_FILES) \
 		flow/common/checks.tcl flow/common/platform.tcl
 
 $(CHAN)/cts/ddc_channel.odb: $(CHAN)/cts/inputs.sha
 	rm -f $@
 	FLOW_IN=$(CHAN)/place/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" FLOW_CORNER="slow fast" \
-	$(PNR_CMD) flow/ddc_channel/cts.tcl > $(@D)/cts.log 2>&1
+	FLOW_HOOKS=$(CHAN_HOOKS) $(PNR_CMD) flow/ddc_channel/cts.tcl > $(@D)/cts.log 2>&1
 
 $(CHAN)/route/inputs.sha: $(CHAN)/cts/ddc_channel.odb FORCE
-	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/route.tcl \
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/route.tcl $(CHAN_HOOK_FILES) \
 		flow/common/checks.tcl flow/common/platform.tcl
 
 $(CHAN)/route/ddc_channel.odb: $(CHAN)/route/inputs.sha
 	rm -f $@
 	FLOW_IN=$(CHAN)/cts/ddc_channel.odb FLOW_OUT=$(@D) FLOW_SDC="$(CHAN_SDC)" FLOW_CORNER="slow fast" \
-	$(PNR_CMD) flow/ddc_channel/route.tcl > $(@D)/route.log 2>&1
+	FLOW_HOOKS=$(CHAN_HOOKS) $(PNR_CMD) flow/ddc_channel/route.tcl > $(@D)/route.log 2>&1
 
 $(CHAN)/final/inputs.sha: $(CHAN)/route/ddc_channel.odb FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< flow/ddc_channel/final.tcl flow/common/platform.tcl

@@ -21,8 +21,13 @@ puts "scan: chains of [join $lengths {, }] flops"
 
 # repair and legalize
 estimate_parasitics -placement
-repair_design -case_ports
+# Sign-off's extraction reads slews about a tenth above the flow's, so slews are repaired with a margin of 30%,
+# as at the top, the scan enable's net included (the hook). Nine scan enable pins of the half-band FIR read 0.66 ns against the 0.6 ns limit (runs chan-12
+# to chan-14), behind an inverter of size 1 that setup repair had put on the scan enable.
+hook repair_design
 repair_timing -setup
+# setup repair rebuffers the scan enable with small inverters, which only a second pass sizes
+hook repair_design
 detailed_placement
 check_placement -verbose
 

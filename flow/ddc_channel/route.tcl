@@ -15,6 +15,15 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $::env(FLOW_OUT)/congestion.rpt
 estimate_parasitics -global_routing
+
+# hold and slews on the global routes
+# Hold repaired at the tree to 0.1 ns came out at +0.055 to +0.061 ns in sign-off at the input ports (runs
+# chan-12 to chan-14), so it is repaired again on the routes' wires.
+hook repair_design
+repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
 repair_antennas sg13g2_antennanp
 detailed_placement
 
