@@ -3,12 +3,13 @@ BURGAS-DDC Integration Notes
 =================================
 
 BURGAS-DDC is delivered as a hard block, ``burgas_ddc``, of 4,568.76 x 2,284.38 um. The acquisition ASIC carries
-two instances, one per ADC input pair. Each instance is a complete down-converter with its own configuration
-port, interrupt and readout stream, and the two share nothing inside the block. The chip connects each
-instance's ADC ports to its deserializer on the west, its readout stream to the host-link bridge on the east, and
-its AXI4-Lite port to the configuration interconnect on the south. The ports and registers are given in the
-BURGAS-DDC Interface, and the sizes and margins quoted here are derived in the BURGAS-DDC Specification, section
-Sizes and margins.
+two instances, one per ADC input pair. Each instance is a complete down-converter with its own configuration port,
+interrupt and readout stream, and the two share nothing inside the block. The chip connects each instance's ADC
+ports to its deserializer on the west, its readout stream to the host-link bridge on the east, and its AXI4-Lite
+port to the configuration interconnect on the south. One layout serves two speed grades, which differ only in the
+clocks' periods and in the constraints handed off for each. The ports and registers are given in the BURGAS-DDC
+Interface, and the sizes and margins quoted here are derived in the BURGAS-DDC Specification, section Sizes and
+margins.
 
 Placement
 =========
@@ -56,16 +57,18 @@ Clocks
 ======
 
 .. csv-table::
-   :header: "Pin", "Frequency", "Source and relation"
-   :widths: 14, 16, 70
+   :header: "Pin", "Long-life grade", "Faster grade", "Source and relation"
+   :widths: 12, 16, 16, 56
 
-   ``smp_clk``, "120 MHz", "Sample clock of the ADC deserializer, on the west edge."
-   ``axi_clk``, "60 MHz", "``smp_clk`` divided by 2 outside the block, rising edges aligned at the pins within the window below, duty cycle near 50%."
-   ``rd_clk``, "100 MHz", "Readout clock of the bridge side, asynchronous to the other two."
+   ``smp_clk``, "120 MHz (8.333 ns)", "133.3 MHz (7.5 ns)", "Sample clock of the ADC deserializer, on the west edge."
+   ``axi_clk``, "60 MHz (16.666 ns)", "66.7 MHz (15.0 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned at the pins within the window below, duty cycle near 50%."
+   ``rd_clk``, "100 MHz (10.0 ns)", "100 MHz (10.0 ns)", "Readout clock of the bridge side, asynchronous to the other two."
 
-The two instances can share all three clocks. The phase window applies at the pins of each instance separately.
-Nothing crosses between ``rd_clk`` and the other two clocks except the readout FIFO's synchronized pointers and
-the reset handshake, so ``rd_clk`` needs no phase or frequency relation to them.
+The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Chip-level timing reads the
+constraints of the grade at which the chip runs the block (see Hand-off views). The two instances can share all
+three clocks. The phase window applies at the pins of each instance separately. Nothing crosses between ``rd_clk``
+and the other two clocks except the readout FIFO's synchronized pointers and the reset handshake, so ``rd_clk``
+needs no phase or frequency relation to them.
 
 The axi_clk and smp_clk phase window
 ------------------------------------
@@ -82,15 +85,17 @@ its pin. A positive d delays every ``axi_clk`` register against every ``smp_clk`
    :header: "Crossing", "Setup", "Hold", "Effect of d"
    :widths: 22, 26, 26, 26
 
-   "``axi_clk`` to ``smp_clk`` (staging to shadow, command strobes)", "8.333 ns, to the next sample edge", "same edge", "setup slack falls by d, hold slack rises by d"
-   "``smp_clk`` to ``axi_clk`` (status, counters, directory window, events)", "8.333 ns, from the sample edge half-way through the AXI cycle", "same edge", "setup slack rises by d, hold slack falls by d"
+   "``axi_clk`` to ``smp_clk`` (staging to shadow, command strobes)", "One sample period, to the next sample edge", "same edge", "setup slack falls by d, hold slack rises by d"
+   "``smp_clk`` to ``axi_clk`` (status, counters, directory window, events)", "One sample period, from the sample edge half-way through the AXI cycle", "same edge", "setup slack rises by d, hold slack falls by d"
 
 Since d can take either sign, each crossing loses up to 0.3 ns of setup or hold slack in one direction or the
-other. The block's constraints therefore add 0.3 ns to the clock uncertainty of every path between the two
-clocks, in both directions and for setup and hold alike, so those paths are timed with 0.55 ns of setup and
-0.35 ns of hold uncertainty. With this window the routed top of release 1.3 meets hold at the fast corner by
-+0.120 ns in ``func`` and +0.139 ns in ``func_bol`` (sign-off of run release-7). The same window on an
-early layout of run top-15 failed hold by 0.169 ns on 437 endpoints.
+other. The block's constraints therefore add 0.3 ns to the clock uncertainty of every path between the two clocks,
+in both directions and for setup and hold alike, so those paths are timed with 0.55 ns of setup and 0.35 ns of hold
+uncertainty. A crossing then has 7.783 ns of its 8.333 ns at the long-life grade and 6.95 ns of 7.5 ns at the
+faster one. With this window the routed top of release 1.3 meets hold at the fast corner by +0.120 ns in ``func``
+and +0.139 ns in ``func_bol`` (sign-off of run release-7). Hold does not depend on the period, and the same top
+timed at 7.5 ns keeps the same hold slack (run grade-table-1). The same window on an early layout of run top-15
+failed hold by 0.169 ns on 437 endpoints.
 
 The shadow copy takes the staging registers only at an apply's action edge, and no staging write lands at that
 edge, which a formal proof of the AXI4-Lite slave, the staging registers, the command bridge and the shadow copy
@@ -122,6 +127,10 @@ Port budgets
    "``rd_rst_n``", east, ``rd_clk``, "4.5 ns input delay"
    "``axi_rst_n``", south, ``axi_clk``, "7.5 ns input delay"
 
+The budgets are the same at both grades, so the faster grade leaves 0.833 ns less of each cycle inside the block
+on the ``smp_clk`` ports (4.2 ns after an ADC input's 3.3 ns, where the long-life grade leaves 5.033 ns) and
+1.666 ns less on the AXI4-Lite ports (7.5 ns of 15.0 ns). The readout ports keep their cycle at both grades.
+
 Every budget counts from the mean arrival of the clock at the block's port registers, and every minimum delay is
 0 ns. The chip must balance its own clock tree against the block's insertion delay, which the timing views carry,
 so that an upstream register and the block's port registers see the same edge. Each input is timed as driven by
@@ -130,6 +139,27 @@ must buffer them next to the pins and keep the route within the 4.5 ns left to i
 in the functional modes because the kit's scan flops check setup on their scan data pins whatever the scan
 enable holds. The reset pins' budgets hold with ``test_mode`` at 0. In scan shift each pin reaches every flop's
 reset through the synchronizers' bypass, and the shift constraints bound that path to 20 ns instead.
+
+Budgets inside the block
+------------------------
+
+The bounds and budgets below are internal to the block, but they stand in the constraints that are handed off,
+and each depends on the grade.
+
+.. csv-table::
+   :header: "Path", "Long-life grade", "Faster grade"
+   :widths: 56, 22, 22
+
+   "Partition data ports, the top's share of the cycle", "6.033 ns", "5.2 ns"
+   "Partition reset ``rst_n``, the top's share of the cycle", "5.033 ns", "4.2 ns"
+   "Crossings between ``smp_clk`` and ``rd_clk``, ``set_max_delay -ignore_clock_latency``", "8.333 ns", "7.5 ns"
+
+A partition keeps 2.3 ns of each cycle for its data ports and 3.3 ns for its reset at both grades, and the top
+takes the rest. The crossings between ``smp_clk`` and ``rd_clk`` are the readout FIFO's Gray pointers, its words,
+the readout reset and the FIFO's reset handshake, each into a two-flop synchronizer or read only once the
+synchronized pointer shows it written. Each is bounded to one sample period, so the skew between the Gray pointer
+bits stays under one write cycle, and its hold check is dropped. A chip flow that times the block flat must keep
+these bounds at the grade's period.
 
 Resets
 ======
@@ -199,7 +229,8 @@ of run release-7) and 0.070% in a partition (sign-off of run release-1), with ev
 
 Idle operation, with every channel disabled and the trigger armed, closes the clock gates of the partitions, the
 banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.1% of the
-sustained-capture figure (7.32 of 142.15 mW at the typical corner, run release-7), against the limit of 15%.
+sustained-capture figure (7.32 of 142.15 mW at the typical corner and the long-life grade, run release-7),
+against the limit of 15%.
 
 Fill and density
 ================
@@ -220,8 +251,21 @@ The kit's Liberty for these memories gives the read data pins (``A_DOUT``) a loa
 whose unit is the picofarad, which no wire meets. The value is meant as 64 fF. The layout flow therefore reads
 copies of the memories' slow and fast Liberty, written by the Makefile at run time, with the limit as 0.064 pF,
 and sign-off excuses those pins' load check with the same reason. Without the correction, repair put a buffer
-on every ``A_DOUT`` pin, 0.29 ns on the bank read path, which has only about 0.5 ns to spare (run top-1). A chip
-flow that reads the kit's memory Liberty must make the same correction.
+on every ``A_DOUT`` pin, 0.29 ns on the bank read path, which has only about 0.5 ns to spare at the long-life
+grade (run top-1). A chip flow that reads the kit's memory Liberty must make the same correction.
+
+At the faster grade a bank's clock-to-``A_DOUT`` delay under the aging derate takes nearly all of the 7.5 ns
+period, so each bank's clock pin is driven by a buffer of its own that brings its clock ahead of the crossbar's
+flops at the bank's read data pins. The lead is sized against the block's own derates (5% on-chip variation and
+the aging derate of ``func``). Its figures and derivation are in the BURGAS-DDC Specification, section Bank and
+directory read access.
+
+Chip-level timing through the block's timing models sees none of this, because the banks' read and write paths lie
+wholly inside the block, between its own registers. The models hold only the port paths, and the block's skew
+figure counts registers only, so the banks' earlier clock changes neither. A chip flow that times the block flat,
+from its netlist and parasitics, sees each bank's clock pin arrive before the clock pins of the flops next to it.
+It must leave the memories out of any skew target, as the block does, and must not apply a larger late derate to
+the banks' clock branches than the block's constraints do, because the lead was sized against those derates.
 
 Test
 ====
@@ -277,7 +321,13 @@ from its own cells and applies its own derates.
    "Liberty", "``LEVEL_slow.lib``, ``LEVEL_fast.lib``", "Timing model. The partition's is also written at the typical corner, which the top's sign-off reads for power.", "slow, fast"
    "Netlist", "``LEVEL.v``, ``LEVEL.pg.v``", "Routed Verilog netlist with scan, without and with supply pins. Filler cells stand only in the netlist with supply pins.", ""
    "SPEF", "``LEVEL_slow.spef``, ``LEVEL_fast.spef``", "Parasitics extracted as sign-off extracts them, with the capacitance scaled by 1.12 for the slow corner and 0.88 for the fast one.", "slow, fast"
-   "SDC", "``LEVEL_func.sdc``, ``LEVEL_func_bol.sdc``, ``LEVEL_shift.sdc``", "The level's constraints for each mode, as sign-off reads them.", "``func``, ``func_bol``, ``shift``"
+   "SDC, long-life grade", "``LEVEL_func.sdc``, ``LEVEL_func_bol.sdc``, ``LEVEL_shift.sdc``", "The level's constraints for each mode with the sample period set to 8.333 ns, as that grade's sign-off reads them.", "``func``, ``func_bol``, ``shift``"
+   "SDC, faster grade", "``LEVEL_133mhz_func.sdc``, ``LEVEL_133mhz_func_bol.sdc``, ``LEVEL_133mhz_shift.sdc``", "The level's constraints for each mode with the sample period set to 7.5 ns, as that grade's sign-off reads them.", "``func``, ``func_bol``, ``shift``"
+
+One set of views serves both grades apart from the constraints. Each SDC file sets its grade's sample period
+before the constraints that read it, so it stands for that grade alone. The timing models' arcs do not depend on
+the period. The views check compares port timing through each level's models with its netlist at each grade
+(``make views-check`` and ``make views-check-133mhz``).
 
 The Liberty models carry no derates. Chip-level timing applies its own as the block's ``func`` and ``func_bol``
 constraints do: 5% on-chip variation early and late, the late cell derate raised to 1.11 for aging in ``func``

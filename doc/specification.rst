@@ -5,18 +5,20 @@ BURGAS-DDC Specification
 Design
 ======
 
-BURGAS-DDC is a four-channel digital down-converter with a segmented capture memory, built in IHP SG13G2 for
-120 MHz at the slow corner (1.08 V, 125 C) with an aging derate. It sits between the ADC deserializer and the
-host-link bridge of an oscilloscope acquisition ASIC, which carries two instances, one per input pair.
+BURGAS-DDC is a four-channel digital down-converter with a segmented capture memory, built in IHP SG13G2 for two
+speed grades at the slow corner (1.08 V, 125 C) with an aging derate, 120 MHz for the long-life grade and 133.3 MHz
+for the faster one. It sits between the ADC deserializer and the host-link bridge of an oscilloscope acquisition
+ASIC, which carries two instances, one per input pair.
 
-Two 8-bit ADC streams arrive at 240 MS/s as two samples per 120 MHz clock. Each of the four channels selects one
-stream, mixes it to baseband with its own NCO, decimates it by R (4 to 64) in a four-stage CIC filter and by 2 in
-a half-band FIR filter, and packs 16-bit I and Q into 64-bit words. A trigger watches either stream for an edge or
-a window event. Each decision is stamped with a 48-bit sample count and closes one segment in every enabled
-channel at the same sample instant. The segments are kept as rings in twelve 512 x 64 SRAM banks, and a 64-entry
-directory records where each one starts and when it was triggered. A readout engine with five nested loop
-counters turns a program of bounds and strides into segment words and sends them to acquisition DRAM as a 64-bit
-valid/ready stream on its own clock. The host configures the block through a 32-bit AXI4-Lite port.
+Two 8-bit ADC streams arrive as two samples per sample clock, 240 MS/s at the long-life grade and 266.7 MS/s at the
+faster one. Each of the four channels selects one stream, mixes it to baseband with its own NCO, decimates it by R
+(4 to 64) in a four-stage CIC filter and by 2 in a half-band FIR filter, and packs 16-bit I and Q into 64-bit
+words. A trigger watches either stream for an edge or a window event. Each decision is stamped with a 48-bit sample
+count and closes one segment in every enabled channel at the same sample instant. The segments are kept as rings in
+twelve 512 x 64 SRAM banks, and a 64-entry directory records where each one starts and when it was triggered. A
+readout engine with five nested loop counters turns a program of bounds and strides into segment words and sends
+them to acquisition DRAM as a 64-bit valid/ready stream on its own clock. The host configures the block through a
+32-bit AXI4-Lite port.
 
 ::
 
@@ -122,13 +124,23 @@ path into twelve banks and registers every bank pin.
 Clocks, resets and modes
 ========================
 
-.. csv-table::
-   :header: "Clock", "Frequency", "Relation", "Contents"
-   :widths: 10, 16, 30, 44
+One layout of each level serves two speed grades. The long-life grade is the one that the fifteen-year product
+at 85 C ambient needs. The faster grade shortens the sample clock to 7.5 ns and ``axi_clk`` with it, and leaves
+``rd_clk`` as it is. Every other target is the same at both grades, the aging derate, the port budgets of the
+block and the limits on skew, insertion delay and slew included.
 
-   ``smp_clk``, "120 MHz (8.333 ns)", "Master", "Partitions, trigger, timestamp, capture, banks, directory, readout engine, FIFO write side"
-   ``axi_clk``, "60 MHz (16.666 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned", "AXI4-Lite slave, staging registers"
-   ``rd_clk``, "100 MHz (10.0 ns)", "Asynchronous to both", "FIFO read side, readout output register"
+.. csv-table::
+   :header: "Clock", "Long-life grade", "Faster grade", "Relation", "Contents"
+   :widths: 10, 14, 14, 26, 36
+
+   ``smp_clk``, "120 MHz (8.333 ns)", "133.3 MHz (7.5 ns)", "Master", "Partitions, trigger, timestamp, capture, banks, directory, readout engine, FIFO write side"
+   ``axi_clk``, "60 MHz (16.666 ns)", "66.7 MHz (15.0 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned", "AXI4-Lite slave, staging registers"
+   ``rd_clk``, "100 MHz (10.0 ns)", "100 MHz (10.0 ns)", "Asynchronous to both", "FIFO read side, readout output register"
+
+The constraints of each mode serve both grades. They take the sample period from the variable ``SMP_PERIOD_NS``,
+which each grade's sign-off modes set, and time ``axi_clk`` at twice that period. Without the variable they take
+7.5 ns, the grade at which the layout is built, so that every repair of the flow works against the shorter
+period. At the long-life grade every path of ``smp_clk`` then has 0.833 ns more than the layout was built for.
 
 ``axi_clk`` has its own port, so the AXI4-Lite port is timed against the clock that the host side uses. Paths
 between ``axi_clk`` and ``smp_clk`` are timed as synchronous, and the two clock trees are balanced. The phase
@@ -252,7 +264,8 @@ NCO
 
 The phase starts at 0 for local sample 0. The accumulator advances by 2 * ``fcw`` per clock and gives
 ``p0 = acc`` and ``p1 = acc + fcw`` for the two samples of the pair, so its loop holds one 32-bit adder. The tuned
-frequency is ``fcw`` * 240 MHz / 2^32, a step of about 0.056 Hz.
+frequency is ``fcw`` times the ADC sample rate over 2^32, a step of about 0.056 Hz at 240 MS/s and 0.062 Hz at
+266.7 MS/s.
 
 Mixer
 -----
@@ -306,7 +319,8 @@ default) and the constant function ``hb_coeff(taps, i)`` for every length of the
 length is an ideal half-band response (cut-off at a quarter of the filter's input rate) under a Kaiser window,
 quantized with the centre tap at 65536. The design rule is a passband up to 0.20 and a stopband from 0.30 of the
 filter's input rate, and the script prints the stopband attenuation reached for each length. At R = 4 the
-passband is therefore +-12 MHz of a 30 MS/s complex output.
+passband is therefore +-12 MHz of a 30 MS/s complex output at the long-life grade, and +-13.3 MHz of 33.3 MS/s at
+the faster one.
 
 ``HB_TAPS`` is the partition's sizing parameter. Throughput does not depend on it. It is set after the first
 synthesis to the length that brings the partition nearest 20,000 cells. With 31 taps planned, the first syntheses
@@ -451,8 +465,8 @@ Timestamp
 
 The timestamp is a 48-bit count of ADC samples that wraps. The pair taken by the ADC input register on the first
 edge at which the sample domain runs has timestamps 0 and 1, and each following pair adds 2 (BURGAS-DDC Interface,
-section Sample numbering and the timestamp). At 240 MS/s it wraps after about 13.6 days, which only the holdoff
-and software that compares timestamps need to allow for.
+section Sample numbering and the timestamp). At 240 MS/s it wraps after about 13.6 days, and at 266.7 MS/s after
+about 12.2 days, which only the holdoff and software that compares timestamps need to allow for.
 
 
 Capture
@@ -682,8 +696,23 @@ Partition
 The partition's clock entry, ADC inputs, trigger inputs and write bus are on its north edge, toward the top's
 middle band and the banks. Its configuration, ``chan_id`` and scan ports are on its south edge. The north edge
 carries 103 signal pins and the south edge 57, so neither edge is crowded at a width near 1,050 um. Every data
-port meets a flop at the pin. The partition's constraints give 6.0 ns of each 8.333 ns cycle to the top for the
-wire between its registers and the partition, which leaves the rest for the pin-to-flop wire inside.
+port meets a flop at the pin.
+
+The partition's constraints give the top all of each sample cycle but a fixed share, which stays inside the
+partition for the wire between its pins and its flops and for hold delay on the port paths. That share is the
+same at both grades. The reset keeps 1.0 ns more, because it spreads over every flop of the partition. Each
+budget counts from the mean clock arrival at the registers.
+
+.. csv-table::
+   :header: "Ports", "Partition's share", "Top's share at 8.333 ns", "Top's share at 7.5 ns"
+   :widths: 46, 18, 18, 18
+
+   "``adc0_data``, ``adc1_data``, ``trig_valid``, ``trig_pos``, ``chan_id``, ``cfg_*``, ``out_*``, scan ports", "2.3 ns", "6.033 ns", "5.2 ns"
+   ``rst_n``, "3.3 ns", "5.033 ns", "4.2 ns"
+
+Release 1.3 gave the top a fixed 6.0 ns, which leaves only 1.5 ns inside at a 7.5 ns period. Hold repair on the
+port paths then ran into their setup, and the partition's input ports kept only +0.045 ns of hold in sign-off at
+7.5 ns (run chan-10).
 
 The partition routes on Metal1 to Metal5. Its grid has Metal1 rails and Metal4 and Metal5 straps, and its supply
 pins are its Metal5 straps.
@@ -724,7 +753,15 @@ taken by signal wires on most tracks, and a double-width wire there would break 
 pin is narrower than the trunk and lies inside the macro, so its trunk is widened where the router left it, up to
 the 2 um of the pin's access. The route stage draws these trunks, and any other run that the router left at
 single width, after detailed routing. Where a widened run breaks spacing, the neighbour, or the trunk itself next
-to a supply, is routed again, and the stage stops if a rule is still broken or a piece is still narrow.
+to a supply, is routed again, and the stage stops if a rule is still broken or a piece is still narrow. The ECO
+stage routes again any net that its repair leaves over a limit, which can be a trunk, and draws the trunks again
+after it.
+
+Each bank takes its clock from a buffer of its own (``sg13g2_buf_4``), placed 5 um below the bank's clock pin in
+the channel that holds its interface flops. The buffer is driven from a net higher up the bank-row branch than the
+leaves that clock the crossbar's read pin flops, so the bank's clock arrives ahead of theirs (see Bank and directory
+read access). It stays behind the bank-row clock gate. The net from the buffer to the bank's clock pin carries no
+register, so it is a trunk like the rest of the bank row and is widened at the pin as above.
 
 A clock wire crosses the partition row only through the channels between the partitions. The placement stage
 keeps each gated branch on one side of the row where only a few of its registers stood on the other, and global
@@ -751,17 +788,29 @@ Capture and readout rates
 
 The heaviest capture is four channels at R = 4. Each channel takes 2 samples per clock and decimates by 8 in all,
 and a word holds two complex samples, so it writes 2 / 8 / 2 = 0.125 words per clock. The four channels write 0.5
-words per clock, or 60 M words/s. Readout drains one word per ``rd_clk`` cycle, 100 M words/s, which is 0.833
-words per ``smp_clk`` cycle, so capture never outruns readout. The sustained bench run must show at least 500
-captured words per 1000 ``smp_clk`` cycles, at least 1000 words per 1000 ``rd_clk`` cycles while closed segments
-are pending and ``rd_ready`` is high, and no dropped word. It shows 500, 1000 and 0 in the sign-off of run release-1.
+words per ``smp_clk`` cycle. Readout drains one word per ``rd_clk`` cycle at both grades, since ``rd_clk`` keeps its
+period.
+
+.. csv-table::
+   :header: "Rate", "Long-life grade", "Faster grade"
+   :widths: 50, 25, 25
+
+   "Capture, four channels at R = 4", "60 M words/s", "66.7 M words/s"
+   "Readout", "100 M words/s", "100 M words/s"
+   "Readout per ``smp_clk`` cycle", "0.833 words", "0.75 words"
+
+Capture never outruns readout at either grade. The sustained bench run must show at least 500 captured words per
+1000 ``smp_clk`` cycles, at least 1000 words per 1000 ``rd_clk`` cycles while closed segments are pending and
+``rd_ready`` is high, and no dropped word. These counts are per cycle, so the same goals bind both grades'
+configurations. The run shows 500, 1000 and 0 at the long-life grade in the sign-off of run release-1.
 
 Bank service
 ------------
 
 A bank is written only by its own channel, which delivers at most one word every 8 clocks. Readout reads,
 which yield to capture, therefore get at least 7 of every 8 cycles of any bank. That is 0.875 reads per clock,
-or 105 M words/s, above the 100 M words/s that readout needs.
+105 M words/s at the long-life grade and 116.7 M words/s at the faster one, above the 100 M words/s that readout
+needs.
 
 Readout FIFO depth
 ------------------
@@ -770,19 +819,20 @@ A FIFO entry freed on ``rd_clk`` can be refilled only after its read pointer has
 read has passed through the memory, and the write pointer has crossed back.
 
 .. csv-table::
-   :header: "Step", "Shortest", "Longest"
-   :widths: 60, 20, 20
+   :header: "Step", "Shortest at 8.333 ns", "Longest at 8.333 ns", "Shortest at 7.5 ns", "Longest at 7.5 ns"
+   :widths: 40, 15, 15, 15, 15
 
-   "Read issue, bank interface flop, SRAM, pin flop, return register (5 ``smp_clk``)", "41.7 ns", "41.7 ns"
-   "Write pointer through two flops on ``rd_clk``", "10 ns", "20 ns"
-   "Pop into the output register (1 ``rd_clk``)", "10 ns", "10 ns"
-   "Read pointer through two flops on ``smp_clk``", "8.3 ns", "16.7 ns"
-   "Wait for the next issue edge", "0 ns", "8.3 ns"
-   "Credit loop", "70 ns", "97 ns"
+   "Read issue, bank interface flop, SRAM, pin flop, return register (5 ``smp_clk``)", "41.7 ns", "41.7 ns", "37.5 ns", "37.5 ns"
+   "Write pointer through two flops on ``rd_clk``", "10 ns", "20 ns", "10 ns", "20 ns"
+   "Pop into the output register (1 ``rd_clk``)", "10 ns", "10 ns", "10 ns", "10 ns"
+   "Read pointer through two flops on ``smp_clk``", "8.3 ns", "16.7 ns", "7.5 ns", "15 ns"
+   "Wait for the next issue edge", "0 ns", "8.3 ns", "0 ns", "7.5 ns"
+   "Credit loop", "70 ns", "97 ns", "65 ns", "90 ns"
 
-At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are needed. Eight entries would fall short of
-100 M words/s whenever the loop is longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop,
-which also covers bank cycles lost to capture. The sustained run reaches 1000 words per 1000 ``rd_clk`` cycles
+At 100 M words/s up to 9.7 words are in flight, so at least 10 entries are needed. The faster grade shortens the
+loop, so the long-life grade sets the depth. Eight entries would fall short of 100 M words/s whenever the loop is
+longer than 80 ns. Sixteen entries carry 165 M words/s over the longest loop, which also covers bank cycles lost
+to capture. The sustained run reaches 1000 words per 1000 ``rd_clk`` cycles
 with 16 entries (sign-off of run release-1).
 
 Long wires
@@ -828,26 +878,78 @@ memories' test pins.
 Bank and directory read access
 ------------------------------
 
-The usable cycle is 8.333 - 0.25 = 8.083 ns. The SRAM Liberty at the slow corner gives the clock-to-``A_DOUT``
-delay below for clock transitions up to the 0.35 ns limit and a load of 10 fF. The late cell derate of ``func``
-(1.11) applies to it.
+The usable cycle is the period less 0.25 ns of setup uncertainty, 8.083 ns at the long-life grade and 7.25 ns at
+the faster one. The SRAM Liberty at the slow corner gives the clock-to-``A_DOUT`` delay below for clock
+transitions up to the 0.35 ns limit and a load of 10 fF. The late cell derate of ``func`` (1.11) applies to it.
 
 .. csv-table::
-   :header: "Macro", "Liberty", "Derated", "Left of 8.083 ns", "After scan-flop setup"
-   :widths: 16, 16, 16, 26, 26
+   :header: "Macro", "Liberty", "Derated", "Left of 8.083 ns", "Left of 7.25 ns"
+   :widths: 20, 16, 16, 24, 24
 
-   "512 x 64 bank", "6.53 ns", "7.25 ns", "0.83 ns", "about 0.5 ns"
-   "64 x 64 directory", "5.29 ns", "5.87 ns", "2.21 ns", "about 1.9 ns"
+   "512 x 64 bank", "6.53 ns", "7.25 ns", "0.83 ns", "0.00 ns"
+   "64 x 64 directory", "5.29 ns", "5.87 ns", "2.21 ns", "1.38 ns"
 
-The setup of the kit's scan flop at the slow corner is about 0.3 ns for these slews. The table's largest entries
-(6.73 ns and 5.46 ns, at a 0.6 ns clock transition) would leave 0.61 and 2.02 ns before setup. With about 0.5 ns
-left, ``A_DOUT`` of a bank must go straight into a flop at the macro's pins, and the bank's clock must arrive
-with little skew to that flop. The table's figures are estimates from the Liberty.
+The setup of the kit's scan flop at the slow corner is about 0.3 ns for these slews, so a bank read keeps about
+0.5 ns at the long-life grade and misses by about 0.3 ns at the faster one, while a directory read keeps about
+1.9 and 1.1 ns. The table's largest entries (6.73 ns and 5.46 ns, at a 0.6 ns clock transition) would leave 0.61
+and 2.02 ns of 8.083 ns before setup. With about 0.5 ns left, ``A_DOUT`` of a bank must go straight into a flop at
+the macro's pins, and the bank's clock must arrive with little skew to that flop. The table's figures are
+estimates from the Liberty.
 
 Timed on the routed top of run top-21 at the slow corner in ``func``, with the flow's parasitics, the worst bank
 read path keeps 0.664 ns: 7.264 ns from the bank's clock to ``A_DOUT[61]``, 0.339 ns of setup at the pin flop
 ``u_seg_store.u_xbar.pins[4][61]``, and 0.203 ns back from the clock path that the two share. The directory's
 worst read path keeps 1.328 ns. Sign-off's setup check of the same layout passes every path, these included.
+
+Banks' clock lead
+^^^^^^^^^^^^^^^^^
+
+No logic lies on the bank read path, so at the faster grade neither a faster circuit nor a register after the pin
+flop can shorten it. The bank's clock must reach the bank ahead of the pin flop's clock instead. The setup slack
+of a bank read is
+
+::
+
+   slack = T - 0.25 ns - tA - tsu + L + C
+
+where T is the period, tA the bank's clock to ``A_DOUT``, tsu the pin flop's setup, L the lead of the pin flop's
+early clock arrival over the bank's late one under the derates of ``func``, and C the credit for the clock path
+that the two share. Release 1.3's routed top, timed at 7.5 ns with sign-off's parasitics (run grade-table-1),
+gives these terms for its worst bank read, into ``u_seg_store.u_xbar.pins[4][1]``.
+
+.. csv-table::
+   :header: "Term", "Release 1.3 at 7.5 ns"
+   :widths: 60, 40
+
+   "Bank's clock to ``A_DOUT`` (tA)", "7.198 ns"
+   "Pin flop's setup (tsu)", "0.316 ns"
+   "Lead (L), negative where the bank's clock arrives later", "-0.154 ns"
+   "Shared clock path credit (C)", "0.247 ns"
+   "Slack", "-0.172 ns"
+
+The terms are rounded to the picosecond and add to -0.171 ns. On that top 309 bank read endpoints fail, in nine
+of the twelve banks. With these tA and tsu, a read meets a 7.5 ns period when L + C is at least
+0.25 + 7.198 + 0.316 - 7.5 = 0.264 ns. Release 1.3 has 0.093 ns, which is 0.171 ns short. A bank clock taken from
+higher up the tree shares less of its path with the pin flops' clock and keeps less credit, so the lead must also
+make up the credit that it gives away. With no shared path left, L alone must reach 0.264 ns after sign-off's
+derates. At 8.333 ns the same reads need only L + C of -0.569 ns or more.
+
+The tree stage therefore gives each of the twelve banks a clock buffer of its own (see Clock distribution). For
+each bank it takes the deepest net of the bank-row branch that brings the bank's reads to 0.55 ns of setup slack
+as the stage times them, drives the new buffer from it, and removes the bank's old leaf buffer once that drives
+nothing. The margin over zero is kept for routing and for sign-off's extraction and derates, which the tree
+stage does not see. The stage prints each bank's read slack before and after its buffer.
+
+The lead moves each bank's capture of its address, data and enables earlier against the interface flops that launch
+them, so those paths lose as much setup as the bank's clock is brought forward. On release 1.3 they had 3.83 ns of
+setup to spare at 7.5 ns (run grade-table-1). Hold repair after the tree adds no delay to a path whose setup slack
+would fall below 0.3 ns (0.1 ns at the route stage), because hold cells on a capture controller's write select into
+the banks' address flops cost 0.195 ns of setup (run top-43).
+
+The bank lead report (``make reports-bank-lead``) times the routed top at 7.5 ns with sign-off's parasitics and
+gives, for each bank, the lead, the worst read slack and its shared credit, the inputs' worst setup slack and
+worst hold slack at the fast corner in ``func``, and the hold delay cells between the interface flops and the
+bank's pins. This derivation rests on release 1.3's figures. No figure of release 2.0's layout is quoted here.
 
 Clock tree
 ----------
@@ -881,6 +983,16 @@ The tree builder's skew limit of 0.45 ns at the top brought the flat skew from 0
 partition's root, brought it to 0.537 ns (run release-1). Release 1.3's top, whose placement and tree are new,
 gives 0.611 ns (run release-7), which leaves 0.089 ns. ``axi_clk`` is delayed at its pin until its mean arrival at
 the registers of the crossings meets that of ``smp_clk``.
+
+From release 2.0 the banks' clock pins lead the read pin flops on purpose (see Bank and directory read access).
+Memories stay outside both clock figures, so the lead counts against neither the skew nor the insertion limit. Each
+lead buffer is an ``sg13g2_buf_4``, because a bank's clock pin takes about 4 fF and up to six lead buffers can
+share one net high in the tree. Buffers of size 16 there overloaded that net, and routing it again narrowed its
+trunk (run top-43).
+
+The ECO stage moves any clock leaf buffer that stands more than 40 um from the middle of its registers to that
+middle. A leaf 208 um from the three address registers that it clocked under a bank gave them 222 ps of clock slew
+at the typical corner, against the 150 ps that sign-off allows there (run top-45).
 
 Clock gating
 ------------
