@@ -53,9 +53,10 @@ set_input_delay {*}$axi_ports -min 0.0 $axi_inputs
 set_output_delay {*}$axi_ports -max 7.5 $axi_outputs
 set_output_delay {*}$axi_ports -min 0.0 $axi_outputs
 
-# speed grade: the layout is built at the faster grade's 7.5 ns sample period, and SMP_PERIOD_NS (a Tcl
-# variable from sign-off's mode, or the environment) names the grade being timed, 7.5 or 8.333 ns
-set smp_period 7.5
+# speed grade: the top is laid out at the long-life grade's 8.333 ns sample period, whose goals bind its area,
+# and SMP_PERIOD_NS (a Tcl variable from sign-off's mode, or the environment) names the grade being timed,
+# 8.333 or 7.5 ns
+set smp_period 8.333
 if {[info exists ::SMP_PERIOD_NS]} {
     set smp_period $::SMP_PERIOD_NS
 } elseif {[info exists ::env(SMP_PERIOD_NS)]} {

@@ -54,8 +54,10 @@ proc route_limit_misses {stage rounds} {
 # Leaf buffers whose registers see more than 0.17 ns of clock slew at the slow corner are made one size larger.
 # Sign-off holds register clock pins to 150 ps at the typical corner, and three pins of the crossbar's read return
 # registers read 162 ps there behind a leaf buffer whose own slow-corner figure was 0.198 ns (run release-6).
-# Every other cell is locked while the placer finds the larger cells a place, and the nets on both sides of each
-# are routed again; the trunks into them are drawn again and checked as after routing.
+# A leaf buffer that stands over 40 um from the middle of its registers moves there too: a leaf of three address
+# registers under a bank kept 222 ps at the typical corner with its buffer 208 um away (run top-45). Every other
+# cell is locked while the placer finds these cells a place, and the nets on both sides of each are routed again;
+# the trunks into them are drawn again and checked as after routing.
 proc strengthen_clock_leaves {stage limit report} {
     set block [ord::get_db_block]
     set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
@@ -67,7 +69,7 @@ proc strengthen_clock_leaves {stage limit report} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] != 1} continue
         set cell [get_cells -of_objects $driver]
-        if {[dict exists $larger [get_property $cell ref_name]]} { dict set leaves [get_full_name $cell] [get_property $cell ref_name] }
+        if {[regexp {^sg13g2_buf_} [get_property $cell ref_name]]} { dict set leaves [get_full_name $cell] [get_property $cell ref_name] }
     }
     puts "$stage: [dict size $leaves] clock leaf buffers above $limit ns of slew at their registers"
     if {[dict size $leaves] == 0} return
@@ -77,12 +79,29 @@ proc strengthen_clock_leaves {stage limit report} {
     }
     dict for {name master} $leaves {
         set inst [$block findInst $name]
-        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
         $inst setPlacementStatus PLACED
+        set size [expr {[dict exists $larger $master] ? [dict get $larger $master] : $master}]
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set xs {}
+        set ys {}
+        foreach load [[[$inst findITerm X] getNet] getITerms] {
+            if {[$load getInst] eq $inst} continue
+            set box [[$load getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set box [$inst getBBox]
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        set away [expr {hypot($x - ([$box xMin] + [$box xMax]) / 2, $y - ([$box yMin] + [$box yMax]) / 2)}]
+        if {$away > 40 * [$block getDefUnits]} {
+            $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+            puts [format "$stage: $name moved %.0f um to the middle of its registers" [expr {$away / [$block getDefUnits]}]]
+        }
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} { lappend nets [[$iterm getNet] getName] }
         }
-        puts "$stage: $name from $master to [dict get $larger $master]"
+        puts "$stage: $name from $master to $size"
     }
     detailed_placement
     foreach inst [$block getInsts] {

@@ -25,6 +25,79 @@ estimate_parasitics -placement
 balance_axi_clk cts
 source flow/burgas_ddc/restitch.tcl
 
+# banks clocked ahead of their read pin flops
+# A bank's read data reaches the crossbar's pin flops 7.2 ns after its clock pin at the slow corner. On
+# release 1.3 the bank's own branch, below the point that it shares with those flops, took the aging derate
+# and left its clock 0.15 ns later than the flops' at sign-off, which misses a 7.5 ns period (run
+# grade-table-1). Each bank gets a buffer of its own at its clock pin, driven from the deepest net of its
+# branch that brings its reads to 0.55 ns of slack at 7.5 ns here, and its old leaf buffer goes once it drives
+# nothing.
+# The buffer stands beside the driver of that net and drives the trunk to the bank: up to six banks share a net
+# high in the tree, and buffers at the banks' pins stretched it along the bank row to 0.61 ns of slew at sign-off
+# with buffers of 4 (run top-48) and overloaded it with buffers of 16 (run top-43).
+# Routing and extraction took about 0.15 ns of that on release 1.3. The banks' inputs, launched from the flops'
+# leaves, give up as much setup, where they had 3.8 ns to spare.
+set bank_read_slack [expr {0.55 + [get_property [get_clocks smp_clk] period] - 7.5}]
+set bank_buffer_delay 0.15
+proc net_arrival {net} {
+    set driver [$net getFirstOutput]
+    get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise
+}
+proc clock_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { return NULL }
+    [[$driver getInst] findITerm A] getNet
+}
+proc bank_read_slack {bank} {
+    set paths [find_timing_paths -from [get_cells $bank] -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $paths] == 0} { error "cts: no read path timed from $bank" }
+    get_property [lindex $paths 0] slack
+}
+set banks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $bank_master} { lappend banks $inst }
+}
+if {[llength $banks] != 12} { error "cts: [llength $banks] banks found, 12 expected" }
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst $banks {
+    set bank [$inst getName]
+    set before [bank_read_slack $bank]
+    set clock_pin [$inst findITerm A_CLK]
+    set leaf [$clock_pin getNet]
+    set goal [expr {[net_arrival $leaf] - ($bank_read_slack - $before) - $bank_buffer_delay}]
+    set source $leaf
+    while {[net_arrival $source] > $goal || [llength [$source getITerms]] > 8} {
+        set parent [clock_parent $source]
+        if {$parent eq "NULL"} break
+        set source $parent
+    }
+    $clock_pin disconnect
+    $clock_pin connect $source
+    set driver_box [[[$source getFirstOutput] getInst] getBBox]
+    set location [list [expr {[$driver_box xMax] / double($dbu) + 2.0}] [expr {[$driver_box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [get_pins $bank/A_CLK] -location $location \
+        -buffer_name bank_clock_lead -net_name bank_clock_lead_net
+    estimate_parasitics -placement
+    puts [format "cts: %s read slack %.3f ns from %.3f ns, its buffer on %s" $bank [bank_read_slack $bank] $before \
+        [$source getName]]
+}
+
+# clock buffers left driving nothing
+set idle 1
+while {$idle} {
+    set idle 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] != 1 || [$net getFirstOutput] eq "NULL"} continue
+        set buffer [[$net getFirstOutput] getInst]
+        if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+        puts "cts: [$buffer getName] drives nothing and goes"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set idle 1
+    }
+}
+estimate_parasitics -placement
+
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'
 # own spacing: with double spacing as well the router narrowed some 60 trunk pieces to fit (run top-8).
@@ -79,7 +152,10 @@ dict for {start slack} $launch_slack {
 }
 puts "cts: $launch_delays delay cells at the outputs of launching axi_clk registers"
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.15
+# Hold cells stay off paths within 0.3 ns of setup here, which routing and extraction take away: on a route
+# stage at 7.5 ns, a capture controller's write select into the banks' address flops carried 1.0 ns of hold
+# cells and missed setup by 0.195 ns (run top-43).
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.3
 detailed_placement
 check_placement -verbose
 

@@ -22,10 +22,15 @@ set balance_before [balance_cells]
 # capacitance by 1.12 at the slow corner against its 64 fF, where the directory's A_DOUT[45] read 66.5 fF
 # (run release-6).
 set_max_capacitance 0.057 [get_pins -of_objects [get_cells -filter "is_memory == true" *] -filter "direction == output"]
-hook eco
+# Leaf buffers and the nets over a limit change before the routed repair, which then times the clock routes
+# that are handed off: changed after it, they took hold from +0.145 ns to +0.042 ns and +0.024 ns in the flow
+# (runs top-48 and top-49, the first at +0.002 ns in sign-off).
 hold_channels
 strengthen_clock_leaves eco 0.17 $reports/trunk_drc.rpt
 route_limit_misses eco 2
+hook eco
+# a trunk over a limit is routed again like any net, which can narrow it (run top-43)
+mend_trunks eco $reports/trunk_drc.rpt 3
 keep_balance_cells $balance_before eco
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

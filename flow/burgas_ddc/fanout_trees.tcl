@@ -177,8 +177,14 @@ proc share_ties {fanout} {
 # repair leaves the clear's arcs out, so the margin is set here and measured by the apply race report.
 proc delay_reset_tree {flop count} {
     set block [ord::get_db_block]
-    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $flop]
-    if {[llength $found] != 1} { error "[llength $found] flops match $flop, one expected" }
+    # tie cells take their load's name, so only registers count
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $flop [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            lappend found [$inst getName]
+        }
+    }
+    if {[llength $found] != 1} { error "[llength $found] flops match $flop, one expected: [join $found {, }]" }
     set inst [$block findInst [lindex $found 0]]
     set root {}
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {

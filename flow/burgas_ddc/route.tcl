@@ -58,7 +58,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30
 hook repair
 repair_timing -setup
-repair_timing -hold -hold_margin 0.15
+repair_timing -hold -hold_margin 0.15 -setup_margin 0.1
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
