@@ -30,14 +30,14 @@ source flow/burgas_ddc/restitch.tcl
 # release 1.3 the bank's own branch, below the point that it shares with those flops, took the aging derate
 # and left its clock 0.15 ns later than the flops' at sign-off, which misses a 7.5 ns period (run
 # grade-table-1). Each bank gets a buffer of its own at its clock pin, driven from the deepest net of its
-# branch that brings its reads to 0.55 ns of slack at 7.5 ns here, and its old leaf buffer goes once it drives
+# branch that brings its reads to 0.45 ns of slack at 7.5 ns here, and its old leaf buffer goes once it drives
 # nothing.
 # The buffer stands beside the driver of that net and drives the trunk to the bank: up to six banks share a net
 # high in the tree, and buffers at the banks' pins stretched it along the bank row to 0.61 ns of slew at sign-off
 # with buffers of 4 (run top-48) and overloaded it with buffers of 16 (run top-43).
 # Routing and extraction took about 0.15 ns of that on release 1.3. The banks' inputs, launched from the flops'
 # leaves, give up as much setup, where they had 3.8 ns to spare.
-set bank_read_slack [expr {0.55 + [get_property [get_clocks smp_clk] period] - 7.5}]
+set bank_read_slack [expr {0.45 + [get_property [get_clocks smp_clk] period] - 7.5}]
 set bank_buffer_delay 0.15
 proc net_arrival {net} {
     set driver [$net getFirstOutput]
@@ -65,10 +65,12 @@ foreach inst $banks {
     set clock_pin [$inst findITerm A_CLK]
     set leaf [$clock_pin getNet]
     set goal [expr {[net_arrival $leaf] - ($bank_read_slack - $before) - $bank_buffer_delay}]
+    # the climb stays below the clock gate's own output, which a gate of size 1 drives, and on nets with room
+    # for one more load under the fanout limit of 8
     set source $leaf
-    while {[net_arrival $source] > $goal || [llength [$source getITerms]] > 8} {
+    while {[net_arrival $source] > $goal} {
         set parent [clock_parent $source]
-        if {$parent eq "NULL"} break
+        if {$parent eq "NULL" || [clock_parent $parent] eq "NULL" || [llength [$parent getITerms]] > 8} break
         set source $parent
     }
     $clock_pin disconnect

@@ -29,6 +29,10 @@ hold_channels
 strengthen_clock_leaves eco 0.17 $reports/trunk_drc.rpt
 route_limit_misses eco 2
 hook eco
+# The routed repair can take clock trunks round the partition row: two crossed it in 3.4 mm of wire to 1.03 ns of
+# slew (run top-51). Nets that it leaves over a limit are routed again, and the repair runs once more on them.
+route_limit_misses eco 2
+hook eco
 # a trunk over a limit is routed again like any net, which can narrow it (run top-43)
 mend_trunks eco $reports/trunk_drc.rpt 3
 keep_balance_cells $balance_before eco
