@@ -105,7 +105,7 @@ configuration and command crossings and of the resets, before it was carried out
 Findings on the faster speed grade (release 2.0)
 ================================================
 
-Release 2.0 closes the same design at a 7.5 ns sample clock, with one layout of each level signed off at both
+Release 2.0 takes the same design to a 7.5 ns sample clock, with one layout of each level signed off at both
 grades. The plan was reviewed by reading, against the requirements, the memories' Liberty, the constraints, the
 benches and the sign-off configuration rules, before it was carried out.
 
@@ -113,11 +113,11 @@ benches and the sign-off configuration rules, before it was carried out.
    :header: "ID", "Failing case", "Severity", "Fix", "Covered by"
    :widths: 5, 30, 9, 30, 26
 
-   B1, "The bank read path holds no logic to restructure. The worst bank read of run top-21 keeps 0.664 ns at 8.333 ns (7.264 ns from the bank's clock to ``A_DOUT`` under the ``func`` derates, 0.339 ns of setup at the pin flop, 0.203 ns of shared clock path credit), so at 7.5 ns it misses by 0.169 ns, and no change of logic or register after the pin flop moves it. Release 1.3's top timed at 7.5 ns fails 309 bank read endpoints, the worst at -0.172 ns with the bank's clock pin 0.154 ns behind its read flop's (run grade-table-1).", serious, "Each bank's clock is brought ahead of its read pin flops at the tree by a buffer of its own, driven from the deepest net of the bank-row branch that gives the bank's reads 0.55 ns of setup slack at that stage. The lead costs setup on the banks' inputs, which had 3.83 ns to spare at 7.5 ns. Memories stay outside the skew measure. The derivation is in the specification, section Bank and directory read access.", "The bank read class of the timing table by path class, the tree stage's read slack line for each bank, the bank lead report (``make reports-bank-lead``), and sign-off's setup check in ``func`` at 7.5 ns."
+   B1, "The bank read path holds no logic to restructure. Release 1.3's worst bank read keeps 0.664 ns at 8.333 ns (7.264 ns from the bank's clock to ``A_DOUT`` under the ``func`` derates, 0.339 ns of setup at the pin flop, 0.203 ns of shared clock path credit), so at 7.5 ns it misses by 0.169 ns, and no change of logic or register after the pin flop moves it. Release 1.3's top timed at 7.5 ns fails 309 bank read endpoints, the worst at -0.172 ns with the bank's clock pin 0.154 ns behind its read flop's (run grade-table-1).", serious, "Each bank's clock is brought ahead of its read pin flops at the tree by a buffer of its own, driven from the deepest net of the bank-row branch that gives the bank's reads 0.45 ns of setup slack at 7.5 ns at that stage. The lead costs setup on the banks' inputs, which had 3.83 ns to spare at 7.5 ns. Memories stay outside the skew measure. The derivation is in the specification, section Bank and directory read access.", "The bank read class of the timing table by path class, the tree stage's read slack line for each bank, the bank lead report (``make reports-bank-lead``), and sign-off's setup check in ``func`` at 7.5 ns."
    B2, "Both partition configurations sign off the same GDS, and a top's levels check takes the newest partition report on that GDS, whichever grade made it. If the faster partition run stays open and ends last, the long-life top reads OPEN. If it ends first, the faster top passes on the long-life partition's verdict.", serious, "Each top configuration names its own grade's partition report in the partition's macro entry.", "The report keys of the two tops' partition entries, and the levels line of each top's sign-off, which names the report that it read."
    B3, "The utilization check holds each level's starting utilization within 0.5 points of the specification's figure in a fixed core, which leaves about 3,500 um2 at the partition (55 scan flops) and 36,000 um2 at the top. A register after the partition's last comb (76 flops, 4,826 um2) or on every bank's read return (768 flops, 48,771 um2) fails it.", serious, "Each RTL or synthesis change is priced against that room at synthesis, and no area goal offers more than the band allows. Release 2.0 changes no RTL.", "The utilization check on each level's scan-stage database, 57.98% of 58% at the partition and 52.12% of 52% at the top on the first runs at 7.5 ns (runs chan-10 and top-41)."
    B4, "Sign-off gives each bench the period of the first clock in the design description, so a faster configuration that names the long-life description runs every bench at 8.333 ns, and its power check fails the period item against the 7.5 ns mode.", serious, "Each faster configuration has a design description of its own, with ``smp_clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns.", "``+period_ns=7.5`` in the faster grade's bench logs, and the period items of the power check at both levels."
-   B5, "One layout serves both grades, so release 1.3's goals in the long-life configuration (cell area at most 800,000 um2, power at most 191.25 mW) bind the new layout with 6,717 um2 and 1.60 mW of room. Area goals of 833,000 and 440,700 um2 at the faster grade would give that room back.", minor, "The long-life configuration keeps both goals, and each change is priced in power at both periods. The top's faster configuration keeps the same cell-area goal and reports power without a goal, because power rises with the clock rate. Where the faster grade cannot close without giving the goals back, the faster grade is the one listed as missed.", "The goals check at both grades."
+   B5, "One layout serves both grades, so release 1.3's goals in the long-life configuration (cell area at most 800,000 um2, power at most 191.25 mW) bind the new layout with 6,717 um2 and 1.60 mW of room. Area goals of 833,000 and 440,700 um2 at the faster grade would give that room back.", minor, "The long-life configuration keeps both goals, and each change is priced in power at both periods. The top's faster configuration keeps the same cell-area goal and reports power without a goal, because power rises with the clock rate. Where the faster grade cannot close without giving the goals back, the faster grade is the one listed as missed. Three layouts of the top at 7.5 ns took its cell area to 803,088 to 818,392 um2 (runs top-45, top-48 and top-49), so the top is laid out at 8.333 ns and the faster grade is missed at the top.", "The goals check at both grades."
    B6, "The crossings between ``smp_clk`` and ``rd_clk`` were bounded by the number 8.333, to keep the skew between the Gray pointer bits under one write cycle. At 7.5 ns that bound allows more than one write cycle of skew.", minor, "The bound is the constraints' sample period, 8.333 ns at the long-life grade and 7.5 ns at the faster one.", "The timing table by path class (run grade-table-1), in which the bounded crossings move by the period difference, and the longest ``set_max_delay`` in the faster grade's sign-off record, which must be 7.5 ns."
 
 The review also worked through and found sound: the slack at 7.5 ns estimated by taking the period difference off

@@ -64,8 +64,10 @@ Clocks
    ``axi_clk``, "60 MHz (16.666 ns)", "66.7 MHz (15.0 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned at the pins within the window below, duty cycle near 50%."
    ``rd_clk``, "100 MHz (10.0 ns)", "100 MHz (10.0 ns)", "Readout clock of the bridge side, asynchronous to the other two."
 
-The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Chip-level timing reads the
-constraints of the grade at which the chip runs the block (see Hand-off views). The two instances can share all
+The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Release 2.0 is signed off
+at the long-life grade only. At the faster grade its partition passes, but its top misses setup and the sample
+reset's recovery at 7.5 ns (README, table of targets), so a chip must not run release 2.0 at 133.3 MHz. Chip-level
+timing reads the constraints of the grade at which the chip runs the block (see Hand-off views). The two instances can share all
 three clocks. The phase window applies at the pins of each instance separately. Nothing crosses between ``rd_clk``
 and the other two clocks except the readout FIFO's synchronized pointers and the reset handshake, so ``rd_clk``
 needs no phase or frequency relation to them.

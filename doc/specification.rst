@@ -138,9 +138,12 @@ block and the limits on skew, insertion delay and slew included.
    ``rd_clk``, "100 MHz (10.0 ns)", "100 MHz (10.0 ns)", "Asynchronous to both", "FIFO read side, readout output register"
 
 The constraints of each mode serve both grades. They take the sample period from the variable ``SMP_PERIOD_NS``,
-which each grade's sign-off modes set, and time ``axi_clk`` at twice that period. Without the variable they take
-7.5 ns, the grade at which the layout is built, so that every repair of the flow works against the shorter
-period. At the long-life grade every path of ``smp_clk`` then has 0.833 ns more than the layout was built for.
+which each grade's sign-off modes set, and time ``axi_clk`` at twice that period. Without the variable the
+partition's constraints take 7.5 ns and the top's 8.333 ns, the periods at which each level is laid out. The
+partition closes at 7.5 ns. The top is laid out at the long-life period, because its cell area goal of
+800,000 um2 binds the shared layout, and three layouts of the top at 7.5 ns ended between 803,088 and 818,392 um2
+(runs top-45, top-48 and top-49). Release 2.0 therefore misses the faster grade at the top. The misses are listed
+in the README and in signoff/pending.
 
 ``axi_clk`` has its own port, so the AXI4-Lite port is timed against the clock that the host side uses. Paths
 between ``axi_clk`` and ``smp_clk`` are timed as synchronous, and the two clock trees are balanced. The phase
@@ -935,9 +938,11 @@ make up the credit that it gives away. With no shared path left, L alone must re
 derates. At 8.333 ns the same reads need only L + C of -0.569 ns or more.
 
 The tree stage therefore gives each of the twelve banks a clock buffer of its own (see Clock distribution). For
-each bank it takes the deepest net of the bank-row branch that brings the bank's reads to 0.55 ns of setup slack
-as the stage times them, drives the new buffer from it, and removes the bank's old leaf buffer once that drives
-nothing. The margin over zero is kept for routing and for sign-off's extraction and derates, which the tree
+each bank it takes the deepest net of the bank-row branch that brings the bank's reads to 0.45 ns of setup slack
+at 7.5 ns as the stage times them (0.45 ns plus the difference of the periods when the top is laid out at
+8.333 ns), drives the new buffer from it, and removes the bank's old leaf buffer once that drives nothing. The
+search climbs no higher than the nets that buffers drive, so the bank gate's own output keeps its load, and only
+onto nets with room for one more load under the fanout limit of 8. The margin over zero is kept for routing and for sign-off's extraction and derates, which the tree
 stage does not see. The stage prints each bank's read slack before and after its buffer.
 
 The lead moves each bank's capture of its address, data and enables earlier against the interface flops that launch
