@@ -92,3 +92,30 @@ burgas_ddc,release-6-signoff,5aececc,eco,0.202,0.000,0.120,,0,793215.8,26438
 burgas_ddc,release-7,c36403d,eco,0.347,0.000,0.145,0,0,,
 burgas_ddc,release-7-signoff,c36403d,eco,0.202,0.000,0.120,,0,793282.9,26438
 ddc_channel,release-7-signoff,c36403d,route,0.790,0.000,0.060,,0,419690.7,20395
+ddc_channel,chan-10,2c291f6,route,0.318,0.000,0.044,,0,423187.0,23279
+ddc_channel,chan-10-signoff-133mhz,2c291f6,route,0.386,0.000,0.045,,,,
+ddc_channel,chan-11,trial,route,0.037,0.000,0.050,,0,423297.7,23270
+ddc_channel,chan-11-signoff-133mhz,trial,route,0.080,0.000,0.054,,,,
+ddc_channel,chan-12,40a1c7d,route,0.380,0.000,0.058,,0,422216.3,23081
+ddc_channel,chan-12-signoff-133mhz,40a1c7d,route,0.710,0.000,0.061,,,,
+ddc_channel,chan-13-signoff-133mhz,trial,route,0.747,0.000,0.058,,,,
+ddc_channel,chan-14,trial,route,0.505,0.000,0.057,,0,423520.9,23307
+ddc_channel,chan-14-signoff-133mhz,trial,route,0.612,0.000,0.055,,,,
+ddc_channel,chan-15,282ceaf,route,0.412,0.000,0.102,,0,424190.4,23412
+ddc_channel,chan-15-signoff-133mhz,282ceaf,route,0.630,0.000,0.082,,,,
+burgas_ddc,top-41,trial,cts,0.009,0.000,0.149,,,,
+burgas_ddc,top-43,trial,cts,0.298,0.000,0.149,,,,
+burgas_ddc,top-43,trial,route,-0.195,-1.484,0.132,,,,
+burgas_ddc,top-45,trial,eco,0.079,0.000,0.063,,,818392.0,45852
+burgas_ddc,top-45-signoff-133mhz,trial,eco,-0.072,-0.132,0.078,,,,
+burgas_ddc,top-45-signoff,trial,eco,0.761,0.000,0.078,,,,
+burgas_ddc,top-48,trial,eco,0.070,0.000,0.042,,,803088.0,44312
+burgas_ddc,top-48-signoff-133mhz,trial,eco,-0.046,-0.217,0.002,,,,
+burgas_ddc,top-48-signoff,trial,eco,0.787,0.000,0.002,,,,
+burgas_ddc,top-49,trial,eco,0.237,0.000,0.024,,,808210.0,44235
+burgas_ddc,top-50,trial,eco,0.214,0.000,0.101,,,793800.0,44182
+burgas_ddc,top-51,bdf3d83,eco,0.214,0.000,0.151,,,794488.0,44242
+burgas_ddc,top-51-signoff-133mhz,bdf3d83,eco,-0.761,-7.390,0.158,,,,
+burgas_ddc,top-52,26a47d2,eco,0.292,0.000,0.169,,,789865.0,44837
+burgas_ddc,top-52-signoff-133mhz,26a47d2,eco,-0.745,-6.569,0.158,,,,
+burgas_ddc,top-52-signoff,26a47d2,eco,0.088,0.000,0.158,,,,

@@ -100,6 +100,40 @@ while {$idle} {
 }
 estimate_parasitics -placement
 
+# leaf buffers beside their registers
+# The tree builder left some leaf buffers about 200 um from the registers that they drive, across the channel
+# under a bank row, and one such leaf read 256 ps of clock slew at the typical corner in sign-off against 150 ps
+# (run top-52). A leaf buffer over 40 um from the middle of its registers is moved there, and detailed placement
+# after the repair finds it a site.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved_leaves 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        if {$load eq $driver} continue
+        if {![regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} { set xs {}; break }
+        set box [[$load getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} continue
+    set buffer [$driver getInst]
+    set box [$buffer getBBox]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {hypot($x - ([$box xMin] + [$box xMax]) / 2, $y - ([$box yMin] + [$box yMax]) / 2) > 40 * $dbu} {
+        $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+        incr moved_leaves
+    }
+}
+puts "cts: $moved_leaves leaf buffers moved to the middle of their registers"
+detailed_placement
+estimate_parasitics -placement
+
 # every clock net above the registers is a trunk: from the root to the gates, to each partition's clock
 # entry and along the bank rows; trunks keep to Metal4 and Metal5 at double width. The rule keeps the layers'
 # own spacing: with double spacing as well the router narrowed some 60 trunk pieces to fit (run top-8).
