@@ -32,6 +32,41 @@ proc near_terminal {shape boxes} {
     return 0
 }
 
+# pieces below Metal4 beyond the pins' access, which widening cannot mend
+proc low_pieces {net} {
+    set boxes [terminal_boxes $net]
+    set pieces {}
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia] || [$iterator isPatch]} continue
+        set layer [$shape getTechLayer]
+        if {[$layer getName] in {Metal4 Metal5}} continue
+        if {[near_terminal $shape $boxes]} continue
+        lappend pieces [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+    return $pieces
+}
+
+# A trunk that the router took below Metal4 away from its pins is routed again alone, a few rounds: a jog of
+# 1 um on Metal3 3.6 um from a leaf buffer's pin failed the trunk check of the clock check (run top-53).
+proc reroute_low_trunks {stage rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set low {}
+        foreach net [trunk_nets] {
+            if {[llength [low_pieces $net]]} { lappend low [$net getName] }
+        }
+        puts "$stage: round $round, [llength $low] trunks below Metal4 beyond their pins: [join $low {, }]"
+        if {[llength $low] == 0} return
+        global_route -start_incremental
+        foreach name $low { odb::dbWire_destroy [[$block findNet $name] getWire] }
+        global_route -end_incremental
+        detailed_route -droute_end_iter 64
+    }
+}
+
 # pieces on Metal4 and Metal5 below twice the layer's width and beyond the pins' access
 proc narrow_pieces {net} {
     set boxes [terminal_boxes $net]
@@ -455,7 +490,7 @@ proc check_trunks {stage} {
     if {[llength $trunks] == 0} { error "no trunk nets found" }
     set left 0
     foreach net $trunks {
-        foreach piece [narrow_pieces $net] {
+        foreach piece [concat [narrow_pieces $net] [low_pieces $net]] {
             lassign $piece layer x0 y0 x1 y1
             puts [format "%s: still narrow %s %s %s %s to %s %s" $stage [$net getName] $layer [um $x0] [um $y0] [um $x1] [um $y1]]
             incr left
@@ -494,6 +529,7 @@ proc violation_nets {report} {
 proc mend_trunks {stage report rounds} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
+        reroute_low_trunks $stage 2
         redraw_trunks $stage
         check_trunks $stage
         set violations [rule_violations $report]
@@ -521,6 +557,7 @@ proc mend_trunks {stage report rounds} {
         global_route -end_incremental
         detailed_route -droute_end_iter 64
     }
+    reroute_low_trunks $stage 2
     redraw_trunks $stage
     check_trunks $stage
     check_rules $stage $report

@@ -17,19 +17,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$twin ne "NULL"} { set master $twin }
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set utilization 0.58
-set aspect 1.5
+# The outline stays release 1.3's, which a core of 58% utilization gave, so that the top's floorplan and the
+# die area goal hold. Synthesis at 7.5 ns added 2,900 um2, and a core sized from it grew the die to 732,750 um2
+# against the goal of 727,500 um2 (run release-9).
 set margin_x 11.52
 set margin_y 11.34
-set row_height 3.78
-set site_width 0.48
-set core_needed [expr {$cell_area / $utilization}]
-set b [expr {3 * $margin_y + 2 * $margin_x}]
-set die_height [expr {($b + sqrt($b * $b - 6 * (4 * $margin_x * $margin_y - $core_needed))) / 3}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_width [expr {ceil($core_needed / $core_height / $site_width) * $site_width}]
+set core_width 1022.88
+set core_height 672.84
 set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
 lassign [lmap value [list $core_width $core_height $die_width $die_height] {format %.2f $value}] core_width core_height die_width die_height
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

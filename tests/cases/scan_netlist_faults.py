@@ -25,10 +25,11 @@ def reconnect(text, name, pin, net):
     return text[:found.start()] + body + text[found.end():]
 
 
+# the buffer or inverter that drives a net; repair may leave either at a scan output
 def driver_of(text, net):
-    found = re.search(r"^ \S+ \\?(\S+) +\([^;]*\.X\(" + re.escape(net) + r"\)", text, re.M)
+    found = re.search(r"^ sg13g2_(?:buf|inv)_\d+ \\?(\S+) +\([^;]*\.[XY]\(" + re.escape(net) + r"\)", text, re.M)
     if not found:
-        sys.exit(f"no buffer drives {net}")
+        sys.exit(f"no buffer or inverter drives {net}")
     return found.group(1)
 
 
