@@ -207,7 +207,7 @@ tree level as the interface registers and the shorter wires hold less delay. The
 top's own power, and they changed little.
 
 The layout pictures are ``doc/images/burgas_ddc_release_1_2.png`` (release 1.2, run release-3) and
-``doc/images/burgas_ddc.png`` (release 1.3, this run), both drawn by the top's picture stage.
+``doc/images/burgas_ddc_release_1_3.png`` (release 1.3, this run), both drawn by the top's picture stage.
 
 Reset-clear race at an apply
 ----------------------------

@@ -1,42 +1,57 @@
 # BURGAS-DDC
 
-BURGAS-DDC is a four-channel digital down-converter with a segmented capture memory, in IHP SG13G2 at 120 MHz
-under an aging derate. Two 8-bit ADC streams arrive at 240 MS/s, two samples per clock. Each of four hardened
-`ddc_channel` partitions selects a stream, mixes it with its own NCO, decimates it by 4 to 64 in a four-stage CIC
-and by 2 in a half-band FIR, and packs 16-bit I/Q into 64-bit words. The `burgas_ddc` top holds the edge and window
-trigger, a 48-bit timestamp, capture into twelve 512x64 SRAM banks with a 64-entry directory, a five-level loop
-readout toward acquisition DRAM on its own clock, and a 32-bit AXI4-Lite register port.
+BURGAS-DDC is a four-channel digital down-converter with a segmented capture memory, in IHP SG13G2 under an aging
+derate. It is specified in two speed grades from one layout: the long-life grade at 120 MHz, where two 8-bit ADC
+streams arrive at 240 MS/s, and the faster grade at 133.3 MHz (266.7 MS/s), two samples per clock in both. Each of
+four hardened `ddc_channel` partitions selects a stream, mixes it with its own NCO, decimates it by 4 to 64 in a
+four-stage CIC and by 2 in a half-band FIR, and packs 16-bit I/Q into 64-bit words. The `burgas_ddc` top holds the
+edge and window trigger, a 48-bit timestamp, capture into twelve 512x64 SRAM banks with a 64-entry directory, a
+five-level loop readout toward acquisition DRAM on its own clock, and a 32-bit AXI4-Lite register port.
 
 ![Routed top: four partitions in a row, the twelve banks in three rows along the north edge](doc/images/burgas_ddc.png)
 
-The picture is drawn by the top's picture stage from the routed database that is handed off, release 1.3's.
+The picture is drawn by the top's picture stage from the routed database of run release-10, the candidate for
+release 2.0. Release 1.3's is doc/images/burgas_ddc_release_1_3.png, and runs/images/ holds the placement of each
+level of run release-10 with the cells coloured by unit (`make pictures-units`).
 
 ## Status
 
-**Release 1.3 is signed off, and the design is closed: the sign-off command gives SIGNOFF PASS at `ddc_channel`
-and `burgas_ddc`, and every one of the project's own checks passes.** signoff/pending is empty.
+**Release 1.3 (c36403d) is the signed-off release. Release 2.0, which adds the faster grade, is not released: its
+release run release-10 gave SIGNOFF PASS at `ddc_channel` at both grades and SIGNOFF FAIL at `burgas_ddc` at both
+grades.** At the long-life grade (120 MHz) the top failed only its clock check: four crossbar column registers read
+189 ps of clock slew at the typical corner against 150 ps, behind a leaf buffer that drives registers on both sides
+of a bank row. At the faster grade (133.3 MHz) the top also misses setup by 0.66 ns and the sample reset's recovery
+by 0.81 ns at 7.5 ns, and the locked bench's test r64 fails at 7.5 ns from one random start on the gate netlists.
+signoff/pending lists each of these with its figure. Every project check passes at the long-life grade, and flat
+timing fails at the faster grade with sign-off.
 
-Release 1.3 implements the top again to take back the buffers and delay cells that release 1.2 spent: the top's
-own cells fall from 938,018 to 793,283 um2 and from 59,750 to 44,076 cells, with the RTL and the partition
-unchanged. Placement prices wires on the layers that the long nets take and keeps none of its own early
-buffering. The resets and `scan_en` are buffered as trees of nearby groups of eight, tie cells are shared, and the
-scan chains are stitched again after the clock tree. The staging-to-shadow paths keep no hold check, which a formal
-proof allows, and the reset-clear race at an apply keeps a timed margin of its own. The route stage draws every
-clock trunk at double width itself, so the two ECO stages of releases 1.1 and 1.2 have left the tree.
+The candidate keeps release 1.3's RTL and lays out both levels again. The partition closes at 7.5 ns within release
+1.3's outline. Its port budgets give the top all of each cycle but the partition's own 2.3 ns at both grades, and
+its slews and hold are repaired again after the tree and on the global routes. The twelve banks are clocked ahead of
+the crossbar flops that take their read data, each by a buffer of its own, which gives the bank reads their margin
+at 7.5 ns and takes hold cells off the banks' inputs. The top is laid out at 8.333 ns: three layouts at 7.5 ns (runs
+top-45, top-48 and top-49) each took its cell area over the long-life goal of 800,000 um2, and the long-life
+grade's goals bind the shared layout, so the faster grade is listed as missed at the top (runs/burgas_ddc-41.rst,
+runs/release-8.rst).
+
+Against release 1.3 at the long-life grade, the candidate's top keeps less setup slack in sign-off (+0.170 ns
+against +0.202 ns on a staging register into the apply's refusal check, and +0.019 ns of recovery on the sample
+reset into the shadow registers), and the partition less reset recovery (+0.594 against +0.982 ns, from `rst_n`
+into the combs). The release record names each path and its cause.
 
 DRC ran the kit's main and extra rules at the partition and the main rules only at the top, because the sign-off
 command leaves the extra rules out above 10,000 cells. The kit's density rules were run at neither level, since
 the block has no metal fill. Fill is left to the chip.
 
-The reset-clear race at an apply (review finding A1), timed with the registers' clear-to-output arcs on, holds on
-release 1.2's top by +0.692 ns in `func` and +0.761 ns in `func_bol` at the fast corner, so release 1.2 has no open
-item there (runs/release-4.rst).
-
 ## Releases
 
 Each release is a commit of this repository, and each stays buildable from it: `make` rebuilds its databases and
 `make signoff` signs them off. Releases 1.0 to 1.2 are built and signed off from commit 14d0c69, whose `make
-signoff` builds all three of their tops; the current tree builds release 1.3 alone.
+signoff` builds all three of their tops, and release 1.3 from commit c36403d. The current tree builds the candidate
+for release 2.0. Sign-off's lock check compares a clone with today's locked files, so a rebuild at an older release
+commit fails its lock check on the files locked after that release: the reset bench (locked after release 1.2) and
+the faster grade's limits, signoff/ddc_channel_133mhz.limits.toml and signoff/burgas_ddc_133mhz.limits.toml (locked
+after release 1.3).
 
 | release | commit | run | what changed |
 |---|---|---|---|
@@ -47,62 +62,50 @@ signoff` builds all three of their tops; the current tree builds release 1.3 alo
 
 ## Targets and results
 
-Every figure is from release run release-7: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit c36403d with an empty build folder (runs/release-4.rst, which also compares release 1.2). runs/runs.csv
-lists every run, and runs/ keeps a record of each run that decided something, among them the cause table of
-release 1.2 (runs/burgas_ddc-causes-1.rst) and the layouts of the new top (runs/burgas_ddc-28.rst).
+Every figure is from release run release-10 of the candidate for release 2.0: `make -k -j3 signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 15b7fc2 with an empty build folder (runs/release-8.rst, which
+also compares release 1.3 at both grades).
+The long-life grade is 120 MHz (`smp_clk` 8.333 ns), the faster grade 133.3 MHz (7.5 ns); `rd_clk` is 10 ns at
+both. runs/runs.csv lists every run, and runs/ keeps a record of each run that decided something, among them the
+timing table of release 1.3 at 7.5 ns (runs/grade-table-1.rst) and the layouts of this release
+(runs/burgas_ddc-41.rst).
 
-| target | limit | `ddc_channel` | `burgas_ddc` | measured by | status |
-|---|---|---|---|---|---|
-| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns at 8.333 ns | +0.790 ns | +0.202 ns (release 1.2: +0.072) | sign-off | met |
-| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.060 ns | +0.120 ns (release 1.2: +0.092) | sign-off | met |
-| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | setup +0.347 ns, hold +0.129 ns | flat timing check | met |
-| maximum transition, data / clock | 0.6 / 0.35 ns | met | met | sign-off | met |
-| clock skew through the hierarchy | < 0.7 ns | | 0.611 ns (slow), 0.337 ns (fast) | clock check | met |
-| clock insertion delay through the hierarchy | < 5.1 ns | | 3.395 ns (slow) | clock check | met |
-| clock trunks on Metal4 or Metal5 at double width | every piece | | every piece (420 nets, 139,049 um) | trunk check | met |
-| starting utilization (with scan flops) | 58% / 52% | 57.99% | 52.15% | utilization check | met |
-| die area | 727,500 / 10,437,000 um2 | met | met | sign-off | met |
-| top's cell area (goal) | <= 800,000 um2 | | 793,283 um2 (release 1.2: 938,018) | sign-off | met |
-| power of the top with its partitions (goal) | <= 191.25 mW | 38.71 mW | 189.65 mW | sign-off | met |
-| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.070% | 0.242% | sign-off | met |
-| idle standard-cell power against sustained capture | <= 15% | | 5.1% (7.32 of 142.15 mW) | power check | met |
-| flops behind clock gates | >= 90% | | 96.1% (20,622 of 21,469, both levels) | power check | met |
-| trigger latency, ADC pins to the registered decision | <= 5 cycles | | 4 cycles | trigger latency bench | met |
-| capture rate, four channels at R = 4 | >= 500 words per kcycle | | 500 | bench in sign-off | met |
-| readout rate | >= 1000 words per kcycle of rd_clk | | 1000 | bench in sign-off | met |
-| dropped words | 0 | | 0 | bench in sign-off | met |
-| DRC and LVS, kit deck | clean | clean (main and extra rules) | clean (main rules) | sign-off | met |
-| reset release on each pin's own clock (budget 3.3 / 4.5 / 7.5 ns), setup and hold, func and func_bol | >= 0 ns | | met | sign-off | met |
-| reset-clear race at an apply, fast corner, func / func_bol | >= 0 ns | | +0.308 / +0.373 ns (release 1.2: +0.692 / +0.761) | apply race report | met |
-| bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run | sign-off | met |
-| lines and branches covered | >= 90% | 100% / 100% | 100% / 99.0% | sign-off | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 26 / 19 | sign-off | met |
-| scan shift through every chain, four-state reset, reset structure | pass | pass | pass | scan, reset checks | met |
-| hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | met (0.044 ns) | met (0.038 ns; reset pins 0.002 ns) | views check | met |
-| synthesized cells | at most 40,000 / 28,000 | 20,395 (plan 20,000) | 26,438 of its own (plan 26,000) | sign-off | met |
+| target | limit | `ddc_channel` 120 MHz | `ddc_channel` 133.3 MHz | `burgas_ddc` 120 MHz | `burgas_ddc` 133.3 MHz | measured by | status |
+|---|---|---|---|---|---|---|---|
+| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns | +0.848 ns | +0.691 ns | +0.170 ns (release 1.3: +0.202) | -0.663 ns (pending) | sign-off | met at 120 MHz; missed at the top at 133.3 MHz |
+| recovery of the resets, func, slow corner | >= 0 ns | +0.594 ns | +0.594 ns | +0.019 ns | -0.814 ns (pending) | sign-off | met at 120 MHz; missed at the top at 133.3 MHz |
+| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.063 ns | +0.063 ns | +0.122 ns (release 1.3: +0.120) | +0.122 ns | sign-off | met |
+| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | | setup +0.221 ns, hold +0.097 ns | setup -0.612 ns (func), -0.129 ns (func_bol) | flat timing check | met at 120 MHz; missed at 133.3 MHz |
+| maximum transition, data / clock | 0.6 / 0.35 ns | met | met | met | met | sign-off | met |
+| clock slew at register clock pins, typical corner | <= 150 ps | met | met | 189 ps at 4 pins | the same | sign-off | missed (pending) |
+| clock skew through the hierarchy | < 0.7 ns | | | 0.648 ns (slow), 0.326 ns (fast) | the same | clock check | met |
+| clock insertion delay through the hierarchy | < 5.1 ns | | | 3.566 ns (slow) | the same | clock check | met |
+| clock trunks on Metal4 or Metal5 at double width | every piece | | | every piece (437 nets, 142,659 um) | the same | trunk check | met |
+| starting utilization (with scan flops) | 58% / 52% | 58.41% | the same | 52.15% | the same | utilization check | met |
+| die area | 727,500 / 10,437,000 um2 | 727,460 um2 | the same | met | met | sign-off | met |
+| top's cell area (goal) | <= 800,000 um2 | | | in the release record | the same | sign-off | in the release record |
+| power of the top with its partitions (goal at 120 MHz) | <= 191.25 mW | 38.70 mW | 43.00 mW | in the release record | in the release record (no goal) | sign-off | in the release record |
+| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.081% | 0.090% | in the release record | in the release record | sign-off | met |
+| idle standard-cell power against sustained capture | <= 15% | | | 5.3% (7.48 of 142.16 mW) | 5.2% (8.24 of 158.06 mW) | power check | met |
+| flops behind clock gates | >= 90% | | | 96.1% (20,622 of 21,469, both levels) | the same | power check | met |
+| trigger latency, ADC pins to the registered decision | <= 5 cycles | | | 4 cycles | 4 cycles | trigger latency bench | met |
+| capture rate, four channels at R = 4 | >= 500 words per kcycle | | | 500 | 500 | bench in sign-off | met |
+| readout rate | >= 1000 words per kcycle of rd_clk | | | 1000 | 1000 | bench in sign-off | met |
+| dropped words | 0 | | | 0 | 0 | bench in sign-off | met |
+| DRC and LVS, kit deck | clean | clean (main and extra rules) | the same | in the release record | the same | sign-off | in the release record |
+| reset release on each pin's own clock (budget 3.3 / 4.5 / 7.5 ns), setup and hold, func and func_bol | >= 0 ns | | | met | met | sign-off | met |
+| reset-clear race at an apply, fast corner, func / func_bol | >= 0 ns | | | +0.546 / +0.611 ns (release 1.3: +0.308 / +0.373) | the same | apply race report | met |
+| bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run, at 7.5 ns | every run | test r64 fails from the third start at 7.5 ns | sign-off | missed at 133.3 MHz (pending) |
+| lines and branches covered | >= 90% | 100% / 100% | 100% / 100% | 100% / 99.0% | 100% / 99.0% | sign-off | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 26 / 20 | 26 / 19 | 26 / 19 | sign-off | met |
+| scan shift through every chain, four-state reset, reset structure | pass | pass | | pass | | scan, reset checks | met |
+| hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | passed | passed | passed | passed | views check | met |
+| synthesized cells | at most 40,000 / 28,000 | 20,739 (plan 20,000) | the same | 26,455 of its own (plan 26,000) | the same | sign-off | met |
 
-Beside the goals: the top's own placed cells are 44,076 (release 1.2: 59,750); the hold delay cells and buffers on
-the crossing from `axi_clk` to `smp_clk` are 836 cells and 11,367 um2 (release 1.2: 1,374 and 19,723); the top's
-own cells draw 26.04 mW at capture and 7.03 mW at idle at the typical corner (release 1.2: 27.62 and 7.31);
-and the routed wire of the top is 5.92 m (release 1.2: 5.96 m), all from `make reports-causes` and sign-off.
-
-The partition is timed alone, and the top with the partitions as their timing models; flat timing reads both
-levels' netlists and parasitics. Power in sign-off is 38.71 mW for a partition and 189.65 mW for the top with its
-four partitions, of which 155.75 mW is the memories', on the benches' workload runs at the typical corner.
-The memories' power and the partitions' power as seen by the top rest on abstract models and are estimates.
-
-Placed cells of the whole hierarchy, after the clock tree and repair, against the requirement's estimate of about
-94,000 (filler cells left out, antenna diodes counted, from sign-off's placement check):
-
-| level | instances | placed cells |
-|---|---|---|
-| `ddc_channel` | 4 | 22,761 each |
-| `burgas_ddc` | 1 | 44,076 of its own |
-| hierarchy | | 135,120, 1.44 times the estimate |
-
-The partition grows by 12% from synthesis to routing. The top grows from 26,438 to 44,076 cells, by repeaters on
-the wires that cross its 10.4 mm2 die, by its clock trees and by hold delay at the memories and the crossings.
+The banks' clock lead (`make reports-bank-lead` on run release-10, sign-off's parasitics) brings each bank's clock
+0.176 to 0.441 ns ahead of the earliest flop that takes its read data, so the worst bank read keeps +0.242 ns at
+7.5 ns (release 1.3: -0.172 ns, 0.154 ns behind). Its inputs keep at least 3.724 ns of setup at 7.5 ns (release 1.3:
+3.830) and +0.122 ns of hold, with 134 hold cells between the interface flops and the banks' pins (release 1.3: 873).
 
 ## Clock trunks
 
@@ -136,12 +139,15 @@ folder outside the checkout.
 | command | what it does |
 |---|---|
 | `make` | both levels from RTL to GDS, with the views; the top's route stage draws its clock trunks again where the router narrowed them |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) |
-| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition through placement with the equivalence proof and the floorplan and scan check, the constraint checks of every level, the reset bench and its failing cases, the apply crossing's proof and its failing case, and the reset check on the top's synthesized netlist with its bad inputs |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, and the SDC of each mode at each grade) |
+| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench (at 7.5 ns), coverage and mutant checks on both levels' faster-grade configurations and the long-life configurations' lock, the partition through placement with the equivalence proof and the floorplan and scan check, the early checks of every level, the reset bench and its failing cases, the apply crossing's proof and its failing case, and the reset check on the top's synthesized netlist with its bad inputs |
 | `make sim` | every testbench run in Verilator (tools/sim.mk also runs them in the four-state simulator); `make poppy-reset poppy-reset-cases` runs the reset bench and its failing cases |
-| `make signoff` | both levels rebuilt and signed off, with the project's own checks (flat timing, clock tree and trunks, idle power and gating, utilization, scan shift, the four-state reset simulation and the reset structure), the trunk case, the apply race report and its failing cases, the views and their checks, the trigger latency, and the derated timing and idle-power reports in build/reports; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
+| `make signoff` | both levels rebuilt and signed off at both grades (signoff/ddc_channel.toml and signoff/burgas_ddc.toml at 120 MHz, the `_133mhz` configurations at 133.3 MHz, both partitions' runs before both tops'), with the project's own checks at each grade (flat timing, clock tree and trunks, idle power and gating into build/checks and build/checks_133mhz; utilization, scan shift, the four-state reset simulation and the reset structure), the trunk case, the apply race report at each grade and its failing cases, the views and their checks at each grade, the trigger latency at each grade, and the derated timing and idle-power reports in build/reports and build/reports_133mhz; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
 | `make burgas_ddc-trunk-cases` | the route stage's trunk checks on bad trunks built from the routed top |
 | `make proof-apply proof-apply-cases` | the formal proof that no staging write lands at an apply's edge, and its failing case |
 | `make reports-apply-race reports-apply-race-cases` | the reset-clear race at an apply on the routed top, at the fast corner in `func` and `func_bol`, and its failing cases; `APPLY_BUILD` and `APPLY_STAGE` point it at another build |
 | `make reports-causes` | the table of the top's cells, area and power by cause; `CAUSES_BUILD` and `CAUSES_STAGES` point it at another build |
+| `make reports-grade-table` | the timing by path class at a given sample period (`GRADE_BUILD`, `GRADE_PERIOD`), as in runs/grade-table-1.rst |
+| `make reports-bank-lead` | each bank's clock lead, read slack and the cost at its inputs (`LEAD_BUILD`, `LEAD_PERIOD`) |
+| `make pictures-units` | the placement of each level with the cells coloured by unit (`UNITS_BUILD`) |
 | `make reports-crossings reports-boundary` | the hold delay on the clock crossings, and the slack through every partition pin through the views against flat |
