@@ -13,8 +13,8 @@ both grades and then of the top at both grades, the project's own checks at each
 the trunk case, the apply race report and its failing cases at both grades, the hand-off views with their checks
 at both grades, the trigger latency bench at both grades, and the derated timing and idle-power reports. The
 partition passed sign-off at both grades and the top failed at both, so release 2.0 is not released and release
-1.3 stays the signed-off release. The figures below are the run's; the verdict lines of the top are added to this
-record when its sign-off has ended.
+1.3 stays the signed-off release. The run took 81 minutes and ended with exit 2; ``make views`` then built every
+view with exit 0.
 
 Verdicts
 --------
@@ -27,7 +27,18 @@ Verdicts
    SIGNOFF PASS ddc_channel_133mhz: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
    figures: power_mw=43 period_ns=7.5 setup_slack_ns=0.59378 hold_slack_ns=0.063337
 
-The top's sign-off at both grades failed its clock check on four register clock pins::
+   SIGNOFF FAIL burgas_ddc (not signed off): 29 passed; failed: clocks
+   figures: synth_cells=26438 placed_cells=43226 cell_area_um2=7.7911e+05 power_mw=190.11 ir_drop_pct=0.242
+            setup_slack_ns=0.018683 hold_slack_ns=0.12216 all_levels_cells=105654
+   SIGNOFF FAIL burgas_ddc_133mhz (not signed off): 27 passed; failed: gatesim, slack, clocks
+   figures: cell_area_um2=7.7911e+05 power_mw=211.42 ir_drop_pct=0.269 setup_slack_ns=-0.81432 hold_slack_ns=0.12216
+            max_delays_ns=27.5
+
+Both tops passed DRC (main rules), LVS, IR drop, the goals (cell area 779,109 um2 against 800,000 and, at the
+long-life grade, power 190.11 mW against 191.25) and the levels check, each naming its own grade's partition
+report. The longest set_max_delay that sign-off records is 27.5 ns at the faster grade and 28.333 ns at the
+long-life one, which is not one of the smp_clk and rd_clk bounds (those are 7.5 and 8.333 ns in the SDC); its
+source was not traced. The top's sign-off at both grades failed its clock check on four register clock pins::
 
    FAIL  clocks       30 of 33 items passed
            fail slew/func/typ_1p20V_25C: 189.1 ps (at most 150), u_seg_store.u_xbar.column[1][29]$_DFF_PP0_/CLK;

@@ -119,3 +119,11 @@ burgas_ddc,top-51-signoff-133mhz,bdf3d83,eco,-0.761,-7.390,0.158,,,,
 burgas_ddc,top-52,26a47d2,eco,0.292,0.000,0.169,,,789865.0,44837
 burgas_ddc,top-52-signoff-133mhz,26a47d2,eco,-0.745,-6.569,0.158,,,,
 burgas_ddc,top-52-signoff,26a47d2,eco,0.088,0.000,0.158,,,,
+burgas_ddc,top-53,ca806fd,eco,0.274,0.000,0.151,,,779894.0,43151
+burgas_ddc,top-53-signoff,ca806fd,eco,0.131,0.000,0.115,,,,
+burgas_ddc,top-53-signoff-133mhz,ca806fd,eco,-0.702,-10.700,0.115,,,,
+ddc_channel,release-10-signoff,15b7fc2,route,0.594,0.000,0.063,,0,422345.1,20739
+ddc_channel,release-10-signoff-133mhz,15b7fc2,route,0.594,0.000,0.063,,0,422345.1,20739
+burgas_ddc,release-10,15b7fc2,eco,0.221,0.000,0.150,0,0,,
+burgas_ddc,release-10-signoff,15b7fc2,eco,0.019,0.000,0.122,,0,779108.8,26438
+burgas_ddc,release-10-signoff-133mhz,15b7fc2,eco,-0.814,-24.530,0.122,,0,779108.8,26438

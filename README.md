@@ -83,16 +83,16 @@ timing table of release 1.3 at 7.5 ns (runs/grade-table-1.rst) and the layouts o
 | clock trunks on Metal4 or Metal5 at double width | every piece | | | every piece (437 nets, 142,659 um) | the same | trunk check | met |
 | starting utilization (with scan flops) | 58% / 52% | 58.41% | the same | 52.15% | the same | utilization check | met |
 | die area | 727,500 / 10,437,000 um2 | 727,460 um2 | the same | met | met | sign-off | met |
-| top's cell area (goal) | <= 800,000 um2 | | | in the release record | the same | sign-off | in the release record |
-| power of the top with its partitions (goal at 120 MHz) | <= 191.25 mW | 38.70 mW | 43.00 mW | in the release record | in the release record (no goal) | sign-off | in the release record |
-| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.081% | 0.090% | in the release record | in the release record | sign-off | met |
+| top's cell area (goal) | <= 800,000 um2 | | | 779,109 um2 (release 1.3: 793,283) | the same | sign-off | met |
+| power of the top with its partitions (goal at 120 MHz) | <= 191.25 mW | 38.70 mW | 43.00 mW | 190.11 mW (release 1.3: 189.65) | 211.42 mW (no goal) | sign-off | met |
+| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.081% | 0.090% | 0.242% | 0.269% | sign-off | met |
 | idle standard-cell power against sustained capture | <= 15% | | | 5.3% (7.48 of 142.16 mW) | 5.2% (8.24 of 158.06 mW) | power check | met |
 | flops behind clock gates | >= 90% | | | 96.1% (20,622 of 21,469, both levels) | the same | power check | met |
 | trigger latency, ADC pins to the registered decision | <= 5 cycles | | | 4 cycles | 4 cycles | trigger latency bench | met |
 | capture rate, four channels at R = 4 | >= 500 words per kcycle | | | 500 | 500 | bench in sign-off | met |
 | readout rate | >= 1000 words per kcycle of rd_clk | | | 1000 | 1000 | bench in sign-off | met |
 | dropped words | 0 | | | 0 | 0 | bench in sign-off | met |
-| DRC and LVS, kit deck | clean | clean (main and extra rules) | the same | in the release record | the same | sign-off | in the release record |
+| DRC and LVS, kit deck | clean | clean (main and extra rules) | the same | clean (main rules) | the same | sign-off | met |
 | reset release on each pin's own clock (budget 3.3 / 4.5 / 7.5 ns), setup and hold, func and func_bol | >= 0 ns | | | met | met | sign-off | met |
 | reset-clear race at an apply, fast corner, func / func_bol | >= 0 ns | | | +0.546 / +0.611 ns (release 1.3: +0.308 / +0.373) | the same | apply race report | met |
 | bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run, at 7.5 ns | every run | test r64 fails from the third start at 7.5 ns | sign-off | missed at 133.3 MHz (pending) |
@@ -101,6 +101,10 @@ timing table of release 1.3 at 7.5 ns (runs/grade-table-1.rst) and the layouts o
 | scan shift through every chain, four-state reset, reset structure | pass | pass | | pass | | scan, reset checks | met |
 | hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | passed | passed | passed | passed | views check | met |
 | synthesized cells | at most 40,000 / 28,000 | 20,739 (plan 20,000) | the same | 26,455 of its own (plan 26,000) | the same | sign-off | met |
+
+Placed cells: 23,113 in each partition and 43,226 of the top's own (release 1.3: 22,761 and 44,076); sign-off's
+count of the hierarchy is 105,654 against the requirements' estimate of about 94,000 (release 1.3's record gives
+135,120, counted with the partitions' fill and diodes by the placement check of that release).
 
 The banks' clock lead (`make reports-bank-lead` on run release-10, sign-off's parasitics) brings each bank's clock
 0.176 to 0.441 ns ahead of the earliest flop that takes its read data, so the worst bank read keeps +0.242 ns at
