@@ -74,7 +74,7 @@ $(eval $(call top_stage,macros,floorplan))
 $(eval $(call top_stage,scan,macros))
 $(eval $(call top_stage,pdn,scan))
 $(eval $(call top_stage,pins,pdn))
-$(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl flow/burgas_ddc/fanout_trees.tcl))
+$(eval $(call top_stage,place,pins,flow/burgas_ddc/stitch.tcl flow/common/fanout_trees.tcl))
 
 # clock tree and its repair at the slow and fast corners
 $(eval $(call top_stage,cts,place,flow/burgas_ddc/restitch.tcl,slow fast))

@@ -1,5 +1,5 @@
 source flow/burgas_ddc/settings.tcl
-source flow/burgas_ddc/fanout_trees.tcl
+source flow/common/fanout_trees.tcl
 load_stage
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports

@@ -63,7 +63,7 @@ $(CHAN)/scan/ddc_channel.odb: $(CHAN)/scan/inputs.sha
 
 $(CHAN)/place/inputs.sha: $(CHAN)/scan/ddc_channel.odb FORCE
 	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS)" $< $(CHAN_SDC) flow/ddc_channel/place.tcl $(CHAN_HOOK_FILES) \
-		flow/common/scan.tcl flow/common/checks.tcl flow/common/platform.tcl
+		flow/common/scan.tcl flow/common/checks.tcl flow/common/platform.tcl flow/common/fanout_trees.tcl
 
 $(CHAN)/place/ddc_channel.odb: $(CHAN)/place/inputs.sha
 	rm -f $@

@@ -1,6 +1,7 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/fanout_trees.tcl
 read_db $::env(FLOW_IN)
 
 read_constraints $::env(FLOW_SDC)
@@ -18,6 +19,21 @@ global_placement -timing_driven -density 0.68
 # scan chains
 set lengths [stitch_scan_chains 4 scan_in scan_out 20.0]
 puts "scan: chains of [join $lengths {, }] flops"
+
+# reset tree
+# rst_n reaches about 1,900 registers. Left to repair, it became chains of rebuffered buffers, 2.1 ns from the
+# port buffer to the combs' registers, and recovery set the partition's figure (+0.594 ns in sign-off, run
+# release-10, against +0.982 ns at release 1.3). A tree of at most 8 loads per buffer, built from the loads up,
+# keeps every register within a few levels of the port buffer.
+set rst_port [[ord::get_db_block] findBTerm rst_n]
+set rst_buffer {}
+foreach iterm [[$rst_port getNet] getITerms] {
+    if {[$iterm isInputSignal]} { set rst_buffer [$iterm getInst] }
+}
+if {$rst_buffer eq {} || ![is_buffer $rst_buffer]} { error "reset tree: rst_n has no port buffer" }
+build_fanout_tree [[[$rst_buffer findITerm X] getNet] getName] 8 rst_n {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16}
+detailed_placement
+global_connect
 
 # repair and legalize
 estimate_parasitics -placement

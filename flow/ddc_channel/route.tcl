@@ -18,9 +18,10 @@ estimate_parasitics -global_routing
 
 # hold and slews on the global routes
 # Hold repaired at the tree to 0.1 ns came out at +0.055 to +0.061 ns in sign-off at the input ports (runs
-# chan-12 to chan-14), so it is repaired again on the routes' wires.
+# chan-12 to chan-14), so it is repaired again on the routes' wires. A margin of 0.1 ns left chan_id[1] at
+# +0.057 ns in sign-off (run chan-17), so the margin is 0.13 ns.
 hook repair_design
-repair_timing -hold -hold_margin 0.1 -setup_margin 0.1
+repair_timing -hold -hold_margin 0.13 -setup_margin 0.1
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -74,7 +74,8 @@ proc split_loads {points size} {
 # A tree of at most $fanout loads per buffer, level by level from the loads up: each group of nearby loads
 # gets a buffer at its centre, and the buffers of one level are grouped in turn, until one buffer drives the
 # rest from the net's driver. Every load and every new buffer's input waits on the net until its group takes it.
-proc build_fanout_tree {net_name fanout tag} {
+# cells gives the buffer of each level from the loads up; the last one also drives a lone group.
+proc build_fanout_tree {net_name fanout tag {cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}} {
     set block [ord::get_db_block]
     set net [$block findNet $net_name]
     lassign [tree_loads $net] loads buffers
@@ -93,7 +94,8 @@ proc build_fanout_tree {net_name fanout tag} {
     while {1} {
         set points [lmap iterm $pins { list $iterm {*}[iterm_location $iterm] }]
         set groups [split_loads $points $fanout]
-        set cell [lindex {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} [expr {[llength $groups] == 1 ? 3 : min($level, 3)}]]
+        set last [expr {[llength $cells] - 1}]
+        set cell [lindex $cells [expr {[llength $groups] == 1 ? $last : min($level, $last)}]]
         set master [[ord::get_db] findMaster $cell]
         set next {}
         set index 0
