@@ -22,13 +22,17 @@ proc hold_channels {} {
     }
 }
 
+# Both procedures below time the routed wires: the extraction reaches the timer only with -for_timing (or
+# through a SPEF). Without it they had timed the placement's estimates, found 0 leaves and 0 nets over a limit
+# at the start of the ECO stage, and left leaves of 1,397 and 1,668 um of wire in place (run release-10).
+
 # Nets over a slew, load or fanout limit after the routed repair, which could not buffer their wires, routed
 # again from the global route on. One such net went west along the partition row to another channel and back,
 # 2.8 mm for 0.7 mm of distance, and kept 0.65 ns of slew through four rounds of repair (run top-39).
 proc route_limit_misses {stage rounds} {
     set block [ord::get_db_block]
     for {set round 1} {$round <= $rounds} {incr round} {
-        extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+        extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
         with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
         set nets {}
         foreach line [split $limits \n] {
@@ -51,17 +55,20 @@ proc route_limit_misses {stage rounds} {
     }
 }
 
-# Leaf buffers whose registers see more than 0.17 ns of clock slew at the slow corner are made one size larger.
+# Leaf buffers whose registers see more than the given clock slew at the slow corner are made one size larger;
+# the ECO stage gives 0.16 ns, since sign-off read 0.253 ns at the slow corner and 189 ps at the typical one
+# where the flow read 0.229 ns (run release-10).
 # Sign-off holds register clock pins to 150 ps at the typical corner, and three pins of the crossbar's read return
 # registers read 162 ps there behind a leaf buffer whose own slow-corner figure was 0.198 ns (run release-6).
 # A leaf buffer that stands over 40 um from the middle of its registers moves there too: a leaf of three address
-# registers under a bank kept 222 ps at the typical corner with its buffer 208 um away (run top-45). Every other
+# registers under a bank kept 222 ps at the typical corner with its buffer 208 um away (run top-45), except the
+# clock tree stage's leaves for far registers, which stand at their registers already. Every other
 # cell is locked while the placer finds these cells a place, and the nets on both sides of each are routed again;
 # the trunks into them are drawn again and checked as after routing.
 proc strengthen_clock_leaves {stage limit report} {
     set block [ord::get_db_block]
     set larger {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
     set leaves {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
         if {[get_property [get_cells -of_objects $pin] is_memory]} continue
@@ -94,7 +101,7 @@ proc strengthen_clock_leaves {stage limit report} {
         set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
         set away [expr {hypot($x - ([$box xMin] + [$box xMax]) / 2, $y - ([$box yMin] + [$box yMax]) / 2)}]
-        if {$away > 40 * [$block getDefUnits]} {
+        if {$away > 40 * [$block getDefUnits] && ![string match far_leaf_* $name]} {
             $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
             puts [format "$stage: $name moved %.0f um to the middle of its registers" [expr {$away / [$block getDefUnits]}]]
         }

@@ -100,11 +100,151 @@ while {$idle} {
 }
 estimate_parasitics -placement
 
+# registers far from the rest of their leaf
+# The tree builder groups a gated branch's registers by count as well as by place, so some leaves hold one to
+# three registers hundreds of micrometres from the rest, across a bank row or the partition row: on release
+# 2.0's candidate a leaf of seven registers took 1,668 um of wire for one register 800 um away, and four such
+# registers read 161 to 189 ps of clock slew at the typical corner in sign-off against 150 ps (run release-10).
+# The registers of each leaf are grouped by place (each within 80 um of its group's first register). A group
+# over 150 um from the largest one moves to the nearest leaf of the same clock source that has room under the
+# fanout limit of 8 and whose registers' middle lies within 100 um. Otherwise it gets a leaf buffer of its own
+# at the group, on the nearest net with room that drives leaves of the same source, so that its registers keep
+# the leaves' depth and the trunk into it stays short. Fed from the old leaf's parent, the trunk crossed a bank
+# row and the router left a narrow TopMetal1 piece on it (run top-54); standing beside the old leaf, the buffer's
+# own leaf wire went round a bank row, 971 um for 280 um, to 0.235 ns of slew (run top-57).
+proc clock_source {net} {
+    while {1} {
+        set parent [clock_parent $net]
+        if {$parent eq "NULL"} { return [$net getName] }
+        set net $parent
+    }
+}
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc leaf_center {net} {
+    set xs {}
+    set ys {}
+    foreach load [$net getITerms] {
+        if {$load eq [$net getFirstOutput]} continue
+        lassign [inst_center [$load getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+}
+set register_leaves {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set registers 1
+    foreach load [$net getITerms] {
+        if {$load ne $driver && ![regexp {^sg13g2_s?df} [[[$load getInst] getMaster] getName]]} { set registers 0 }
+    }
+    if {$registers} { dict lappend register_leaves [clock_source $net] $net }
+}
+set far_groups 0
+set far_moved 0
+set far_buffers 0
+set far_kept 0
+dict for {source leaves} $register_leaves {
+    foreach net $leaves {
+        set driver [$net getFirstOutput]
+        set groups {}
+        foreach load [$net getITerms] {
+            if {$load eq $driver} continue
+            lassign [inst_center [$load getInst]] x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] gx gy
+                if {hypot($x - $gx, $y - $gy) <= 80 * $dbu} {
+                    lset groups $index 1 [concat [lindex $groups $index 1] [list [list $load $x $y]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} { lappend groups [list [list $x $y] [list [list $load $x $y]]] }
+        }
+        if {[llength $groups] < 2} continue
+        set groups [lsort -decreasing -command {apply {{a b} { expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]} }}} $groups]
+        set main [lindex $groups 0 1]
+        set mx [expr {[tcl::mathop::+ {*}[lmap point $main { lindex $point 1 }]] / double([llength $main])}]
+        set my [expr {[tcl::mathop::+ {*}[lmap point $main { lindex $point 2 }]] / double([llength $main])}]
+        foreach group [lrange $groups 1 end] {
+            set points [lindex $group 1]
+            set cx [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double([llength $points]))}]
+            set cy [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 2 }]] / double([llength $points]))}]
+            if {hypot($cx - $mx, $cy - $my) <= 150 * $dbu} continue
+            incr far_groups
+            # the nearest leaf of the same source with room
+            set best NULL
+            set best_distance [expr {100 * $dbu}]
+            foreach other $leaves {
+                if {$other eq $net || [llength [$other getITerms]] - 1 + [llength $points] > 8} continue
+                lassign [leaf_center $other] ox oy
+                set distance [expr {hypot($ox - $cx, $oy - $cy)}]
+                if {$distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            # the nearest net with room that drives leaves of the same source
+            set parent NULL
+            set parent_distance 0
+            foreach other $leaves {
+                set candidate [clock_parent $other]
+                if {$candidate eq "NULL" || [llength [$candidate getITerms]] - 1 >= 8} continue
+                lassign [inst_center [[$candidate getFirstOutput] getInst]] px py
+                set distance [expr {abs($px - $cx) + abs($py - $cy)}]
+                if {$parent eq "NULL" || $distance < $parent_distance} {
+                    set parent $candidate
+                    set parent_distance $distance
+                }
+            }
+            if {$best ne "NULL"} {
+                set target $best
+                incr far_moved
+                puts [format "cts: %d registers of %s moved to leaf %s, %.0f um away" [llength $points] [$net getName] \
+                    [$best getName] [expr {$best_distance / $dbu}]]
+            } elseif {$parent ne "NULL"} {
+                set master [[ord::get_db] findMaster sg13g2_buf_8]
+                if {[[[$driver getInst] getMaster] getName] eq "sg13g2_buf_16"} { set master [[$driver getInst] getMaster] }
+                set name far_leaf_$far_buffers
+                set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+                set target [odb::dbNet_create [ord::get_db_block] ${name}_net]
+                $target setSigType CLOCK
+                [$buffer findITerm X] connect $target
+                [$buffer findITerm A] connect $parent
+                $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+                $buffer setPlacementStatus PLACED
+                incr far_buffers
+                puts [format "cts: %d registers of %s on a leaf buffer of their own (%s) on %s, %.0f um from the rest, %.0f um from the driver" \
+                    [llength $points] [$net getName] $name [$parent getName] [expr {hypot($cx - $mx, $cy - $my) / $dbu}] \
+                    [expr {$parent_distance / $dbu}]]
+            } else {
+                incr far_kept
+                puts [format "cts: %d registers of %s kept, %.0f um from the rest, with no leaf or parent room" \
+                    [llength $points] [$net getName] [expr {hypot($cx - $mx, $cy - $my) / $dbu}]]
+                continue
+            }
+            foreach point $points {
+                set iterm [lindex $point 0]
+                $iterm disconnect
+                $iterm connect $target
+            }
+        }
+    }
+}
+puts "cts: $far_groups far register groups: $far_moved to a nearby leaf, $far_buffers on a leaf buffer of their own, $far_kept kept"
+estimate_parasitics -placement
+
 # leaf buffers beside their registers
 # The tree builder left some leaf buffers about 200 um from the registers that they drive, across the channel
 # under a bank row, and one such leaf read 256 ps of clock slew at the typical corner in sign-off against 150 ps
 # (run top-52). A leaf buffer over 40 um from the middle of its registers is moved there, and detailed placement
-# after the repair finds it a site.
+# after the repair finds it a site. The leaves of far registers above stay where they are.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved_leaves 0
 foreach net [[ord::get_db_block] getNets] {
@@ -122,6 +262,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
     if {[llength $xs] == 0} continue
     set buffer [$driver getInst]
+    if {[string match far_leaf_* [$buffer getName]]} continue
     set box [$buffer getBBox]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]

@@ -26,7 +26,7 @@ set_max_capacitance 0.057 [get_pins -of_objects [get_cells -filter "is_memory ==
 # that are handed off: changed after it, they took hold from +0.145 ns to +0.042 ns and +0.024 ns in the flow
 # (runs top-48 and top-49, the first at +0.002 ns in sign-off).
 hold_channels
-strengthen_clock_leaves eco 0.17 $reports/trunk_drc.rpt
+strengthen_clock_leaves eco 0.16 $reports/trunk_drc.rpt
 route_limit_misses eco 2
 hook eco
 # The routed repair can take clock trunks round the partition row: two crossed it in 3.4 mm of wire to 1.03 ns of
@@ -55,6 +55,14 @@ puts $summary "wns [format %.3f [worst_slack -max]]"
 puts $summary "tns [format %.3f [total_negative_slack -max]]"
 puts $summary "hold [format %.3f [worst_slack -min]]"
 puts $summary "limit_violations [regexp -all -line {VIOLATED} [read [open $reports/rules.rpt]]]"
+# the worst clock slew at a register, which sign-off holds to 150 ps at the typical corner (about 0.19 ns at
+# the slow corner in sign-off, and a tenth less on the flow's extraction)
+set clock_slew 0.0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+    set clock_slew [expr {max($clock_slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+puts $summary "register_clock_slew [format %.3f $clock_slew]"
 close $summary
 puts [read [open $reports/summary.txt]]
 

@@ -44,6 +44,14 @@ foreach net [fanout_tree_nets] {
     build_fanout_tree $net 8 [regsub -all {[^A-Za-z0-9]} $net _]
 }
 delay_reset_tree u_reset_control.u_axi_rst_sync.synced* 2
+
+# The trees' buffers keep their size and their loads through every repair, which may still add buffers on
+# their wires. Left free, the tree stage's setup repair removed and rebuffered them, and the sample reset reached
+# the shadow registers through about 40 buffers with level buffers of the tree in series: +0.019 ns of recovery
+# in sign-off (run release-10), and -0.123 ns after routing and 806,810 um2 of cells on run top-56.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match *_tree_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 detailed_placement
 
 # electrical repair, long wires cut, then timing repair on what the placement left

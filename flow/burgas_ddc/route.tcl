@@ -55,7 +55,10 @@ set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
 hold_channels
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
-repair_design -slew_margin 30
+# Slews are repaired a fifth inside the flow's own limit (0.52 ns, itself a tenth inside the specification's),
+# as at the tree, since sign-off reads them about a tenth above the flow. A margin of 30% put some 2,400 buffers
+# on the global routes, 36,000 um2 of cells (run top-56).
+repair_design -slew_margin 20
 hook repair
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15 -setup_margin 0.1
