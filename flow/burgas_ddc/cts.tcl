@@ -25,6 +25,34 @@ estimate_parasitics -placement
 balance_axi_clk cts
 source flow/burgas_ddc/restitch.tcl
 
+# partitions' clock entries balanced
+# The partitions are clocked through identical trees of their own, so their clock pins are balanced here. The
+# builder reached u_chan0's pin, the nearest to the smp_clk port, 0.14 ns before u_chan1's and 0.2 ns before
+# those of u_chan2 and u_chan3, and u_chan0's registers set the hierarchy's skew at 0.744 ns against 0.7 (run
+# top-59). A pin reached over 0.04 ns before the latest gets buffers at its root gate until it is within that.
+set entries {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $partition_master} { lappend entries [$inst getName]/smp_clk }
+}
+set latest [tcl::mathfunc::max {*}[lmap pin $entries { get_property [get_pins $pin] arrival_max_rise }]]
+foreach pin $entries {
+    set gap [expr {$latest - [get_property [get_pins $pin] arrival_max_rise]}]
+    set added 0
+    while {$gap > 0.04 && $added < 4} {
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+        set gate_box [[[$net getFirstOutput] getInst] getBBox]
+        set location [list [expr {[$gate_box xMin] / double([[$net getBlock] getDefUnits])}] \
+            [expr {[$gate_box yMin] / double([[$net getBlock] getDefUnits])}]]
+        set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location $location \
+            -buffer_name chan_balance -net_name chan_balance]
+        set_dont_touch $buffer
+        incr added
+        estimate_parasitics -placement
+        set gap [expr {$latest - [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    puts [format "cts: %s %d buffers, %.3f ns before the latest partition" $pin $added $gap]
+}
+
 # banks clocked ahead of their read pin flops
 # A bank's read data reaches the crossbar's pin flops 7.2 ns after its clock pin at the slow corner. On
 # release 1.3 the bank's own branch, below the point that it shares with those flops, took the aging derate
@@ -238,6 +266,7 @@ dict for {source leaves} $register_leaves {
     }
 }
 puts "cts: $far_groups far register groups: $far_moved to a nearby leaf, $far_buffers on a leaf buffer of their own, $far_kept kept"
+
 estimate_parasitics -placement
 
 # leaf buffers beside their registers

@@ -195,7 +195,7 @@ proc balance_cells_named {pattern} {
     return $count
 }
 
-proc balance_cells {} { balance_cells_named axi_balance|launch_hold|axi_reset_delay }
+proc balance_cells {} { balance_cells_named axi_balance|chan_balance|launch_hold|axi_reset_delay }
 
 proc keep_balance_cells {before stage} {
     set after [balance_cells]
