@@ -1,7 +1,9 @@
 # Each shadow flop's D pin is moved to the output of the staging flop that feeds it, past the delay cells and
 # buffers of the crossing, the delay after the axi_clk reset synchronizer is bypassed, and the wires are
 # estimated from placement. Only the reset tree's buffers then stand between the staging flops' clear and the
-# shadow flops' hold, as on a top without hold delay on that crossing or that reset.
+# shadow flops' hold, as on a top without hold delay on that crossing or that reset. Those buffers alone kept
+# 0.385 ns of margin on run release-11, so the shadow flops are also clocked late, behind four delay cells on
+# each of their leaves, as on a top whose shadow copy hangs below the rest of its tree.
 source flow/burgas_ddc/settings.tcl
 set corners [list $::env(FLOW_CORNER)]
 set_thread_count $::env(FLOW_THREADS)
@@ -40,6 +42,34 @@ foreach inst $delays {
     incr bypassed
 }
 puts "case: $bypassed delay cells after the axi_clk reset synchronizer bypassed"
+
+# the shadow flops clocked late
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set leaves [dict create]
+foreach shadow_clock [get_pins -of_objects [get_cells u_shadow_config.cfg_*] -filter "name == CLK"] {
+    set iterm [$block findITerm [get_full_name $shadow_clock]]
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+}
+set delayed 0
+dict for {name iterms} $leaves {
+    set net [$block findNet $name]
+    set location [[[lindex $iterms 0] getInst] getLocation]
+    for {set index 0} {$index < 4} {incr index} {
+        set cell [odb::dbInst_create $block $master case_clock_delay_${delayed}_$index]
+        $cell setLocation {*}$location
+        $cell setPlacementStatus PLACED
+        [$cell findITerm A] connect $net
+        set net [odb::dbNet_create $block case_clock_delay_${delayed}_${index}_net]
+        $net setSigType CLOCK
+        [$cell findITerm X] connect $net
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    incr delayed
+}
+puts "case: shadow flops on $delayed leaves clocked behind four delay cells each"
 
 source $::platform/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(CASE_OUT)/burgas_ddc.spef
