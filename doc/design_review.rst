@@ -118,7 +118,7 @@ benches and the sign-off configuration rules, before it was carried out.
    B3, "The utilization check holds each level's starting utilization within 0.5 points of the specification's figure in a fixed core, which leaves about 3,500 um2 at the partition (55 scan flops) and 36,000 um2 at the top. A register after the partition's last comb (76 flops, 4,826 um2) or on every bank's read return (768 flops, 48,771 um2) fails it.", serious, "Each RTL or synthesis change is priced against that room at synthesis, and no area goal offers more than the band allows. Release 2.0 changes no RTL.", "The utilization check on each level's scan-stage database, 57.98% of 58% at the partition and 52.12% of 52% at the top on the first runs at 7.5 ns (runs chan-10 and top-41)."
    B4, "Sign-off gives each bench the period of the first clock in the design description, so a faster configuration that names the long-life description runs every bench at 8.333 ns, and its power check fails the period item against the 7.5 ns mode.", serious, "Each faster configuration has a design description of its own, with ``smp_clk`` at 7.5 ns and ``axi_clk`` at 15.0 ns.", "``+period_ns=7.5`` in the faster grade's bench logs, and the period items of the power check at both levels."
    B5, "One layout serves both grades, so release 1.3's goals in the long-life configuration (cell area at most 800,000 um2, power at most 191.25 mW) bind the new layout with 6,717 um2 and 1.60 mW of room. Area goals of 833,000 and 440,700 um2 at the faster grade would give that room back.", minor, "The long-life configuration keeps both goals, and each change is priced in power at both periods. The top's faster configuration keeps the same cell-area goal and reports power without a goal, because power rises with the clock rate. Where the faster grade cannot close without giving the goals back, the faster grade is the one listed as missed. Three layouts of the top at 7.5 ns took its cell area to 803,088 to 818,392 um2 (runs top-45, top-48 and top-49), so the top is laid out at 8.333 ns and the faster grade is missed at the top.", "The goals check at both grades."
-   B6, "The crossings between ``smp_clk`` and ``rd_clk`` were bounded by the number 8.333, to keep the skew between the Gray pointer bits under one write cycle. At 7.5 ns that bound allows more than one write cycle of skew.", minor, "The bound is the constraints' sample period, 8.333 ns at the long-life grade and 7.5 ns at the faster one.", "The timing table by path class (run grade-table-1), in which the bounded crossings move by the period difference, and the longest ``set_max_delay`` in the faster grade's sign-off record, which must be 7.5 ns."
+   B6, "The crossings between ``smp_clk`` and ``rd_clk`` were bounded by the number 8.333, to keep the skew between the Gray pointer bits under one write cycle. At 7.5 ns that bound allows more than one write cycle of skew.", minor, "The bound is the constraints' sample period, 8.333 ns at the long-life grade and 7.5 ns at the faster one.", "The timing table by path class (run grade-table-1), in which the bounded crossings move by the period difference, and the bounds that sign-off reads from the SDC of each mode (its timing scripts' records of the SDC, run top-69): 7.5 ns on both crossings in every mode at the faster grade and 8.333 ns at the long-life grade, beside the shift mode's 20 ns bound on the reset pins. The sign-off record's ``max_delays_ns`` gives 27.5 and 28.333 ns, which is each grade's crossing bound plus that 20 ns, so it is not the longest single bound; its definition was not found in sign-off's help."
 
 The review also worked through and found sound: the slack at 7.5 ns estimated by taking the period difference off
 the long-life figures (-0.043 ns in the partition and -0.631 ns at the top, which run grade-table-1 measured),

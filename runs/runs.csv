@@ -127,3 +127,44 @@ ddc_channel,release-10-signoff-133mhz,15b7fc2,route,0.594,0.000,0.063,,0,422345.
 burgas_ddc,release-10,15b7fc2,eco,0.221,0.000,0.150,0,0,,
 burgas_ddc,release-10-signoff,15b7fc2,eco,0.019,0.000,0.122,,0,779108.8,26438
 burgas_ddc,release-10-signoff-133mhz,15b7fc2,eco,-0.814,-24.530,0.122,,0,779108.8,26438
+ddc_channel,chan-17-signoff,trial,route,0.859,0.000,0.057,,,,
+ddc_channel,chan-18,trial,route,0.323,0.000,0.130,,0,423025.5,23284
+ddc_channel,chan-18-signoff,trial,route,0.808,0.000,0.086,,,,
+ddc_channel,chan-19,7ef1602,route,0.323,0.000,0.130,,0,423025.5,23284
+ddc_channel,chan-19-signoff,7ef1602,route,0.808,0.000,0.086,,,,
+ddc_channel,chan-19-signoff-133mhz,7ef1602,route,0.692,0.000,0.086,,,,
+burgas_ddc,top-54,trial,route,,,,,,,
+burgas_ddc,top-55,trial,cts,0.654,0.000,0.148,,,,
+burgas_ddc,top-56,trial,route,-0.123,-0.368,0.125,,,,
+burgas_ddc,top-56,trial,eco,0.528,0.000,0.170,,,806807.4,45757
+burgas_ddc,top-56-signoff,trial,eco,0.367,0.000,0.168,,,806810.0,
+burgas_ddc,top-56-signoff-133mhz,trial,eco,-0.466,-1.557,0.168,,,,
+burgas_ddc,top-56-eco-a,trial,eco,0.400,0.000,0.170,,,799809.3,45816
+burgas_ddc,top-56-eco-b,trial,eco,0.420,0.000,0.170,,,806333.9,45715
+burgas_ddc,top-56-eco-c,trial,eco,0.474,0.000,0.161,,,803757.4,45359
+burgas_ddc,top-57,trial,route,-0.457,-1.370,0.146,,,,
+burgas_ddc,top-57,trial,eco,0.473,0.000,0.171,,,800741.9,44573
+burgas_ddc,top-58,trial,route,,,,,,,
+burgas_ddc,top-59,trial,route,0.013,0.000,0.140,,,,
+burgas_ddc,top-59,trial,eco,0.490,0.000,0.171,,,791991.0,43958
+burgas_ddc,top-59-signoff,trial,eco,0.427,0.000,0.167,,,791991.0,43958
+burgas_ddc,top-59-signoff-133mhz,trial,eco,-0.406,,0.167,,,,
+burgas_ddc,top-60,trial,route,0.220,0.000,0.023,,,,
+burgas_ddc,top-60,trial,eco,0.499,0.000,0.151,,,795507.4,44058
+burgas_ddc,top-61,trial,eco,,,,,,,
+burgas_ddc,top-62,trial,eco,,,,,,,
+burgas_ddc,top-63,trial,eco,,,,,,,
+burgas_ddc,top-64,trial,eco,0.249,0.000,0.170,,,809079.1,45500
+burgas_ddc,top-65,trial,eco,,,,,,,
+burgas_ddc,top-66,trial,route,,,,,,,
+burgas_ddc,top-67,trial,eco,0.016,0.000,0.168,,,802079.1,44867
+burgas_ddc,top-68,trial,eco,0.533,0.000,0.171,,,793741.9,43841
+burgas_ddc,top-69,db7b51b,route,0.583,0.000,0.137,,,,
+burgas_ddc,top-69,db7b51b,eco,0.481,0.000,0.170,,,792350.3,44208
+burgas_ddc,top-69-signoff,db7b51b,eco,0.305,0.000,0.166,,,792350.0,
+burgas_ddc,top-69-signoff-133mhz,db7b51b,eco,-0.528,,0.166,,,,
+ddc_channel,release-11-signoff,a29b280,route,0.808,0.000,0.086,,0,423025.5,20739
+ddc_channel,release-11-signoff-133mhz,a29b280,route,0.692,0.000,0.086,,0,423025.5,20739
+burgas_ddc,release-11,a29b280,eco,0.481,0.000,0.170,,,792350.3,44208
+burgas_ddc,release-11-signoff,a29b280,eco,0.305,0.000,0.166,,0,792350.3,26438
+burgas_ddc,release-11-signoff-133mhz,a29b280,eco,-0.528,,0.166,,0,792350.3,26438

@@ -4,37 +4,37 @@ burgas_ddc,bench_dropped_words,0
 burgas_ddc,bench_idle_from_ns,2440
 burgas_ddc,bench_idle_to_ns,35775
 burgas_ddc,bench_readout_words_per_kcycle,1000
-burgas_ddc,cell_area_um2,779109
+burgas_ddc,cell_area_um2,792350
 burgas_ddc,core_area_um2,1.02816e+07
 burgas_ddc,die_area_um2,1.04368e+07
-burgas_ddc,excepted_endpoints,14921
+burgas_ddc,excepted_endpoints,14923
 burgas_ddc,exceptions,16
-burgas_ddc,hold_slack_ns,0.12216
+burgas_ddc,hold_slack_ns,0.166006
 burgas_ddc,max_delays_ns,28.333
 burgas_ddc,period_ns,8.333
-burgas_ddc,power_mw,190.115
-burgas_ddc,setup_slack_ns,0.018683
+burgas_ddc,power_mw,189.881
+burgas_ddc,setup_slack_ns,0.304676
 burgas_ddc,synth_cells,26438
-burgas_ddc,timed_endpoints,64130
-burgas_ddc,wire_length_um,6.08342e+06
+burgas_ddc,timed_endpoints,64131
+burgas_ddc,wire_length_um,6.12268e+06
 burgas_ddc_133mhz,bench_capture_words_per_kcycle,500
 burgas_ddc_133mhz,bench_dropped_words,0
 burgas_ddc_133mhz,bench_idle_from_ns,2211
 burgas_ddc_133mhz,bench_idle_to_ns,32210
 burgas_ddc_133mhz,bench_readout_words_per_kcycle,1000
-burgas_ddc_133mhz,cell_area_um2,779109
+burgas_ddc_133mhz,cell_area_um2,792350
 burgas_ddc_133mhz,core_area_um2,1.02816e+07
 burgas_ddc_133mhz,die_area_um2,1.04368e+07
-burgas_ddc_133mhz,excepted_endpoints,14921
+burgas_ddc_133mhz,excepted_endpoints,14923
 burgas_ddc_133mhz,exceptions,16
-burgas_ddc_133mhz,hold_slack_ns,0.12216
+burgas_ddc_133mhz,hold_slack_ns,0.166006
 burgas_ddc_133mhz,max_delays_ns,27.5
 burgas_ddc_133mhz,period_ns,7.5
-burgas_ddc_133mhz,power_mw,211.423
-burgas_ddc_133mhz,setup_slack_ns,-0.814318
+burgas_ddc_133mhz,power_mw,211.16
+burgas_ddc_133mhz,setup_slack_ns,-0.528325
 burgas_ddc_133mhz,synth_cells,26438
-burgas_ddc_133mhz,timed_endpoints,64130
-burgas_ddc_133mhz,wire_length_um,6.08342e+06
+burgas_ddc_133mhz,timed_endpoints,64131
+burgas_ddc_133mhz,wire_length_um,6.12268e+06
 burgas_ddc_eco1,bench_capture_words_per_kcycle,500
 burgas_ddc_eco1,bench_dropped_words,0
 burgas_ddc_eco1,bench_idle_from_ns,2440
@@ -72,28 +72,28 @@ burgas_ddc_eco2,synth_cells,26421
 burgas_ddc_eco2,timed_endpoints,64115
 burgas_ddc_eco2,wire_length_um,5.96313e+06
 ddc_channel,bench_cycles,6000
-ddc_channel,cell_area_um2,422345
+ddc_channel,cell_area_um2,423026
 ddc_channel,core_area_um2,688235
 ddc_channel,die_area_um2,727458
 ddc_channel,excepted_endpoints,0
 ddc_channel,exceptions,4
-ddc_channel,hold_slack_ns,0.063337
+ddc_channel,hold_slack_ns,0.085743
 ddc_channel,period_ns,8.333
-ddc_channel,power_mw,38.6979
-ddc_channel,setup_slack_ns,0.593775
+ddc_channel,power_mw,38.6872
+ddc_channel,setup_slack_ns,0.807614
 ddc_channel,synth_cells,20739
 ddc_channel,timed_endpoints,33555
-ddc_channel,wire_length_um,701834
+ddc_channel,wire_length_um,703614
 ddc_channel_133mhz,bench_cycles,6000
-ddc_channel_133mhz,cell_area_um2,422345
+ddc_channel_133mhz,cell_area_um2,423026
 ddc_channel_133mhz,core_area_um2,688235
 ddc_channel_133mhz,die_area_um2,727458
 ddc_channel_133mhz,excepted_endpoints,0
 ddc_channel_133mhz,exceptions,4
-ddc_channel_133mhz,hold_slack_ns,0.063337
+ddc_channel_133mhz,hold_slack_ns,0.085743
 ddc_channel_133mhz,period_ns,7.5
-ddc_channel_133mhz,power_mw,43.0004
-ddc_channel_133mhz,setup_slack_ns,0.593775
+ddc_channel_133mhz,power_mw,42.9886
+ddc_channel_133mhz,setup_slack_ns,0.692065
 ddc_channel_133mhz,synth_cells,20739
 ddc_channel_133mhz,timed_endpoints,33555
-ddc_channel_133mhz,wire_length_um,701834
+ddc_channel_133mhz,wire_length_um,703614

@@ -10,34 +10,36 @@ five-level loop readout toward acquisition DRAM on its own clock, and a 32-bit A
 
 ![Routed top: four partitions in a row, the twelve banks in three rows along the north edge](doc/images/burgas_ddc.png)
 
-The picture is drawn by the top's picture stage from the routed database of run release-10, the candidate for
-release 2.0. Release 1.3's is doc/images/burgas_ddc_release_1_3.png, and runs/images/ holds the placement of each
-level of run release-10 with the cells coloured by unit (`make pictures-units`).
+The picture is drawn by the top's picture stage from the routed database of release run release-11, release 2.0.
+Release 1.3's is doc/images/burgas_ddc_release_1_3.png, and runs/images/ holds the placement of each level of run
+release-11 with the cells coloured by unit (`make pictures-units`).
 
 ## Status
 
-**Release 1.3 (c36403d) is the signed-off release. Release 2.0, which adds the faster grade, is not released: its
-release run release-10 gave SIGNOFF PASS at `ddc_channel` at both grades and SIGNOFF FAIL at `burgas_ddc` at both
-grades.** At the long-life grade (120 MHz) the top failed only its clock check: four crossbar column registers read
-189 ps of clock slew at the typical corner against 150 ps, behind a leaf buffer that drives registers on both sides
-of a bank row. At the faster grade (133.3 MHz) the top also misses setup by 0.66 ns and the sample reset's recovery
-by 0.81 ns at 7.5 ns, and the locked bench's test r64 fails at 7.5 ns from one random start on the gate netlists.
-signoff/pending lists each of these with its figure. Every project check passes at the long-life grade, and flat
-timing fails at the faster grade with sign-off.
+**Release 2.0 (1bab991) is signed off at the long-life grade (120 MHz) at both levels. The faster grade (133.3 MHz)
+is signed off at the partition and missed at the top.** Release run release-11 gave SIGNOFF PASS at `ddc_channel`
+at both grades and at `burgas_ddc` at 120 MHz, and SIGNOFF OPEN at `burgas_ddc` at 133.3 MHz, where everything that
+fails is listed in signoff/pending. Every project check passes at 120 MHz. At 133.3 MHz only flat timing fails, as
+listed.
 
-The candidate keeps release 1.3's RTL and lays out both levels again. The partition closes at 7.5 ns within release
-1.3's outline. Its port budgets give the top all of each cycle but the partition's own 2.3 ns at both grades, and
-its slews and hold are repaired again after the tree and on the global routes. The twelve banks are clocked ahead of
-the crossbar flops that take their read data, each by a buffer of its own, which gives the bank reads their margin
-at 7.5 ns and takes hold cells off the banks' inputs. The top is laid out at 8.333 ns: three layouts at 7.5 ns (runs
+The top misses 7.5 ns by 0.53 ns on the sample reset's recovery into the crossbar's bank select registers and by
+0.43 ns of setup into the apply's refusal check. It is laid out at 8.333 ns, because three layouts at 7.5 ns (runs
 top-45, top-48 and top-49) each took its cell area over the long-life goal of 800,000 um2, and the long-life
-grade's goals bind the shared layout, so the faster grade is listed as missed at the top (runs/burgas_ddc-41.rst,
-runs/release-8.rst).
+grade's goals bind the shared layout. The locked bench's test r64 also fails at 7.5 ns from one random start on
+the gate netlists. This is a race in the bench, which reads a status register without polling the trigger just
+after an accepted trigger edge, and the RTL fails alike from the same start.
 
-Against release 1.3 at the long-life grade, the candidate's top keeps less setup slack in sign-off (+0.170 ns
-against +0.202 ns on a staging register into the apply's refusal check, and +0.019 ns of recovery on the sample
-reset into the shadow registers), and the partition less reset recovery (+0.594 against +0.982 ns, from `rst_n`
-into the combs). The release record names each path and its cause.
+Release 2.0 keeps release 1.3's RTL and lays out both levels again. The partition closes at 7.5 ns within release
+1.3's outline, with its reset distributed by a buffer tree. At the top the twelve banks are clocked ahead of the
+crossbar flops that take their read data, which gives the bank reads their margin at 7.5 ns. Registers far from
+the rest of their clock leaf get a leaf of their own, and the partitions' clock pins are balanced. Against release
+1.3 at 120 MHz the top keeps more setup slack in sign-off (+0.305 ns of recovery and +0.406 ns of setup against
++0.202 ns) and more hold (+0.166 against +0.120 ns), for the cell area and power of release 1.3 within 1%.
+
+The clock skew through the hierarchy is 0.696 ns against the limit of 0.7 ns, the narrowest margin of the release.
+The router can take a few micrometres of a clock trunk onto TopMetal1 where a trunk crosses bank row 1, and the
+route and ECO stages then stop with an error. Seven of sixteen trial layouts stopped so (runs/burgas_ddc-56.rst),
+so a change to the top's clock tree can stop the flow.
 
 DRC ran the kit's main and extra rules at the partition and the main rules only at the top, because the sign-off
 command leaves the extra rules out above 10,000 cells. The kit's density rules were run at neither level, since
@@ -47,11 +49,13 @@ the block has no metal fill. Fill is left to the chip.
 
 Each release is a commit of this repository, and each stays buildable from it: `make` rebuilds its databases and
 `make signoff` signs them off. Releases 1.0 to 1.2 are built and signed off from commit 14d0c69, whose `make
-signoff` builds all three of their tops, and release 1.3 from commit c36403d. The current tree builds the candidate
-for release 2.0. Sign-off's lock check compares a clone with today's locked files, so a rebuild at an older release
-commit fails its lock check on the files locked after that release: the reset bench (locked after release 1.2) and
-the faster grade's limits, signoff/ddc_channel_133mhz.limits.toml and signoff/burgas_ddc_133mhz.limits.toml (locked
-after release 1.3).
+signoff` builds all three of their tops, release 1.3 from commit c36403d and release 2.0 from commit 1bab991.
+Release 2.0's run built and signed off commit a29b280. Commit 1bab991 changes only a failing case of the apply race
+report, which no longer failed on the new layout, and that case was run again on the run's build
+(runs/release-11.rst). Sign-off's lock check compares a clone with today's locked files, so a rebuild at an older
+release commit fails its lock check on the files locked after that release: the reset bench (locked after release
+1.2) and the faster grade's limits, signoff/ddc_channel_133mhz.limits.toml and signoff/burgas_ddc_133mhz.limits.toml
+(locked after release 1.3).
 
 | release | commit | run | what changed |
 |---|---|---|---|
@@ -59,34 +63,34 @@ after release 1.3).
 | 1.1 | f20ef68 | release-2 | metal-only ECO on the top: three clock trunks drawn again on Metal4 at double width near the partitions' clock pins |
 | 1.2 | 14d0c69 | release-3 | ECO on the top: each reset pin's release timed on its own clock, one delay cell at `axi_rst_n`'s first synchronizer flop, and the reset bench |
 | 1.3 | c36403d | release-7 | the top implemented again for area and power: 15% less cell area and 0.8% less power, every target kept |
+| 2.0 | 1bab991 | release-11 | both levels implemented again for two speed grades from one layout; signed off at 120 MHz, at 133.3 MHz the partition only |
 
 ## Targets and results
 
-Every figure is from release run release-10 of the candidate for release 2.0: `make -k -j3 signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 15b7fc2 with an empty build folder (runs/release-8.rst, which
-also compares release 1.3 at both grades).
-The long-life grade is 120 MHz (`smp_clk` 8.333 ns), the faster grade 133.3 MHz (7.5 ns); `rd_clk` is 10 ns at
-both. runs/runs.csv lists every run, and runs/ keeps a record of each run that decided something, among them the
+Every figure is from release run release-11 of release 2.0: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean
+clone of commit a29b280 with an empty build folder (runs/release-11.rst, which also compares release 1.3 at both
+grades). The long-life grade is 120 MHz (`smp_clk` 8.333 ns), the faster grade 133.3 MHz (7.5 ns); `rd_clk` is 10 ns
+at both. runs/runs.csv lists every run, and runs/ keeps a record of each run that decided something, among them the
 timing table of release 1.3 at 7.5 ns (runs/grade-table-1.rst) and the layouts of this release
-(runs/burgas_ddc-41.rst).
+(runs/burgas_ddc-41.rst and runs/burgas_ddc-56.rst).
 
 | target | limit | `ddc_channel` 120 MHz | `ddc_channel` 133.3 MHz | `burgas_ddc` 120 MHz | `burgas_ddc` 133.3 MHz | measured by | status |
 |---|---|---|---|---|---|---|---|
-| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns | +0.848 ns | +0.691 ns | +0.170 ns (release 1.3: +0.202) | -0.663 ns (pending) | sign-off | met at 120 MHz; missed at the top at 133.3 MHz |
-| recovery of the resets, func, slow corner | >= 0 ns | +0.594 ns | +0.594 ns | +0.019 ns | -0.814 ns (pending) | sign-off | met at 120 MHz; missed at the top at 133.3 MHz |
-| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.063 ns | +0.063 ns | +0.122 ns (release 1.3: +0.120) | +0.122 ns | sign-off | met |
-| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | | setup +0.221 ns, hold +0.097 ns | setup -0.612 ns (func), -0.129 ns (func_bol) | flat timing check | met at 120 MHz; missed at 133.3 MHz |
+| setup, func (6% aging derate, 5% OCV), slow corner | >= 0 ns | +0.808 ns | +0.692 ns | +0.406 ns (release 1.3: +0.202) | -0.427 ns (pending) | sign-off | met at 120 MHz; missed at the top at 133.3 MHz |
+| recovery of the resets, func, slow corner | >= 0 ns | +0.865 ns | +0.865 ns | +0.305 ns | -0.528 ns, func_bol -0.117 ns (pending) | sign-off | met at 120 MHz; missed at the top at 133.3 MHz |
+| hold at the fast corner, func and func_bol, 0.3 ns window between axi_clk and smp_clk | >= 0 ns | +0.086 ns | +0.086 ns | +0.166 ns (release 1.3: +0.120) | +0.166 ns | sign-off | met |
+| flat timing across the hierarchy, every mode, slow and fast | >= 0 ns | | | setup +0.481 ns, hold +0.152 ns | setup -0.352 ns (func), +0.051 ns (func_bol) | flat timing check | met at 120 MHz; missed at 133.3 MHz (pending) |
 | maximum transition, data / clock | 0.6 / 0.35 ns | met | met | met | met | sign-off | met |
-| clock slew at register clock pins, typical corner | <= 150 ps | met | met | 189 ps at 4 pins | the same | sign-off | missed (pending) |
-| clock skew through the hierarchy | < 0.7 ns | | | 0.648 ns (slow), 0.326 ns (fast) | the same | clock check | met |
-| clock insertion delay through the hierarchy | < 5.1 ns | | | 3.566 ns (slow) | the same | clock check | met |
-| clock trunks on Metal4 or Metal5 at double width | every piece | | | every piece (437 nets, 142,659 um) | the same | trunk check | met |
+| clock slew at register clock pins, typical corner | <= 150 ps | met | met | 91 ps | the same | sign-off | met |
+| clock skew through the hierarchy | < 0.7 ns | | | 0.696 ns (slow), 0.362 ns (fast) | the same | clock check | met, by 0.004 ns |
+| clock insertion delay through the hierarchy | < 5.1 ns | | | 3.734 ns (slow) | the same | clock check | met |
+| clock trunks on Metal4 or Metal5 at double width | every piece | | | every piece (414 nets, 148,091 um) | the same | trunk check | met |
 | starting utilization (with scan flops) | 58% / 52% | 58.41% | the same | 52.15% | the same | utilization check | met |
 | die area | 727,500 / 10,437,000 um2 | 727,460 um2 | the same | met | met | sign-off | met |
-| top's cell area (goal) | <= 800,000 um2 | | | 779,109 um2 (release 1.3: 793,283) | the same | sign-off | met |
-| power of the top with its partitions (goal at 120 MHz) | <= 191.25 mW | 38.70 mW | 43.00 mW | 190.11 mW (release 1.3: 189.65) | 211.42 mW (no goal) | sign-off | met |
-| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.081% | 0.090% | 0.242% | 0.269% | sign-off | met |
-| idle standard-cell power against sustained capture | <= 15% | | | 5.3% (7.48 of 142.16 mW) | 5.2% (8.24 of 158.06 mW) | power check | met |
+| top's cell area (goal) | <= 800,000 um2 | | | 792,350 um2 (release 1.3: 793,283) | the same | sign-off | met |
+| power of the top with its partitions (goal at 120 MHz) | <= 191.25 mW | 38.69 mW | 42.99 mW | 189.88 mW (release 1.3: 189.65) | 211.16 mW (no goal) | sign-off | met |
+| static IR drop per rail, fed at every supply pin | 1.5% per level | 0.080% | 0.088% | 0.242% | 0.269% | sign-off | met |
+| idle standard-cell power against sustained capture | <= 15% | | | 5.0% (7.13 of 142.15 mW) | 5.0% (7.85 of 158.06 mW) | power check | met |
 | flops behind clock gates | >= 90% | | | 96.1% (20,622 of 21,469, both levels) | the same | power check | met |
 | trigger latency, ADC pins to the registered decision | <= 5 cycles | | | 4 cycles | 4 cycles | trigger latency bench | met |
 | capture rate, four channels at R = 4 | >= 500 words per kcycle | | | 500 | 500 | bench in sign-off | met |
@@ -94,22 +98,26 @@ timing table of release 1.3 at 7.5 ns (runs/grade-table-1.rst) and the layouts o
 | dropped words | 0 | | | 0 | 0 | bench in sign-off | met |
 | DRC and LVS, kit deck | clean | clean (main and extra rules) | the same | clean (main rules) | the same | sign-off | met |
 | reset release on each pin's own clock (budget 3.3 / 4.5 / 7.5 ns), setup and hold, func and func_bol | >= 0 ns | | | met | met | sign-off | met |
-| reset-clear race at an apply, fast corner, func / func_bol | >= 0 ns | | | +0.546 / +0.611 ns (release 1.3: +0.308 / +0.373) | the same | apply race report | met |
-| bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run, at 7.5 ns | every run | test r64 fails from the third start at 7.5 ns | sign-off | missed at 133.3 MHz (pending) |
+| reset-clear race at an apply, fast corner, func / func_bol | >= 0 ns | | | +0.911 / +0.979 ns (release 1.3: +0.308 / +0.373) | the same | apply race report | met |
+| bench on the synthesized and final netlists, three random starts and all ones | every run | every run | every run, at 7.5 ns | every run | test r64 fails from the third start at 7.5 ns, a race in the locked bench | sign-off | missed at 133.3 MHz (pending) |
 | lines and branches covered | >= 90% | 100% / 100% | 100% / 100% | 100% / 99.0% | 100% / 99.0% | sign-off | met |
-| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 26 / 20 | 26 / 19 | 26 / 19 | sign-off | met |
+| mutants caught, all / control | 26 of 30 / 14 of 20 | 26 / 20 | 27 / 20 | 26 / 19 | 26 / 19 | sign-off | met |
 | scan shift through every chain, four-state reset, reset structure | pass | pass | | pass | | scan, reset checks | met |
 | hand-off views against their layout: port timing and LEF pins | within 0.05 ns, every pin | passed | passed | passed | passed | views check | met |
 | synthesized cells | at most 40,000 / 28,000 | 20,739 (plan 20,000) | the same | 26,455 of its own (plan 26,000) | the same | sign-off | met |
 
-Placed cells: 23,113 in each partition and 43,226 of the top's own (release 1.3: 22,761 and 44,076); sign-off's
-count of the hierarchy is 105,654 against the requirements' estimate of about 94,000 (release 1.3's record gives
-135,120, counted with the partitions' fill and diodes by the placement check of that release).
+Placed cells: 23,284 in each partition (423,026 um2) and 44,208 of the top's own (792,350 um2); release 1.3 had
+22,761 and 44,076. Sign-off's count of the hierarchy is 105,654 against the requirements' estimate of about 94,000
+(release 1.3's record gives 135,120, counted with the partitions' fill and diodes by the placement check of that
+release). Among the top's cells are 44 buffers whose outputs drive nothing, left by the repairs after the tree
+stage (14 after the tree, 39 after routing, 44 after the ECO stage), which no check caught.
 
-The banks' clock lead (`make reports-bank-lead` on run release-10, sign-off's parasitics) brings each bank's clock
-0.176 to 0.441 ns ahead of the earliest flop that takes its read data, so the worst bank read keeps +0.242 ns at
-7.5 ns (release 1.3: -0.172 ns, 0.154 ns behind). Its inputs keep at least 3.724 ns of setup at 7.5 ns (release 1.3:
-3.830) and +0.122 ns of hold, with 134 hold cells between the interface flops and the banks' pins (release 1.3: 873).
+The banks' clock lead was measured on run release-10 (`make reports-bank-lead`, sign-off's parasitics): each bank's
+clock 0.176 to 0.441 ns ahead of the earliest flop that takes its read data, the worst bank read +0.242 ns at 7.5 ns
+(release 1.3: -0.172 ns), its inputs at least 3.724 ns of setup at 7.5 ns and +0.122 ns of hold, with 134 hold cells
+between the interface flops and the banks' pins (release 1.3: 873). On release-11's build the report stops, since
+those 44 buffers and four unused address ports leave 48 of 44,903 drivers without parasitics, over its bound of
+0.1%, so the lead was not measured on this release's layout. The tree stage's lead step is the same as release-10's.
 
 ## Clock trunks
 
