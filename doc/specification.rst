@@ -986,8 +986,12 @@ chan-2), so the top's tree must deliver the clock to the partitions' clock pins 
 The tree builder's skew limit of 0.45 ns at the top brought the flat skew from 0.717 ns on run top-20 to
 0.654 ns on run top-21. A buffer at each partition's clock pin, which drives the 680 um of wire to the
 partition's root, brought it to 0.537 ns (run release-1). Release 1.3's top, whose placement and tree are new,
-gives 0.611 ns (run release-7), which leaves 0.089 ns. ``axi_clk`` is delayed at its pin until its mean arrival at
-the registers of the crossings meets that of ``smp_clk``.
+gives 0.611 ns (run release-7), which leaves 0.089 ns. Release 2.0's top gives 0.696 ns at the slow corner and
+3.734 ns of insertion delay (run release-11), which leaves 0.004 ns. The leaves that its tree stage adds for far
+registers (below) load the nets that feed them, and the tree reached u_chan0's clock pin, the nearest to the port,
+about 0.14 ns before the others, which gave 0.744 ns (run top-59). The tree stage therefore balances the four
+partitions' clock pins with buffers at their root gates. ``axi_clk`` is delayed at its pin until its mean arrival
+at the registers of the crossings meets that of ``smp_clk``.
 
 From release 2.0 the banks' clock pins lead the read pin flops on purpose (see Bank and directory read access).
 Memories stay outside both clock figures, so the lead counts against neither the skew nor the insertion limit. Each
@@ -998,6 +1002,13 @@ trunk (run top-43).
 The ECO stage moves any clock leaf buffer that stands more than 40 um from the middle of its registers to that
 middle. A leaf 208 um from the three address registers that it clocked under a bank gave them 222 ps of clock slew
 at the typical corner, against the 150 ps that sign-off allows there (run top-45).
+
+The tree builder groups a gated branch's registers by count as well as by place, so a leaf can hold a few registers
+hundreds of micrometres from the rest, across a bank row. Four crossbar registers behind such a leaf read 189 ps at
+the typical corner (run release-10). The tree stage groups each leaf's registers by place, and a group over 150 um
+from the largest moves to a nearby leaf of the same source with room, or gets a leaf buffer of its own at the
+group, on the nearest net with room that drives leaves of the same source. Release 2.0's worst register clock pin
+reads 91 ps at the typical corner (run release-11).
 
 Clock gating
 ------------
