@@ -1,5 +1,5 @@
-Release 2.0: run release-11
-===========================
+Release 2.0: runs release-11 and release-12
+===========================================
 
 Release 2.0 keeps release 1.3's RTL and lays out both levels again, one layout of each level for two speed grades:
 the long-life grade at 120 MHz (``smp_clk`` 8.333 ns) and the faster grade at 133.3 MHz (7.5 ns). It was built and
@@ -9,10 +9,13 @@ signed off at both grades from a clean clone of commit a29b280, with an empty bu
    make views
 
 This is run release-11. The first command took 53 minutes and ended with exit 2, and ``make views`` then found
-every view built, with exit 0. Its layouts are the same, DEF for DEF, as those of runs chan-19 and top-69
-(runs/burgas_ddc-56.rst). An earlier start of the same commit in a clone outside the project's folder was stopped
-after the partition's sign-off, since sign-off found no lock folder beside that clone and read its lock check as
-not applicable.
+every view built, with exit 0. The one target that failed and must not is the apply race report's failing case
+(below), which commit 1bab991 mends. Run release-12 then repeated both commands in a clean clone of commit 1bab991
+with an empty build folder: ``make signoff`` took 56 minutes and ended with exit 2 (flat timing at 7.5 ns, as
+listed), ``make views`` with exit 0, and its verdicts, figures and layouts are those of release-11. Both runs'
+layouts are the same, DEF for DEF, as those of runs chan-19 and top-69 (runs/burgas_ddc-56.rst). An earlier start
+of commit a29b280 in a clone outside the project's folder was stopped after the partition's sign-off, since
+sign-off found no lock folder beside that clone and read its lock check as not applicable.
 
 Verdicts
 --------

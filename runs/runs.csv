@@ -168,3 +168,8 @@ ddc_channel,release-11-signoff-133mhz,a29b280,route,0.692,0.000,0.086,,0,423025.
 burgas_ddc,release-11,a29b280,eco,0.481,0.000,0.170,,,792350.3,44208
 burgas_ddc,release-11-signoff,a29b280,eco,0.305,0.000,0.166,,0,792350.3,26438
 burgas_ddc,release-11-signoff-133mhz,a29b280,eco,-0.528,,0.166,,0,792350.3,26438
+ddc_channel,release-12-signoff,1bab991,route,0.808,0.000,0.086,,0,423025.5,20739
+ddc_channel,release-12-signoff-133mhz,1bab991,route,0.692,0.000,0.086,,0,423025.5,20739
+burgas_ddc,release-12,1bab991,eco,0.481,0.000,0.170,,,792350.3,44208
+burgas_ddc,release-12-signoff,1bab991,eco,0.305,0.000,0.166,,0,792350.3,26438
+burgas_ddc,release-12-signoff-133mhz,1bab991,eco,-0.528,,0.166,,0,792350.3,26438

@@ -17,7 +17,7 @@ release-11 with the cells coloured by unit (`make pictures-units`).
 ## Status
 
 **Release 2.0 (1bab991) is signed off at the long-life grade (120 MHz) at both levels. The faster grade (133.3 MHz)
-is signed off at the partition and missed at the top.** Release run release-11 gave SIGNOFF PASS at `ddc_channel`
+is signed off at the partition and missed at the top.** Release run release-12 gave SIGNOFF PASS at `ddc_channel`
 at both grades and at `burgas_ddc` at 120 MHz, and SIGNOFF OPEN at `burgas_ddc` at 133.3 MHz, where everything that
 fails is listed in signoff/pending. Every project check passes at 120 MHz. At 133.3 MHz only flat timing fails, as
 listed.
@@ -50,8 +50,8 @@ the block has no metal fill. Fill is left to the chip.
 Each release is a commit of this repository, and each stays buildable from it: `make` rebuilds its databases and
 `make signoff` signs them off. Releases 1.0 to 1.2 are built and signed off from commit 14d0c69, whose `make
 signoff` builds all three of their tops, release 1.3 from commit c36403d and release 2.0 from commit 1bab991.
-Release 2.0's run built and signed off commit a29b280. Commit 1bab991 changes only a failing case of the apply race
-report, which no longer failed on the new layout, and that case was run again on the run's build
+Release run release-12 built and signed off commit 1bab991 from a clean clone. The first run, release-11 of commit
+a29b280, differs only in a failing case of the apply race report, which no longer failed on the new layout
 (runs/release-11.rst). Sign-off's lock check compares a clone with today's locked files, so a rebuild at an older
 release commit fails its lock check on the files locked after that release: the reset bench (locked after release
 1.2) and the faster grade's limits, signoff/ddc_channel_133mhz.limits.toml and signoff/burgas_ddc_133mhz.limits.toml
@@ -63,13 +63,13 @@ release commit fails its lock check on the files locked after that release: the 
 | 1.1 | f20ef68 | release-2 | metal-only ECO on the top: three clock trunks drawn again on Metal4 at double width near the partitions' clock pins |
 | 1.2 | 14d0c69 | release-3 | ECO on the top: each reset pin's release timed on its own clock, one delay cell at `axi_rst_n`'s first synchronizer flop, and the reset bench |
 | 1.3 | c36403d | release-7 | the top implemented again for area and power: 15% less cell area and 0.8% less power, every target kept |
-| 2.0 | 1bab991 | release-11 | both levels implemented again for two speed grades from one layout; signed off at 120 MHz, at 133.3 MHz the partition only |
+| 2.0 | 1bab991 | release-12 | both levels implemented again for two speed grades from one layout; signed off at 120 MHz, at 133.3 MHz the partition only |
 
 ## Targets and results
 
-Every figure is from release run release-11 of release 2.0: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean
-clone of commit a29b280 with an empty build folder (runs/release-11.rst, which also compares release 1.3 at both
-grades). The long-life grade is 120 MHz (`smp_clk` 8.333 ns), the faster grade 133.3 MHz (7.5 ns); `rd_clk` is 10 ns
+Every figure is from release run release-12 of release 2.0: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean
+clone of commit 1bab991 with an empty build folder, whose figures equal those of run release-11 of commit a29b280
+(runs/release-11.rst, which also compares release 1.3 at both grades). The long-life grade is 120 MHz (`smp_clk` 8.333 ns), the faster grade 133.3 MHz (7.5 ns); `rd_clk` is 10 ns
 at both. runs/runs.csv lists every run, and runs/ keeps a record of each run that decided something, among them the
 timing table of release 1.3 at 7.5 ns (runs/grade-table-1.rst) and the layouts of this release
 (runs/burgas_ddc-41.rst and runs/burgas_ddc-56.rst).
