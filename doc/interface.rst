@@ -219,8 +219,8 @@ action cycle, which ends at an ``smp_clk`` edge that coincides with an ``axi_clk
 command takes effect at the action edge. A read whose address is accepted after the command's write response sees
 the command's effect in the status registers, except for releases. Those of a program show in ``DIR_STATE`` once
 ``RD_STATUS.busy`` has cleared, and those of a discard with no program running follow one entry per cycle, as
-given in the BURGAS-DDC Specification, section End of a program. Commands written while the sample domain is in
-reset are dropped, which ``STATUS.smp_in_reset`` shows.
+given in the BURGAS-DDC Specification, section End of a program. Commands written while ``STATUS.smp_in_reset``
+reads 1 may be dropped.
 
 When one write sets several bits, all of them act in the same action cycle. The apply then takes effect at the end
 of that cycle, so a forced trigger in the same write is judged against the configuration from before the apply.
@@ -294,7 +294,7 @@ Control and status
    ``STATUS``, 3, ``apply_error``, "The last apply was refused."
    ``STATUS``, 4, ``smp_in_reset``, "The sample domain is in reset, or the readout FIFO's reset sequence that its reset started has not ended."
    ``STATUS``, 5, ``rd_in_reset``, "The readout path is held for the readout FIFO's reset sequence."
-   ``IRQ_STATUS``, 0, ``seg_closed``, "Every channel that received a trigger decision has closed its segment of it."
+   ``IRQ_STATUS``, 0, ``seg_closed``, "The last channel that received a trigger decision and is still enabled has closed its segment of it."
    ``IRQ_STATUS``, 1, ``rd_done``, "A readout program has completed, as ``RD_STATUS.done``."
    ``IRQ_STATUS``, 2, ``rd_error``, "A readout program stopped on an index error."
    ``IRQ_STATUS``, 3, ``apply_error``, "An apply was refused."
@@ -324,7 +324,7 @@ Trigger
    ``TRIG_LEVEL``, 15:8, ``H``, "Hysteresis, unsigned."
    ``TRIG_LEVEL``, 23:16, ``Wl``, "Window low bound, signed."
    ``TRIG_LEVEL``, 31:24, ``Wh``, "Window high bound, signed."
-   ``TRIG_HOLDOFF``, 31:0, ``HO``, "Samples after a decision during which no new decision is made."
+   ``TRIG_HOLDOFF``, 31:0, ``HO``, "Least distance in samples from a decision's sample to the next decision's sample."
    ``TRIG_COUNT``, 31:0, "", "Decisions since reset, wrapping."
    ``TRIG_REFUSED``, 31:0, "", "Pairs with an event while enabled and disarmed, wrapping."
    ``TRIG_TS_LO``, 31:0, "", "Timestamp of the last decision's sample, bits 31:0."
@@ -429,7 +429,7 @@ Requests that meet
    "Directory", "Closes of several channels in one cycle", "Written one per cycle in channel order."
    "Directory state", "Close and release in one cycle", "Both take effect. The count changes by one minus the entries released, and each channel's ``used`` likewise."
    "Directory state", "Discard and closes", "Entries written before the action cycle are released. An entry written in the action cycle or later stays."
-   "Register", "AXI write and read pending in one cycle", "The write goes first. The read returns the value after the write."
+   "Register", "AXI write and read pending in one cycle", "The write goes first and the read returns the value after the write, unless the read's ``s_axi_arready`` was high no later than the first cycle in which the write's address and data were both valid. That read returns the value before the write."
    "AXI write channels", "Address before data or data before address", "The order is free."
    "Staging registers", "Staging write and apply", "An apply copies the writes answered before the ``CTRL`` write was accepted."
    "Staging registers", "Apply and ``axi_rst_n``", "An apply that acts at or before the edge at which the AXI domain enters reset copies the complete staging values from before the reset. No apply acts after that edge until a new ``CTRL`` write."
@@ -450,8 +450,9 @@ Requests that meet
 An apply that changes ``stream_sel``, ``pattern``, ``decim``, ``cic_shift`` or ``fcw`` of a running channel is
 accepted. The new values reach the partition one cycle after the action edge, and the samples then inside the
 filters are processed with a mix of the two settings, so the channel's words and mark are defined by the channel
-chain only from the channel's next start. To change these settings cleanly, disable the channel with one apply
-and enable it with the next.
+chain only from the channel's next start. The channel still closes one segment for each decision that it
+receives, with its mark on an undefined word. To change these settings cleanly, disable the channel with one
+apply and enable it with the next.
 
 An apply that keeps the trigger enabled changes its level, window, mode or source from the next pair on, and
 keeps its state bits, holdoff and armed state.

@@ -412,10 +412,11 @@ most one decision per pair, holdoff and rearm included. It uses the shadow setti
              event[n]  = not inside[n-1] and inside[n]
    leave:    event[n]  = inside[n-1] and not inside[n]
 
-L - H and L + H are formed in 10-bit signed arithmetic, so they never wrap. The state bits are held at 0 while the
-trigger is disabled, start from 0 when an apply enables it, and run whether the trigger is armed or not. An apply
-that keeps the trigger enabled leaves them running. A forced trigger acts as an event on the earlier sample of the
-pair that the trigger judges in the command's action cycle.
+L - H and L + H are formed in 10-bit signed arithmetic, so they never wrap. Where both clauses hold (H = 0 and
+x[n] = L), the first applies. The state bits are held at 0 while the trigger is disabled, start from 0 when an
+apply enables it, and run whether the trigger is armed or not. An apply that keeps the trigger enabled leaves them
+running. A forced trigger acts as an event on the earlier sample of the pair that the trigger judges in the
+command's action cycle.
 
 A decision is made at sample n when ``event[n]`` holds, the trigger is enabled and armed, and at least HO samples
 have passed since the sample of the previous decision. The holdoff is counted, not compared with the timestamp,
@@ -441,7 +442,8 @@ an apply or a decision. Capture is ready when all of the following hold.
 
 With no channel enabled, capture is ready and decisions only latch the timestamp and count. Because the trigger
 waits for capture, one decision always gives one segment in every channel that received it, all with one
-timestamp. When the last of those channels closes its segment, ``IRQ_STATUS.seg_closed`` is set.
+timestamp. When the last of those channels that is still enabled closes its segment, ``IRQ_STATUS.seg_closed`` is
+set. A decision that ends with a disable sets no ``seg_closed``.
 
 An accepted apply that changes the set of enabled channels disarms the trigger in its own action cycle. An event or a
 forced trigger judged in that cycle is refused and counted in ``TRIG_REFUSED``, and the trigger arms again only
