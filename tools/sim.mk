@@ -23,7 +23,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/verilator/Vburgas_ddc_tb
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/sim_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/sim_$*.log)
 
-sim: $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-chan-,$(CHAN_RUNS))
+sim: $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-chan-,$(CHAN_RUNS)) $(addprefix sim-rules-,$(RULES_RUNS))
 
 $(addprefix poppy-,$(SIM_RUNS)): poppy-%:
 	mkdir -p $(SIM_DIR)
@@ -32,7 +32,7 @@ $(addprefix poppy-,$(SIM_RUNS)): poppy-%:
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_$*.log)
 
-poppy: $(addprefix poppy-,$(SIM_RUNS)) $(addprefix poppy-chan-,$(CHAN_RUNS))
+poppy: $(addprefix poppy-,$(SIM_RUNS)) $(addprefix poppy-chan-,$(CHAN_RUNS)) $(addprefix poppy-rules-,$(RULES_RUNS))
 
 # partition bench; a run named test.N passes +seed=N
 CHAN_RUNS := workload decim shift clamp marks stream pattern reenable reset random.1 random.2
@@ -57,6 +57,34 @@ $(addprefix poppy-chan-,$(CHAN_RUNS)): poppy-chan-%:
 		$(call CHAN_PLUSARGS,$*) > $(SIM_DIR)/poppy_chan_$*.log 2>&1 || true
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_chan_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_chan_$*.log)
+
+# bench of the trigger's rearm and mode rules and the directory's close order
+RULES_RUNS := rearm_idle rearm_apply mode_change close_order readout_latency
+RULES_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
+	tb/burgas_ddc_rules_tb.sv
+
+.PHONY: bench-rules $(addprefix sim-rules-,$(RULES_RUNS)) $(addprefix poppy-rules-,$(RULES_RUNS))
+
+# every run in the four-state simulator, as CI runs them
+bench-rules: $(addprefix poppy-rules-,$(RULES_RUNS))
+
+$(SIM_DIR)/verilator_rules/Vburgas_ddc_rules_tb: $(RULES_SOURCES) $(SIM_MODELS) designs/burgas_ddc.json
+	mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+		--top-module burgas_ddc_rules_tb -Mdir $(SIM_DIR)/verilator_rules $(SIM_MODELS) $(RULES_SOURCES) \
+		> $(SIM_DIR)/verilator_rules_build.log 2>&1
+
+$(addprefix sim-rules-,$(RULES_RUNS)): sim-rules-%: $(SIM_DIR)/verilator_rules/Vburgas_ddc_rules_tb
+	$< +test=$* $(SIM_PERIOD) > $(SIM_DIR)/sim_rules_$*.log 2>&1 || true
+	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/sim_rules_$*.log | tail -8
+	$(call SIM_VERDICT,$(SIM_DIR)/sim_rules_$*.log)
+
+$(addprefix poppy-rules-,$(RULES_RUNS)): poppy-rules-%:
+	mkdir -p $(SIM_DIR)
+	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_rules_tb $(SIM_MODELS) $(RULES_SOURCES) \
+		+test=$* $(SIM_PERIOD) > $(SIM_DIR)/poppy_rules_$*.log 2>&1 || true
+	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_rules_$*.log | tail -8
+	$(call SIM_VERDICT,$(SIM_DIR)/poppy_rules_$*.log)
 
 # trigger latency bench at each grade's sample period, and the same bench held to 3 cycles, which must fail
 LATENCY_DIR := build/latency
