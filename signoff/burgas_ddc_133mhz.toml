@@ -139,6 +139,12 @@ top = "burgas_ddc_reset_tb"
 files = ["tb/burgas_ddc_reset_tb.sv"]
 plusargs = ["+test=smp_edges", "+test=axi_edges", "+test=rd_window", "+test=timestamp_origin"]
 
+# the trigger's rearm and mode rules and the directory's close order, with the readout's first word
+[[extra_bench]]
+top = "burgas_ddc_rules_tb"
+files = ["tb/burgas_ddc_rules_tb.sv"]
+plusargs = ["+test=rearm_idle", "+test=rearm_apply", "+test=mode_change", "+test=close_order", "+test=readout_latency"]
+
 # the layout is the long-life grade's, so its cell area is held to the same goal; the long-life configuration
 # alone holds the power goal, since power at the faster grade's period is higher by the clock rate
 [[goal]]
