@@ -132,12 +132,12 @@ module bank_xbar (
         end
     end
 
-    // column of three banks, then the return register
+    // column of three banks, then the return register, both cleared with the read tracking
     logic [63:0] column [4];
 
     for (genvar c = 0; c < 4; c++) begin : g_column
-        always_ff @(posedge bank_clk or negedge rst_n) begin
-            if (!rst_n) begin
+        always_ff @(posedge bank_clk or negedge path_rst_n) begin
+            if (!path_rst_n) begin
                 column[c] <= 64'd0;
             end else begin
                 column[c] <= ({64{select_pins[3 * c]}} & pins[3 * c])
@@ -147,8 +147,8 @@ module bank_xbar (
         end
     end
 
-    always_ff @(posedge bank_clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge bank_clk or negedge path_rst_n) begin
+        if (!path_rst_n) begin
             ret_data <= 64'd0;
         end else begin
             ret_data <= column[0] | column[1] | column[2] | column[3];

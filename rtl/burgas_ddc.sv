@@ -149,6 +149,7 @@ module burgas_ddc (
 
     logic         armed;
     logic         capture_ready;
+    logic         ready_status;
     logic         apply_error;
     logic [31:0]  trig_count;
     logic [31:0]  refused_count;
@@ -185,8 +186,9 @@ module burgas_ddc (
         .event_hold            (event_hold),
         .irq                   (irq),
         .smp_in_reset          (smp_in_reset),
+        .smp_live              (smp_reset_n),
         .armed                 (armed),
-        .capture_ready         (capture_ready),
+        .capture_ready         (ready_status),
         .apply_error           (apply_error),
         .trig_count            (trig_count),
         .refused_count         (refused_count),
@@ -287,6 +289,7 @@ module burgas_ddc (
         .rst_n                 (smp_reset_n),
         .test_mode             (test_mode),
         .apply                 (command_strobe[0]),
+        .stage_live            (axi_reset_n),
         .stage_chan_enable     (stage_chan_enable),
         .stage_slot_log2       (stage_slot_log2),
         .stage_pre_len         (stage_pre_len),
@@ -331,6 +334,7 @@ module burgas_ddc (
     );
 
     // trigger
+    logic trig_early;
     logic trig_valid;
     logic trig_pos;
 
@@ -351,6 +355,7 @@ module burgas_ddc (
         .disarm        (chan_change),
         .force_event   (command_strobe[3]),
         .capture_ready (capture_ready),
+        .decided       (trig_early),
         .trig_valid    (trig_valid),
         .trig_pos      (trig_pos),
         .trig_ts       (trig_ts),
@@ -362,6 +367,7 @@ module burgas_ddc (
     // channel sequencing
     logic [3:0]   chan_clk;
     logic [3:0]   chan_rst_n;
+    logic [3:0]   chan_live_next;
     logic [3:0]   chan_valid;
     logic [3:0]   live_valid;
     logic [255:0] chan_data;
@@ -378,6 +384,7 @@ module burgas_ddc (
         .out_valid    (chan_valid[0]),
         .chan_clk     (chan_clk[0]),
         .chan_rst_n   (chan_rst_n[0]),
+        .release_next (chan_live_next[0]),
         .live_valid   (live_valid[0]),
         .start_sample (chan_start[31:0])
     );
@@ -392,6 +399,7 @@ module burgas_ddc (
         .out_valid    (chan_valid[1]),
         .chan_clk     (chan_clk[1]),
         .chan_rst_n   (chan_rst_n[1]),
+        .release_next (chan_live_next[1]),
         .live_valid   (live_valid[1]),
         .start_sample (chan_start[63:32])
     );
@@ -406,6 +414,7 @@ module burgas_ddc (
         .out_valid    (chan_valid[2]),
         .chan_clk     (chan_clk[2]),
         .chan_rst_n   (chan_rst_n[2]),
+        .release_next (chan_live_next[2]),
         .live_valid   (live_valid[2]),
         .start_sample (chan_start[95:64])
     );
@@ -420,6 +429,7 @@ module burgas_ddc (
         .out_valid    (chan_valid[3]),
         .chan_clk     (chan_clk[3]),
         .chan_rst_n   (chan_rst_n[3]),
+        .release_next (chan_live_next[3]),
         .live_valid   (live_valid[3]),
         .start_sample (chan_start[127:96])
     );
@@ -552,9 +562,13 @@ module burgas_ddc (
         .cfg_bank_count      (cfg_bank_count),
         .cfg_slot_log2       (cfg_slot_log2),
         .cfg_pre_len         (cfg_pre_len),
+        .trig_early          (trig_early),
         .trig_decision       (trig_valid),
         .trig_ts             (trig_ts),
+        .chan_live           (chan_rst_n),
+        .chan_live_next      (chan_live_next),
         .capture_ready       (capture_ready),
+        .ready_status        (ready_status),
         .seg_closed          (seg_closed),
         .ch_state            (ch_state),
         .ch_used             (ch_used),

@@ -235,6 +235,7 @@ module capture_ctrl (
         end
     end
 
-    assign ring_ready = !enable || (active && in_ring && fill >= {1'b0, pre_len});
+    // a channel that is enabled but not yet started stands in RING with fill 0
+    assign ring_ready = !enable || (in_ring && fill >= {1'b0, pre_len});
 
 endmodule

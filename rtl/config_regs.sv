@@ -17,6 +17,7 @@ module config_regs (
     output logic         irq,
 
     input  logic         smp_in_reset,
+    input  logic         smp_live,
     input  logic         armed,
     input  logic         capture_ready,
     input  logic         apply_error,
@@ -326,6 +327,16 @@ module config_regs (
 
     assign dir_win_index = dir_index_word[5:0];
 
+    // sample-side values
+    // smp_live is the sample domain's synchronized reset, which clears these just after a smp_clk edge;
+    // they are taken as 0, their reset value, from that edge on, so that a clear landing late in the
+    // cycle reaches no register-side flop
+    logic [5:0]  events;
+    logic [31:0] live;
+
+    assign events = event_hold & {6{smp_live}};
+    assign live = {32{smp_live}};
+
     // commands
     // bit 4 asks for a directory window read, and the write's response waits for its answer or for
     // the sample domain to be seen in reset, which would never answer; bit 5 is the discard in
@@ -339,7 +350,7 @@ module config_regs (
     assign command_write[4] = dir_index_write;
     assign command_write[5] = ctrl_write && write_data[4];
     assign write_wait = dir_index_write;
-    assign write_release = event_hold[5] || smp_in_reset;
+    assign write_release = events[5] || smp_in_reset;
 
     // interrupts
     logic [4:0] irq_status;
@@ -353,7 +364,7 @@ module config_regs (
             irq_status <= '0;
             irq <= 1'b0;
         end else begin
-            irq_status <= (irq_status & ~irq_clear) | event_hold[4:0];
+            irq_status <= (irq_status & ~irq_clear) | events[4:0];
             irq <= |(irq_status & irq_enable_word[4:0]);
         end
     end
@@ -365,14 +376,14 @@ module config_regs (
         for (int i = 0; i < 1024; i++)
             word[i] = 32'd0;
         word[INDEX_ID] = ID_VALUE;
-        word[INDEX_STATUS] = {26'd0, rd_in_reset, smp_in_reset, apply_error, rd_busy, capture_ready, armed};
+        word[INDEX_STATUS] = {26'd0, rd_in_reset, smp_in_reset, {apply_error, rd_busy, capture_ready, armed} & {4{smp_live}}};
         word[INDEX_IRQ_STATUS] = {27'd0, irq_status};
         word[INDEX_IRQ_ENABLE] = irq_enable_word;
-        word[INDEX_TRIG_COUNT] = trig_count;
-        word[INDEX_TRIG_REFUSED] = refused_count;
-        word[INDEX_TRIG_TS_LO] = trig_ts[31:0];
-        word[INDEX_TRIG_TS_HI] = {16'd0, trig_ts[47:32]};
-        word[INDEX_DIR_STATE] = {17'd0, dir_count, 2'd0, dir_head};
+        word[INDEX_TRIG_COUNT] = trig_count & live;
+        word[INDEX_TRIG_REFUSED] = refused_count & live;
+        word[INDEX_TRIG_TS_LO] = trig_ts[31:0] & live;
+        word[INDEX_TRIG_TS_HI] = {16'd0, trig_ts[47:32]} & live;
+        word[INDEX_DIR_STATE] = {17'd0, dir_count, 2'd0, dir_head} & live;
         word[INDEX_CHAN_ENABLE] = chan_enable_word;
         word[INDEX_SLOT_CFG] = slot_cfg_word;
         word[INDEX_TRIG_CFG] = trig_cfg_word;
@@ -382,8 +393,8 @@ module config_regs (
             word[INDEX_CHAN_BASE + 10'(4 * k)] = chan_cfg_word[k];
             word[INDEX_CHAN_BASE + 10'(4 * k + 1)] = chan_fcw_word[k];
             word[INDEX_CHAN_BASE + 10'(4 * k + 2)] = chan_banks_word[k];
-            word[INDEX_CHAN_BASE + 10'(4 * k + 3)] = chan_start[32*k +: 32];
-            word[INDEX_CHAN_STATUS + 10'(k)] = {ch_drop[12*k +: 12], 2'd0, ch_state[2*k +: 2], 6'd0, ch_used[10*k +: 10]};
+            word[INDEX_CHAN_BASE + 10'(4 * k + 3)] = chan_start[32*k +: 32] & live;
+            word[INDEX_CHAN_STATUS + 10'(k)] = {ch_drop[12*k +: 12], 2'd0, ch_state[2*k +: 2], 6'd0, ch_used[10*k +: 10]} & live;
         end
         word[INDEX_RD_START] = rd_start_word;
         word[INDEX_RD_RELEASE] = rd_release_word;
@@ -391,10 +402,10 @@ module config_regs (
             word[INDEX_RD_LEVEL + 10'(2 * l)] = rd_bound_word[l];
             word[INDEX_RD_LEVEL + 10'(2 * l + 1)] = rd_stride_word[l];
         end
-        word[INDEX_RD_STATUS] = {rd_words, 12'd0, rd_status_abandoned, rd_status_error, rd_status_done, rd_busy};
+        word[INDEX_RD_STATUS] = {rd_words, 12'd0, rd_status_abandoned, rd_status_error, rd_status_done, rd_busy} & live;
         word[INDEX_DIR_INDEX] = dir_index_word;
-        word[INDEX_DIR_LO] = dir_win_data[31:0];
-        word[INDEX_DIR_HI] = dir_win_data[63:32];
+        word[INDEX_DIR_LO] = dir_win_data[31:0] & live;
+        word[INDEX_DIR_HI] = dir_win_data[63:32] & live;
     end
 
     assign read_data = word[read_index];

@@ -38,21 +38,62 @@ module dir_ctrl (
     logic [63:0] ram_rdata;
     logic [63:0] ram_rdata_q;
 
-    // close selection, lowest channel first
+    // close selection
+    // a waiting close goes ahead of every close that came after it, and closes of one cycle go in
+    // channel order; older[i][j] says that channel i's close came before channel j's
     logic [3:0]  close_pick;
     logic        write_now;
     logic [1:0]  write_chan;
     logic [12:0] write_start;
     logic        write_mark_pos;
+    logic [3:0]  waiting;
+    logic [3:0]  arrive;
+    logic [3:0]  older [4];
+    logic [3:0]  ahead [4];
+    logic [3:0]  blocked;
+
+    assign arrive = close_valid & ~waiting;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            for (int j = 0; j < 4; j++) begin
+                if (i == j)
+                    ahead[i][j] = 1'b0;
+                else if (arrive[j])
+                    ahead[i][j] = close_valid[i] && !arrive[i];
+                else if (arrive[i])
+                    ahead[i][j] = 1'b0;
+                else
+                    ahead[i][j] = older[i][j];
+            end
+        end
+    end
 
     always_comb begin
         close_pick = 4'd0;
         write_chan = 2'd0;
         for (int k = 3; k >= 0; k--) begin
-            if (close_valid[k]) begin
+            blocked[k] = 1'b0;
+            for (int i = 0; i < 4; i++) begin
+                if (i != k && close_valid[i] && (ahead[i][k] || (i < k && !ahead[k][i])))
+                    blocked[k] = 1'b1;
+            end
+            if (close_valid[k] && !blocked[k]) begin
                 close_pick = 4'd1 << k;
                 write_chan = 2'(k);
             end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting <= 4'd0;
+            for (int i = 0; i < 4; i++)
+                older[i] <= 4'd0;
+        end else begin
+            waiting <= close_valid & ~close_ack;
+            for (int i = 0; i < 4; i++)
+                older[i] <= ahead[i];
         end
     end
 

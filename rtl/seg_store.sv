@@ -18,10 +18,14 @@ module seg_store (
     input  logic [3:0]    cfg_slot_log2,
     input  logic [8:0]    cfg_pre_len,
 
+    input  logic          trig_early,
     input  logic          trig_decision,
     input  logic [47:0]   trig_ts,
+    input  logic [3:0]    chan_live,
+    input  logic [3:0]    chan_live_next,
 
     output logic          capture_ready,
+    output logic          ready_status,
     output logic          seg_closed,
     output logic [7:0]    ch_state,
     output logic [39:0]   ch_used,
@@ -118,8 +122,14 @@ module seg_store (
         end
     end
 
+    // the sample reset sets hold_request asynchronously, so these unreset flops take that reset's own
+    // synchronized level as data instead, which is there from the edge at which the reset enters
+    logic hold_now;
+
+    assign hold_now = hold_request || !smp_rst_n;
+
     always_ff @(posedge smp_clk) begin
-        if (hold_request) begin
+        if (hold_now) begin
             path_hold <= 1'b1;
             write_clear <= write_clear || hold_ack;
         end else if (!path_hold) begin
@@ -137,6 +147,15 @@ module seg_store (
     assign fifo_hold_n = rd_domain_rst_n && (test_mode || !hold_seen);
     assign rd_in_reset = path_hold;
     assign path_settled = !path_hold || !rd_reset_smp_n;
+
+    // what the readout path drives into running logic is ignored from the edge at which the readout
+    // reset reaches the sample side, an edge before path_hold clears the path, so that the clear
+    // reaches no flop outside it; the fifo's write side also ignores what the sample reset clears
+    logic path_quiet;
+    logic fifo_feed;
+
+    assign path_quiet = path_hold || !rd_reset_smp_n;
+    assign fifo_feed = smp_rst_n && !path_quiet;
 
     // capture controllers
     logic [3:0]   ring_ready;
@@ -182,37 +201,45 @@ module seg_store (
     end
 
     // trigger bookkeeping
+    // a decision is received by the channels whose reset is released while it stands on their
+    // pins, a cycle after trig_early; readiness drops from the cycle after the decision, and only
+    // if some channel will receive it
     logic [47:0] trigger_time;
     logic [3:0]  trigger_open;
     logic [3:0]  trigger_left;
-    logic        ready_q;
+    logic [3:0]  receivers;
+    logic        in_flight;
     logic [2:0]  enabled_count;
+    logic        dir_room;
     logic [7:0]  dir_tail_ptr;
     logic [7:0]  dir_first_ptr;
 
+    assign receivers = chan_live & cfg_chan_enable;
+    assign in_flight = (trig_early && chan_live_next != 4'd0) || (trig_decision && receivers != 4'd0);
     assign trigger_left = trigger_open & ~close_ack & cfg_chan_enable;
     assign enabled_count = 3'(cfg_chan_enable[0]) + 3'(cfg_chan_enable[1]) + 3'(cfg_chan_enable[2]) + 3'(cfg_chan_enable[3]);
+    assign dir_room = (7'd64 - dir_count) >= {4'd0, enabled_count};
 
     always_ff @(posedge smp_clk or negedge smp_rst_n) begin
         if (!smp_rst_n) begin
             trigger_time <= 48'd0;
             trigger_open <= 4'd0;
             seg_closed <= 1'b0;
-            ready_q <= 1'b0;
+            ready_status <= 1'b0;
         end else begin
             if (trig_decision) begin
                 trigger_time <= trig_ts;
-                trigger_open <= cfg_chan_enable;
+                trigger_open <= receivers;
             end else begin
                 trigger_open <= trigger_left;
             end
             seg_closed <= |(trigger_open & close_ack) && trigger_left == 4'd0;
-            ready_q <= &ring_ready && (7'd64 - dir_count) >= {4'd0, enabled_count};
+            ready_status <= capture_ready;
         end
     end
 
     // the trigger rearms only after every segment of the last decision is in the directory
-    assign capture_ready = ready_q && trigger_open == 4'd0;
+    assign capture_ready = &ring_ready && dir_room && (trigger_open & cfg_chan_enable) == 4'd0 && !in_flight;
 
     // directory
     logic        fetch_req;
@@ -225,6 +252,9 @@ module seg_store (
     logic        end_release;
     logic [7:0]  end_entry;
     logic        release_busy;
+    logic        path_release;
+
+    assign path_release = left_release && !path_quiet;
 
     dir_ctrl u_dir (
         .clk             (smp_clk),
@@ -235,7 +265,7 @@ module seg_store (
         .close_mark_pos  (close_mark_pos),
         .close_timestamp (trigger_time),
         .close_ack       (close_ack),
-        .fetch_req       (fetch_req),
+        .fetch_req       (fetch_req && !path_quiet),
         .fetch_entry     (fetch_entry),
         .fetch_grant     (fetch_grant),
         .fetch_done      (fetch_done),
@@ -244,8 +274,8 @@ module seg_store (
         .win_index       (dir_win_index),
         .win_ack         (dir_win_ack),
         .win_data        (dir_win_data),
-        .release_valid   (left_release || end_release),
-        .release_entry   (left_release ? left_entry : end_entry),
+        .release_valid   (path_release || end_release),
+        .release_entry   (path_release ? left_entry : end_entry),
         .release_chan    (release_chan),
         .release_busy    (release_busy),
         .head            (dir_head),
@@ -275,11 +305,11 @@ module seg_store (
         .discard_request  (rd_discard),
         .path_in_reset    (path_hold),
         .release_level    (rd_release_level),
-        .map_error        (map_error),
+        .map_error        (map_error && !path_quiet),
         .issued           (rd_grant),
         .issued_last      (rd_grant && rd_req_tag[9]),
         .issued_entry     (rd_req_tag[7:0]),
-        .path_busy        (map_busy || xbar_busy),
+        .path_busy        ((map_busy || xbar_busy) && !path_quiet),
         .dir_tail         (dir_tail_ptr),
         .dir_busy         (release_busy),
         .program_start    (program_start),
@@ -370,7 +400,7 @@ module seg_store (
         .wr_bank     (wr_bank),
         .wr_row      (wr_row),
         .wr_data     (wr_data),
-        .rd_req      (rd_req),
+        .rd_req      (rd_req && !path_quiet),
         .rd_bank     (rd_req_bank),
         .rd_row      (rd_req_row),
         .rd_last     (rd_req_tag[9]),
@@ -406,11 +436,11 @@ module seg_store (
         .wr_clk      (smp_clk),
         .wr_rst_n    (fifo_write_rst_n),
         .test_mode   (test_mode),
-        .wr_valid    (ret_valid),
+        .wr_valid    (ret_valid && fifo_feed),
         .wr_data     (ret_data),
         .wr_last     (ret_last),
-        .wr_start    (program_start),
-        .wr_drained  (!xbar_busy),
+        .wr_start    (program_start && fifo_feed),
+        .wr_drained  (!(xbar_busy && fifo_feed)),
         .wr_read_ptr (fifo_read_ptr),
         .rd_clk      (rd_clk),
         .rd_clear_n  (fifo_clear_n),
@@ -427,7 +457,7 @@ module seg_store (
             bank_clk_en <= 1'b0;
         end else begin
             bank_clk_en <= |cfg_chan_enable || |ch_valid || |wr_valid || rd_start || rd_busy
-                        || generator_running || map_busy || xbar_busy;
+                        || ((generator_running || map_busy || xbar_busy) && !path_quiet);
         end
     end
 

@@ -3,6 +3,7 @@ module shadow_config (
     input  logic         rst_n,
     input  logic         test_mode,
     input  logic         apply,
+    input  logic         stage_live,
 
     input  logic [3:0]   stage_chan_enable,
     input  logic [3:0]   stage_slot_log2,
@@ -119,13 +120,14 @@ module shadow_config (
     // staging changes only on axi_clk edges and the shadow only on an apply, both at least one
     // sample cycle before the apply acts, so the verdicts are registered a cycle early; whether a
     // channel holds segments can change in any cycle, so that verdict is registered from the
-    // capture controllers' next used count, which keeps it exact and off the trigger's decision
+    // capture controllers' next used count, which keeps it exact and off the trigger's decision;
+    // the verdicts hold while the staging registers' reset clears them, since no apply acts then
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             refuse_static_q <= 1'b0;
             refuse_held_q <= 1'b0;
             enable_differs_q <= 1'b0;
-        end else begin
+        end else if (stage_live) begin
             refuse_static_q <= refuse_static;
             refuse_held_q <= |(chan_held_next & needs_free);
             enable_differs_q <= stage_chan_enable != cfg_chan_enable;

@@ -1,6 +1,4 @@
-module trigger_unit #(
-    parameter int REARM_DELAY = 2
-) (
+module trigger_unit (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
@@ -17,6 +15,7 @@ module trigger_unit #(
     input  logic        disarm,
     input  logic        force_event,
     input  logic        capture_ready,
+    output logic        decided,
     output logic        trig_valid,
     output logic        trig_pos,
     output logic [47:0] trig_ts,
@@ -49,85 +48,97 @@ module trigger_unit #(
     assign high_wide = {{2{window_high[7]}}, window_high};
 
     // compare stage
-    logic [1:0] set_next;
-    logic [1:0] clear_next;
-    logic [1:0] condition_next;
-    logic [1:0] set_q;
-    logic [1:0] clear_q;
-    logic [1:0] condition_q;
+    // every rule's comparisons are kept, so that each state bit runs by its own rule whatever the mode
+    logic [1:0] low_next;
+    logic [1:0] reach_next;
+    logic [1:0] high_next;
+    logic [1:0] fall_next;
+    logic [1:0] inside_next;
+    logic [1:0] low_q;
+    logic [1:0] reach_q;
+    logic [1:0] high_q;
+    logic [1:0] fall_q;
+    logic [1:0] inside_q;
 
     for (genvar i = 0; i < 2; i++) begin : gen_compare
         logic signed [9:0] x;
-        logic              in_window;
 
         assign x = {{2{sample[i][7]}}, sample[i]};
-        assign in_window = (x >= low_wide) && (x <= high_wide);
-
-        always_comb begin
-            case (mode)
-                MODE_RISE: begin
-                    set_next[i] = (x <= level_below);
-                    clear_next[i] = (x >= level_wide);
-                    condition_next[i] = (x >= level_wide);
-                end
-                MODE_FALL: begin
-                    set_next[i] = (x >= level_above);
-                    clear_next[i] = (x <= level_wide);
-                    condition_next[i] = (x <= level_wide);
-                end
-                MODE_ENTER: begin
-                    set_next[i] = in_window;
-                    clear_next[i] = !in_window;
-                    condition_next[i] = in_window;
-                end
-                default: begin
-                    set_next[i] = in_window;
-                    clear_next[i] = !in_window;
-                    condition_next[i] = !in_window;
-                end
-            endcase
-        end
+        assign low_next[i] = (x <= level_below);
+        assign reach_next[i] = (x >= level_wide);
+        assign high_next[i] = (x >= level_above);
+        assign fall_next[i] = (x <= level_wide);
+        assign inside_next[i] = (x >= low_wide) && (x <= high_wide);
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            set_q <= '0;
-            clear_q <= '0;
-            condition_q <= '0;
+            low_q <= '0;
+            reach_q <= '0;
+            high_q <= '0;
+            fall_q <= '0;
+            inside_q <= '0;
         end else begin
-            set_q <= set_next;
-            clear_q <= clear_next;
-            condition_q <= condition_next;
+            low_q <= low_next;
+            reach_q <= reach_next;
+            high_q <= high_next;
+            fall_q <= fall_next;
+            inside_q <= inside_next;
         end
     end
 
     // event stage
     // the enable and the mode follow each pair down the pipeline, so an apply takes effect from the
     // pair that the input register takes on its action edge
-    // the state bit is below, above or inside by mode, and window enter fires on a state of 0
     logic       enable_event;
-    logic       invert;
-    logic       state_q;
-    logic       state_middle;
-    logic       state_next;
+    logic [1:0] mode_event;
+    logic       below_q;
+    logic       above_q;
+    logic       inside_last;
+    logic       below_mid;
+    logic       above_mid;
+    logic       below_end;
+    logic       above_end;
+    logic [1:0] below_prev;
+    logic [1:0] above_prev;
+    logic [1:0] inside_prev;
     logic [1:0] event_next;
     logic [1:0] event_q;
 
-    assign state_middle = set_q[0] || (!clear_q[0] && state_q);
-    assign state_next = set_q[1] || (!clear_q[1] && state_middle);
-    assign event_next[0] = (state_q ^ invert) && condition_q[0];
-    assign event_next[1] = (state_middle ^ invert) && condition_q[1];
+    // a set and a clear that both hold (no hysteresis, a sample at the level) leave the bit set
+    assign below_mid = low_q[0] || (!reach_q[0] && below_q);
+    assign below_end = low_q[1] || (!reach_q[1] && below_mid);
+    assign above_mid = high_q[0] || (!fall_q[0] && above_q);
+    assign above_end = high_q[1] || (!fall_q[1] && above_mid);
+    assign below_prev = {below_mid, below_q};
+    assign above_prev = {above_mid, above_q};
+    assign inside_prev = {inside_q[0], inside_last};
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            case (mode_event)
+                MODE_RISE:  event_next[i] = below_prev[i] && reach_q[i];
+                MODE_FALL:  event_next[i] = above_prev[i] && fall_q[i];
+                MODE_ENTER: event_next[i] = !inside_prev[i] && inside_q[i];
+                default:    event_next[i] = inside_prev[i] && !inside_q[i];
+            endcase
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             enable_event <= 1'b0;
-            invert <= 1'b0;
-            state_q <= 1'b0;
+            mode_event <= MODE_RISE;
+            below_q <= 1'b0;
+            above_q <= 1'b0;
+            inside_last <= 1'b0;
             event_q <= '0;
         end else begin
             enable_event <= enable;
-            invert <= (mode == MODE_ENTER);
-            state_q <= enable_event && state_next;
+            mode_event <= mode;
+            below_q <= enable_event && below_end;
+            above_q <= enable_event && above_end;
+            inside_last <= enable_event && inside_q[1];
             event_q <= event_next & {2{enable_event}};
         end
     end
@@ -144,7 +155,6 @@ module trigger_unit #(
     logic        decision_q;
     logic        position_q;
     logic        refused_q;
-    logic [1:0]  rearm_wait;
     logic        holdoff_le1;
     logic        holdoff_le2;
     logic        holdoff_le3;
@@ -165,11 +175,11 @@ module trigger_unit #(
     assign event_early = event_q[0] || force_event;
     assign hit_early = event_early && allow_early;
     assign hit_late = event_q[1] && allow_late;
-    // an apply that changes the channel set disarms in its own action cycle, so a pair judged in
-    // that cycle is refused
+    // armed in every cycle in which capture is ready, except the action cycle of an apply that
+    // changes the channel set, whose pair is refused
     logic armed_now;
 
-    assign armed_now = armed && !disarm;
+    assign armed_now = enable_decision && capture_ready && !disarm;
     assign decision = enable_decision && armed_now && (hit_early || hit_late);
     assign position = !hit_early;
     assign refused = enable_decision && !armed_now && (event_early || event_q[1]);
@@ -180,15 +190,18 @@ module trigger_unit #(
     assign holdoff_late = holdoff - 32'd1;
     assign holdoff_early = holdoff - 32'd2;
 
+    // armed is a status view, a cycle behind the arming itself
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_q <= 1'b0;
             position_q <= 1'b0;
             refused_q <= 1'b0;
+            armed <= 1'b0;
         end else begin
             decision_q <= decision;
             position_q <= position;
             refused_q <= refused;
+            armed <= armed_now;
         end
     end
 
@@ -220,24 +233,6 @@ module trigger_unit #(
         end
     end
 
-    // arming
-    // capture_ready is a registered view of the capture state, so it is ignored for REARM_DELAY
-    // cycles after a decision, an enable or a change of the channel set until it reflects them
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            armed <= 1'b0;
-            rearm_wait <= 2'(REARM_DELAY);
-        end else if (!enable_decision || disarm || decision) begin
-            armed <= 1'b0;
-            rearm_wait <= 2'(REARM_DELAY);
-        end else begin
-            if (rearm_wait != 2'd0)
-                rearm_wait <= rearm_wait - 2'd1;
-            else if (capture_ready)
-                armed <= 1'b1;
-        end
-    end
-
     // decision timestamp
     // this counter lags the input register's count by three pairs, so it names the pair whose
     // decision has just been registered
@@ -252,6 +247,8 @@ module trigger_unit #(
     );
 
     // partition and capture outputs
+    assign decided = decision_q;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             trig_valid <= 1'b0;
