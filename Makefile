@@ -62,8 +62,8 @@ signoff-runs: ddc_channel-signoff ddc_channel-signoff-133mhz .WAIT burgas_ddc-si
 CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-signoff-lock ci-burgas_ddc-lock \
 	ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
-	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases poppy-reset poppy-reset-cases bench-rules \
-	proof-apply proof-apply-cases
+	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases \
+	checks-crossing checks-crossing-cases poppy-reset poppy-reset-cases bench-rules proof-apply proof-apply-cases
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list

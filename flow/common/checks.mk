@@ -11,7 +11,7 @@ include tools/checks.mk
 .PHONY: checks-133mhz checks-flat-timing-133mhz checks-clock-133mhz checks-power-133mhz
 
 # the checks at the long-life grade with those that no period enters, and the checks at the faster grade
-checks: checks-flat-timing checks-clock checks-power checks-utilization checks-reset
+checks: checks-flat-timing checks-clock checks-power checks-utilization checks-reset checks-crossing
 checks-133mhz: checks-flat-timing-133mhz checks-clock-133mhz checks-power-133mhz
 
 # Each grade's checks write to a folder of their own and pass the grade's sample period to the constraints,
@@ -126,8 +126,58 @@ checks-reset: $(CHECK_RESET_NETLIST) scripts/reset_check.py
 checks-reset-cases: scripts/reset_check.py
 	tests/cases/reset_check/run_cases.sh $(RESET_CHECK)/cases $(CHECK_RESET_CMD)
 
+# reset clears into logic that keeps running, on the top's synthesized netlist. Every flop, clock gate, partition
+# and memory of the top is a receiver; the block's output ports are not. Declared facts, each a property of the
+# design that the check takes as given:
+# - a synchronizer's first stage takes a changing input by design;
+# - the partitions' scan_in is not sampled in function, with scan_en at 0;
+# - the memories hold only segments that the directory lists, and the sample reset empties the directory, so
+#   their content belongs to the sample reset;
+# - the fifo's write side is cleared only once the read side has answered the hold (hold_ack), with path_hold
+#   high since the hold began; the request stays until the edge after write_clear rises, so hold_seen is high
+#   while that clear spreads.
+CROSSING_CHECK := build/reset_crossing
+CHECK_CROSSING_CMD := python3 scripts/reset_crossing.py $(foreach lib,$(CHECK_RESET_LIBS),--liberty $(lib)) \
+	--constant test_mode=0 --constant scan_en=0 --box ddc_channel:rst_n:smp_clk \
+	--box-output ddc_channel:out_data,out_valid,out_mark,out_mark_pos,scan_out --box-unused ddc_channel:scan_in \
+	--synchronizer '*.meta$$*' --state 'u_seg_store.*u_macro=u_reset_control.u_smp_rst_sync.synced:0' \
+	--hold 'u_seg_store.write_clear=1:u_seg_store.u_hold_sync.q=1,u_seg_store.path_hold=1'
+CROSSING_CASES := $(wildcard tests/cases/reset_crossing/*.patch)
+
+.PHONY: checks-crossing checks-crossing-cases
+
+checks-crossing: $(CHECK_RESET_NETLIST) scripts/reset_crossing.py scripts/reset_check.py
+	mkdir -p $(CROSSING_CHECK)
+	$(CHECK_CROSSING_CMD) --top burgas_ddc --netlist $< > $(CROSSING_CHECK)/crossing.log 2>&1 \
+		|| { grep -v "^crossing: held" $(CROSSING_CHECK)/crossing.log; exit 1; }
+	tail -1 $(CROSSING_CHECK)/crossing.log
+
+# each patch takes one hold away in a copy of the RTL, whose synthesized netlist the check must reject
+checks-crossing-cases: scripts/reset_crossing.py scripts/reset_check.py $(TOP_SDC) tools/synth.tcl $(CROSSING_CASES)
+	rm -rf $(CROSSING_CHECK)/cases
+	status=0; \
+	for patch in $(CROSSING_CASES); do \
+		name=$$(basename $$patch .patch); \
+		copy=$(CROSSING_CHECK)/cases/$$name; \
+		mkdir -p $$copy/synth; \
+		tar -cf - $(TOP_RTL) | tar -xf - -C $$copy; \
+		if ! patch -s -p1 -d $$copy < $$patch; then echo "$$name: patch does not apply"; status=1; continue; fi; \
+		SYNTH_TOP=burgas_ddc SYNTH_FILES="$(addprefix $$copy/,$(TOP_RTL))" SYNTH_SDC="$(TOP_SDC)" SYNTH_OUT=$$copy/synth \
+		SYNTH_BLACKBOX=ddc_channel SYNTH_LIBS="$(CHECK_RESET_LIBS)" \
+		SYNTH_LEFS="$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)" \
+		$(SYNTH_CMD) > $$copy/synth.log 2>&1 || { echo "$$name: synthesis failed"; status=1; continue; }; \
+		if $(CHECK_CROSSING_CMD) --top burgas_ddc --netlist $$copy/synth/burgas_ddc.v > $$copy/crossing.log 2>&1; then \
+			echo "$$name: MISSED, the check passed"; status=1; \
+		elif grep -q "^crossing: OPEN" $$copy/crossing.log && ! grep -q "FAIL unparsed\|FAIL crashed" $$copy/crossing.log; then \
+			echo "$$name: fails as it must: $$(grep -m1 '^crossing: OPEN' $$copy/crossing.log | cut -c1-160)"; \
+		else \
+			echo "$$name: MISSED: $$(tail -1 $$copy/crossing.log)"; status=1; \
+		fi; \
+	done; \
+	test -n "$(CROSSING_CASES)" && exit $$status
+
 # each check must reject a bad input; the cases run at the long-life grade, and two of them check the grade
-checks-cases: checks-reset-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd \
+checks-cases: checks-reset-cases checks-crossing-cases $(CHECK_LEVELS) $(CHECKS)/power/idle_ports.vcd $(CHECKS)/power/workload_ports.vcd \
 		$(TOP)/views/burgas_ddc_func.sdc
 	$(CHECK_FLAT) SMP_PERIOD_NS=$(call grade_period,) CHECK_OTHER_PERIOD=$(call grade_period,_133mhz) \
 	CHECK_OTHER_SDC=$(TOP)/views/burgas_ddc_func.sdc CHECK_TOP_DB=$(CHECK_TOP_DB) CHECK_START_DB=build/ddc_channel/scan/ddc_channel.odb \
