@@ -161,8 +161,8 @@ register took at edge *E*. Its earlier sample has the timestamp n0, which the to
 channel's local sample *m* has the timestamp n0 + *m*. The top ignores the channel's ``out_valid`` for two cycles
 after it releases ``rst_n``.
 
-An apply that disables a channel pulls its ``rst_n`` low on the action edge and closes its clock gate on the next
-edge. No word or mark from before a disable reaches the memory.
+An apply that disables a channel stops taking its words on the action edge and pulls its ``rst_n`` low on the next
+edge, the last that its clock gate passes. No word or mark from before a disable reaches the memory.
 
 Trigger latency
 ---------------

@@ -181,6 +181,23 @@ between two edges could change a bit inside such a sampling window. With ``test_
 bypassed and each reset passes straight from its pin. No port accepts a transfer while the logic behind it is in
 reset.
 
+A clear still spreads through the reset tree and can land late in the cycle. Wherever a reset clears flops that
+feed flops outside it, the receiving side therefore ignores them from the edge at which the clear starts, or from
+the edge before:
+
+* the readout path's outputs into the directory, the readout control, the banks, the bank clock request and the
+  FIFO's write side, from the edge at which the readout reset reaches the sample side, an edge before the path is
+  cleared;
+* a channel's words and mark, from the edge before its ``rst_n`` falls;
+* the sample side's status, counts and events, which the register side takes as 0, their reset value, and the
+  FIFO's write side's inputs, from the edge at which the sample domain enters reset;
+* the register side's commands and event hand-back, from the edge at which the AXI domain enters reset; the
+  apply's refusal verdicts hold then.
+
+The reset crossing check shows on the synthesized top that no flop, clock gate, partition or memory takes a path
+from a flop whose clear can assert while its own does not, with those holds in place. The block's outputs are not
+covered by it.
+
 A reset pin may be asserted at any time, but its release is a synchronous input on its own domain's clock. Each
 pin takes the budget of the edge and source that it shares: ``smp_rst_n`` comes from the west edge with the ADC
 data and gets their 3.3 ns, ``rd_rst_n`` from the east edge with the readout port and gets 4.5 ns, and
@@ -1103,6 +1120,9 @@ checks each partition where it stands in the top. Its runs are the sustained wor
 mid-traffic followed by an access in the first cycle after the reset ends, and one case for each serious and
 moderate finding of the design review. The review's table names the run that covers each finding.
 
+A second bench checks the trigger's rearm after a decision and after an apply, a mode change with the trigger
+enabled, the directory's close order across cycles, and the time to a readout's first word.
+
 The project's own scripts measure what the sign-off command does not: flat timing through the hierarchy, clock
-skew and insertion delay, utilization, trunk layers and widths, idle power and clock-gate coverage, and the scan
-shift through every chain.
+skew and insertion delay, utilization, trunk layers and widths, idle power and clock-gate coverage, the scan
+shift through every chain, and reset clears into logic that keeps running.
