@@ -43,6 +43,8 @@ module burgas_ddc (
     // resets
     logic smp_reset_n;
     logic axi_reset_n;
+    logic smp_run;
+    logic axi_run;
     logic smp_in_reset;
     logic path_settled;
 
@@ -55,6 +57,8 @@ module burgas_ddc (
         .path_settled (path_settled),
         .smp_reset_n  (smp_reset_n),
         .axi_reset_n  (axi_reset_n),
+        .smp_run      (smp_run),
+        .axi_run      (axi_run),
         .smp_in_reset (smp_in_reset)
     );
 
@@ -186,7 +190,7 @@ module burgas_ddc (
         .event_hold            (event_hold),
         .irq                   (irq),
         .smp_in_reset          (smp_in_reset),
-        .smp_live              (smp_reset_n),
+        .smp_live              (smp_run),
         .armed                 (armed),
         .capture_ready         (ready_status),
         .apply_error           (apply_error),
@@ -247,6 +251,7 @@ module burgas_ddc (
     ) u_command_bridge (
         .axi_clk        (axi_clk),
         .axi_rst_n      (axi_reset_n),
+        .axi_run        (axi_run),
         .smp_clk        (smp_clk),
         .smp_rst_n      (smp_reset_n),
         .command_write  (command_write),
@@ -289,7 +294,7 @@ module burgas_ddc (
         .rst_n                 (smp_reset_n),
         .test_mode             (test_mode),
         .apply                 (command_strobe[0]),
-        .stage_live            (axi_reset_n),
+        .stage_live            (axi_run),
         .stage_chan_enable     (stage_chan_enable),
         .stage_slot_log2       (stage_slot_log2),
         .stage_pre_len         (stage_pre_len),
@@ -550,6 +555,7 @@ module burgas_ddc (
         .bank_clk            (bank_clk),
         .bank_clk_en         (bank_clk_en),
         .smp_rst_n           (smp_reset_n),
+        .smp_run             (smp_run),
         .rd_clk              (rd_clk),
         .rd_rst_n            (rd_rst_n),
         .test_mode           (test_mode),

@@ -4,6 +4,7 @@ module command_bridge #(
 ) (
     input  logic                axi_clk,
     input  logic                axi_rst_n,
+    input  logic                axi_run,
     input  logic                smp_clk,
     input  logic                smp_rst_n,
     input  logic [COMMANDS-1:0] command_write,
@@ -33,12 +34,12 @@ module command_bridge #(
     // high in the sample cycle that ends on an axi_clk edge
     assign axi_phase = (toggle_seen == axi_toggle);
 
-    // axi_rst_n is the register side's synchronized reset, which clears its flops just after an axi_clk edge;
-    // the sample side takes it as data from that edge on and ignores the register side while it is low, so
-    // that a clear landing late in a sample cycle reaches no sample flop
+    // axi_run is the register side's synchronized reset level, which clears that side's flops just after an
+    // axi_clk edge; the sample side takes it as data and ignores the register side from that edge on, so that a
+    // clear landing late in a sample cycle reaches no sample flop
     logic [COMMANDS-1:0] command_taken;
 
-    assign command_strobe = command_taken & {COMMANDS{axi_rst_n}};
+    assign command_strobe = command_taken & {COMMANDS{axi_run}};
 
     // a command is taken in the first sample cycle of its axi_clk cycle, so the strobe is high for
     // exactly the second one and acts on the edge shared with axi_clk
@@ -47,14 +48,14 @@ module command_bridge #(
             toggle_seen <= 1'b0;
             command_taken <= '0;
         end else begin
-            toggle_seen <= axi_toggle && axi_rst_n;
-            command_taken <= command_pending & {COMMANDS{!axi_phase && axi_rst_n}};
+            toggle_seen <= axi_toggle && axi_run;
+            command_taken <= command_pending & {COMMANDS{!axi_phase && axi_run}};
         end
     end
 
     // an event is held until the register side has sampled it, and the toggle moves only on edges
     // at which that side runs, so events stay held through its reset and are posted after it
-    assign event_taken = (axi_rst_n && toggle_seen != axi_toggle) ? event_offered : '0;
+    assign event_taken = (axi_run && toggle_seen != axi_toggle) ? event_offered : '0;
 
     always_ff @(posedge smp_clk or negedge smp_rst_n) begin
         if (!smp_rst_n) begin

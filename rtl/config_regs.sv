@@ -328,7 +328,7 @@ module config_regs (
     assign dir_win_index = dir_index_word[5:0];
 
     // sample-side values
-    // smp_live is the sample domain's synchronized reset, which clears these just after a smp_clk edge;
+    // smp_live is the sample domain's synchronized reset level, which clears these just after a smp_clk edge;
     // they are taken as 0, their reset value, from that edge on, so that a clear landing late in the
     // cycle reaches no register-side flop
     logic [5:0]  events;

@@ -7,6 +7,8 @@ module reset_control (
     input  logic path_settled,
     output logic smp_reset_n,
     output logic axi_reset_n,
+    output logic smp_run,
+    output logic axi_run,
     output logic smp_in_reset
 );
 
@@ -17,14 +19,16 @@ module reset_control (
         .clk       (smp_clk),
         .arst_n    (smp_rst_n),
         .test_mode (test_mode),
-        .rst_n     (smp_reset_n)
+        .rst_n     (smp_reset_n),
+        .run       (smp_run)
     );
 
     rst_sync u_axi_rst_sync (
         .clk       (axi_clk),
         .arst_n    (axi_rst_n),
         .test_mode (test_mode),
-        .rst_n     (axi_reset_n)
+        .rst_n     (axi_reset_n),
+        .run       (axi_run)
     );
 
     // the register side sees the sample reset through two flops, and sees it end only once the

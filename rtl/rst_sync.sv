@@ -2,7 +2,8 @@ module rst_sync (
     input  logic clk,
     input  logic arst_n,
     input  logic test_mode,
-    output logic rst_n
+    output logic rst_n,
+    output logic run
 );
 
     logic meta;
@@ -17,5 +18,8 @@ module rst_sync (
 
     // scan shift drives the reset straight from the pin
     assign rst_n = test_mode ? arst_n : synced;
+
+    // the synchronized level as data, for logic that must ignore what the reset clears
+    assign run = synced;
 
 endmodule

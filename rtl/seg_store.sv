@@ -3,6 +3,7 @@ module seg_store (
     input  logic          bank_clk,
     output logic          bank_clk_en,
     input  logic          smp_rst_n,
+    input  logic          smp_run,
     input  logic          rd_clk,
     input  logic          rd_rst_n,
     input  logic          test_mode,
@@ -72,6 +73,7 @@ module seg_store (
     // short the reset pulse that started it
     logic rd_domain_rst_n;
     logic rd_reset_smp_n;
+    logic rd_run_smp;
     logic hold_request;
     logic hold_seen;
     logic hold_ack;
@@ -86,14 +88,16 @@ module seg_store (
         .clk       (rd_clk),
         .arst_n    (rd_rst_n),
         .test_mode (test_mode),
-        .rst_n     (rd_domain_rst_n)
+        .rst_n     (rd_domain_rst_n),
+        .run       ()
     );
 
     rst_sync u_rd_reset_smp (
         .clk       (smp_clk),
         .arst_n    (rd_domain_rst_n),
         .test_mode (test_mode),
-        .rst_n     (rd_reset_smp_n)
+        .rst_n     (rd_reset_smp_n),
+        .run       (rd_run_smp)
     );
 
     sync_2ff u_hold_sync (
@@ -126,7 +130,7 @@ module seg_store (
     // synchronized level as data instead, which is there from the edge at which the reset enters
     logic hold_now;
 
-    assign hold_now = hold_request || !smp_rst_n;
+    assign hold_now = hold_request || !smp_run;
 
     always_ff @(posedge smp_clk) begin
         if (hold_now) begin
@@ -154,8 +158,8 @@ module seg_store (
     logic path_quiet;
     logic fifo_feed;
 
-    assign path_quiet = path_hold || !rd_reset_smp_n;
-    assign fifo_feed = smp_rst_n && !path_quiet;
+    assign path_quiet = path_hold || !rd_run_smp;
+    assign fifo_feed = smp_run && !path_quiet;
 
     // capture controllers
     logic [3:0]   ring_ready;
