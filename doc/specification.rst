@@ -702,7 +702,7 @@ Pipeline and latencies
    "Readout read issue at a release point", "First entry released (``DIR_STATE.head`` advances)", "5 clocks, then one entry per clock"
    "Entry released", "Its channel's used count falls", "1 clock"
    "Last entry released by a program", "``RD_STATUS.busy`` clear, ``rd_done``", "2 clocks"
-   "``rd_start``", "First ``rd_valid``", "about 0.1 us, estimated"
+   "Response of the ``CTRL`` write with ``rd_start``", "First ``rd_valid``", "186 ns at 120 MHz, 164 ns at 133.3 MHz, ``rd_clk`` at 100 MHz (rules bench, run ``readout_latency``, on the RTL of 480da02)"
    "``IRQ_STATUS`` change", "``irq``", "1 ``axi_clk`` cycle"
 
 The latency from a partition's ADC pins to its first output word and from a channel word to its bank are fixed
