@@ -66,3 +66,34 @@ Review). Its cases were first run as tests on the frozen design.
 These changes took the top from 25,903 synthesized cells at the freeze to 26,421 at 2a3c1fb. Because the outline
 stays as fixed at the freeze, the top's starting utilization rose from 52.07% to 52.14% (utilization check on run
 top-21).
+
+Changes for release 2.1
+-----------------------
+
+Each change comes from a fault of release 2.0 (1bab991) that a test shows at its ports or a check shows in its
+structure. The rules bench and the reset crossing check were run on release 2.0 first, and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 96e2a80
+     - The trigger arms in every cycle in which capture is ready; readiness is formed in the cycle that it
+       describes and counts only the channels that receive a decision. Each trigger rule keeps its own state
+       bit. A waiting directory close keeps its place ahead of later ones. The outputs of flops that a reset
+       clears are ignored by flops outside that reset from the edge at which the clear starts, or the edge
+       before; a disabled channel's reset falls an edge after its words stop.
+     - Rules bench runs ``rearm_idle``, ``rearm_apply``, ``mode_change`` and ``close_order``: a rearm delay of
+       two cycles refused pairs with capture ready, a mode change decided on no event, and closes were written
+       lowest channel first. Reset crossing check: 245 open paths, among them the readout path into the
+       directory's release target and window arbitration and the sample reset into the AXI write response.
+   * - 480da02
+     - The holds take each synchronizer's second flop as data, not the domain reset.
+     - Trial placement: synthesis had merged the scan-mode selection of ``axi_rst_n``'s pin into a data path,
+       -4.0 ns from that pin.
+
+The top went from 26,455 synthesized cells on release 2.0 to 26,601 (+146), and its starting utilization within
+the fixed outline from 52.15% to 52.18% (utilization script on the netlist with scan flops, against the band's
+52%).
