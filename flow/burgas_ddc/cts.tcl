@@ -35,6 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq $partition_master} { lappend entries [$inst getName]/smp_clk }
 }
 set latest [tcl::mathfunc::max {*}[lmap pin $entries { get_property [get_pins $pin] arrival_max_rise }]]
+set balance_buffers {}
 foreach pin $entries {
     set gap [expr {$latest - [get_property [get_pins $pin] arrival_max_rise]}]
     set added 0
@@ -45,13 +46,15 @@ foreach pin $entries {
             [expr {[$gate_box yMin] / double([[$net getBlock] getDefUnits])}]]
         set buffer [insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 -location $location \
             -buffer_name chan_balance -net_name chan_balance]
-        set_dont_touch $buffer
+        lappend balance_buffers $buffer
         incr added
         estimate_parasitics -placement
         set gap [expr {$latest - [get_property [get_pins $pin] arrival_max_rise]}]
     }
     puts [format "cts: %s %d buffers, %.3f ns before the latest partition" $pin $added $gap]
 }
+# kept only once every pin is balanced, since a second buffer goes on the net that the first one drives
+if {[llength $balance_buffers]} { set_dont_touch $balance_buffers }
 
 # banks clocked ahead of their read pin flops
 # A bank's read data reaches the crossbar's pin flops 7.2 ns after its clock pin at the slow corner. On

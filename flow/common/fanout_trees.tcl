@@ -177,6 +177,25 @@ proc share_ties {fanout} {
 # staging registers at the very edge at which an apply copies them into the shadow copy, and the copy takes
 # the values from before the reset only if the clear arrives after the shadow flops' hold window. Timing
 # repair leaves the clear's arcs out, so the margin is set here and measured by the apply race report.
+# reset pins that a net reaches through gates, up to a depth
+proc reset_pins_behind {net depth} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+            incr count
+        } elseif {$depth > 0 && ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr count [reset_pins_behind [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $count
+}
+
 proc delay_reset_tree {flop count} {
     set block [ord::get_db_block]
     # tie cells take their load's name, so only registers count
@@ -196,7 +215,19 @@ proc delay_reset_tree {flop count} {
             if {[$output isOutputSignal]} { lappend root [$output getNet] }
         }
     }
-    if {[llength $root] != 1} { error "$flop: [llength $root] nets after the synchronizer, one expected" }
+    # the synchronized reset also feeds logic as data: the delay goes on the one net after the synchronizer that
+    # reaches reset pins, through any gates
+    set found {}
+    set seen {}
+    foreach net $root {
+        set resets [reset_pins_behind $net 8]
+        lappend seen "[$net getName] $resets"
+        if {$resets > 0} { lappend found $net }
+    }
+    set root $found
+    if {[llength $root] != 1} {
+        error "$flop: [llength $root] reset nets after the synchronizer, one expected ([join $seen {, }])"
+    }
     set cells {}
     for {set index 0} {$index < $count} {incr index} {
         lappend cells [insert_buffer -net [[lindex $root 0] getName] -buffer_cell sg13g2_dlygate4sd3_1 \
