@@ -16,8 +16,8 @@ Placement
 
 Both instances are placed in orientation R0. Their ADC ports then face the deserializer and their readout ports
 face the bridge. Mirroring would move the ADC or the AXI4-Lite pins to the opposite edge. Rotation is not
-allowed, because the pins leave the west and east edges on Metal3 and the south edge on Metal4, the layers whose
-preferred direction crosses each edge.
+allowed, because the pins leave the west and east edges on Metal3 and Metal5 and the south edge on Metal4, the
+layers whose preferred direction crosses each edge.
 
 The block routes on every layer from Metal1 to TopMetal2, so chip wiring must go around it. Each instance has a
 4 KiB window in the chip's configuration map (12-bit byte address). Both return the same ``ID`` value, so
@@ -27,28 +27,34 @@ Pins
 ====
 
 The pins are placed by the top's pin stage (``flow/burgas_ddc/pins.tcl``): the ADC and readout pins within the
-band between the partitions and the banks, and the rest anywhere along the south edge. The positions below were
-read from the routed database of run top-21, rebuilt at commit 2cfcb4e with the same flow figures, and are
-measured from the block's lower-left corner to the pin's centre. Each pin is a 0.2 um wide shape reaching
-0.72 um into the block. The LEF abstract is the reference for each pin's exact shape.
+band between the partitions and the banks, and the rest anywhere along the south edge. The table was read by
+``scripts/pin_table.py`` from the routed database of run top-74, the layout of release 2.1, and gives each pin's
+layer, its shape (along the edge by into the block) and the position of its centre from the block's lower-left
+corner. The clock pins are wider than the rest, and ``smp_clk`` and ``rd_clk`` leave on Metal5. The LEF abstract
+is the reference for each pin's exact shape.
 
 .. csv-table::
-   :header: "Edge", "Pins", "Layer", "Position along the edge"
-   :widths: 8, 50, 10, 32
+   :header: "Edge", "Pins", "Layer", "Shape", "Position along the edge"
+   :widths: 8, 44, 9, 15, 24
 
-   "West", "``adc0_data[15:0]``, bit 15 lowest", "Metal3", "y = 944.58 to 969.78 um"
-   "West", "``adc1_data[15:0]``, bit 15 lowest", "Metal3", "y = 971.46 to 996.66 um"
-   "West", "``smp_rst_n``", "Metal3", "y = 1,077.30 um"
-   "West", "``smp_clk``", "Metal3", "y = 1,248.66 um"
-   "East", "``rd_rst_n``", "Metal3", "y = 1,236.90 um"
-   "East", "``rd_clk``, ``rd_ready``, ``rd_valid``, ``rd_last``", "Metal3", "y = 1,406.58 to 1,411.62 um"
-   "East", "``rd_data[63:0]``, bit 63 lowest", "Metal3", "y = 1,413.30 to 1,519.14 um"
-   "South", "``scan_in[3:0]``, below ``u_chan0``", "Metal4", "x = 1,032.48 to 1,086.24 um"
-   "South", "``s_axi_*``, ``axi_clk``, ``axi_rst_n``, ``irq``, ``test_mode``, ``scan_en``, ``scan_out[7:4]``", "Metal4", "x = 2,172.96 to 2,572.32 um"
-   "South", "``scan_out[3:0]``, below ``u_chan3``", "Metal4", "x = 4,361.76 to 4,415.52 um"
-   "South", "``scan_in[7:4]``", "Metal4", "x = 4,542.24 to 4,548.00 um"
-   "South", "``s_axi_araddr[1:0]`` (unread)", "Metal4", "x = 20.64 and 22.56 um"
-   "South", "``s_axi_awaddr[1:0]`` (unread)", "Metal4", "x = 4,538.40 and 4,540.32 um"
+   "West", "``adc0_data[15:0]``", "Metal3", "0.20 by 0.72 um", "y = 944.58 to 969.78 um"
+   "West", "``adc1_data[15:0]``", "Metal3", "0.20 by 0.72 um", "y = 971.46 to 996.66 um"
+   "West", "``smp_rst_n``", "Metal3", "0.20 by 0.72 um", "y = 1,104.18 um"
+   "West", "``smp_clk``", "Metal5", "0.40 by 0.80 um", "y = 1,210.02 um"
+   "East", "``rd_rst_n``", "Metal3", "0.20 by 0.72 um", "y = 1,178.10 um"
+   "East", "``rd_clk``", "Metal5", "0.40 by 0.80 um", "y = 1,406.58 um"
+   "East", "``rd_ready``, ``rd_valid``, ``rd_last``", "Metal3", "0.20 by 0.72 um", "y = 1,408.26 to 1,411.62 um"
+   "East", "``rd_data[63:0]``", "Metal3", "0.20 by 0.72 um", "y = 1,413.30 to 1,519.14 um"
+   "South", "``scan_in[3:0]``", "Metal4", "0.20 by 0.72 um", "x = 1,032.48 to 1,086.24 um"
+   "South", "``scan_in[7:4]``", "Metal4", "0.20 by 0.72 um", "x = 4,542.24 to 4,548.00 um"
+   "South", "``scan_out[3:0]``", "Metal4", "0.20 by 0.72 um", "x = 4,361.76 to 4,415.52 um"
+   "South", "``axi_clk``", "Metal4", "0.40 by 0.80 um", "x = 2,363.04 um"
+   "South", "``s_axi_araddr[1:0]`` (unread)", "Metal4", "0.20 by 0.72 um", "x = 20.64 to 22.56 um"
+   "South", "``s_axi_awaddr[1:0]`` (unread)", "Metal4", "0.20 by 0.72 um", "x = 4,538.40 to 4,540.32 um"
+   "South", "``s_axi_*``, ``axi_rst_n``, ``irq``, ``test_mode``, ``scan_en``, ``scan_out[7:4]``", "Metal4", "0.20 by 0.72 um", "x = 2,197.92 to 2,551.20 um"
+
+Buses run with the highest bit lowest on the west and east edges. ``scan_in[3:0]`` stands below ``u_chan0`` and
+``scan_out[3:0]`` below ``u_chan3``.
 
 Pins on one edge stand at least four tracks apart. Within the south group the pin stage places each AXI4-Lite pin
 near the logic that it connects to, so the bits do not stand in order.
