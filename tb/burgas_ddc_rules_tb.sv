@@ -270,6 +270,8 @@ module burgas_ddc_rules_tb;
   // AXI4-Lite master. Inputs change 1 ns after an axi_clk edge and outputs are sampled at the falling edge, so
   // the same write started at the same edge always meets the slave in the same cycles.
   realtime response_ns;
+  int response_cycles;
+  int plain_response_cycles = -1;
 
   initial begin
     s_axi_awaddr = 0;
@@ -314,8 +316,10 @@ module burgas_ddc_rules_tb;
       @(negedge axi_clk);
       taken = s_axi_bvalid === 1'b1;
       @(posedge axi_clk);
-      if (taken)
+      if (taken) begin
         response_ns = $realtime;
+        response_cycles = cycle;
+      end
       #1;
       if (!taken && cycle > 100) begin
         expect_true($sformatf("write to 0x%h", addr), 0, "a write response", "none in 100 cycles");
@@ -455,6 +459,13 @@ module burgas_ddc_rules_tb;
     bit [31:0] low;
     bit [31:0] high;
     reg_write(REG_DIR_INDEX, 32'(index));
+    // the entry is loaded from the sample domain's directory before the response: the command acts at an
+    // axi_clk edge after the write, and the directory's answer is an event that the register side takes at a
+    // later one, so the response comes at least two cycles after a plain register write's would
+    if (plain_response_cycles >= 0)
+      expect_true($sformatf("DIR_INDEX %0d write response", index), response_cycles >= plain_response_cycles + 2,
+                  $sformatf("at least 2 axi_clk cycles after a plain write's (%0d)", plain_response_cycles),
+                  $sformatf("after %0d cycles", response_cycles));
     reg_read(REG_DIR_LO, low);
     reg_read(REG_DIR_HI, high);
     entry = {high, low};
@@ -839,6 +850,11 @@ module burgas_ddc_rules_tb;
     longint first_edge;
     longint second_edge;
     configure_capture(5, 4, 0);
+
+    // a plain write's response time, against which the directory window's writes are judged
+    reg_read(REG_TRIG_HOLDOFF, value);
+    reg_write(REG_TRIG_HOLDOFF, value);
+    plain_response_cycles = response_cycles;
 
     // one apply for all channels
     reg_write(REG_CHAN_ENABLE, 32'hf);
