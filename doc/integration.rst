@@ -70,9 +70,9 @@ Clocks
    ``axi_clk``, "60 MHz (16.666 ns)", "66.7 MHz (15.0 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned at the pins within the window below, duty cycle near 50%."
    ``rd_clk``, "100 MHz (10.0 ns)", "100 MHz (10.0 ns)", "Readout clock of the bridge side, asynchronous to the other two."
 
-The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Release 2.0 is signed off
-at the long-life grade only. At the faster grade its partition passes, but its top misses setup and the sample
-reset's recovery at 7.5 ns (README, table of targets), so a chip must not run release 2.0 at 133.3 MHz. Chip-level
+The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Release 2.1 is signed off
+at the long-life grade only. At the faster grade its partition passes, but its top misses the sample reset's
+recovery at 7.5 ns (README, table of targets), so a chip must not run release 2.1 at 133.3 MHz. Chip-level
 timing reads the constraints of the grade at which the chip runs the block (see Hand-off views). The two instances can share all
 three clocks. The phase window applies at the pins of each instance separately. Nothing crosses between ``rd_clk``
 and the other two clocks except the readout FIFO's synchronized pointers and the reset handshake, so ``rd_clk``
@@ -101,7 +101,8 @@ other. The block's constraints therefore add 0.3 ns to the clock uncertainty of 
 in both directions and for setup and hold alike, so those paths are timed with 0.55 ns of setup and 0.35 ns of hold
 uncertainty. A crossing then has 7.783 ns of its 8.333 ns at the long-life grade and 6.95 ns of 7.5 ns at the
 faster one. With this window the routed top of release 1.3 meets hold at the fast corner by +0.120 ns in ``func``
-and +0.139 ns in ``func_bol`` (sign-off of run release-7). Hold does not depend on the period, and the same top
+and +0.139 ns in ``func_bol`` (sign-off of run release-7), and that of release 2.1 by +0.100 ns and +0.143 ns
+(sign-off of run release-14). Hold does not depend on the period, and the same top
 timed at 7.5 ns keeps the same hold slack (run grade-table-1). The same window on an early layout of run top-15
 failed hold by 0.169 ns on 437 endpoints.
 
@@ -232,12 +233,12 @@ strap of both nets as a pin.
 
 Of the 3% static IR drop allowed on each rail, 1.5% is the block's and 1.5% is left to the chip's grid up to the
 block's TopMetal2 straps. Inside the block the drops of the top's grid and of a partition's grid add. Sign-off
-holds each level to 1.5% from its own supply pins, and the two together come to 0.31%: 0.242% at the top (sign-off
-of run release-7) and 0.070% in a partition (sign-off of run release-1), with every supply pin held at the supply.
+holds each level to 1.5% from its own supply pins, and the two together come to 0.32%: 0.242% at the top and
+0.080% in a partition (sign-off of run release-14), with every supply pin held at the supply.
 
 Idle operation, with every channel disabled and the trigger armed, closes the clock gates of the partitions, the
-banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.1% of the
-sustained-capture figure (7.32 of 142.15 mW at the typical corner and the long-life grade, run release-7),
+banks, the FIFO storage and the configuration registers. Idle standard-cell power is then 5.3% of the
+sustained-capture figure (7.47 of 142.15 mW at the typical corner and the long-life grade, run release-14),
 against the limit of 15%.
 
 Fill and density

@@ -792,9 +792,16 @@ routing holds half of Metal2 to Metal5 in the channels back from data, which can
 Power grid and IR drop
 ----------------------
 
-The top grid has Metal1 rails, TopMetal1 straps up the die and TopMetal2 straps across it, each 5 um wide at a
-60 um pitch. It joins each partition's Metal5 supply pins from TopMetal1, and crosses the banks' Metal4 supply
-pins with Metal5 straps that TopMetal1 picks up. The top's TopMetal1 and TopMetal2 straps are its supply pins.
+The top grid has Metal1 rails, Metal5 straps along them, TopMetal1 straps up the die and TopMetal2 straps across it.
+The TopMetal1 and TopMetal2 straps are 5 um wide at a 60 um pitch, the Metal5 straps 1.0 um wide at a 60.48 um
+pitch, VDD and VSS 30.24 um apart. Since Metal5 runs parallel to the rails, Metal4 joiners 0.8 um wide at a 60 um
+pitch take the rails up to it, each under the TopMetal1 strap of the other net, so a cell's current runs along
+Metal5 between its joiner and TopMetal1. Joiners and straps take three tracks each, about 5% of Metal2, Metal4 and
+Metal5. The core grid keeps its Metal4 and Metal5 out of the partition row, whose channels carry the clock trunks.
+The grid joins each partition's Metal5 supply pins from TopMetal1, and crosses the banks' Metal4 supply pins with
+Metal5 straps that stand 4.67 um inside each memory's edges, so that a clock trunk along a bank row can reach
+Metal4, and that TopMetal1 picks up. The top's TopMetal1 and TopMetal2 straps are its supply pins.
+
 The static IR drop must stay within 3% of the supply on each rail, shared between the levels as derived under IR
 drop.
 
@@ -1009,7 +1016,8 @@ gives 0.611 ns (run release-7), which leaves 0.089 ns. Release 2.0's top gives 0
 3.734 ns of insertion delay (run release-11), which leaves 0.004 ns. The leaves that its tree stage adds for far
 registers (below) load the nets that feed them, and the tree reached u_chan0's clock pin, the nearest to the port,
 about 0.14 ns before the others, which gave 0.744 ns (run top-59). The tree stage therefore balances the four
-partitions' clock pins with buffers at their root gates. ``axi_clk`` is delayed at its pin until its mean arrival
+partitions' clock pins with buffers at their root gates. Release 2.1's top, laid out again with the grid's Metal5
+level, gives 0.407 ns of skew and 2.883 ns of insertion delay at the slow corner (run release-14). ``axi_clk`` is delayed at its pin until its mean arrival
 at the registers of the crossings meets that of ``smp_clk``.
 
 From release 2.0 the banks' clock pins lead the read pin flops on purpose (see Bank and directory read access).
@@ -1027,7 +1035,7 @@ hundreds of micrometres from the rest, across a bank row. Four crossbar register
 the typical corner (run release-10). The tree stage groups each leaf's registers by place, and a group over 150 um
 from the largest moves to a nearby leaf of the same source with room, or gets a leaf buffer of its own at the
 group, on the nearest net with room that drives leaves of the same source. Release 2.0's worst register clock pin
-reads 91 ps at the typical corner (run release-11).
+reads 91 ps at the typical corner (run release-11), release 2.1's 86 ps (run release-14).
 
 Clock gating
 ------------
@@ -1092,7 +1100,8 @@ columns, and the partition row with its three 40 um channels takes 4,303.68 um o
 The RTL changes after the freeze raised the top to 26,421 cells and its starting utilization on the fixed core
 to 52.14% (utilization check of run top-21). Release 1.3 changes no RTL, but synthesis under its constraints, in
 which each reset pin is timed on its own clock and the staging-to-shadow paths have no hold check, gives 26,455
-cells and 52.15% (run release-7). The partition is at 57.99% (run chan-2).
+cells and 52.15% (run release-7). Release 2.1's RTL changes give 26,601 cells and 52.18% (run top-74). The
+partition is at 57.99% (run chan-2).
 
 IR drop
 -------
@@ -1106,10 +1115,12 @@ all fed, and the two levels together must stay within the block's 1.5%.
    :header: "Level", "Measured from", "Static IR drop", "Run"
    :widths: 16, 40, 24, 20
 
-   ``burgas_ddc``, "its TopMetal1 and TopMetal2 straps", "0.242%", "sign-off of release-1"
-   ``ddc_channel``, "its Metal5 straps", "0.070% (0.84 mV)", "sign-off of release-1"
+   ``burgas_ddc``, "its TopMetal1 and TopMetal2 straps", "0.242% (2.91 mV, at a partition's supply pins)", "sign-off of release-14"
+   ``ddc_channel``, "its Metal5 straps", "0.080% (0.96 mV)", "sign-off of release-14"
 
-The two add to 0.31%, within the block's 1.5%.
+The two add to 0.32%, within the block's 1.5%. The top's own cells see at most 2.55 mV of the top grid's drop
+(run grid-4, on release 2.0's RTL), against 0.42 mV with the grid of release 2.0, whose rails reached TopMetal1
+straight; the partitions' supply pins set the level's figure either way.
 
 Verification
 ============

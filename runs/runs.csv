@@ -173,3 +173,20 @@ ddc_channel,release-12-signoff-133mhz,1bab991,route,0.692,0.000,0.086,,0,423025.
 burgas_ddc,release-12,1bab991,eco,0.481,0.000,0.170,,,792350.3,44208
 burgas_ddc,release-12-signoff,1bab991,eco,0.305,0.000,0.166,,0,792350.3,26438
 burgas_ddc,release-12-signoff-133mhz,1bab991,eco,-0.528,,0.166,,0,792350.3,26438
+burgas_ddc,top-70,96e2a80,place,,,,,,,
+burgas_ddc,top-71,96e2a80,place,-4.037,,,,,,
+burgas_ddc,top-72,480da02,cts,,,,,,,
+burgas_ddc,top-73,480da02,route,0.548,0.000,0.008,,0,,
+burgas_ddc,top-74,6277979,route,-0.400,-0.798,0.033,,0,,
+burgas_ddc,top-74,6277979,eco,0.470,0.000,0.150,,0,798141.9,44067
+burgas_ddc,release-13-signoff,6277979,eco,0.294,0.000,0.100,,0,798158.2,26584
+burgas_ddc,release-13-signoff-133mhz,6277979,eco,-0.539,,0.100,,0,798158.2,26584
+burgas_ddc,top-75,uncommitted,route,0.981,0.000,0.054,,0,,
+burgas_ddc,top-75,uncommitted,eco,0.486,0.000,0.151,,0,,
+burgas_ddc,top-75-signoff-133mhz,uncommitted,eco,-0.559,,0.112,,,,
+burgas_ddc,grid-1,1bab991,eco,0.481,0.000,0.170,,0,792350.3,44208
+burgas_ddc,grid-2,uncommitted,cts,,,,,,,
+burgas_ddc,grid-3,uncommitted,route,,,,,,,
+burgas_ddc,grid-4,uncommitted,route,0.466,0.000,0.072,,0,,
+burgas_ddc,grid-4,uncommitted,eco,0.616,0.000,0.170,,0,792446.5,43786
+burgas_ddc,grid-5,uncommitted,eco,0.490,0.000,0.171,,0,816269.5,

@@ -4,37 +4,37 @@ burgas_ddc,bench_dropped_words,0
 burgas_ddc,bench_idle_from_ns,2440
 burgas_ddc,bench_idle_to_ns,35775
 burgas_ddc,bench_readout_words_per_kcycle,1000
-burgas_ddc,cell_area_um2,792350
+burgas_ddc,cell_area_um2,798158
 burgas_ddc,core_area_um2,1.02816e+07
 burgas_ddc,die_area_um2,1.04368e+07
-burgas_ddc,excepted_endpoints,14923
+burgas_ddc,excepted_endpoints,15027
 burgas_ddc,exceptions,16
-burgas_ddc,hold_slack_ns,0.166006
+burgas_ddc,hold_slack_ns,0.100376
 burgas_ddc,max_delays_ns,28.333
 burgas_ddc,period_ns,8.333
-burgas_ddc,power_mw,189.881
-burgas_ddc,setup_slack_ns,0.304676
-burgas_ddc,synth_cells,26438
-burgas_ddc,timed_endpoints,64131
-burgas_ddc,wire_length_um,6.12268e+06
+burgas_ddc,power_mw,189.863
+burgas_ddc,setup_slack_ns,0.294238
+burgas_ddc,synth_cells,26584
+burgas_ddc,timed_endpoints,64309
+burgas_ddc,wire_length_um,6.03599e+06
 burgas_ddc_133mhz,bench_capture_words_per_kcycle,500
 burgas_ddc_133mhz,bench_dropped_words,0
 burgas_ddc_133mhz,bench_idle_from_ns,2211
 burgas_ddc_133mhz,bench_idle_to_ns,32210
 burgas_ddc_133mhz,bench_readout_words_per_kcycle,1000
-burgas_ddc_133mhz,cell_area_um2,792350
+burgas_ddc_133mhz,cell_area_um2,798158
 burgas_ddc_133mhz,core_area_um2,1.02816e+07
 burgas_ddc_133mhz,die_area_um2,1.04368e+07
-burgas_ddc_133mhz,excepted_endpoints,14923
+burgas_ddc_133mhz,excepted_endpoints,15027
 burgas_ddc_133mhz,exceptions,16
-burgas_ddc_133mhz,hold_slack_ns,0.166006
+burgas_ddc_133mhz,hold_slack_ns,0.100376
 burgas_ddc_133mhz,max_delays_ns,27.5
 burgas_ddc_133mhz,period_ns,7.5
-burgas_ddc_133mhz,power_mw,211.16
-burgas_ddc_133mhz,setup_slack_ns,-0.528325
-burgas_ddc_133mhz,synth_cells,26438
-burgas_ddc_133mhz,timed_endpoints,64131
-burgas_ddc_133mhz,wire_length_um,6.12268e+06
+burgas_ddc_133mhz,power_mw,211.142
+burgas_ddc_133mhz,setup_slack_ns,-0.538762
+burgas_ddc_133mhz,synth_cells,26584
+burgas_ddc_133mhz,timed_endpoints,64309
+burgas_ddc_133mhz,wire_length_um,6.03599e+06
 burgas_ddc_eco1,bench_capture_words_per_kcycle,500
 burgas_ddc_eco1,bench_dropped_words,0
 burgas_ddc_eco1,bench_idle_from_ns,2440
