@@ -28,6 +28,7 @@ grade_period = $(or $(shell python3 scripts/grade_period.py signoff/ddc_channel$
 	$(error no single sample period in the configurations of the grade '$(1)'))
 
 include tools/tools.mk
+include flow/burgas_ddc/release.mk
 -include tools/sim.mk
 include flow/ddc_channel/level.mk
 -include flow/burgas_ddc/level.mk
