@@ -2,7 +2,8 @@
 SIM_DIR := build/tb
 SIM_RUNS := workload idle regs trigger reset_smp reset_axi reset_rd ring r64 wait chain release
 SIM_PERIOD := +period_ns=8.333
-SIM_SOURCES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
+# the released RTL (flow/burgas_ddc/release.mk)
+SIM_SOURCES = $(TOP_RELEASE_RTL) $(TOP_BENCH_FILES)
 SIM_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIM_MODELS := tb/model/clock_gate_cell.v $(SIM_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SIM_SRAM)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SIM_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v
@@ -13,7 +14,7 @@ SIM_VERDICT = grep -v '^- ' $(1) | grep -v '^poppy:' | tail -1 | grep -qx 'BENCH
 
 .PHONY: sim poppy $(addprefix sim-,$(SIM_RUNS)) $(addprefix poppy-,$(SIM_RUNS))
 
-$(SIM_DIR)/verilator/Vburgas_ddc_tb: $(SIM_SOURCES) $(SIM_MODELS) designs/burgas_ddc.json
+$(SIM_DIR)/verilator/Vburgas_ddc_tb: $(SIM_SOURCES) $(SIM_MODELS) $(TOP_RELEASE_FILES)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module burgas_ddc_tb -Mdir $(SIM_DIR)/verilator $(SIM_MODELS) $(SIM_SOURCES) > $(SIM_DIR)/verilator_build.log 2>&1
@@ -25,7 +26,7 @@ $(addprefix sim-,$(SIM_RUNS)): sim-%: $(SIM_DIR)/verilator/Vburgas_ddc_tb
 
 sim: $(addprefix sim-,$(SIM_RUNS)) $(addprefix sim-chan-,$(CHAN_RUNS)) $(addprefix sim-rules-,$(RULES_RUNS))
 
-$(addprefix poppy-,$(SIM_RUNS)): poppy-%:
+$(addprefix poppy-,$(SIM_RUNS)): poppy-%: $(TOP_RELEASE_FILES)
 	mkdir -p $(SIM_DIR)
 	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_tb $(SIM_MODELS) $(SIM_SOURCES) \
 		+test=$* $(SIM_PERIOD) > $(SIM_DIR)/poppy_$*.log 2>&1 || true
@@ -58,17 +59,16 @@ $(addprefix poppy-chan-,$(CHAN_RUNS)): poppy-chan-%:
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_chan_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_chan_$*.log)
 
-# bench of the trigger's rearm and mode rules and the directory's close order
-RULES_RUNS := rearm_idle rearm_apply mode_change close_order readout_latency
-RULES_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
-	tb/burgas_ddc_rules_tb.sv
+# bench of the trigger's rearm and mode rules, the directory's close order and the end of a readout program
+RULES_RUNS := rearm_idle rearm_apply mode_change close_order readout_latency stop_last_abort stop_last_discard
+RULES_SOURCES = $(TOP_RELEASE_RTL) $(TOP_RULES_BENCH)
 
 .PHONY: bench-rules $(addprefix sim-rules-,$(RULES_RUNS)) $(addprefix poppy-rules-,$(RULES_RUNS))
 
 # every run in the four-state simulator, as CI runs them
 bench-rules: $(addprefix poppy-rules-,$(RULES_RUNS))
 
-$(SIM_DIR)/verilator_rules/Vburgas_ddc_rules_tb: $(RULES_SOURCES) $(SIM_MODELS) designs/burgas_ddc.json
+$(SIM_DIR)/verilator_rules/Vburgas_ddc_rules_tb: $(RULES_SOURCES) $(SIM_MODELS) $(TOP_RELEASE_FILES)
 	mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module burgas_ddc_rules_tb -Mdir $(SIM_DIR)/verilator_rules $(SIM_MODELS) $(RULES_SOURCES) \
@@ -79,17 +79,29 @@ $(addprefix sim-rules-,$(RULES_RUNS)): sim-rules-%: $(SIM_DIR)/verilator_rules/V
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/sim_rules_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/sim_rules_$*.log)
 
-$(addprefix poppy-rules-,$(RULES_RUNS)): poppy-rules-%:
+$(addprefix poppy-rules-,$(RULES_RUNS)): poppy-rules-%: $(TOP_RELEASE_FILES)
 	mkdir -p $(SIM_DIR)
 	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_rules_tb $(SIM_MODELS) $(RULES_SOURCES) \
 		+test=$* $(SIM_PERIOD) > $(SIM_DIR)/poppy_rules_$*.log 2>&1 || true
 	grep -E '^(BENCH|FIGURE)' $(SIM_DIR)/poppy_rules_$*.log | tail -8
 	$(call SIM_VERDICT,$(SIM_DIR)/poppy_rules_$*.log)
 
+# The readout stop runs on release 2.1's frozen RTL, which must fail them on the last flag of a program stopped in
+# its last read's cycle.
+RULES_STOP_RUNS := stop_last_abort stop_last_discard
+
+.PHONY: bench-rules-cases
+bench-rules-cases: $(TOP_RELEASE_FILES)
+	mkdir -p $(SIM_DIR)
+	$(foreach run,$(RULES_STOP_RUNS), \
+	poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_rules_tb $(SIM_MODELS) $(TOP_FROZEN_RTL) \
+		$(TOP_RULES_BENCH) +test=$(run) $(SIM_PERIOD) > $(SIM_DIR)/poppy_rules_$(run)_frozen.log 2>&1 || true; \
+	grep -m1 'rd_last on word' $(SIM_DIR)/poppy_rules_$(run)_frozen.log || { echo "$(run) found no last flag on release 2.1"; exit 1; }; \
+	if $(call SIM_VERDICT,$(SIM_DIR)/poppy_rules_$(run)_frozen.log); then echo "$(run) passed release 2.1"; exit 1; fi;)
+
 # trigger latency bench at each grade's sample period, and the same bench held to 3 cycles, which must fail
 LATENCY_DIR := build/latency
-LATENCY_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
-	tb/trigger_latency_tb.sv
+LATENCY_SOURCES = $(TOP_RELEASE_RTL) tb/trigger_latency_tb.sv
 LATENCY_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top trigger_latency_tb $(SIM_MODELS) $(LATENCY_SOURCES)
 LATENCY_LINES = grep -E '^(LATENCY|ERROR|FIGURE|BENCH)' $(1) | tail -20
 
@@ -98,20 +110,20 @@ LATENCY_LINES = grep -E '^(LATENCY|ERROR|FIGURE|BENCH)' $(1) | tail -20
 trigger-latency: LATENCY_GRADE :=
 trigger-latency-133mhz: LATENCY_GRADE := _133mhz
 trigger-latency trigger-latency-133mhz: LATENCY_LOG = $(LATENCY_DIR)/trigger_latency$(LATENCY_GRADE).log
-trigger-latency trigger-latency-133mhz:
+trigger-latency trigger-latency-133mhz: $(TOP_RELEASE_FILES)
 	mkdir -p $(LATENCY_DIR)
 	$(LATENCY_SIM) +period_ns=$(call grade_period,$(LATENCY_GRADE)) > $(LATENCY_LOG) 2>&1 || { $(call LATENCY_LINES,$(LATENCY_LOG)); false; }
 	$(call LATENCY_LINES,$(LATENCY_LOG))
 	$(call SIM_VERDICT,$(LATENCY_LOG))
 
-trigger-latency-cases:
+trigger-latency-cases: $(TOP_RELEASE_FILES)
 	mkdir -p $(LATENCY_DIR)
 	! $(LATENCY_SIM) $(SIM_PERIOD) +latency_limit=3 > $(LATENCY_DIR)/limit_3.log 2>&1
 	$(call LATENCY_LINES,$(LATENCY_DIR)/limit_3.log)
 	grep -q 'cycles, limit 3$$' $(LATENCY_DIR)/limit_3.log
 	grep -q '^BENCH FAIL' $(LATENCY_DIR)/limit_3.log
 
-$(LATENCY_DIR)/verilator/Vtrigger_latency_tb: $(LATENCY_SOURCES) $(SIM_MODELS) designs/burgas_ddc.json
+$(LATENCY_DIR)/verilator/Vtrigger_latency_tb: $(LATENCY_SOURCES) $(SIM_MODELS) $(TOP_RELEASE_FILES)
 	mkdir -p $(LATENCY_DIR)
 	verilator --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 		--top-module trigger_latency_tb -Mdir $(LATENCY_DIR)/verilator $(SIM_MODELS) $(LATENCY_SOURCES) > $(LATENCY_DIR)/verilator_build.log 2>&1
@@ -123,14 +135,13 @@ trigger-latency-verilator: $(LATENCY_DIR)/verilator/Vtrigger_latency_tb
 
 # reset bench; each run must also fail with every expected edge moved one edge later
 RESET_RUNS := smp_edges axi_edges rd_window timestamp_origin
-RESET_SOURCES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))") \
-	tb/burgas_ddc_reset_tb.sv
+RESET_SOURCES = $(TOP_RELEASE_RTL) tb/burgas_ddc_reset_tb.sv
 RESET_SIM = poppy sim -DFUNCTIONAL --timescale 1ns/1ps --threads 1 --top burgas_ddc_reset_tb $(SIM_MODELS) $(RESET_SOURCES) \
 	$(SIM_PERIOD)
 
 .PHONY: poppy-reset poppy-reset-cases $(addprefix poppy-reset-,$(RESET_RUNS))
 
-$(addprefix poppy-reset-,$(RESET_RUNS)): poppy-reset-%:
+$(addprefix poppy-reset-,$(RESET_RUNS)): poppy-reset-%: $(TOP_RELEASE_FILES)
 	mkdir -p $(SIM_DIR)
 	$(RESET_SIM) +test=$* > $(SIM_DIR)/poppy_reset_$*.log 2>&1 || true
 	grep -E '^BENCH' $(SIM_DIR)/poppy_reset_$*.log | tail -4
@@ -138,7 +149,7 @@ $(addprefix poppy-reset-,$(RESET_RUNS)): poppy-reset-%:
 
 poppy-reset: $(addprefix poppy-reset-,$(RESET_RUNS))
 
-poppy-reset-cases:
+poppy-reset-cases: $(TOP_RELEASE_FILES)
 	mkdir -p $(SIM_DIR)
 	$(foreach run,$(RESET_RUNS), \
 	$(RESET_SIM) +test=$(run) +expect_offset=1 > $(SIM_DIR)/poppy_reset_$(run)_late.log 2>&1 || true; \
