@@ -54,17 +54,19 @@ signoff: signoff-runs burgas_ddc-trunk-cases reports-apply-race reports-apply-ra
 	scan xcheck checks checks-133mhz checks-cases views-check views-check-133mhz views-check-cases \
 	trigger-latency trigger-latency-133mhz trigger-latency-cases reports reports-133mhz
 
-# The sign-off runs go two at a time, both grades of the partition and then both grades of the top, each top
-# after its own grade's partition, at 6 threads each.
+# The sign-off runs go two at a time, both grades of the partition and then both grades of the released top (the
+# ECO's database), each top after its own grade's partition, at 6 threads each. Release 2.1's own database is signed
+# off by burgas_ddc-signoff and burgas_ddc-signoff-133mhz.
 .PHONY: signoff-runs
-signoff-runs: ddc_channel-signoff ddc_channel-signoff-133mhz .WAIT burgas_ddc-signoff burgas_ddc-signoff-133mhz
+signoff-runs: ddc_channel-signoff ddc_channel-signoff-133mhz .WAIT burgas_ddc_eco3-signoff burgas_ddc_eco3-signoff-133mhz
 
 # checks on every landing: the stages that several checks share come first
-CI_STAGES := ddc_channel-place build/burgas_ddc/synth/burgas_ddc.v
+CI_STAGES := ddc_channel-place build/burgas_ddc/eco3_synth/burgas_ddc.v
 CI_CHECKS := ddc_channel-signoff-design ci-burgas_ddc-design ddc_channel-signoff-lock ci-burgas_ddc-lock \
 	ddc_channel-equiv ddc_channel-check ddc_channel-check-cases \
 	ddc_channel-flow-cases ddc_channel-early ci-burgas_ddc-early checks-reset checks-reset-cases \
-	checks-crossing checks-crossing-cases poppy-reset poppy-reset-cases bench-rules proof-apply proof-apply-cases
+	checks-crossing checks-crossing-cases poppy-reset poppy-reset-cases bench-rules bench-rules-cases proof-apply \
+	proof-apply-cases
 ci: $(CI_STAGES) $(CI_CHECKS)
 
 .PHONY: ci-list
@@ -72,16 +74,16 @@ ci-list:
 	@echo $(CI_STAGES)
 	@echo $(CI_CHECKS)
 
-# The top is judged on its synthesized netlist, which CI does not place. Its benches, coverage, mutants and early
-# run take the faster grade's configuration, whose benches run at the shorter sample period, and the long-life
-# grade's configuration is held to its locked limits.
+# The released top is judged on its synthesized netlist, which CI does not place. Its benches, coverage, mutants
+# and early run take the faster grade's configuration, whose benches run at the shorter sample period, and the
+# long-life grade's configuration is held to its locked limits.
 ci-burgas_ddc-design: THREADS := 4
-ci-burgas_ddc-design:
-	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
+ci-burgas_ddc-design: $(TOP_RELEASE_FILES)
+	signoff run $(TOP_ROUTED_CONFIG_133MHZ) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/burgas_ddc/signoff-design
 
-ci-burgas_ddc-lock:
-	signoff run signoff/burgas_ddc.toml --only lock,design --out build/burgas_ddc/signoff-lock
+ci-burgas_ddc-lock: $(TOP_RELEASE_FILES)
+	signoff run $(TOP_ROUTED_CONFIG) --only lock,design --out build/burgas_ddc/signoff-lock
 
 ci-burgas_ddc-early: THREADS := 4
-ci-burgas_ddc-early: build/burgas_ddc/synth/burgas_ddc.v
-	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) --early $< --out build/burgas_ddc/signoff-early
+ci-burgas_ddc-early: build/burgas_ddc/eco3_synth/burgas_ddc.v $(TOP_RELEASE_FILES)
+	signoff run $(TOP_ROUTED_CONFIG_133MHZ) -j $(THREADS) --early $< --out build/burgas_ddc/signoff-early

@@ -8,19 +8,21 @@ TOP_STAGES := synth floorplan macros scan pdn pins place cts route eco views fin
 TOP_MODES := func func_bol shift
 TOP_EXTRACTED := $(TOP)/views/burgas_ddc.v $(TOP)/views/burgas_ddc.pg.v $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).spef)
 TOP_VIEWS := $(TOP)/views/burgas_ddc.lef $(foreach corner,slow fast,$(TOP)/views/burgas_ddc_$(corner).lib)
-# the routed top that is handed off, pictured and checked, with its constraints and configuration
-TOP_ROUTED = $(TOP)/eco/burgas_ddc
-TOP_ROUTED_GDS = $(TOP)/final/burgas_ddc.gds
+# the routed top that is handed off, pictured and checked, with its constraints and configuration at each grade:
+# release 2.2, the ECO on release 2.1's routed database
+TOP_ROUTED = $(TOP)/eco3/burgas_ddc
+TOP_ROUTED_GDS = $(TOP)/eco3_final/burgas_ddc.gds
 TOP_ROUTED_SDC = $(TOP_SDC)
-TOP_ROUTED_CONFIG = signoff/burgas_ddc.toml
+TOP_ROUTED_CONFIG = signoff/burgas_ddc_eco3.toml
+TOP_ROUTED_CONFIG_133MHZ = signoff/burgas_ddc_eco3_133mhz.toml
 TOP_HANDOFF := $(TOP_EXTRACTED) $(TOP_VIEWS) $(TOP)/views/burgas_ddc.gds $(foreach mode,$(TOP_MODES),$(TOP)/views/burgas_ddc_$(mode).sdc)
 
 $(TOP)/%: THREADS := 8
 burgas_ddc-%: THREADS := 8
 $(TOP)/views/%: THREADS := 4
 
-.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff trunk-cases)
-burgas_ddc: burgas_ddc-final burgas_ddc-picture
+.PHONY: burgas_ddc $(addprefix burgas_ddc-,$(TOP_STAGES) early signoff trunk-cases eco3 eco3-synth)
+burgas_ddc: burgas_ddc-final burgas_ddc-eco3 burgas_ddc-picture
 burgas_ddc-synth: $(TOP)/synth/burgas_ddc.v
 $(foreach stage,floorplan macros scan pdn pins place cts route eco,$(eval burgas_ddc-$(stage): $(TOP)/$(stage)/burgas_ddc.odb))
 burgas_ddc-final: $(TOP)/final/burgas_ddc.gds
@@ -147,6 +149,54 @@ burgas_ddc-signoff: ddc_channel-signoff $(TOP)/final/burgas_ddc.gds $(TOP)/synth
 
 burgas_ddc-signoff-133mhz: ddc_channel-signoff-133mhz $(TOP)/final/burgas_ddc.gds $(TOP)/synth/burgas_ddc.v
 	signoff run signoff/burgas_ddc_133mhz.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_133mhz
+
+# Release 2.2: the ECO on release 2.1's routed top. A read issued in the action cycle of a stop loses its last flag
+# (eco/eco3/rtl.patch): the stage puts the patched logic into the database in the place of filler cells and routes
+# the touched nets again.
+ECO3 := $(TOP)/eco3
+burgas_ddc-eco3: $(ECO3)/burgas_ddc.odb $(TOP)/eco3_final/burgas_ddc.gds
+burgas_ddc-eco3-synth: $(TOP)/eco3_synth/burgas_ddc.v
+
+# the patched RTL synthesized as the frozen RTL was, the netlist that the change's layout is proved against
+$(TOP)/eco3_synth/inputs.sha: $(TOP_RELEASE_FILES) FORCE
+	@$(STAMP) $@ "$(SYNTH_CMD) $(TOOL_VERSIONS)" $(TOP_RELEASE_RTL) $(TOP_SDC) tools/synth.tcl
+
+$(TOP)/eco3_synth/burgas_ddc.v: $(TOP)/eco3_synth/inputs.sha
+	rm -rf $(@D)/stages $(@D)/hints $@
+	SYNTH_TOP=burgas_ddc SYNTH_FILES="$(TOP_RELEASE_RTL)" SYNTH_SDC="$(TOP_SDC)" SYNTH_OUT=$(@D) SYNTH_BLACKBOX=ddc_channel \
+	SYNTH_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)" \
+	SYNTH_LEFS="$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(TOP_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)" \
+	$(SYNTH_CMD) > $(@D)/synth.log 2>&1
+
+$(ECO3)/inputs.sha: $(TOP)/eco/burgas_ddc.odb FORCE
+	@$(STAMP) $@ "$(PNR_CMD) $(TOOL_VERSIONS) slow fast" $< $(TOP)/eco/burgas_ddc.spef flow/burgas_ddc/eco3.tcl \
+		$(TOP_FLOW_INPUTS)
+
+$(ECO3)/burgas_ddc.odb: $(ECO3)/inputs.sha
+	rm -f $@
+	FLOW_IN=$(TOP)/eco/burgas_ddc.odb FLOW_OUT=$(@D) FLOW_CORNERS="slow fast" FLOW_SPEF=$(TOP)/eco/burgas_ddc.spef \
+	$(TOP_FLOW_ENV) $(PNR_CMD) flow/burgas_ddc/eco3.tcl > $(@D)/eco3.log 2>&1
+
+$(TOP)/eco3_final/inputs.sha: $(ECO3)/burgas_ddc.odb $(TOP_PARTITION_GDS) FORCE
+	@$(STAMP) $@ "$(FINAL_CMD)" $(ECO3)/burgas_ddc.def $(TOP_PARTITION_GDS) flow/burgas_ddc/final.py
+
+$(TOP)/eco3_final/burgas_ddc.gds: $(TOP)/eco3_final/inputs.sha
+	rm -f $@
+	FLOW_PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) FINAL_DEF=$(ECO3)/burgas_ddc.def \
+	FINAL_PARTITION_GDS=$(TOP_PARTITION_GDS) FINAL_GDS=$@ \
+	$(FINAL_CMD) flow/burgas_ddc/final.py > $(@D)/final.log 2>&1
+
+# the whole sign-off of the change's top at each grade, under the top's limits and its own [frozen] table and goals
+.PHONY: burgas_ddc_eco3-signoff burgas_ddc_eco3-signoff-133mhz
+burgas_ddc_eco3-signoff burgas_ddc_eco3-signoff-133mhz: THREADS := 6
+burgas_ddc_eco3-signoff: ddc_channel-signoff $(TOP)/eco3_final/burgas_ddc.gds $(TOP)/eco3_synth/burgas_ddc.v \
+		$(TOP)/eco/burgas_ddc.def $(TOP_RELEASE_FILES)
+	signoff run $(TOP_ROUTED_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco3
+
+burgas_ddc_eco3-signoff-133mhz: ddc_channel-signoff-133mhz $(TOP)/eco3_final/burgas_ddc.gds $(TOP)/eco3_synth/burgas_ddc.v \
+		$(TOP)/eco/burgas_ddc.def $(TOP_RELEASE_FILES)
+	signoff run $(TOP_ROUTED_CONFIG_133MHZ) -j $(THREADS) $(SIGNOFF_ARGS) --out $(TOP)/signoff_eco3_133mhz
 
 # the route stage's checks must reject a partition's trunk at the layer's own width and a drop into its clock pin
 # off the pin's middle

@@ -40,7 +40,7 @@ proof-apply-cases: formal/apply_write.sby $(PROOF_FILES) $(PROOF_CASES)
 # another build, for example APPLY_BUILD=/var/cache/burgas/release3/build APPLY_STAGE=eco2 for release 1.2, and
 # APPLY_SPEF at sign-off's own extraction.
 APPLY_BUILD ?= build
-APPLY_STAGE ?= eco
+APPLY_STAGE ?= eco3
 APPLY_DB = $(APPLY_BUILD)/burgas_ddc/$(APPLY_STAGE)/burgas_ddc.odb
 APPLY_SPEF ?= $(APPLY_BUILD)/burgas_ddc/$(APPLY_STAGE)/burgas_ddc.spef
 APPLY_SDC ?= constraints/burgas_ddc.sdc

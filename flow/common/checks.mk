@@ -3,7 +3,8 @@ CHECKS := build/checks
 CHECK_THREADS := 4
 CHECK_TOP_DB ?= $(TOP_ROUTED).odb
 CHECK_PARTITION_DB ?= build/ddc_channel/route/ddc_channel.odb
-CHECK_BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/burgas_ddc.json')); print(' '.join(d['files'] + d['bench']['files']))")
+# the released RTL and the locked bench (flow/burgas_ddc/release.mk)
+CHECK_BENCH_FILES = $(TOP_RELEASE_RTL) $(TOP_BENCH_FILES)
 
 include tools/checks.mk
 
@@ -110,7 +111,7 @@ checks-utilization: $(CHECK_START_DBS) $(CHECK_PARTITION_DB) $(CHECK_TOP_DB)
 
 # asynchronous resets and sets of the top's flops and partitions driven only by flops of their own clock
 RESET_CHECK := build/reset_check
-CHECK_RESET_NETLIST ?= build/burgas_ddc/synth/burgas_ddc.v
+CHECK_RESET_NETLIST ?= build/burgas_ddc/eco3_synth/burgas_ddc.v
 CHECK_RESET_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
 	$(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib

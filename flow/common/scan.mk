@@ -3,8 +3,8 @@ include tools/scan.mk
 SCAN := build/scan
 SCAN_CHAN_DB := build/ddc_channel/route/ddc_channel.odb
 SCAN_CHAN_NETLIST := build/ddc_channel/route/ddc_channel.v
-SCAN_TOP_DB ?= build/burgas_ddc/eco/burgas_ddc.odb
-SCAN_TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/burgas_ddc.json'))['files']))")
+SCAN_TOP_DB ?= $(TOP_ROUTED).odb
+SCAN_TOP_RTL = $(TOP_RELEASE_RTL)
 SCAN_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 SCAN_MEMORIES := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,$(KIT)/sg13g2_sram/verilog/$(macro).v)
 SCAN_MODELS := $(SCAN_CELLS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SCAN_MEMORIES) \
@@ -83,6 +83,6 @@ $(SCAN)/xcheck/netlist.log: $(SCAN)/burgas_ddc/netlist.v $(SCAN_CHAN_DB) scripts
 
 # the reset simulation must reject RTL with a control output left without reset
 xcheck-cases:
-	WORK=$(SCAN)/xcheck/cases RTL="$(SCAN_TOP_RTL)" \
+	WORK=$(SCAN)/xcheck/cases RTL="$(TOP_FROZEN_RTL)" \
 	XCHECK_SIM="$(call scan_sim,xcheck_tb) scripts/xcheck/xcheck_tb.sv $(SCAN_MODELS)" \
 		tests/cases/xcheck_misses.sh

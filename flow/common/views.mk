@@ -69,7 +69,7 @@ report_views_burgas_ddc = build/ddc_channel/views/ddc_channel.lef build/ddc_chan
 report_config_ddc_channel := signoff/ddc_channel.toml
 report_config_burgas_ddc := $(TOP_ROUTED_CONFIG)
 report_config_ddc_channel_133mhz := signoff/ddc_channel_133mhz.toml
-report_config_burgas_ddc_133mhz := signoff/burgas_ddc_133mhz.toml
+report_config_burgas_ddc_133mhz := $(TOP_ROUTED_CONFIG_133MHZ)
 
 # $(call timing_report,LEVEL,MODE,CORNER,SIDE,GRADE)
 define timing_report
