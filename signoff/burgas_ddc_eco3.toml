@@ -15,7 +15,7 @@ def = "$build/eco3/burgas_ddc.def"
 gds = "$build/eco3_final/burgas_ddc.gds"
 
 # Release 2.1's routed top with the change of eco/eco3: a read issued in the action cycle of a stop loses its last
-# flag. Six new cells (four gates, a buffer and a delay cell) drive the crossbar's read tag register from the stop
+# flag. Five new cells (three gates, a buffer and a delay cell) drive the crossbar's read tag register from the stop
 # commands and the mapping error, in the place of filler cells near their registers, and only the nets that they
 # touch are routed again. Every other cell, the clock tree, the pins and the outline stay as they were.
 [frozen]
@@ -166,10 +166,10 @@ max = 800000
 figure = "power_mw"
 max = 191.25
 
-# six cells added, nothing removed, resized or moved
+# five cells added, nothing removed, resized or moved
 [[goal]]
 figure = "cells_added"
-max = 6
+max = 5
 
 [[goal]]
 figure = "cells_removed"

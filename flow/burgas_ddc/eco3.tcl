@@ -11,6 +11,8 @@ report_worst_slack -max
 set ::clock_tree_built 1
 read_top_constraints
 foreach corner $corners { read_spef -corner $corner $::env(FLOW_SPEF) }
+set start_setup [worst_slack -max]
+set start_hold [worst_slack -min]
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -147,7 +149,7 @@ proc fill_gap {prefix x y gap orient} {
 # A stop's action cycle drops the last flag of the read issued in it. The crossbar's read tag register takes
 #     tag_if[9] <= rd_tag[9] && !(rd_abort || rd_discard || (map_error && !path_quiet))
 # with rd_abort = command_taken[2] && axi_run, rd_discard = command_taken[5] && axi_run, map_error = a_valid &&
-# a_error and path_quiet = path_hold || !rd_run_smp, each of them a register of the database.
+# a_error and path_quiet = path_hold || !rd_run_smp, each of them a register of the database but path_quiet.
 set tag_flop [register u_seg_store.u_xbar.tag_if\[9\]]
 set tag_pin [$tag_flop findITerm D]
 set tag_net [$tag_pin getNet]
@@ -157,23 +159,61 @@ set sources [dict create \
     discard [register u_command_bridge.command_taken\[5\]] \
     axi_run [register u_reset_control.u_axi_rst_sync.synced] \
     a_valid [register u_seg_store.u_map.a_valid] \
-    a_error [register u_seg_store.u_map.a_error] \
-    path_hold [register u_seg_store.path_hold] \
-    rd_run [register u_seg_store.u_rd_reset_smp.synced]]
+    a_error [register u_seg_store.u_map.a_error]]
 puts "eco3: [$tag_flop getName] D from [$tag_net getName] at [um [lindex $target 0]] [um [lindex $target 1]]"
 
-# Each gate: cell, master, output pin, then its inputs as pin and source (a register, a gate or the old D net).
-# The command registers stand about 0.6 mm from the tag register, so a buffer beside the command gate drives that
-# wire: the gate alone gave it 1.0 ns of slew. axi_run crosses from axi_clk, whose tree reaches these registers
-# 0.3 ns before smp_clk's at the fast corner, and missed hold by 0.083 ns with the buffer alone, so it enters
-# through a delay cell.
+# path_hold and rd_run_smp stand beside the root of the readout path's reset tree, the worst recovery path at the
+# faster grade. New wires from them ran beside the root net and took 0.6 to 4 ps from that path (run eco3-1), so the
+# change takes !path_quiet from the gates that the readout path already has: an inverter on path_hold, a NAND2
+# with rd_run_smp that gives path_quiet, and an inverter after it, whose net runs west.
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return {}
+}
+
+proc path_live_net {} {
+    set hold_net [[[register u_seg_store.path_hold] findITerm Q] getNet]
+    set run_net [[[register u_seg_store.u_rd_reset_smp.synced] findITerm Q] getNet]
+    set found {}
+    foreach iterm [$run_net getITerms] {
+        set nand [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_nand2_* [[$nand getMaster] getName]]} continue
+        set other [$nand findITerm [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]]
+        set inverter [driver_of [$other getNet]]
+        if {$inverter eq "" || ![string match sg13g2_inv_* [[$inverter getMaster] getName]]} continue
+        if {[[$inverter findITerm A] getNet] ne $hold_net} continue
+        foreach load [[[$nand findITerm Y] getNet] getITerms] {
+            set last [$load getInst]
+            if {[$load isInputSignal] && [string match sg13g2_inv_* [[$last getMaster] getName]]} {
+                lappend found [[$last findITerm Y] getNet]
+            }
+        }
+    }
+    if {[llength $found] != 1} { error "[llength $found] nets carry !(path_hold || !rd_run_smp), one expected" }
+    return [lindex $found 0]
+}
+set path_live [path_live_net]
+puts "eco3: !path_quiet on [$path_live getName], driven at [um [lindex [driver_place $path_live] 0]]\
+    [um [lindex [driver_place $path_live] 1]]"
+
+# Each gate: cell, master, output pin, its inputs as pin and source (a register, a gate or the old D net), and the
+# sources whose mean x and mean y place it. The command registers stand about 0.6 mm from the tag register, so a
+# buffer beside the command gate drives that wire: the gate alone gave it 1.0 ns of slew. axi_run crosses from
+# axi_clk, whose tree reaches these registers 0.3 ns before smp_clk's at the fast corner, and missed hold by 0.083 ns
+# with the buffer alone, so it enters through a delay cell.
 set gates {
-    eco3_error_ready     sg13g2_nand3_1       Y {A a_valid B a_error C rd_run}
-    eco3_error_stop_n    sg13g2_or2_1         X {A eco3_error_ready B path_hold}
+    eco3_error_stop_n    sg13g2_nand3_1       Y {A a_valid B a_error C path_live}
+        {a_valid a_error path_live} {a_valid a_error path_live}
     eco3_axi_run_delay   sg13g2_dlygate4sd3_1 X {A axi_run}
+        {axi_run} {axi_run}
     eco3_command_stop_n  sg13g2_o21ai_1       Y {A1 abort A2 discard B1 eco3_axi_run_delay}
+        {abort discard eco3_axi_run_delay} {abort discard eco3_axi_run_delay}
     eco3_command_stop_nb sg13g2_buf_2         X {A eco3_command_stop_n}
+        {eco3_command_stop_n} {eco3_command_stop_n}
     eco3_read_last       sg13g2_and3_1        X {A tag B eco3_command_stop_nb C eco3_error_stop_n}
+        {tag eco3_command_stop_nb eco3_error_stop_n tag_pin} {tag eco3_command_stop_nb eco3_error_stop_n tag_pin}
 }
 
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-Metal5
@@ -181,23 +221,22 @@ set_global_routing_layer_adjustment Metal2-TopMetal2 0.1
 global_route -start_incremental
 
 set touched [list [$tag_net getName]]
-set outputs [dict create tag $tag_net]
+set outputs [dict create tag $tag_net path_live $path_live]
 set changes {}
-foreach {name master_name out inputs} $gates {
+proc source_place {source} {
+    if {$source eq "tag_pin"} { return $::target }
+    if {[dict exists $::sources $source]} { return [pin_place [[dict get $::sources $source] findITerm Q]] }
+    driver_place [dict get $::outputs $source]
+}
+
+proc mean {values} { expr {round([tcl::mathop::+ {*}$values] / [llength $values])} }
+
+foreach {name master_name out inputs x_sources y_sources} $gates {
     set master [[ord::get_db] findMaster $master_name]
 
-    # its place: amid its sources, and the tag register's D pin for the last gate, in the fillers nearest that point
-    set points {}
-    foreach {pin source} $inputs {
-        if {[dict exists $sources $source]} {
-            lappend points [pin_place [[dict get $sources $source] findITerm Q]]
-        } else {
-            lappend points [driver_place [dict get $outputs $source]]
-        }
-    }
-    if {$name eq "eco3_read_last"} { lappend points $target }
-    set near [list [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points])}] \
-                   [expr {round([tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points])}]]
+    # its place, in the fillers nearest the point that its sources give
+    set near [list [mean [lmap source $x_sources { lindex [source_place $source] 0 }]] \
+                   [mean [lmap source $y_sources { lindex [source_place $source] 1 }]]]
     lassign [free_place $master $near] x y removed gap
     set orient [[lindex $removed 0] getOrient]
     set removed_names [lmap filler $removed { $filler getName }]
@@ -271,7 +310,7 @@ report_checks -through [get_pins eco3_read_last/X] -path_delay min -fields {slew
     > $reports/change_hold.rpt
 set change_setup 1e9
 set change_hold 1e9
-foreach {name master out inputs} $gates {
+foreach {name master out inputs x_sources y_sources} $gates {
     foreach path [find_timing_paths -through [get_pins $name/$out] -path_delay max -group_path_count 1] {
         set change_setup [expr {min($change_setup, [get_property $path slack])}]
     }
@@ -295,4 +334,13 @@ puts [read [open $reports/summary.txt]]
 set limit_misses [regexp -all -line {VIOLATED} [read [open $reports/rules.rpt]]]
 if {$change_setup < 0 || $change_hold < 0.05 || $limit_misses} {
     error "the change misses timing or a limit (setup $change_setup, hold $change_hold, $limit_misses limit misses)"
+}
+
+# nor may its wires take slack from the rest of the top
+set end_setup [worst_slack -max]
+set end_hold [worst_slack -min]
+puts [format "eco3: worst setup %.4f ns (start %.4f), worst hold %.4f ns (start %.4f)" $end_setup $start_setup \
+          $end_hold $start_hold]
+if {$end_setup < $start_setup - 0.0005 || $end_hold < $start_hold - 0.0005} {
+    error "the change's wires take slack from the top's worst paths"
 }
