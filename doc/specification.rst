@@ -1132,7 +1132,8 @@ mid-traffic followed by an access in the first cycle after the reset ends, and o
 moderate finding of the design review. The review's table names the run that covers each finding.
 
 A second bench checks the trigger's rearm after a decision and after an apply, a mode change with the trigger
-enabled, the directory's close order across cycles, and the time to a readout's first word.
+enabled, the directory's close order across cycles, the time to a readout's first word, and an abort or a discard
+in each cycle around a program's last read.
 
 The project's own scripts measure what the sign-off command does not: flat timing through the hierarchy, clock
 skew and insertion delay, utilization, trunk layers and widths, idle power and clock-gate coverage, the scan

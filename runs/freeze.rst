@@ -97,3 +97,26 @@ structure. The rules bench and the reset crossing check were run on release 2.0 
 The top went from 26,455 synthesized cells on release 2.0 to 26,601 (+146), and its starting utilization within
 the fixed outline from 52.15% to 52.18% (utilization script on the netlist with scan flops, against the band's
 52%).
+
+Change for release 2.2
+----------------------
+
+Release 2.2 is an ECO on release 2.1's routed top, so the change is a patch (eco/eco3/rtl.patch) that make applies
+to a copy of the frozen file, and the frozen RTL still builds release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - eadf4b0
+     - A read issued in the action cycle of a stop (``rd_abort``, a discard or a mapping error) reaches the
+       crossbar without its last flag.
+     - Rules bench runs ``stop_last_abort`` and ``stop_last_discard``: on release 2.1, a program stopped in the
+       cycle of its last read reported a stop in ``RD_STATUS`` and sent ``rd_last`` on its last word.
+
+Synthesized as the frozen RTL is, the patched RTL gives 26,663 cells against 26,601. The change itself needs a few
+gates, and the rest comes from synthesis mapping other logic differently. The layout is not synthesized again: the
+ECO stage adds five cells (56.2 um2, 0.0005% of the core) to release 2.1's routed top, so the starting utilization
+in the fixed outline stays at 52.18% against the band's 52%.

@@ -258,10 +258,11 @@ foreach {name master_name out inputs x_sources y_sources} $gates {
         [$inst findITerm $pin] connect $net
         lappend touched [$net getName]
     }
-    set net [odb::dbNet_create $block $name]
+    # a net named like its cell leaves the sign-off timer unable to read the net's parasitics, so it takes a suffix
+    set net [odb::dbNet_create $block ${name}_net]
     [$inst findITerm $out] connect $net
     dict set outputs $name $net
-    lappend touched $name
+    lappend touched [$net getName]
     set input_nets [lmap {pin source} $inputs { set net_name [[[$inst findITerm $pin] getNet] getName] }]
     puts "eco3: $name ($master_name) at [um $x] [um $y], inputs [join $input_nets {, }], fillers removed:\
         [join $removed_names { }], added: [join $added { }]"
