@@ -28,7 +28,7 @@ Pins
 
 The pins are placed by the top's pin stage (``flow/burgas_ddc/pins.tcl``): the ADC and readout pins within the
 band between the partitions and the banks, and the rest anywhere along the south edge. The table was read by
-``scripts/pin_table.py`` from the routed database of run top-74, the layout of release 2.1, and gives each pin's
+``scripts/pin_table.py`` from the routed database of run top-74, the layout of release 2.1, whose pins release 2.2 keeps, and gives each pin's
 layer, its shape (along the edge by into the block) and the position of its centre from the block's lower-left
 corner. The clock pins are wider than the rest, and ``smp_clk`` and ``rd_clk`` leave on Metal5. The LEF abstract
 is the reference for each pin's exact shape.
@@ -70,9 +70,9 @@ Clocks
    ``axi_clk``, "60 MHz (16.666 ns)", "66.7 MHz (15.0 ns)", "``smp_clk`` divided by 2 outside the block, rising edges aligned at the pins within the window below, duty cycle near 50%."
    ``rd_clk``, "100 MHz (10.0 ns)", "100 MHz (10.0 ns)", "Readout clock of the bridge side, asynchronous to the other two."
 
-The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Release 2.1 is signed off
+The long-life grade takes ADC samples at 240 MS/s and the faster grade at 266.7 MS/s. Release 2.2 is signed off
 at the long-life grade only. At the faster grade its partition passes, but its top misses the sample reset's
-recovery at 7.5 ns (README, table of targets), so a chip must not run release 2.1 at 133.3 MHz. Chip-level
+recovery at 7.5 ns (README, table of targets), so a chip must not run release 2.2 at 133.3 MHz. Chip-level
 timing reads the constraints of the grade at which the chip runs the block (see Hand-off views). The two instances can share all
 three clocks. The phase window applies at the pins of each instance separately. Nothing crosses between ``rd_clk``
 and the other two clocks except the readout FIFO's synchronized pointers and the reset handshake, so ``rd_clk``

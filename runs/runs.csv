@@ -190,3 +190,8 @@ burgas_ddc,grid-3,uncommitted,route,,,,,,,
 burgas_ddc,grid-4,uncommitted,route,0.466,0.000,0.072,,0,,
 burgas_ddc,grid-4,uncommitted,eco,0.616,0.000,0.170,,0,792446.5,43786
 burgas_ddc,grid-5,uncommitted,eco,0.490,0.000,0.171,,0,816269.5,
+burgas_ddc,eco3-1,5ce4029,eco3,0.466,0.000,0.150,,0,,
+burgas_ddc,eco3-2,uncommitted,eco3,0.4696,0.000,0.150,,0,,
+burgas_ddc,eco3-3,a962b76,eco3,0.470,0.000,0.150,,0,,
+burgas_ddc,release-15,a962b76,eco3,0.470,0.000,0.150,,0,,
+burgas_ddc,release-15-eco3-signoff,a962b76,eco3,0.294,0.000,0.100,,0,798214.4,26646

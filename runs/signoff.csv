@@ -71,6 +71,42 @@ burgas_ddc_eco2,setup_slack_ns,0.072334
 burgas_ddc_eco2,synth_cells,26421
 burgas_ddc_eco2,timed_endpoints,64115
 burgas_ddc_eco2,wire_length_um,5.96313e+06
+burgas_ddc_eco3,bench_capture_words_per_kcycle,500
+burgas_ddc_eco3,bench_dropped_words,0
+burgas_ddc_eco3,bench_idle_from_ns,2440
+burgas_ddc_eco3,bench_idle_to_ns,35775
+burgas_ddc_eco3,bench_readout_words_per_kcycle,1000
+burgas_ddc_eco3,cell_area_um2,798214
+burgas_ddc_eco3,core_area_um2,1.02816e+07
+burgas_ddc_eco3,die_area_um2,1.04368e+07
+burgas_ddc_eco3,excepted_endpoints,15027
+burgas_ddc_eco3,exceptions,16
+burgas_ddc_eco3,hold_slack_ns,0.100395
+burgas_ddc_eco3,max_delays_ns,28.333
+burgas_ddc_eco3,period_ns,8.333
+burgas_ddc_eco3,power_mw,189.864
+burgas_ddc_eco3,setup_slack_ns,0.293984
+burgas_ddc_eco3,synth_cells,26646
+burgas_ddc_eco3,timed_endpoints,64309
+burgas_ddc_eco3,wire_length_um,6.03709e+06
+burgas_ddc_eco3_133mhz,bench_capture_words_per_kcycle,500
+burgas_ddc_eco3_133mhz,bench_dropped_words,0
+burgas_ddc_eco3_133mhz,bench_idle_from_ns,2211
+burgas_ddc_eco3_133mhz,bench_idle_to_ns,32210
+burgas_ddc_eco3_133mhz,bench_readout_words_per_kcycle,1000
+burgas_ddc_eco3_133mhz,cell_area_um2,798214
+burgas_ddc_eco3_133mhz,core_area_um2,1.02816e+07
+burgas_ddc_eco3_133mhz,die_area_um2,1.04368e+07
+burgas_ddc_eco3_133mhz,excepted_endpoints,15027
+burgas_ddc_eco3_133mhz,exceptions,16
+burgas_ddc_eco3_133mhz,hold_slack_ns,0.100395
+burgas_ddc_eco3_133mhz,max_delays_ns,27.5
+burgas_ddc_eco3_133mhz,period_ns,7.5
+burgas_ddc_eco3_133mhz,power_mw,211.143
+burgas_ddc_eco3_133mhz,setup_slack_ns,-0.539017
+burgas_ddc_eco3_133mhz,synth_cells,26646
+burgas_ddc_eco3_133mhz,timed_endpoints,64309
+burgas_ddc_eco3_133mhz,wire_length_um,6.03709e+06
 ddc_channel,bench_cycles,6000
 ddc_channel,cell_area_um2,423026
 ddc_channel,core_area_um2,688235

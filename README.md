@@ -10,21 +10,30 @@ five-level loop readout toward acquisition DRAM on its own clock, and a 32-bit A
 
 ![Routed top: four partitions in a row, the twelve banks in three rows along the north edge](doc/images/burgas_ddc.png)
 
-The picture is drawn by the top's picture stage from the routed database of release run release-14, release 2.1.
+The picture is drawn by the top's picture stage from the routed database of release run release-15, release 2.2.
 Release 2.0's is doc/images/burgas_ddc_release_2_0.png and release 1.3's doc/images/burgas_ddc_release_1_3.png;
 runs/images/ holds the placement of each level of run release-11 (release 2.0) with the cells coloured by unit
 (`make pictures-units`).
 
 ## Status
 
-**Release 2.1 (58b8bbf) is signed off at the long-life grade (120 MHz) at both levels. The faster grade (133.3 MHz)
-is signed off at the partition and missed at the top.** Release run release-14 gave SIGNOFF PASS at `ddc_channel`
-at both grades and at `burgas_ddc` at 120 MHz, and SIGNOFF OPEN at `burgas_ddc` at 133.3 MHz, where everything that
-fails is listed in signoff/pending. Every project check passes at 120 MHz. At 133.3 MHz only flat timing fails, as
-listed.
+**Release 2.2 (a962b76) is signed off at the long-life grade (120 MHz) at both levels. The faster grade (133.3 MHz)
+is signed off at the partition and missed at the top.** Release run release-15 gave SIGNOFF PASS at `ddc_channel`
+at both grades and at `burgas_ddc_eco3` (the top of release 2.2) at 120 MHz, and SIGNOFF OPEN at 133.3 MHz, where
+everything that fails is listed in signoff/pending. Every project check passes at 120 MHz. At 133.3 MHz only flat
+timing fails, as listed.
 
-Release 2.1 mends four faults of release 2.0's RTL and gives the top's core grid its Metal5 level, in one new
-layout of the top; the partition is release 2.0's. The trigger now arms in every cycle in which capture is ready:
+Release 2.2 is an ECO on release 2.1's routed top (runs/release-15.rst). A readout program stopped by `rd_abort` or
+a discard in the cycle of its last read no longer sends `rd_last`: the read issued in a stop's action cycle reaches
+the crossbar without its last flag. The change is a patch on a copy of the frozen RTL (eco/eco3), the ECO stage
+(flow/burgas_ddc/eco3.tcl) adds five cells in the place of filler cells and routes 17 nets again, and its own
+sign-off configurations (signoff/burgas_ddc_eco3.toml and its `_133mhz` twin) add a [frozen] table on release
+2.1's database. The rules bench's runs `stop_last_abort` and `stop_last_discard` fail on release 2.1 and pass on
+2.2. Sign-off's recovery at 7.5 ns reads -0.53902 ns against release 2.1's -0.53876 ns, equal at the listed
+figure's precision.
+
+Release 2.1, whose layout release 2.2 keeps, mends four faults of release 2.0's RTL and gives the top's core grid its
+Metal5 level, in one new layout of the top; the partition is release 2.0's. The trigger now arms in every cycle in which capture is ready:
 release 2.0 waited three pairs after each decision and each apply. Each trigger rule keeps its own state bit, so
 a mode change no longer decides on no event. The directory is written in close order. No reset's clear reaches a
 flop, clock gate, partition or memory outside that reset: the receiving side ignores the cleared flops from the
@@ -42,7 +51,7 @@ limit. Setup at 7.5 ns is now met (+0.082 ns, release 2.0: -0.427 ns). The locke
 The Metal5 level joins the rails through narrow Metal4 joiners, since Metal5 runs parallel to the rails, so the
 grid has Metal4 pieces beside the Metal5 and thick-metal levels that the requirements name. The clock skew through
 the hierarchy is 0.407 ns against 0.7 ns (release 2.0: 0.696 ns). The top's cell area is 798,158 um2 against the
-goal of 800,000 um2, 1,842 um2 of room.
+goal of 800,000 um2, 1,786 um2 of room with release 2.2's five cells.
 
 The top is laid out at 8.333 ns, because three layouts at 7.5 ns (runs top-45, top-48 and top-49) each took its
 cell area over the long-life goal, and the long-life grade's goals bind the shared layout. The memories' Metal5
@@ -63,8 +72,10 @@ the block has no metal fill. Fill is left to the chip.
 
 Each release is a commit of this repository, and each stays buildable from it: `make` rebuilds its databases and
 `make signoff` signs them off. Releases 1.0 to 1.2 are built and signed off from commit 14d0c69, whose `make
-signoff` builds all three of their tops, release 1.3 from commit c36403d, release 2.0 from commit 1bab991 and
-release 2.1 from commit 58b8bbf. Release run release-14 built and signed off commit 58b8bbf from a clean clone. The
+signoff` builds all three of their tops, release 1.3 from commit c36403d, release 2.0 from commit 1bab991,
+release 2.1 from commit 58b8bbf and release 2.2 from commit a962b76, which also builds release 2.1's database and
+signs it off with `make burgas_ddc-signoff burgas_ddc-signoff-133mhz`. Release run release-15 built and signed off
+commit a962b76 from a clean clone. Release run release-14 built and signed off commit 58b8bbf from a clean clone. The
 first run of the same layout, release-13 of commit 6277979, failed the top's mutant bar at 120 MHz (25 of 30 caught)
 and kept a pending row that no longer failed (runs/release-13.rst). Sign-off's lock check compares a clone with
 today's locked files, so a rebuild at an older release commit fails its lock check on the files locked after that
@@ -79,11 +90,15 @@ signoff/ddc_channel_133mhz.limits.toml and signoff/burgas_ddc_133mhz.limits.toml
 | 1.3 | c36403d | release-7 | the top implemented again for area and power: 15% less cell area and 0.8% less power, every target kept |
 | 2.0 | 1bab991 | release-12 | both levels implemented again for two speed grades from one layout; signed off at 120 MHz, at 133.3 MHz the partition only |
 | 2.1 | 58b8bbf | release-14 | the top implemented again: trigger rearm, trigger mode change, directory close order and reset clears mended in the RTL, the rules bench and the reset crossing check, and a Metal5 level in the top's core grid |
+| 2.2 | a962b76 | release-15 | ECO on the top: a program stopped in its last read's cycle sends no `rd_last`, five cells, and the rules bench's stop runs |
 
 ## Targets and results
 
 Every figure is from release run release-14 of release 2.1: `make -k -j3 signoff SIGNOFF_ARGS=--record` in a clean
-clone of commit 58b8bbf with an empty build folder (runs/release-13.rst, which also compares release 2.0). The
+clone of commit 58b8bbf with an empty build folder (runs/release-13.rst, which also compares release 2.0). Release
+run release-15 of release 2.2 (commit a962b76) gave the same figures but those that runs/release-15.rst lists: the
+top's recovery at 7.5 ns -0.53902 / -0.07933 ns, cell area 798,214 um2, flat hold +0.072 ns, apply race +0.754 /
++0.810 ns and 26,646 synthesized cells, the patched RTL's. The
 long-life grade is 120 MHz (`smp_clk` 8.333 ns), the faster grade 133.3 MHz (7.5 ns); `rd_clk` is 10 ns at both.
 runs/runs.csv lists every run, and runs/ keeps a record of each run that decided something, among them the layouts
 of this release (runs/burgas_ddc-70.rst) and of release 2.0 (runs/burgas_ddc-41.rst and runs/burgas_ddc-56.rst).
@@ -166,9 +181,9 @@ folder outside the checkout.
 |---|---|
 | `make` | both levels from RTL to GDS, with the views; the top's route stage draws its clock trunks again where the router narrowed them |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, and the SDC of each mode at each grade) |
-| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench (at 7.5 ns), coverage and mutant checks on both levels' faster-grade configurations and the long-life configurations' lock, the partition through placement with the equivalence proof and the floorplan and scan check, the early checks of every level, the reset bench and its failing cases, the rules bench in the four-state simulator, the apply crossing's proof and its failing case, and the reset structure and reset crossing checks on the top's synthesized netlist with their bad inputs |
+| `make ci` (called by `.ci/run`) | the test command: sign-off's lock, design, bench (at 7.5 ns), coverage and mutant checks on both levels' faster-grade configurations and the long-life configurations' lock, the partition through placement with the equivalence proof and the floorplan and scan check, the early checks of every level, the reset bench and its failing cases, the rules bench in the four-state simulator with its stop runs' failing case on release 2.1's RTL, the apply crossing's proof and its failing case, and the reset structure and reset crossing checks on the top's synthesized netlist with their bad inputs |
 | `make sim` | every testbench run in Verilator, the rules bench's included (tools/sim.mk also runs them in the four-state simulator); `make poppy-reset poppy-reset-cases` runs the reset bench and its failing cases, `make bench-rules` the rules bench |
-| `make signoff` | both levels rebuilt and signed off at both grades (signoff/ddc_channel.toml and signoff/burgas_ddc.toml at 120 MHz, the `_133mhz` configurations at 133.3 MHz, both partitions' runs before both tops'), with the project's own checks at each grade (flat timing, clock tree and trunks, idle power and gating into build/checks and build/checks_133mhz; utilization, scan shift, the four-state reset simulation, the reset structure and the reset crossings), the trunk case, the apply race report at each grade and its failing cases, the views and their checks at each grade, the trigger latency at each grade, and the derated timing and idle-power reports in build/reports and build/reports_133mhz; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
+| `make signoff` | both levels rebuilt and signed off at both grades (signoff/ddc_channel.toml and signoff/burgas_ddc_eco3.toml at 120 MHz, the `_133mhz` configurations at 133.3 MHz, both partitions' runs before both tops'; the released top is release 2.2's ECO database), with the project's own checks at each grade (flat timing, clock tree and trunks, idle power and gating into build/checks and build/checks_133mhz; utilization, scan shift, the four-state reset simulation, the reset structure and the reset crossings), the trunk case, the apply race report at each grade and its failing cases, the views and their checks at each grade, the trigger latency at each grade, and the derated timing and idle-power reports in build/reports and build/reports_133mhz; `make -k -j3 signoff SIGNOFF_ARGS=--record` also renews runs/signoff.csv |
 | `make checks-crossing checks-crossing-cases` | the reset crossing check on the top's synthesized netlist, and its failing cases: three copies of the RTL, each with one hold taken away, synthesized and checked |
 | `make burgas_ddc-trunk-cases` | the route stage's trunk checks on bad trunks built from the routed top |
 | `make proof-apply proof-apply-cases` | the formal proof that no staging write lands at an apply's edge, and its failing case |
